@@ -1,0 +1,381 @@
+Mitre-FFE specification
+=======================
+
+Mitre-FFE fuses a focus bracket of up to 16 frames into one all-in-focus tile.
+The tile DMA sends each frame as a 32x32 tile of 12-bit pixels, one 2x2 quad per
+beat. For every frame we build a Laplacian pyramid (L0 32x32, L1 16x16, L2 8x8
+and a 4x4 residual G3), choose each coefficient from the new frame or from the
+best frame so far, and keep the winners in the fused store. After the last frame
+of a stack we collapse the fused pyramid and stream the tile to the ISP back end.
+
+The block is one flat level in sky130hd at 75 MHz (13.333 ns) with eight kit
+SRAMs. Ports, streams, the register ring and the register map are given in the
+interface document (Mitre-FFE interface). This document gives the arithmetic,
+the stack rules, the micro-architecture with its schedules, and the clocking,
+reset, scan and physical plans.
+
+Arithmetic
+----------
+
+Every value below is an integer. ``>>`` is an arithmetic shift and rounds toward
+minus infinity. A level of size ``n x n`` is indexed ``(y, x)`` with row ``y``
+and column ``x``, both from 0. ``c(i) = min(max(i, 0), n - 1)`` clamps an index
+to the level, which is how every filter treats the tile edge.
+
+Reduce
+~~~~~~
+
+``G0`` is the input tile. With ``w = (1, 4, 6, 4, 1)`` for offsets ``-2..2``::
+
+   G[k+1](y, x) = ( sum(i, j in -2..2) w[i] * w[j] * G[k](c(2y+i), c(2x+j)) + 128 ) >> 8
+
+``G1`` is 16x16, ``G2`` 8x8 and ``G3`` 4x4. Each stays in ``0..4095``.
+
+Expand
+~~~~~~
+
+``E[k]`` brings ``G[k+1]`` (size ``m``) up to the size of ``G[k]``. For an
+output index ``y`` let ``h = y >> 1``. An even ``y`` takes rows ``h-1, h, h+1``
+with weights ``1, 6, 1``; an odd ``y`` takes rows ``h, h+1`` with weights
+``4, 4``. Columns follow the same rule. Clamped indices are used, and a clamped
+duplicate keeps its own weight::
+
+   E[k](y, x) = ( sum over the row taps a and column taps b of
+                  wr[a] * wc[b] * G[k+1](c(a), c(b)) + 32 ) >> 6
+
+The weights of one row and one column each sum to 8, so the result stays in
+``0..4095``.
+
+Laplacian levels
+~~~~~~~~~~~~~~~~
+
+``L[k] = G[k] - E[k]`` for ``k = 0, 1, 2``. Each coefficient lies in
+``-4095..4095`` and is held as a 14-bit two's complement value.
+
+Energy and its code
+~~~~~~~~~~~~~~~~~~~
+
+The energy of a coefficient is the sum of the squares of the nine coefficients
+of its clamped 3x3 window (``c(y-1..y+1)``, ``c(x-1..x+1)``), each clamped
+position counted once for every window position that maps to it. It is below
+``9 * 4095^2 < 2^28``.
+
+The stored energy is a 14-bit floating code, so that weak texture keeps its
+detail and strong texture keeps its range:
+
+* for ``e < 512`` the code is ``e`` itself;
+* otherwise, with ``p`` the index of the highest set bit of ``e`` (9 to 27),
+  the code is ``(p - 8) << 9 | (e >> (p - 9)) & 511``.
+
+The code is monotonic in ``e``, exact below 1024, and within 0.2% above. The
+largest code is 10239. Codes are compared as unsigned numbers.
+
+Selection
+~~~~~~~~~
+
+Each level keeps, for every position ``p``, a fused entry of 32 bits.
+
+============  ======  =================================
+bits          field   meaning
+============  ======  =================================
+``[13:0]``    coef    coefficient, two's complement
+``[27:14]``   code    energy code of the winning frame
+``[31:28]``   frame   frame index of the winning frame
+============  ======  =================================
+
+For frame ``f > 0`` of a stack, and for each of the nine positions ``q`` of the
+clamped 3x3 window around ``p``, the new frame's code at ``q`` is compared with
+the stored code at ``q``. The stored codes are those left by frame ``f - 1``,
+whatever this frame has already written. The new frame replaces the entry at
+``p`` with ``(coef, code, f)`` when at least five of the nine comparisons are
+strictly greater. Otherwise the entry is kept. Frame 0 writes every entry. A
+clamped duplicate counts as a comparison of its own, so at a corner the
+position itself is compared four times.
+
+Residual
+~~~~~~~~
+
+The residual is the rounded mean of ``G3`` over the ``n`` frames of the stack::
+
+   R(y, x) = floor( (sum of G3(y, x) over the frames + floor(n / 2)) / n )
+
+Collapse
+~~~~~~~~
+
+With ``clamp`` limiting a value to ``0..4095`` and ``F[k]`` the fused
+coefficients of level ``k``::
+
+   G3' = R
+   G2' = clamp(F2 + E2(G3'))
+   G1' = clamp(F1 + E1(G2'))
+   G0' = clamp(F0 + E0(G1'))
+
+``G0'`` is the output tile. A stack of one frame returns its input tile exactly,
+because each ``E`` is the same function on the same values as in the
+decomposition and no clamp acts.
+
+Stacks and frames
+-----------------
+
+A stack starts with the first tile after a core reset, after the end of the
+previous stack, or after an enable. Its frames are numbered 0 to 15. The stack
+ends with the first of:
+
+* the frame whose first beat carries ``in_last_frame``;
+* frame 15 (a sixteenth frame without ``in_last_frame``), which sets the
+  long-stack flag;
+* a frame that was cut short by a new ``in_tile_start`` and padded (see the
+  interface document), which sets the truncated flag.
+
+A stack whose length differs from the programmed depth is fused all the same,
+and the depth-mismatch flag is set. The stack depth and the enable are taken from
+the ring's registers when a stack starts, and hold for that stack.
+
+Micro-architecture
+------------------
+
+Units
+~~~~~
+
+=================  ============================================================  ======================
+unit               job                                                           memories
+=================  ============================================================  ======================
+``ffe_input``      handshake, framing and padding, packs two quads into three    ``u_in_buf0``,
+                   words, ping-pong writes, quad stream to the pyramid           ``u_in_buf1`` (port 0)
+``ffe_pyramid``    reduce chain G0 to G1, G2 and G3 while a tile arrives         ``u_gauss_buf`` (port 0)
+``ffe_select_l12`` L2 and L1 generation, windows, votes and read-modify-write    ``u_fused_l12``,
+                                                                                 ``u_gauss_buf`` (port 1)
+``ffe_select_l0``  L0 generation, four lanes, windows, votes and                 ``u_fused_l0_0`` to
+                   read-modify-write                                             ``_3``, in-buffer reads
+``ffe_residual``   G3 sums over the stack and the rounded mean                   flops
+``ffe_collapse``   expand-and-add from G3' to G0', clamp, output stream          flops
+``ffe_sequencer``  frames, stacks, sets, pass starts, interlocks, status         none
+``ffe_ring_node``  ``ring_clk`` domain, packets, registers, handshakes            none
+=================  ============================================================  ======================
+
+Work on a frame falls into two passes.
+
+* Pass 1 runs while the tile arrives. The input unit writes G0 into an input
+  buffer, and the pyramid reduces the same quads to G1, G2 and G3.
+* Pass 2 runs after pass 1 of the frame has ended. select_l12 generates and
+  selects L2 and then L1, and select_l0 generates and selects L0. In the last
+  frame of a stack both hand every final coefficient to the collapse, which
+  streams the output tile.
+
+Pass 2 of frame ``F`` overlaps pass 1 of frame ``F + 1``. Everything that pass 1
+writes and pass 2 reads is kept twice, as set 0 and set 1, and frame ``F`` uses
+set ``F mod 2`` counted over all tiles since reset.
+
+==============  ==================================  ===========================
+set item        where                               written / read
+==============  ==================================  ===========================
+G0              ``u_in_buf0`` / ``u_in_buf1``       input unit / select_l0
+G1              ``u_gauss_buf`` words 0-127 / 128+  pyramid / select_l12,
+                                                    select_l0
+G2, G3          flop banks in the pyramid           pyramid / select_l12,
+                                                    residual
+==============  ==================================  ===========================
+
+Memory map
+~~~~~~~~~~
+
+* Input buffer: quad ``(R, C)`` of the tile is quad ``i = 16R + C``. Quads
+  ``2j`` and ``2j+1`` fill words ``3j`` to ``3j+2`` as the 96-bit value
+  ``{quad 2j+1, quad 2j}`` with word ``3j`` holding bits 31:0. A quad row uses
+  24 words.
+* ``u_gauss_buf``: G1 of set ``s`` at word ``128s + 8y + (x >> 1)``, even
+  ``x`` in bits 11:0 and odd ``x`` in bits 23:12, bits 31:24 zero.
+* ``u_fused_l0_0`` to ``_3``: the entry of L0 position ``(2R + a, 2C + b)`` is
+  in bank ``2a + b`` at word ``16R + C``.
+* ``u_fused_l12``: L1 ``(y, x)`` at word ``16y + x``, L2 ``(y, x)`` at word
+  ``256 + 8y + x``. Words 320 to 511 are unused.
+
+Every SRAM is written on port 0 and read on port 1. The input buffers are also
+read on port 0, in cycles in which the input unit does not write them. A read
+presents its address in cycle ``k``, the macro registers it at the following
+edge, drives data after the falling edge, and the reader registers the data at
+the end of cycle ``k + 1``. Port 1 of ``u_gauss_buf`` is shared in alternate
+cycles: select_l12 owns the cycles in which the phase register is 0, select_l0
+those in which it is 1.
+
+Pass 1
+~~~~~~
+
+The input unit accepts at most two quads in three cycles, because port 0 takes
+one 32-bit word per cycle, so a tile takes 384 cycles. The pyramid consumes each
+quad as it is accepted, with no backpressure of its own. It keeps partial
+vertical sums of the 5-tap filter and writes each G1 row to ``u_gauss_buf`` as
+soon as its last contribution is in, then reduces G1 to G2 and G2 to G3 the same
+way into the flop banks. Pass 1 ends, and the pyramid reports it, when G3 of the
+tile is complete, at most 24 cycles after the tile's last beat.
+
+Pass 2 windows
+~~~~~~~~~~~~~~
+
+Both select units work on the same principle. A decision at position ``p``
+needs the new codes and the stored codes of the 3x3 window around ``p``, and
+the new codes need the squares of a 5x5 window. Each unit streams its level in
+raster order, one position (L1, L2) or one quad (L0) per slot, and keeps rows of
+squares, codes, stored codes and coefficients in registers. Each stored entry is
+read exactly once per frame, and the windows are built from those registers.
+
+The decision for position ``(y, x)`` of L1 or L2 is taken in the slot that
+feeds position ``(y + 2, x + 2)`` and reads the stored entry ``(y + 1, x + 1)``.
+The decision for L0 quad ``(R, C)`` is taken in the slot that feeds quad
+``(R + 1, C + 1)`` and reads the stored quad ``(R + 1, C + 1)``. An index beyond
+the level is clamped, so at the right edge the slot that would feed a column
+past the edge instead feeds the first columns of the next row, and a level has
+exactly one slot per position once its window is primed.
+
+* L1 and L2 prime with two rows and two positions (34 and 18 slots), L0 with one
+  quad row and one quad (17 slots).
+* In the bottom row(s) there is nothing new to feed. Each of those slots re-reads
+  the last stored entry of its window, which this frame has not written yet, so
+  the read returns the value already held and the decision is one pipeline
+  length from its last read.
+
+Slots per frame are therefore 18 + 64 (L2) and 34 + 256 (L1) in select_l12, and
+17 + 256 in select_l0.
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window of a decision is complete with the stored read of its slot. From
+that read to the write-back of the decided entry there are five cycles:
+
+======  =====================================================================
+cycle   action
+======  =====================================================================
+0       stored read address presented
+1       read data registered beside the macro
+2       stored codes registered beside the lane's comparators (no logic)
+3       nine comparisons registered
+4       vote, write data registered
+5       write-back presented on port 0
+======  =====================================================================
+
+The bound of the statement of work is 6 cycles. Stage 2 carries no logic in
+Rev A and is the stage that change order CO-1 fills. A stall is applied only
+ahead of the read, so an issued decision always completes in five cycles. An
+assertion in each select unit checks, for every written entry, that the cycle
+count from the last stored read of its window to its write-back is at most 6,
+and the testbench reports the largest count seen.
+
+Pass 2 order and interlocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer starts pass 2 of frame ``F`` in select_l12 when pass 1 of ``F``
+has ended and select_l12 has finished frame ``F - 1``. select_l12 does L2 then
+L1. It reports the number of L1 rows it has decided in the current frame.
+
+select_l0 starts frame ``F`` once select_l12 has started it and select_l0 has
+finished ``F - 1``. It may take the decisions of quad row ``R`` only when
+select_l12 has decided L1 rows up to ``R + 1`` of the same frame, or has left
+that frame. This keeps select_l0 behind select_l12 in every frame, which the
+collapse needs in a last frame and which lets the next pass 1 reuse a set
+safely:
+
+* The input unit may write quad row ``r`` of a set only after select_l0 has fed
+  quad row ``r`` of the frame that last used that set (the sequencer gives a row
+  limit for each set).
+* Once the input unit has written quad row ``r + 1``, the pyramid writes G1 row
+  ``r`` of the same set. select_l0 has then fed quad row ``r + 1`` and needs no
+  G1 row below ``r + 1``, and select_l12 has decided L1 row ``r + 2``, so it has
+  fed L1 row ``r + 4`` and needs no G1 row below it.
+* The pyramid writes G2 row ``t`` of a set after the input unit has written quad
+  row ``2t + 3``. By then select_l12 has decided L1 row ``2t + 4`` and no longer
+  reads G2 row ``t``, whose last use is for L1 row ``2t + 2``.
+
+select_l0 reads G0 at 1.5 words a slot. Port 1 gives one word a cycle, and port
+0 of the same buffer gives the rest whenever the input unit is not writing that
+buffer. The input unit has priority. Near the end of a frame the next-but-one
+tile may already be writing the same buffer, so select_l0 keeps a prefetch FIFO
+of 24 words, filled while port 0 is free. The overlap is at most the last 30
+slots of select_l0, which need 15 words more than port 1 gives.
+
+Last frame and collapse
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the last frame of a stack, select_l12 hands each final L2 and L1 entry
+(kept or replaced) to the collapse in raster order, and select_l0 hands each
+final L0 quad. Each hand-off is a valid/ready stream, and a select unit stalls
+its feed when the collapse cannot take what its pipeline will produce.
+
+The collapse takes the residual mean when the last frame's pass 2 starts, forms
+G2' from the final L2 values, then G1' row by row from the final L1 values, and
+G0' quad by quad. Output quad row ``R`` needs G1' rows ``R - 1`` to ``R + 1``.
+The collapse keeps G3' (16), G2' (64) and a ring of three G1' rows, and
+accepts the final L2 values of the next stack only after it has formed the
+last G1' row of the current one.
+
+Schedule and rates
+~~~~~~~~~~~~~~~~~~
+
+Times count cycles from ``T``, the cycle of the last beat of a frame, with the
+source always valid and the sink always ready.
+
+==========================  =========================  =================
+event                       cycle                      note
+==========================  =========================  =================
+pass 1 ends, G3 ready       T + 24 at most
+L2 decided                  T + 24 + 82 + 5            select_l12
+L1 row ``r`` decided        T + 24 + 82 + 34 + 16r     plus 16 + 5
+                            + 21
+L0 quad row ``R`` decided   after L1 row ``R + 1``     select_l0
+output quad row ``R``       about T + 170 + 16R        last frame only
+last output beat            about T + 430              limit T + 512
+next tile's first beat      T + 1 after frame ``F``    no stall
+==========================  =========================  =================
+
+select_l12 occupies 377 cycles a frame, and select_l0 at most 283, so neither
+falls behind the input's 384. The next-but-one tile writes a set that select_l0
+is still reading only in the last quad rows, behind the row limit, so the input
+never waits in steady state. The tile interval is 384 cycles and the stack
+overhead (last output beat minus the stack's last input beat) is about 430
+cycles, against 512. The model (``model/``) reproduces this schedule and reports
+both figures and the largest read-modify-write count.
+
+``LANES`` is 4: one quad, one coefficient per lane, each slot. With two lanes a
+quad would take two slots, select_l0 would need 546 slots a frame, and the tile
+interval would grow to 672 cycles as the statement of work says.
+
+Clocks, resets and crossings
+----------------------------
+
+* ``clk`` clocks everything but the ring node, and both ports of every macro.
+* ``ring_clk`` clocks the ring node alone.
+* Each reset asserts asynchronously and is released through a two-flop reset
+  synchronizer of its own clock. In ``test_mode`` the synchronizer is bypassed.
+
+A core reset alone clears both passes, the collapse and the sequencer, drops
+``in_ready`` and ``out_valid``, and keeps the ring registers. A ring reset alone
+returns the ring registers to their defaults and holds ``ring_out_valid`` low,
+and the core finishes the current stack with the values it took at its start.
+
+The ring node sends its whole configuration (enable and depth) to the core
+through a request/acknowledge handshake with two-flop synchronizers after its
+own reset, after each write, and on each rise of the synchronized core-ready
+level. The core holds ``in_ready`` low after its reset until the first
+configuration has arrived. Status flags and the depth of each finished stack
+cross back the same way. The data register of each handshake has no reset and
+changes only while its request and acknowledge are both low, so a reset of
+either side during a transfer loses or repeats nothing that the other side
+accepted.
+
+Minimum reset length: ``rst_n`` and ``ring_rst_n`` must each stay low for at
+least 4 cycles of ``clk`` and 4 cycles of ``ring_clk`` (160 ns at the 40 ns
+ring period), which covers both synchronizers and both handshake sides.
+
+Scan and clock gating
+---------------------
+
+Full scan runs on eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced
+and stitched by placement after the netlist is synthesized. A chain that changes
+clock domain does so through a lockup latch, and no chain ends on the first stage
+of a synchronizer. In shift mode both clocks run at 25 MHz with ``scan_en`` and
+``test_mode`` high.
+
+Clock gates are ``ffe_clock_gate`` instances (a ``sky130_fd_sc_hd__sdlclkp_4``
+with its test enable on ``scan_en``), one for each register group with a common
+enable: the input packer, the pyramid, each L0 lane, the L12 lane, the residual,
+the collapse and the ring registers.
