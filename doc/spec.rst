@@ -258,8 +258,8 @@ The bound of the statement of work is 6 cycles. Stage 2 carries no logic in
 Rev A and is the stage that change order CO-1 fills. A stall is applied only
 ahead of the read, so an issued decision always completes in five cycles. An
 assertion in each select unit checks, for every written entry, that the cycle
-count from the last stored read of its window to its write-back is at most 6,
-and the testbench reports the largest count seen.
+count from the last stored read of its window to its write-back is at most 6.
+The schedule model reports the largest count.
 
 Pass 2 order and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
