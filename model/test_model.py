@@ -1,0 +1,179 @@
+import sys
+from contextlib import contextmanager
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import ffe_model as model  # noqa: E402
+
+
+# CHECKS
+
+def check_one_frame_identity():
+    failures = []
+    rng = np.random.default_rng(11)
+    tiles = [rng.integers(0, 4096, (32, 32)) for _ in range(6)]
+    tiles.append(np.zeros((32, 32), dtype=np.int64))
+    tiles.append(np.full((32, 32), 4095))
+    tiles.append(np.indices((32, 32)).sum(axis=0) % 2 * 4095)
+    for index, tile in enumerate(tiles):
+        output, state = model.fuse_stack([tile])
+        if not np.array_equal(output, tile):
+            failures.append("tile %d: %d pixels differ" % (index, np.count_nonzero(output != tile)))
+        if any(state["clamps"]):
+            failures.append("tile %d: clamps %s in a one-frame stack" % (index, state["clamps"]))
+    return failures
+
+
+def check_energy_code():
+    failures = []
+    for energy in range(1024):
+        if model.energy_code(energy) != energy:
+            failures.append("code(%d) = %d, not exact" % (energy, model.energy_code(energy)))
+            break
+    rng = np.random.default_rng(12)
+    samples = set(range(1 << 16))
+    for top in range(9, 28):
+        samples.update({(1 << top) - 1, 1 << top, (1 << top) + 1})
+        samples.update(int(value) for value in rng.integers(1 << top, 1 << (top + 1), 2000))
+    samples.add((1 << 28) - 1)
+    previous = -1
+    for energy in sorted(samples):
+        code = model.energy_code(energy)
+        if code < previous:
+            failures.append("code falls at %d (%d after %d)" % (energy, code, previous))
+            break
+        if code >= 1 << model.CODE_BITS:
+            failures.append("code(%d) = %d needs more than 14 bits" % (energy, code))
+            break
+        if code >= 512:
+            top = (code >> 9) + 8
+            floor_value = (512 + (code & 511)) << (top - 9)
+            if not floor_value <= energy < floor_value + (1 << (top - 9)) or energy - floor_value > energy * 0.002:
+                failures.append("code(%d) = %d decodes to %d" % (energy, code, floor_value))
+                break
+        previous = code
+    if model.energy_code((1 << 28) - 1) != 10239:
+        failures.append("largest code %d, not 10239" % model.energy_code((1 << 28) - 1))
+    return failures
+
+
+def check_residual_mean():
+    failures = []
+    cases = [
+        ([0, 1, 2, 3, 4, 5], 2, [0, 1, 1, 2, 2, 3]),
+        ([3, 4, 5, 6, 7, 8], 3, [1, 1, 2, 2, 2, 3]),
+        ([65520, 65519, 8, 7], 16, [4095, 4095, 1, 0]),
+        ([4095, 0, 2047, 2048], 1, [4095, 0, 2047, 2048]),
+    ]
+    for sums, count, expected in cases:
+        got = [int(v) for v in model.residual_mean(np.array(sums), count)]
+        if got != expected:
+            failures.append("mean of %s over %d: %s, expected %s" % (sums, count, got, expected))
+    rng = np.random.default_rng(13)
+    frames = [rng.integers(0, 4096, (32, 32)) for _ in range(3)]
+    _, state = model.fuse_stack(frames)
+    tops = sum(model.gaussian_levels(frame)[3] for frame in frames)
+    if not np.array_equal(state["residual"], (2 * tops + 3) // 6):
+        failures.append("fuse_stack residual is not the rounded mean of G3")
+    return failures
+
+
+def check_vote_example():
+    # Stored codes are all 10. The new codes are greater in the top-left 2x2 except
+    # the centre, which ties. Counting clamped duplicates, the votes are worked out
+    # by hand, and (0, 1) and (1, 0) sit exactly on the threshold of five.
+    failures = []
+    stored = np.full((3, 3), 10)
+    new = np.array([[11, 11, 9], [11, 10, 9], [9, 9, 9]])
+    expected_votes = np.array([[8, 5, 2], [5, 3, 1], [2, 1, 0]])
+    got = model.votes(new, stored)
+    if not np.array_equal(got, expected_votes):
+        failures.append("votes %s, expected %s" % (got.tolist(), expected_votes.tolist()))
+    fused = model.FusedLevel(3)
+    fused.coef[:, :] = -7
+    fused.code[:, :] = 10
+    fused.frame[:, :] = 2
+    coef = np.arange(9).reshape(3, 3) + 100
+    result, replace = model.select(fused, coef, new, 3)
+    expected_replace = expected_votes >= 5
+    if not np.array_equal(replace, expected_replace):
+        failures.append("replaced %s, expected %s" % (replace.tolist(), expected_replace.tolist()))
+    if not np.array_equal(result.coef, np.where(expected_replace, coef, -7)):
+        failures.append("fused coefficients wrong")
+    if not np.array_equal(result.frame, np.where(expected_replace, 3, 2)):
+        failures.append("fused frame indices wrong")
+    if not np.array_equal(result.code, np.where(expected_replace, new, 10)):
+        failures.append("fused codes wrong")
+    return failures
+
+
+# MUTANTS
+# Each check is run once more with the model broken in the way the check must catch,
+# and that run has to fail.
+
+def collapse_rounding_off(fused_coefs, residual):
+    level = np.asarray(residual, dtype=np.int64)
+    for k in reversed(range(model.LEVELS)):
+        level = model.clamp_pixel(np.asarray(fused_coefs[k]) + ((model.expand(level) * 64 - 1) >> 6))
+    return level, [0, 0, 0]
+
+
+def energy_code_shifted(energy):
+    energy = int(energy)
+    if energy < 512:
+        return energy
+    top = energy.bit_length() - 1
+    return ((top - 8) << 9) | ((energy >> (top - 8)) & 511)
+
+
+def residual_mean_truncated(sums, count):
+    return np.asarray(sums, dtype=np.int64) // count
+
+
+STRICT_VOTES = model.votes
+
+
+def votes_greater_or_equal(new_codes, stored_codes):
+    return STRICT_VOTES(np.asarray(new_codes) + 1, stored_codes)
+
+
+@contextmanager
+def patched(name, replacement):
+    original = getattr(model, name)
+    setattr(model, name, replacement)
+    try:
+        yield
+    finally:
+        setattr(model, name, original)
+
+
+CHECKS = [
+    ("one-frame stack returns its input", check_one_frame_identity, "collapse", collapse_rounding_off),
+    ("energy code exact, monotonic, largest 10239", check_energy_code, "energy_code", energy_code_shifted),
+    ("residual rounded mean", check_residual_mean, "residual_mean", residual_mean_truncated),
+    ("hand-worked 3x3 vote", check_vote_example, "votes", votes_greater_or_equal),
+]
+
+
+def main():
+    failed = 0
+    for title, check, name, mutant in CHECKS:
+        failures = check()
+        for failure in failures:
+            print("  " + failure)
+        with patched(name, mutant):
+            caught = check()
+        verdict = "PASS" if not failures else "FAIL"
+        seen = "fails on mutant %s" % mutant.__name__ if caught else "MUTANT NOT CAUGHT (%s)" % mutant.__name__
+        print("%s  %s  (%s)" % (verdict, title, seen))
+        if failures or not caught:
+            failed += 1
+    print("MODEL TESTS %s" % ("PASS" if failed == 0 else "FAIL (%d)" % failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
