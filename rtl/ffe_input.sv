@@ -1,0 +1,235 @@
+// Pixel input: framing, padding and packing of quads into the input buffers.
+module ffe_input (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  // PIXEL STREAM
+  input  logic            in_valid,
+  output logic            in_ready,
+  input  logic [47:0]     in_data,
+  input  logic            in_tile_start,
+  input  logic            in_last_frame,
+
+  // QUAD STREAM
+  output logic            quad_valid,
+  output logic [47:0]     quad_data,
+  output logic [7:0]      quad_index,
+  output logic            quad_set,
+
+  // SEQUENCER
+  output logic            tile_begin,
+  output logic            tile_last,
+  output logic            tile_done,
+  output logic            tile_truncated,
+  output logic            beat_dropped,
+  input  logic            stack_open,
+  input  logic            stack_accept,
+  input  logic [1:0][4:0] row_limit,
+
+  // INPUT BUFFER PORT 0
+  output logic [1:0]      ib_wr_en,
+  output logic [8:0]      ib_wr_addr,
+  output logic [31:0]     ib_wr_data
+);
+
+  logic        ready_q;       // rate, padding and row limit
+  logic        synced;        // a tile start was seen since reset
+  logic        tile_open;
+  logic [7:0]  quad_count;    // next quad of the open tile
+  logic        tile_set;      // set of the open or last tile
+  logic        flush_pending; // last issue was an odd quad
+  logic        accept_q;
+  logic        padding;
+  logic        held_valid;
+  logic        held_last;
+  logic [47:0] held_data;
+
+  logic        accept;
+  logic        cut;
+  logic        drop;
+  logic        port_issue;
+  logic        pad_issue;
+  logic        held_issue;
+  logic        issue;
+  logic [7:0]  issue_index;
+  logic        issue_set;
+  logic        issue_last;
+  logic [47:0] issue_data;
+  logic        pad_row_ok;
+  logic        held_row_ok;
+
+  logic        tile_open_next;
+  logic [7:0]  quad_count_next;
+  logic        tile_set_next;
+  logic        flush_next;
+  logic        padding_next;
+  logic        held_next;
+  logic        row_ok_next;
+
+  logic        packer_enable;
+  logic        packer_clk;
+  logic        held_clk;
+
+  // PORT DECISIONS
+  assign in_ready = ready_q && (tile_open || stack_open || stack_accept);
+  assign accept = in_valid && in_ready;
+  assign cut = accept && tile_open && in_tile_start;
+  assign drop = accept && !tile_open && !in_tile_start;
+  assign port_issue = accept && (tile_open != in_tile_start);
+
+  // PADDING AND HELD BEAT
+  assign pad_row_ok = {1'b0, quad_count[7:4]} < row_limit[tile_set];
+  assign held_row_ok = row_limit[!tile_set] != 5'd0;
+  assign pad_issue = padding && !flush_pending && pad_row_ok;
+  assign held_issue = held_valid && !padding && !flush_pending && held_row_ok && (stack_open || stack_accept);
+
+  // ISSUED QUAD
+  assign issue = port_issue || pad_issue || held_issue;
+  assign issue_index = tile_open ? quad_count : 8'd0;
+  assign issue_set = tile_open ? tile_set : !tile_set;
+  assign issue_last = held_issue ? held_last : in_last_frame;
+
+  always_comb begin
+    if (pad_issue) begin
+      issue_data = '0;
+    end else if (held_issue) begin
+      issue_data = held_data;
+    end else begin
+      issue_data = in_data;
+    end
+  end
+
+  // NEXT STATE
+  always_comb begin
+    tile_open_next = tile_open;
+    quad_count_next = quad_count;
+    tile_set_next = tile_set;
+    if (issue) begin
+      tile_open_next = issue_index != 8'd255;
+      quad_count_next = issue_index + 8'd1;
+      tile_set_next = issue_set;
+    end
+  end
+
+  assign flush_next = issue && issue_index[0];
+  assign padding_next = cut || (padding && !(pad_issue && quad_count == 8'd255));
+  assign held_next = cut || (held_valid && !held_issue);
+
+  always_comb begin
+    if (tile_open_next) begin
+      row_ok_next = {1'b0, quad_count_next[7:4]} < row_limit[tile_set_next];
+    end else begin
+      row_ok_next = row_limit[!tile_set_next] != 5'd0;
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      synced <= 1'b0;
+      tile_open <= 1'b0;
+      quad_count <= 8'd0;
+      tile_set <= 1'b1;
+      flush_pending <= 1'b0;
+      accept_q <= 1'b0;
+      padding <= 1'b0;
+      held_valid <= 1'b0;
+      held_last <= 1'b0;
+    end else begin
+      ready_q <= !flush_next && !(accept && accept_q) && !padding_next && !held_next && row_ok_next;
+      synced <= synced || (accept && in_tile_start);
+      tile_open <= tile_open_next;
+      quad_count <= quad_count_next;
+      tile_set <= tile_set_next;
+      flush_pending <= flush_next;
+      accept_q <= accept;
+      padding <= padding_next;
+      held_valid <= held_next;
+      if (cut) begin
+        held_last <= in_last_frame;
+      end
+    end
+  end
+
+  // EVENTS AND QUAD STREAM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad_valid <= 1'b0;
+      quad_index <= 8'd0;
+      quad_set <= 1'b0;
+      tile_begin <= 1'b0;
+      tile_last <= 1'b0;
+      tile_done <= 1'b0;
+      tile_truncated <= 1'b0;
+      beat_dropped <= 1'b0;
+    end else begin
+      quad_valid <= issue;
+      tile_begin <= issue && issue_index == 8'd0;
+      tile_last <= issue && issue_index == 8'd0 && issue_last;
+      tile_done <= issue && issue_index == 8'd255;
+      tile_truncated <= pad_issue && issue_index == 8'd255;
+      beat_dropped <= drop && synced;
+      if (issue) begin
+        quad_index <= issue_index;
+        quad_set <= issue_set;
+      end
+    end
+  end
+
+  // WRITE PORT CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ib_wr_en <= 2'b00;
+      ib_wr_addr <= 9'd0;
+    end else begin
+      if (issue) begin
+        ib_wr_en <= issue_set ? 2'b10 : 2'b01;
+      end else if (!flush_pending) begin
+        ib_wr_en <= 2'b00;
+      end
+      if (issue && issue_index == 8'd0) begin
+        ib_wr_addr <= 9'd0;
+      end else if (issue || flush_pending) begin
+        ib_wr_addr <= ib_wr_addr + 9'd1;
+      end
+    end
+  end
+
+  // PACKER
+  // An even quad writes its low 32 bits at once, the odd quad of the pair writes the
+  // middle word, and the cycle after it writes the top word from quad_data.
+  assign packer_enable = issue || flush_pending;
+
+  ffe_clock_gate u_packer_gate (
+    .clk         (clk),
+    .enable      (packer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (packer_clk)
+  );
+
+  always_ff @(posedge packer_clk) begin
+    quad_data <= issue_data;
+    if (flush_pending) begin
+      ib_wr_data <= quad_data[47:16];
+    end else if (issue_index[0]) begin
+      ib_wr_data <= {issue_data[15:0], quad_data[47:32]};
+    end else begin
+      ib_wr_data <= issue_data[31:0];
+    end
+  end
+
+  // HELD TILE START
+  ffe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (cut),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= in_data;
+  end
+
+endmodule
