@@ -110,6 +110,27 @@ def check_vote_example():
     return failures
 
 
+def check_stack_framing():
+    failures = []
+    rng = np.random.default_rng(14)
+    tiles = [rng.integers(0, 4096, (32, 32)) for _ in range(19)]
+    cut = model.tile_to_quads(rng.integers(0, 4096, (32, 32)))[:100]
+    last = [False, False, True] + [False] * 16 + [False]
+    stacks = model.split_stacks(tiles + [cut], last, 3)
+    lengths = [len(frames) for frames, _ in stacks]
+    flags = [flag for _, flag in stacks]
+    expected_flags = [0, model.LONG_STACK | model.DEPTH_MISMATCH, model.TRUNCATED | model.DEPTH_MISMATCH]
+    if lengths != [3, 16, 1]:
+        failures.append("stack lengths %s, expected [3, 16, 1]" % lengths)
+    if flags != expected_flags:
+        failures.append("flags %s, expected %s" % (flags, expected_flags))
+    if stacks and len(stacks[-1][0]) == 1:
+        padded = model.tile_to_quads(stacks[-1][0][0])
+        if padded[:100] != cut or any(padded[100:]):
+            failures.append("cut tile is not padded with zero pixels")
+    return failures
+
+
 # MUTANTS
 # Each check is run once more with the model broken in the way the check must catch,
 # and that run has to fail.
@@ -155,6 +176,7 @@ CHECKS = [
     ("energy code exact, monotonic, largest 10239", check_energy_code, "energy_code", energy_code_shifted),
     ("residual rounded mean", check_residual_mean, "residual_mean", residual_mean_truncated),
     ("hand-worked 3x3 vote", check_vote_example, "votes", votes_greater_or_equal),
+    ("stack framing and flags", check_stack_framing, "MAX_FRAMES", 15),
 ]
 
 
@@ -167,7 +189,8 @@ def main():
         with patched(name, mutant):
             caught = check()
         verdict = "PASS" if not failures else "FAIL"
-        seen = "fails on mutant %s" % mutant.__name__ if caught else "MUTANT NOT CAUGHT (%s)" % mutant.__name__
+        label = getattr(mutant, "__name__", "%s = %r" % (name, mutant))
+        seen = "fails on mutant %s" % label if caught else "MUTANT NOT CAUGHT (%s)" % label
         print("%s  %s  (%s)" % (verdict, title, seen))
         if failures or not caught:
             failed += 1
