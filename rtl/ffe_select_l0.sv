@@ -1,0 +1,614 @@
+// Level 0 generation and selection in four lanes, one quad per slot.
+module ffe_select_l0
+  import ffe_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         l0_start,
+  input  logic         pass_set,
+  input  logic [3:0]   pass_frame,
+  input  logic         pass_first,
+  input  logic         pass_last,
+  input  logic [4:0]   l0_row_allow,
+  output logic         l0_busy,
+  output logic [4:0]   l0_fed_rows,
+  output logic         l0_set,
+  output logic         ib_rd1_en,
+  output logic [8:0]   ib_rd1_addr,
+  input  logic [31:0]  ib_rd1_data,
+  output logic         ib_rd0_en,
+  output logic [8:0]   ib_rd0_addr,
+  input  logic [31:0]  ib_rd0_data,
+  input  logic         ib_wr_busy,
+  input  logic         gauss_phase,
+  output logic         gauss_rd_en,
+  output logic [7:0]   gauss_rd_addr,
+  input  logic [31:0]  gauss_rd_data,
+  output logic [3:0]   bank_rd_en,
+  output logic [31:0]  bank_rd_addr,
+  input  logic [127:0] bank_rd_data,
+  output logic [3:0]   bank_wr_en,
+  output logic [31:0]  bank_wr_addr,
+  output logic [127:0] bank_wr_data,
+  output logic         final_valid,
+  input  logic         final_ready,
+  output logic         final_first,
+  output logic [55:0]  final_coef
+);
+
+  localparam int LAST_SLOT = 272;
+  localparam int PRIME_SLOTS = 17;
+  localparam int OUT_DEPTH = 13;
+  localparam int LINE = 17;
+  localparam int STAGES = 11;
+
+  // Only four lanes are built, one per quad phase.
+  always_ff @(posedge clk) begin
+    assert (LANES == 4);
+  end
+
+  // FRAME STATE
+  logic       frame_active;
+  logic       frame_set;
+  logic [3:0] frame_index;
+  logic       frame_first;
+  logic       frame_last;
+  logic [3:0] preload_words;            // G1 row 0 words in the lower line
+  logic       preload_done;
+  logic [8:0] slot;
+  logic       forced;                   // second slot of a right-edge pair
+  logic [4:0] out_reserved;
+
+  // SLOT ISSUE
+  logic [4:0]  g0_count;
+  logic [2:0]  g1_count;
+  logic        feed;
+  logic        decide;
+  logic [7:0]  decision;
+  logic        pair;
+  logic        g1_pop;
+  logic        g0_ok;
+  logic        g1_ok;
+  logic        allow_ok;
+  logic        out_ok;
+  logic [1:0]  out_need;
+  logic        issue;
+  logic        preload_step;
+  logic        out_pop;
+
+  assign feed = (slot < 9'd256);
+  assign decide = (slot >= 9'(PRIME_SLOTS));
+  assign decision = 8'(slot - 9'(PRIME_SLOTS));
+  assign pair = (slot[3:0] == 4'd15) & (slot >= 9'd31) & (slot <= 9'd239);
+  assign g1_pop = feed & (slot < 9'd240) & ((slot[3:0] == 4'd0) | (slot[0] & (slot[3:0] != 4'd15)));
+  assign g0_ok = ~feed | (g0_count >= (pair ? 5'd4 : 5'd2));
+  assign g1_ok = pair ? ((slot == 9'd239) | (g1_count != 3'd0)) : (~g1_pop | (g1_count != 3'd0));
+  assign allow_ok = ~decide | (5'(decision[7:4]) < l0_row_allow);
+  assign out_need = (frame_last & decide & ~forced) ? (pair ? 2'd2 : 2'd1) : 2'd0;
+  assign out_ok = (out_reserved + 5'(out_need) <= 5'(OUT_DEPTH));
+  assign issue = frame_active & preload_done & (forced | (g0_ok & g1_ok & allow_ok & out_ok));
+  assign preload_step = frame_active & ~preload_done & (g1_count != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_active <= 1'b0;
+      frame_set <= 1'b0;
+      frame_index <= '0;
+      frame_first <= 1'b0;
+      frame_last <= 1'b0;
+      preload_words <= '0;
+      preload_done <= 1'b0;
+      slot <= '0;
+      forced <= 1'b0;
+    end else begin
+      if (l0_start & ~l0_busy) begin
+        frame_active <= 1'b1;
+        frame_set <= pass_set;
+        frame_index <= pass_frame;
+        frame_first <= pass_first;
+        frame_last <= pass_last;
+        preload_words <= '0;
+        preload_done <= 1'b0;
+        slot <= '0;
+        forced <= 1'b0;
+      end else begin
+        if (preload_step) begin
+          preload_words <= preload_words + 4'd1;
+          if (preload_words == 4'd7) begin
+            preload_done <= 1'b1;
+          end
+        end
+        if (issue) begin
+          slot <= slot + 9'd1;
+          forced <= pair;
+          if (slot == 9'(LAST_SLOT)) begin
+            frame_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_reserved <= '0;
+    end else begin
+      out_reserved <= out_reserved + (issue ? 5'(out_need) : 5'd0) - 5'(out_pop);
+    end
+  end
+
+  // G0 PREFETCH
+  logic [31:0] g0_head0;
+  logic [31:0] g0_head1;
+  logic [1:0]  g0_pop;
+  logic [47:0] quad;
+  logic        frame_start;
+
+  assign frame_start = l0_start & ~l0_busy;
+  assign g0_pop = (issue & feed) ? (slot[0] ? 2'd2 : 2'd1) : 2'd0;
+  assign quad = slot[0] ? {g0_head1, g0_head0[31:16]} : {g0_head1[15:0], g0_head0};
+
+  ffe_l0_prefetch u_prefetch (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (frame_start),
+    .pop         (g0_pop),
+    .head0       (g0_head0),
+    .head1       (g0_head1),
+    .count       (g0_count),
+    .fed_rows    (l0_fed_rows),
+    .ib_rd1_en   (ib_rd1_en),
+    .ib_rd1_addr (ib_rd1_addr),
+    .ib_rd1_data (ib_rd1_data),
+    .ib_rd0_en   (ib_rd0_en),
+    .ib_rd0_addr (ib_rd0_addr),
+    .ib_rd0_data (ib_rd0_data),
+    .ib_wr_busy  (ib_wr_busy)
+  );
+
+  // G1 WINDOW
+  logic [107:0] window;
+
+  ffe_l0_gauss u_gauss (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (frame_start),
+    .set           (pass_set),
+    .preload_step  (preload_step),
+    .slot_step     (issue & feed),
+    .slot_row      (slot[7:4]),
+    .slot_col      (slot[3:0]),
+    .count         (g1_count),
+    .window        (window),
+    .gauss_phase   (gauss_phase),
+    .gauss_rd_en   (gauss_rd_en),
+    .gauss_rd_addr (gauss_rd_addr),
+    .gauss_rd_data (gauss_rd_data)
+  );
+
+  // STAGE VALIDS AND SLOTS
+  logic [STAGES:1] stage_valid;
+  logic [8:0]      stage_slot [1:STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      for (int s = 1; s <= STAGES; s++) begin
+        stage_slot[s] <= '0;
+      end
+    end else begin
+      stage_valid <= {stage_valid[STAGES-1:1], issue};
+      stage_slot[1] <= slot;
+      for (int s = 2; s <= STAGES; s++) begin
+        stage_slot[s] <= stage_slot[s-1];
+      end
+    end
+  end
+
+  // LANE CLOCKS
+  logic       lane_enable;
+  logic [3:0] lane_clk;
+
+  assign lane_enable = frame_active | (|stage_valid);
+
+  for (genvar p = 0; p < 4; p++) begin : g_gate
+    ffe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[p])
+    );
+  end
+
+  // LANE REGISTERS
+  // Every pipeline register loads in every enabled cycle; the valid bits say which hold a slot.
+  // The lines shift only when their stage holds a slot.
+  logic [11:0] g0_pixel     [4][3];     // stages 1 to 3
+  logic [14:0] vertical     [4][3];     // stage 2
+  logic [11:0] expand       [4];        // stage 3
+  logic [13:0] coef         [4];        // stage 4
+  logic [13:0] coef_line    [4][LINE];
+  logic [13:0] coef_pipe    [4][6];     // stages 5 to 10
+  logic [17:0] part_low     [4][2];     // stage 5, new quad and quad above
+  logic [17:0] part_high    [4][2];
+  logic [12:0] part_sign    [4][2];
+  logic [23:0] square       [4][2];     // stage 6
+  logic [25:0] column_sum   [4];        // stage 7
+  logic [25:0] column_prev  [4];
+  logic [27:0] energy       [4];        // stage 8
+  logic [13:0] code         [4];        // stage 9
+  logic [27:0] read_data    [4];        // stored read, stage 8
+  logic [27:0] read_hold    [4];        // stored read, stage 9
+  logic [13:0] stored_line  [4][LINE];  // stored codes of phases 2 and 3, coefficients of all
+  logic [13:0] stored_coef  [4][LINE];
+  logic [13:0] stored_prev;             // phase 1 code of the previous slot
+  logic [13:0] new_line     [4][LINE];  // new codes of lanes 2 and 3
+  logic [13:0] new_prev;                // lane 1 code of the previous slot
+  logic [3:0]  greater;                 // stage 10
+  logic [3:0]  greater_line [LINE];
+  logic [13:0] write_code   [4];        // stage 10
+  logic [13:0] kept_coef    [4];        // stage 10
+
+  // Slot flags per stage
+  logic top_row;
+  logic bottom_row;
+  logic right_edge;
+
+  assign top_row = (stage_slot[6] < 9'd16);
+  assign bottom_row = (stage_slot[6] >= 9'd256);
+  assign right_edge = (stage_slot[7][3:0] == 4'd0);
+
+  for (genvar p = 0; p < 4; p++) begin : g_lane
+    localparam int ROW = p / 2;
+    localparam int COL = p % 2;
+
+    logic [11:0] tap [3][3];
+    logic [17:0] horizontal;
+    logic [17:0] rounded;
+    logic [11:0] magnitude [2];
+    logic [13:0] square_in [2];
+    logic [23:0] above_top;
+    logic [23:0] above_bottom;
+    logic [23:0] new_top;
+    logic [23:0] new_bottom;
+    logic [25:0] left;
+    logic [25:0] middle;
+    logic [25:0] right;
+    logic [27:0] gathered;
+
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 3; c++) begin
+          tap[r][c] = window[(3*r+c)*12 +: 12];
+        end
+      end
+    end
+
+    // Expand: rows 1, 6, 1 for even rows and 4, 4 for odd rows, then columns alike
+    assign horizontal = (COL == 0) ?
+        (18'(vertical[p][0]) + 18'(vertical[p][1]) * 18'd6 + 18'(vertical[p][2])) :
+        ((18'(vertical[p][1]) + 18'(vertical[p][2])) << 2);
+    assign rounded = horizontal + 18'd32;
+
+    // Squares from the ones' complement magnitude: x*x = m*m + s*(2m + 1)
+    assign square_in[0] = coef[p];
+    assign square_in[1] = coef_line[p][15];
+    assign magnitude[0] = square_in[0][11:0] ^ {12{square_in[0][13]}};
+    assign magnitude[1] = square_in[1][11:0] ^ {12{square_in[1][13]}};
+
+    // Column sums of three squares, clamped at the top and bottom rows
+    assign above_top = square[COL][1];
+    assign above_bottom = square[2+COL][1];
+    assign new_top = square[COL][0];
+    assign new_bottom = square[2+COL][0];
+
+    // Row sums of three column sums, clamped at the left and right columns
+    assign left = (COL == 0) ? column_prev[2*ROW] : (right_edge ? column_sum[2*ROW] : column_prev[2*ROW+1]);
+    assign middle = (COL == 0) ? column_prev[2*ROW+1] : column_sum[2*ROW];
+    assign right = (COL == 0) ? (right_edge ? column_prev[2*ROW+1] : column_sum[2*ROW]) : column_sum[2*ROW+1];
+    assign gathered = 28'(left) + 28'(middle) + 28'(right);
+
+    always_ff @(posedge lane_clk[p]) begin
+      // Stage 1 to 3: expand and G0
+      g0_pixel[p][0] <= quad[12*p +: 12];
+      g0_pixel[p][1] <= g0_pixel[p][0];
+      g0_pixel[p][2] <= g0_pixel[p][1];
+      for (int c = 0; c < 3; c++) begin
+        if (ROW == 0) begin
+          vertical[p][c] <= 15'(tap[0][c]) + 15'(tap[1][c]) * 15'd6 + 15'(tap[2][c]);
+        end else begin
+          vertical[p][c] <= (15'(tap[1][c]) + 15'(tap[2][c])) << 2;
+        end
+      end
+      expand[p] <= rounded[17:6];
+
+      // Stage 4: coefficient
+      coef[p] <= 14'(g0_pixel[p][2]) - 14'(expand[p]);
+
+      // Stage 5 and 6: squares of the new quad and the quad above
+      for (int q = 0; q < 2; q++) begin
+        part_low[p][q] <= 18'(magnitude[q]) * 18'(magnitude[q][5:0]);
+        part_high[p][q] <= 18'(magnitude[q]) * 18'(magnitude[q][11:6]);
+        part_sign[p][q] <= square_in[q][13] ? {magnitude[q], 1'b1} : 13'd0;
+        square[p][q] <= 24'(part_low[p][q]) + (24'(part_high[p][q]) << 6) + 24'(part_sign[p][q]);
+      end
+
+      // Stage 7: column sum of lane p's row half and column
+      if (ROW == 0) begin
+        column_sum[p] <= 26'(above_top) + 26'(above_bottom) + 26'(bottom_row ? above_bottom : new_top);
+      end else begin
+        column_sum[p] <= 26'(top_row ? new_top : above_bottom) + 26'(new_top) + 26'(new_bottom);
+      end
+
+      // Stage 8 and 9: energy and code
+      energy[p] <= gathered;
+      code[p] <= energy_code(energy[p]);
+
+      // Stored entry beside the macro, then a second register without logic
+      read_data[p] <= {bank_rd_data[32*p+14 +: 14], bank_rd_data[32*p +: 14]};
+      read_hold[p] <= read_data[p];
+
+      // New coefficient carried to the write
+      coef_pipe[p][0] <= coef_line[p][16];
+      for (int s = 1; s < 6; s++) begin
+        coef_pipe[p][s] <= coef_pipe[p][s-1];
+      end
+
+      // Lines
+      if (stage_valid[4]) begin
+        coef_line[p][0] <= coef[p];
+        for (int i = 1; i < LINE; i++) begin
+          coef_line[p][i] <= coef_line[p][i-1];
+        end
+      end
+      if (stage_valid[7]) begin
+        column_prev[p] <= column_sum[p];
+      end
+      if (stage_valid[9]) begin
+        stored_coef[p][0] <= read_hold[p][13:0];
+        stored_line[p][0] <= read_hold[p][27:14];
+        new_line[p][0] <= code[p];
+        for (int i = 1; i < LINE; i++) begin
+          stored_coef[p][i] <= stored_coef[p][i-1];
+          stored_line[p][i] <= stored_line[p][i-1];
+          new_line[p][i] <= new_line[p][i-1];
+        end
+      end
+      if (stage_valid[10]) begin
+        greater_line[0][p] <= greater[p];
+        for (int i = 1; i < LINE; i++) begin
+          greater_line[i][p] <= greater_line[i-1][p];
+        end
+      end
+
+      // Stage 10: comparison, write code and kept coefficient
+      kept_coef[p] <= stored_coef[p][16];
+    end
+  end
+
+  // COMPARE
+  // Lane p of a slot holds position (2R+1+p/2, 2C+1+p%2) of decision (R, C); its stored code was
+  // read 17, 16, 1 and 0 slots back for lanes 0 to 3.
+  logic [13:0] stored_code [4];
+
+  assign stored_code[0] = stored_line[3][16];
+  assign stored_code[1] = stored_line[2][15];
+  assign stored_code[2] = stored_prev;
+  assign stored_code[3] = read_hold[0][27:14];
+
+  always_ff @(posedge lane_clk[0]) begin
+    for (int p = 0; p < 4; p++) begin
+      greater[p] <= (code[p] > stored_code[p]);
+    end
+    write_code[0] <= new_line[3][16];
+    write_code[1] <= new_line[2][15];
+    write_code[2] <= new_prev;
+    write_code[3] <= code[0];
+    if (stage_valid[9]) begin
+      stored_prev <= read_hold[1][27:14];
+      new_prev <= code[1];
+    end
+  end
+
+  // VOTE
+  logic [3:0] window_bits [4];                 // greater bits of decision rows 2R-1 to 2R+2
+  logic [3:0] clamped [4];
+  logic [3:0] vote;
+  logic [7:0] vote_index;
+  logic [3:0] vote_row;
+  logic [3:0] vote_col;
+  logic       vote_decide;
+
+  assign vote_decide = (stage_slot[10] >= 9'(PRIME_SLOTS));
+  assign vote_index = 8'(stage_slot[10] - 9'(PRIME_SLOTS));
+  assign vote_row = vote_index[7:4];
+  assign vote_col = vote_index[3:0];
+
+  assign window_bits[0] = {greater_line[15][1], greater_line[15][0], greater_line[16][1], greater_line[16][0]};
+  assign window_bits[1] = {greater_line[15][3], greater_line[15][2], greater_line[16][3], greater_line[16][2]};
+  assign window_bits[2] = {greater[1], greater[0], greater_line[0][1], greater_line[0][0]};
+  assign window_bits[3] = {greater[3], greater[2], greater_line[0][3], greater_line[0][2]};
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      clamped[r] = window_bits[r];
+    end
+    if (vote_row == 4'd0) begin
+      clamped[0] = window_bits[1];
+    end
+    if (vote_row == 4'd15) begin
+      clamped[3] = window_bits[2];
+    end
+    for (int r = 0; r < 4; r++) begin
+      if (vote_col == 4'd0) begin
+        clamped[r][0] = clamped[r][1];
+      end
+      if (vote_col == 4'd15) begin
+        clamped[r][3] = clamped[r][2];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      vote[p] = (4'(clamped[p/2][p%2]) + 4'(clamped[p/2][p%2+1]) + 4'(clamped[p/2][p%2+2]) +
+                 4'(clamped[p/2+1][p%2]) + 4'(clamped[p/2+1][p%2+1]) + 4'(clamped[p/2+1][p%2+2]) +
+                 4'(clamped[p/2+2][p%2]) + 4'(clamped[p/2+2][p%2+1]) + 4'(clamped[p/2+2][p%2+2])) >= 4'd5;
+    end
+  end
+
+  // WRITE-BACK
+  logic [3:0] replace;
+  logic       write_slot;
+
+  assign replace = frame_first ? 4'b1111 : vote;
+  assign write_slot = stage_valid[10] & vote_decide;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_wr_en <= '0;
+      bank_wr_addr <= '0;
+    end else begin
+      bank_wr_en <= write_slot ? replace : 4'b0000;
+      bank_wr_addr <= {4{vote_index}};
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_write
+    always_ff @(posedge lane_clk[p]) begin
+      bank_wr_data[32*p +: 32] <= {frame_index, write_code[p], coef_pipe[p][5]};
+    end
+  end
+
+  // STORED READ
+  // The bottom slots read again the last entry of their window, which this frame has not written.
+  logic [8:0] read_slot;
+  logic [7:0] read_quad;
+
+  assign read_slot = stage_slot[5];
+
+  always_comb begin
+    if (read_slot < 9'd256) begin
+      read_quad = read_slot[7:0];
+    end else if (read_slot == 9'd256 || read_slot == 9'd272) begin
+      read_quad = 8'd255;
+    end else begin
+      read_quad = 8'd240 + 8'(read_slot - 9'd256);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_rd_en <= '0;
+      bank_rd_addr <= '0;
+    end else begin
+      bank_rd_en <= {4{stage_valid[5] & ~frame_first}};
+      bank_rd_addr <= {4{read_quad}};
+    end
+  end
+
+  // FINAL QUADS
+  logic [56:0] out_queue [OUT_DEPTH];
+  logic [3:0]  out_count;
+  logic        out_push;
+  logic [56:0] out_entry;
+  logic [55:0] final_value;
+
+  for (genvar p = 0; p < 4; p++) begin : g_final
+    assign final_value[14*p +: 14] = replace[p] ? coef_pipe[p][5] : kept_coef[p];
+  end
+
+  assign out_push = write_slot & frame_last;
+  assign out_entry = {(vote_index == 8'd0), final_value};
+  assign out_pop = final_valid & final_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_count <= '0;
+    end else begin
+      out_count <= out_count + 4'(out_push) - 4'(out_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      if (out_pop) begin
+        if (4'(i + 1) < out_count) begin
+          out_queue[i] <= out_queue[(i + 1) % OUT_DEPTH];
+        end else if (4'(i + 1) == out_count && out_push) begin
+          out_queue[i] <= out_entry;
+        end
+      end else if (4'(i) == out_count && out_push) begin
+        out_queue[i] <= out_entry;
+      end
+    end
+  end
+
+  assign final_valid = (out_count != 4'd0);
+  assign final_first = out_queue[0][56];
+  assign final_coef = out_queue[0][55:0];
+
+  // STATUS
+  assign l0_busy = frame_active | (|stage_valid) | final_valid;
+  assign l0_set = frame_set;
+
+  // READ-MODIFY-WRITE BOUND
+  // Each decision records the cycle of the last stored read of its window, and its write-back
+  // must follow within six cycles.
+  logic [7:0] check_cycle;
+  logic [7:0] check_last_read;
+  logic [7:0] check_last_quad;
+  logic [7:0] check_stamp [6];
+  logic [4:0] check_valid;
+  logic [7:0] check_decision;
+  logic       check_current;
+  logic       check_previous;
+
+  assign check_decision = 8'(stage_slot[6] - 9'(PRIME_SLOTS));
+
+  function automatic logic in_window(input logic [7:0] centre, input logic [7:0] quad_index);
+    logic [4:0] row_low;
+    logic [4:0] row_high;
+    logic [4:0] col_low;
+    logic [4:0] col_high;
+    row_low = (centre[7:4] == 4'd0) ? 5'd0 : 5'(centre[7:4]) - 5'd1;
+    row_high = (centre[7:4] == 4'd15) ? 5'd15 : 5'(centre[7:4]) + 5'd1;
+    col_low = (centre[3:0] == 4'd0) ? 5'd0 : 5'(centre[3:0]) - 5'd1;
+    col_high = (centre[3:0] == 4'd15) ? 5'd15 : 5'(centre[3:0]) + 5'd1;
+    in_window = (5'(quad_index[7:4]) >= row_low) & (5'(quad_index[7:4]) <= row_high) &
+                (5'(quad_index[3:0]) >= col_low) & (5'(quad_index[3:0]) <= col_high);
+  endfunction
+
+  assign check_current = in_window(check_decision, bank_rd_addr[7:0]);
+  assign check_previous = in_window(check_decision, check_last_quad);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_cycle <= '0;
+      check_last_read <= '0;
+      check_last_quad <= '0;
+      check_valid <= '0;
+      for (int i = 0; i < 6; i++) begin
+        check_stamp[i] <= '0;
+      end
+    end else begin
+      check_cycle <= check_cycle + 8'd1;
+      if (bank_rd_en[0]) begin
+        check_last_read <= check_cycle;
+        check_last_quad <= bank_rd_addr[7:0];
+      end
+      check_valid <= {check_valid[3:0], stage_valid[6] & (stage_slot[6] >= 9'(PRIME_SLOTS)) & bank_rd_en[0]};
+      check_stamp[0] <= check_current ? check_cycle : check_last_read;
+      for (int i = 1; i < 6; i++) begin
+        check_stamp[i] <= check_stamp[i-1];
+      end
+      if (stage_valid[6] & (stage_slot[6] >= 9'(PRIME_SLOTS)) & bank_rd_en[0]) begin
+        assert (check_current | check_previous);
+      end
+      if (check_valid[4]) begin
+        assert (8'(check_cycle - check_stamp[4]) <= 8'd6);
+      end
+    end
+  end
+
+endmodule
