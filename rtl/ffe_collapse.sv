@@ -92,16 +92,18 @@ module ffe_collapse (
   assign output_pop = out_valid & out_ready;
 
   // L12 READY
-  // L1 row r takes the slot of row r - 4, whose last reader is output quad row
-  // r - 3, so the row waits until the L0 stream of the same stack has passed that
-  // quad row. Rows 0 to 3 wait until the previous stack has left the L0 stream.
-  logic [3:0] l1_row_next;
-  logic [4:0] l0_row_reach;
+  // L1 position (r, x) goes to the slot of row r - 4, whose column x is read for
+  // the last time by output quad (r - 3, x) at the latest. The position waits
+  // until the L0 stream of the same stack has taken that quad, so the ring
+  // frees column by column. Rows 0 to 3 wait until the previous stack has left
+  // the L0 stream.
+  logic [7:0] l1_position_next;
+  logic [8:0] l0_reach;
   logic       l12_pipe_empty;
   logic       l12_ready_next;
 
-  assign l1_row_next = 4'((l12_index_next - 9'(L2_ENTRIES)) >> 4);
-  assign l0_row_reach = 5'(l0_count_next[7:4]) + 5'd2;
+  assign l1_position_next = 8'(l12_index_next - 9'(L2_ENTRIES));
+  assign l0_reach = 9'(l0_count_next) + 9'd47;
   assign l12_pipe_empty = ~l12_s0_valid & ~l12_s1_valid & ~l12_s2_valid & ~l12_s3_valid;
 
   always_comb begin
@@ -110,7 +112,7 @@ module ffe_collapse (
     end else if (l12_index_next < 9'(L2_ENTRIES)) begin
       l12_ready_next = 1'b1;
     end else begin
-      l12_ready_next = (l0_parity_next == l12_parity_next) & ((l1_row_next < 4'd4) | (l0_row_reach >= 5'(l1_row_next)));
+      l12_ready_next = (l0_parity_next == l12_parity_next) & ((l1_position_next < 8'd64) | (l0_reach >= 9'(l1_position_next)));
     end
   end
 
