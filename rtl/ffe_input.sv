@@ -65,7 +65,10 @@ module ffe_input (
   logic        flush_next;
   logic        padding_next;
   logic        held_next;
-  logic        row_ok_next;
+  logic        ready_if_quad;
+  logic        ready_if_drop;
+  logic        ready_if_idle;
+  logic        ready_next;
 
   logic        packer_enable;
   logic        packer_clk;
@@ -116,11 +119,35 @@ module ffe_input (
   assign padding_next = cut || (padding && !(pad_issue && quad_count == 8'd255));
   assign held_next = cut || (held_valid && !held_issue);
 
+  // READY FOR THE NEXT CYCLE
+  // Each outcome of the handshake has its own term, so the late in_valid and in_tile_start
+  // only steer the last mux. An odd quad is followed by the top word and a cut by padding.
+  assign ready_if_quad = !issue_index[0] && {1'b0, issue_index[7:4]} < row_limit[issue_set];
+  assign ready_if_drop = row_limit[!tile_set] != 5'd0;
+
   always_comb begin
-    if (tile_open_next) begin
-      row_ok_next = {1'b0, quad_count_next[7:4]} < row_limit[tile_set_next];
+    if (padding) begin
+      ready_if_idle = 1'b0;
+    end else if (held_valid) begin
+      ready_if_idle = held_issue;
+    end else if (tile_open) begin
+      ready_if_idle = pad_row_ok;
     end else begin
-      row_ok_next = row_limit[!tile_set_next] != 5'd0;
+      ready_if_idle = ready_if_drop;
+    end
+  end
+
+  always_comb begin
+    if (!accept) begin
+      ready_next = ready_if_idle;
+    end else if (accept_q) begin
+      ready_next = 1'b0;
+    end else if (tile_open) begin
+      ready_next = !in_tile_start && ready_if_quad;
+    end else if (in_tile_start) begin
+      ready_next = ready_if_quad;
+    end else begin
+      ready_next = ready_if_drop;
     end
   end
 
@@ -138,7 +165,7 @@ module ffe_input (
       held_valid <= 1'b0;
       held_last <= 1'b0;
     end else begin
-      ready_q <= !flush_next && !(accept && accept_q) && !padding_next && !held_next && row_ok_next;
+      ready_q <= ready_next;
       synced <= synced || (accept && in_tile_start);
       tile_open <= tile_open_next;
       quad_count <= quad_count_next;
@@ -196,6 +223,9 @@ module ffe_input (
       end
     end
   end
+
+  one_buffer: assert property (@(posedge clk) disable iff (!rst_n) ib_wr_en != 2'b11);
+  no_beat_while_padding: assert property (@(posedge clk) disable iff (!rst_n) !(accept && (padding || held_valid || flush_pending)));
 
   // PACKER
   // An even quad writes its low 32 bits at once, the odd quad of the pair writes the

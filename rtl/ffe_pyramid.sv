@@ -125,6 +125,8 @@ module ffe_pyramid (
     end
   end
 
+  word_spill_free: assert property (@(posedge clk) disable iff (!rst_n) !(spill_valid && g1_main_valid && g1_column[0]));
+
   // G2
   ffe_pyramid_reduce #(
     .COLUMNS    (16),

@@ -157,6 +157,8 @@ module ffe_pyramid_g1 (
     end
   end
 
+  spill_free: assert property (@(posedge clk) disable iff (!rst_n) !(spill_valid && row_load));
+
   // VERTICAL FILTER
   // The column sums rotate through a shift register, one column per update, so the head
   // always holds the column being updated.

@@ -160,6 +160,10 @@ module ffe_pyramid_reduce #(
     row_set <= sample_set;
   end
 
+  // Both rows at once only for the last pair
+  last_pair_only: assert property (@(posedge clk) disable iff (!rst_n)
+    !(row_even_valid && row_odd_valid) || row_pair == (INDEX_BITS-1)'(OUT_SIZE - 1));
+
   // VERTICAL FILTER
   // Rows come one at a time, except that the last two rows of a level come together.
   ffe_reduce_step #(
