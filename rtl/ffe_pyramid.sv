@@ -38,7 +38,8 @@ module ffe_pyramid (
   logic [11:0]  main_even_value;  // G1 (main_row, column - 1)
   logic [11:0]  edge_even_value;  // G1 (15, column - 1)
   logic         spill_valid;
-  logic [31:0]  spill_data;
+  logic [23:0]  spill_data;
+  logic [23:0]  word_data;
   logic [7:0]   spill_addr;
   logic         even_clk;
   logic         word_clk;
@@ -105,15 +106,17 @@ module ffe_pyramid (
 
   always_ff @(posedge word_clk) begin
     if (spill_valid) begin
-      gauss_wr_data <= spill_data;
+      word_data <= spill_data;
       gauss_wr_addr <= spill_addr;
     end else begin
-      gauss_wr_data <= {8'd0, g1_main_value, main_even_value};
+      word_data <= {g1_main_value, main_even_value};
       gauss_wr_addr <= {g1_set, g1_main_row, g1_column[3:1]};
     end
-    spill_data <= {8'd0, g1_edge_value, edge_even_value};
+    spill_data <= {g1_edge_value, edge_even_value};
     spill_addr <= {g1_set, 4'd15, g1_column[3:1]};
   end
+
+  assign gauss_wr_data = {8'd0, word_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
