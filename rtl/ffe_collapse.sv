@@ -194,22 +194,10 @@ module ffe_collapse (
     end
   end
 
-  // L12 INPUT STAGE
-  logic [8:0]  l12_s0_index;
-  logic        l12_s0_parity;
-  logic [13:0] l12_s0_coef;
-
-  always_ff @(posedge gated_clk) begin
-    if (l12_accept) begin
-      l12_s0_index <= l12_index;
-      l12_s0_parity <= l12_parity;
-      l12_s0_coef <= l12_final_coef;
-    end
-  end
-
-  // L12 WINDOW
+  // L12 POSITION
   // An L2 position reads G3', an L1 position G2'. The window centre is
-  // (y >> 1, x >> 1) and moves one column at each even x.
+  // (y >> 1, x >> 1) and moves one column at each even x. The rows and the
+  // fetched column are decoded ahead of the input register.
   logic       l12_level;
   logic [7:0] l12_position;
   logic [3:0] l12_y;
@@ -219,16 +207,9 @@ module ffe_collapse (
   logic [2:0] l12_last;
   logic [2:0] l12_rows [3];
   logic [2:0] l12_column;
-  logic [11:0] g2_column [8];
-  logic [11:0] g3_column [4];
-  logic [11:0] l12_new [3];
-  logic [11:0] l12_first [3];
-  logic [11:0] l12_window [3][3];
-  logic [9:0]  l12_s1_tag;             // parity, level, y, x
-  logic [13:0] l12_s1_coef;
 
-  assign l12_level = l12_s0_index >= 9'(L2_ENTRIES);
-  assign l12_position = l12_level ? 8'(l12_s0_index - 9'(L2_ENTRIES)) : 8'(l12_s0_index);
+  assign l12_level = l12_index >= 9'(L2_ENTRIES);
+  assign l12_position = l12_level ? 8'(l12_index - 9'(L2_ENTRIES)) : 8'(l12_index);
   assign l12_y = l12_level ? l12_position[7:4] : {1'b0, l12_position[5:3]};
   assign l12_x = l12_level ? l12_position[3:0] : {1'b0, l12_position[2:0]};
   assign l12_h = l12_y[3:1];
@@ -239,25 +220,55 @@ module ffe_collapse (
   assign l12_rows[2] = (l12_h == l12_last) ? l12_h : l12_h + 3'd1;
   assign l12_column = (l12_k == l12_last) ? l12_k : l12_k + 3'd1;
 
+  // L12 INPUT REGISTER
+  logic        l12_s0_parity;
+  logic        l12_s0_level;
+  logic [3:0]  l12_s0_y;
+  logic [3:0]  l12_s0_x;
+  logic [2:0]  l12_s0_rows [3];
+  logic [2:0]  l12_s0_column;
+  logic [13:0] l12_s0_coef;
+
+  always_ff @(posedge gated_clk) begin
+    if (l12_accept) begin
+      l12_s0_parity <= l12_parity;
+      l12_s0_level <= l12_level;
+      l12_s0_y <= l12_y;
+      l12_s0_x <= l12_x;
+      l12_s0_rows <= l12_rows;
+      l12_s0_column <= l12_column;
+      l12_s0_coef <= l12_final_coef;
+    end
+  end
+
+  // L12 WINDOW
+  logic [11:0] g2_column [8];
+  logic [11:0] g3_column [4];
+  logic [11:0] l12_new [3];
+  logic [11:0] l12_first [3];
+  logic [11:0] l12_window [3][3];
+  logic [9:0]  l12_s1_tag;             // parity, level, y, x
+  logic [13:0] l12_s1_coef;
+
   for (genvar r = 0; r < 8; r++) begin : g_g2_column
-    assign g2_column[r] = g2[r][l12_column];
+    assign g2_column[r] = g2[r][l12_s0_column];
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_g3_column
-    assign g3_column[r] = g3[r][l12_column[1:0]];
+    assign g3_column[r] = g3[r][l12_s0_column[1:0]];
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_l12_row
-    assign l12_new[i] = l12_level ? g2_column[l12_rows[i]] : g3_column[l12_rows[i][1:0]];
-    assign l12_first[i] = l12_level ? g2[l12_rows[i]][0] : g3[l12_rows[i][1:0]][0];
+    assign l12_new[i] = l12_s0_level ? g2_column[l12_s0_rows[i]] : g3_column[l12_s0_rows[i][1:0]];
+    assign l12_first[i] = l12_s0_level ? g2[l12_s0_rows[i]][0] : g3[l12_s0_rows[i][1:0]][0];
 
     always_ff @(posedge gated_clk) begin
       if (l12_s0_valid) begin
-        if (l12_x == 4'd0) begin
+        if (l12_s0_x == 4'd0) begin
           l12_window[i][0] <= l12_first[i];
           l12_window[i][1] <= l12_first[i];
           l12_window[i][2] <= l12_new[i];
-        end else if (!l12_x[0]) begin
+        end else if (!l12_s0_x[0]) begin
           l12_window[i][0] <= l12_window[i][1];
           l12_window[i][1] <= l12_window[i][2];
           l12_window[i][2] <= l12_new[i];
@@ -268,7 +279,7 @@ module ffe_collapse (
 
   always_ff @(posedge gated_clk) begin
     if (l12_s0_valid) begin
-      l12_s1_tag <= {l12_s0_parity, l12_level, l12_y, l12_x};
+      l12_s1_tag <= {l12_s0_parity, l12_s0_level, l12_s0_y, l12_s0_x};
       l12_s1_coef <= l12_s0_coef;
     end
   end
