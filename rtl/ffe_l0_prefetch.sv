@@ -39,6 +39,7 @@ module ffe_l0_prefetch (
   logic [5:0]        room;
   logic              want1;
   logic              want0;
+  logic              port0_taken;
 
   assign retry = ib_rd0_en & ib_wr_busy;
   assign base = retry ? ib_rd0_addr : next_word;
@@ -46,6 +47,7 @@ module ffe_l0_prefetch (
   assign room = 6'(DEPTH) - 6'(count) - 6'(pending);
   assign want1 = active & (base < 9'(TILE_WORDS)) & (room >= 6'd1);
   assign want0 = want1 & (base < 9'(TILE_WORDS - 1)) & (room >= 6'd2);
+  assign port0_taken = ib_rd0_en & ~ib_wr_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,11 +131,9 @@ module ffe_l0_prefetch (
   assign head1 = queue[1];
 
   // FED ROWS
-  logic       port0_taken;
   logic [1:0] confirmed;
   logic [4:0] row_words_sum;
 
-  assign port0_taken = ib_rd0_en & ~ib_wr_busy;
   assign confirmed = 2'(ib_rd1_en) + 2'(port0_taken);
   assign row_words_sum = row_words + 5'(confirmed);
 

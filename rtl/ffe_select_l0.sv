@@ -223,34 +223,21 @@ module ffe_select_l0
     );
   end
 
-  // LANE REGISTERS
-  // Every pipeline register loads in every enabled cycle; the valid bits say which hold a slot.
-  // The lines shift only when their stage holds a slot.
-  logic [11:0] g0_pixel     [4][3];     // stages 1 to 3
-  logic [14:0] vertical     [4][3];     // stage 2
-  logic [11:0] expand       [4];        // stage 3
-  logic [13:0] coef         [4];        // stage 4
-  logic [13:0] coef_line    [4][LINE];
-  logic [13:0] coef_pipe    [4][6];     // stages 5 to 10
-  logic [17:0] part_low     [4][2];     // stage 5, new quad and quad above
-  logic [17:0] part_high    [4][2];
-  logic [12:0] part_sign    [4][2];
-  logic [23:0] square       [4][2];     // stage 6
-  logic [25:0] column_sum   [4];        // stage 7
-  logic [25:0] column_prev  [4];
-  logic [27:0] energy       [4];        // stage 8
-  logic [13:0] code         [4];        // stage 9
-  logic [27:0] read_data    [4];        // stored read, stage 8
-  logic [27:0] read_hold    [4];        // stored read, stage 9
-  logic [13:0] stored_line  [4][LINE];  // stored codes of phases 2 and 3, coefficients of all
-  logic [13:0] stored_coef  [4][LINE];
-  logic [13:0] stored_prev;             // phase 1 code of the previous slot
-  logic [13:0] new_line     [4][LINE];  // new codes of lanes 2 and 3
-  logic [13:0] new_prev;                // lane 1 code of the previous slot
+  // LANES
+  // Lane p computes phase p of the fed quad and position (2R+1+p/2, 2C+1+p%2) of decision (R, C),
+  // and owns bank p. Every pipeline register loads in every enabled cycle and the valid bits say
+  // which hold a slot. The lines shift only when their stage holds a slot.
+  logic [23:0] square      [4][2];      // stage 6, new quad and quad above
+  logic [25:0] column_sum  [4];         // stage 7
+  logic [25:0] column_prev [4];
+  logic [13:0] stored_for  [4];         // stored code of phase p, delayed for lane 3-p
+  logic [13:0] new_for     [4];         // new code of lane p, delayed for bank 3-p
   logic [3:0]  greater;                 // stage 10
-  logic [3:0]  greater_line [LINE];
-  logic [13:0] write_code   [4];        // stage 10
-  logic [13:0] kept_coef    [4];        // stage 10
+  logic [3:0]  greater_prev;            // greater bits 1, 16 and 17 slots back
+  logic [3:0]  greater_up;
+  logic [3:0]  greater_corner;
+  logic [13:0] write_coef  [4];         // stage 10
+  logic [13:0] kept_coef   [4];
 
   // Slot flags per stage
   logic top_row;
@@ -264,6 +251,30 @@ module ffe_select_l0
   for (genvar p = 0; p < 4; p++) begin : g_lane
     localparam int ROW = p / 2;
     localparam int COL = p % 2;
+    localparam int DELAY = (p == 0) ? 0 : ((p == 1) ? 1 : 14 + p);
+
+    logic [11:0] pixel       [3];       // stages 1 to 3
+    logic [14:0] vertical    [3];       // stage 2
+    logic [11:0] expand;                // stage 3
+    logic [13:0] coef;                  // stage 4
+    logic [13:0] coef_line   [LINE];
+    logic [13:0] coef_pipe   [6];       // stages 5 to 10
+    logic [17:0] part_low    [2];       // stage 5
+    logic [17:0] part_high   [2];
+    logic [12:0] part_sign   [2];
+    logic [23:0] square_q    [2];
+    logic [25:0] column_q;
+    logic [25:0] column_prev_q;
+    logic [27:0] energy;                // stage 8
+    logic [13:0] code_q;
+    logic [27:0] read_data;             // stored read beside the macro
+    logic [27:0] read_hold;             // second register, no logic
+    logic [13:0] stored_coef [LINE];
+    logic        greater_q;
+    logic [LINE-1:0] greater_line;
+    logic [13:0] write_code;
+    logic [31:0] write_data;
+    logic [13:0] kept_coef_q;
 
     logic [11:0] tap [3][3];
     logic [17:0] horizontal;
@@ -289,13 +300,13 @@ module ffe_select_l0
 
     // Expand: rows 1, 6, 1 for even rows and 4, 4 for odd rows, then columns alike
     assign horizontal = (COL == 0) ?
-        (18'(vertical[p][0]) + 18'(vertical[p][1]) * 18'd6 + 18'(vertical[p][2])) :
-        ((18'(vertical[p][1]) + 18'(vertical[p][2])) << 2);
+        (18'(vertical[0]) + 18'(vertical[1]) * 18'd6 + 18'(vertical[2])) :
+        ((18'(vertical[1]) + 18'(vertical[2])) << 2);
     assign rounded = horizontal + 18'd32;
 
     // Squares from the ones' complement magnitude: x*x = m*m + s*(2m + 1)
-    assign square_in[0] = coef[p];
-    assign square_in[1] = coef_line[p][15];
+    assign square_in[0] = coef;
+    assign square_in[1] = coef_line[15];
     assign magnitude[0] = square_in[0][11:0] ^ {12{square_in[0][13]}};
     assign magnitude[1] = square_in[1][11:0] ^ {12{square_in[1][13]}};
 
@@ -312,105 +323,111 @@ module ffe_select_l0
     assign gathered = 28'(left) + 28'(middle) + 28'(right);
 
     always_ff @(posedge lane_clk[p]) begin
-      // Stage 1 to 3: expand and G0
-      g0_pixel[p][0] <= quad[12*p +: 12];
-      g0_pixel[p][1] <= g0_pixel[p][0];
-      g0_pixel[p][2] <= g0_pixel[p][1];
+      // Stages 1 to 3: expand and G0
+      pixel[0] <= quad[12*p +: 12];
+      pixel[1] <= pixel[0];
+      pixel[2] <= pixel[1];
       for (int c = 0; c < 3; c++) begin
         if (ROW == 0) begin
-          vertical[p][c] <= 15'(tap[0][c]) + 15'(tap[1][c]) * 15'd6 + 15'(tap[2][c]);
+          vertical[c] <= 15'(tap[0][c]) + 15'(tap[1][c]) * 15'd6 + 15'(tap[2][c]);
         end else begin
-          vertical[p][c] <= (15'(tap[1][c]) + 15'(tap[2][c])) << 2;
+          vertical[c] <= (15'(tap[1][c]) + 15'(tap[2][c])) << 2;
         end
       end
-      expand[p] <= rounded[17:6];
+      expand <= rounded[17:6];
 
       // Stage 4: coefficient
-      coef[p] <= 14'(g0_pixel[p][2]) - 14'(expand[p]);
+      coef <= 14'(pixel[2]) - 14'(expand);
 
-      // Stage 5 and 6: squares of the new quad and the quad above
+      // Stages 5 and 6: squares of the new quad and the quad above
       for (int q = 0; q < 2; q++) begin
-        part_low[p][q] <= 18'(magnitude[q]) * 18'(magnitude[q][5:0]);
-        part_high[p][q] <= 18'(magnitude[q]) * 18'(magnitude[q][11:6]);
-        part_sign[p][q] <= square_in[q][13] ? {magnitude[q], 1'b1} : 13'd0;
-        square[p][q] <= 24'(part_low[p][q]) + (24'(part_high[p][q]) << 6) + 24'(part_sign[p][q]);
+        part_low[q] <= 18'(magnitude[q]) * 18'(magnitude[q][5:0]);
+        part_high[q] <= 18'(magnitude[q]) * 18'(magnitude[q][11:6]);
+        part_sign[q] <= square_in[q][13] ? {magnitude[q], 1'b1} : 13'd0;
+        square_q[q] <= 24'(part_low[q]) + (24'(part_high[q]) << 6) + 24'(part_sign[q]);
       end
 
       // Stage 7: column sum of lane p's row half and column
       if (ROW == 0) begin
-        column_sum[p] <= 26'(above_top) + 26'(above_bottom) + 26'(bottom_row ? above_bottom : new_top);
+        column_q <= 26'(above_top) + 26'(above_bottom) + 26'(bottom_row ? above_bottom : new_top);
       end else begin
-        column_sum[p] <= 26'(top_row ? new_top : above_bottom) + 26'(new_top) + 26'(new_bottom);
+        column_q <= 26'(top_row ? new_top : above_bottom) + 26'(new_top) + 26'(new_bottom);
       end
 
-      // Stage 8 and 9: energy and code
-      energy[p] <= gathered;
-      code[p] <= energy_code(energy[p]);
+      // Stages 8 and 9: energy and code
+      energy <= gathered;
+      code_q <= energy_code(energy);
 
-      // Stored entry beside the macro, then a second register without logic
-      read_data[p] <= {bank_rd_data[32*p+14 +: 14], bank_rd_data[32*p +: 14]};
-      read_hold[p] <= read_data[p];
+      // Stored entry
+      read_data <= {bank_rd_data[32*p+14 +: 14], bank_rd_data[32*p +: 14]};
+      read_hold <= read_data;
 
-      // New coefficient carried to the write
-      coef_pipe[p][0] <= coef_line[p][16];
+      // Stage 10: comparison, write code and coefficients
+      greater_q <= (code_q > stored_for[3-p]);
+      write_code <= new_for[3-p];
+      kept_coef_q <= stored_coef[16];
+      coef_pipe[0] <= coef_line[16];
       for (int s = 1; s < 6; s++) begin
-        coef_pipe[p][s] <= coef_pipe[p][s-1];
+        coef_pipe[s] <= coef_pipe[s-1];
       end
 
       // Lines
       if (stage_valid[4]) begin
-        coef_line[p][0] <= coef[p];
+        coef_line[0] <= coef;
         for (int i = 1; i < LINE; i++) begin
-          coef_line[p][i] <= coef_line[p][i-1];
+          coef_line[i] <= coef_line[i-1];
         end
       end
       if (stage_valid[7]) begin
-        column_prev[p] <= column_sum[p];
+        column_prev_q <= column_q;
       end
       if (stage_valid[9]) begin
-        stored_coef[p][0] <= read_hold[p][13:0];
-        stored_line[p][0] <= read_hold[p][27:14];
-        new_line[p][0] <= code[p];
+        stored_coef[0] <= read_hold[13:0];
         for (int i = 1; i < LINE; i++) begin
-          stored_coef[p][i] <= stored_coef[p][i-1];
-          stored_line[p][i] <= stored_line[p][i-1];
-          new_line[p][i] <= new_line[p][i-1];
+          stored_coef[i] <= stored_coef[i-1];
         end
       end
       if (stage_valid[10]) begin
-        greater_line[0][p] <= greater[p];
-        for (int i = 1; i < LINE; i++) begin
-          greater_line[i][p] <= greater_line[i-1][p];
+        greater_line <= {greater_line[LINE-2:0], greater_q};
+      end
+
+      // Write data beside the bank
+      write_data <= {frame_index, write_code, coef_pipe[5]};
+    end
+
+    // Delayed stored and new codes
+    if (DELAY == 0) begin : g_direct
+      assign stored_for[p] = read_hold[27:14];
+      assign new_for[p] = code_q;
+    end else begin : g_delayed
+      logic [13:0] stored_delay [DELAY];
+      logic [13:0] new_delay [DELAY];
+
+      always_ff @(posedge lane_clk[p]) begin
+        if (stage_valid[9]) begin
+          stored_delay[0] <= read_hold[27:14];
+          new_delay[0] <= code_q;
+          for (int i = 1; i < DELAY; i++) begin
+            stored_delay[i] <= stored_delay[i-1];
+            new_delay[i] <= new_delay[i-1];
+          end
         end
       end
 
-      // Stage 10: comparison, write code and kept coefficient
-      kept_coef[p] <= stored_coef[p][16];
+      assign stored_for[p] = stored_delay[DELAY-1];
+      assign new_for[p] = new_delay[DELAY-1];
     end
-  end
 
-  // COMPARE
-  // Lane p of a slot holds position (2R+1+p/2, 2C+1+p%2) of decision (R, C); its stored code was
-  // read 17, 16, 1 and 0 slots back for lanes 0 to 3.
-  logic [13:0] stored_code [4];
-
-  assign stored_code[0] = stored_line[3][16];
-  assign stored_code[1] = stored_line[2][15];
-  assign stored_code[2] = stored_prev;
-  assign stored_code[3] = read_hold[0][27:14];
-
-  always_ff @(posedge lane_clk[0]) begin
-    for (int p = 0; p < 4; p++) begin
-      greater[p] <= (code[p] > stored_code[p]);
-    end
-    write_code[0] <= new_line[3][16];
-    write_code[1] <= new_line[2][15];
-    write_code[2] <= new_prev;
-    write_code[3] <= code[0];
-    if (stage_valid[9]) begin
-      stored_prev <= read_hold[1][27:14];
-      new_prev <= code[1];
-    end
+    assign square[p] = square_q;
+    assign column_sum[p] = column_q;
+    assign column_prev[p] = column_prev_q;
+    assign greater[p] = greater_q;
+    assign greater_prev[p] = greater_line[0];
+    assign greater_up[p] = greater_line[15];
+    assign greater_corner[p] = greater_line[16];
+    assign write_coef[p] = coef_pipe[5];
+    assign bank_wr_data[32*p +: 32] = write_data;
+    assign kept_coef[p] = kept_coef_q;
   end
 
   // VOTE
@@ -427,10 +444,10 @@ module ffe_select_l0
   assign vote_row = vote_index[7:4];
   assign vote_col = vote_index[3:0];
 
-  assign window_bits[0] = {greater_line[15][1], greater_line[15][0], greater_line[16][1], greater_line[16][0]};
-  assign window_bits[1] = {greater_line[15][3], greater_line[15][2], greater_line[16][3], greater_line[16][2]};
-  assign window_bits[2] = {greater[1], greater[0], greater_line[0][1], greater_line[0][0]};
-  assign window_bits[3] = {greater[3], greater[2], greater_line[0][3], greater_line[0][2]};
+  assign window_bits[0] = {greater_up[1], greater_up[0], greater_corner[1], greater_corner[0]};
+  assign window_bits[1] = {greater_up[3], greater_up[2], greater_corner[3], greater_corner[2]};
+  assign window_bits[2] = {greater[1], greater[0], greater_prev[1], greater_prev[0]};
+  assign window_bits[3] = {greater[3], greater[2], greater_prev[3], greater_prev[2]};
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -474,12 +491,6 @@ module ffe_select_l0
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_write
-    always_ff @(posedge lane_clk[p]) begin
-      bank_wr_data[32*p +: 32] <= {frame_index, write_code[p], coef_pipe[p][5]};
-    end
-  end
-
   // STORED READ
   // The bottom slots read again the last entry of their window, which this frame has not written.
   logic [8:0] read_slot;
@@ -515,7 +526,7 @@ module ffe_select_l0
   logic [55:0] final_value;
 
   for (genvar p = 0; p < 4; p++) begin : g_final
-    assign final_value[14*p +: 14] = replace[p] ? coef_pipe[p][5] : kept_coef[p];
+    assign final_value[14*p +: 14] = replace[p] ? write_coef[p] : kept_coef[p];
   end
 
   assign out_push = write_slot & frame_last;
