@@ -256,7 +256,10 @@ cycle   action
 
 The bound of the statement of work is 6 cycles. Stage 2 carries no logic in
 Rev A and is the stage that change order CO-1 fills. A stall is applied only
-ahead of the read, so an issued decision always completes in five cycles. An
+ahead of the read, so an issued decision always completes in five cycles. A
+right-edge decision has no read of its own, because the last entry of its window
+was read in the slot before it, so its count is 6. A stall must therefore never
+fall between those two slots. An
 assertion in each select unit checks, for every written entry, that the cycle
 count from the last stored read of its window to its write-back is at most 6.
 The schedule model reports the largest count.
@@ -280,18 +283,18 @@ safely:
   limit for each set).
 * Once the input unit has written quad row ``r + 1``, the pyramid writes G1 row
   ``r`` of the same set. select_l0 has then fed quad row ``r + 1`` and needs no
-  G1 row below ``r + 1``, and select_l12 has decided L1 row ``r + 2``, so it has
-  fed L1 row ``r + 4`` and needs no G1 row below it.
+  G1 row below ``r + 1``, and select_l12 has decided L1 row ``r + 1``, so it has
+  fed L1 row ``r + 3`` and needs no G1 row below it.
 * The pyramid writes G2 row ``t`` of a set after the input unit has written quad
-  row ``2t + 3``. By then select_l12 has decided L1 row ``2t + 4`` and no longer
+  row ``2t + 3``. By then select_l12 has decided L1 row ``2t + 3`` and no longer
   reads G2 row ``t``, whose last use is for L1 row ``2t + 2``.
 
 select_l0 reads G0 at 1.5 words a slot. Port 1 gives one word a cycle, and port
 0 of the same buffer gives the rest whenever the input unit is not writing that
 buffer. The input unit has priority. Near the end of a frame the next-but-one
 tile may already be writing the same buffer, so select_l0 keeps a prefetch FIFO
-of 24 words, filled while port 0 is free. The overlap is at most the last 30
-slots of select_l0, which need 15 words more than port 1 gives.
+of 24 words, filled while port 0 is free. The overlap is at most the last 33
+feed slots of select_l0, and the schedule model needs at least 19 words.
 
 Last frame and collapse
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,9 +307,13 @@ its feed when the collapse cannot take what its pipeline will produce.
 The collapse takes the residual mean when the last frame's pass 2 starts, forms
 G2' from the final L2 values, then G1' row by row from the final L1 values, and
 G0' quad by quad. Output quad row ``R`` needs G1' rows ``R - 1`` to ``R + 1``.
-The collapse keeps G3' (16), G2' (64) and a ring of three G1' rows, and
+The collapse keeps G3' (16), G2' (64) and a ring of four G1' rows, and
 accepts the final L2 values of the next stack only after it has formed the
-last G1' row of the current one.
+last G1' row of the current one. A ring of three rows would hold L1 row ``y``
+until output row ``y - 2`` has left, which stretches every L1 row to about 28
+cycles. The collapse also takes at least six final L0 quads ahead of its
+output (the five-cycle pipeline and one more), or select_l0 stalls in every
+row.
 
 Schedule and rates
 ~~~~~~~~~~~~~~~~~~
@@ -318,22 +325,24 @@ source always valid and the sink always ready.
 event                       cycle                      note
 ==========================  =========================  =================
 pass 1 ends, G3 ready       T + 24 at most
-L2 decided                  T + 24 + 82 + 5            select_l12
-L1 row ``r`` decided        T + 24 + 82 + 34 + 16r     plus 16 + 5
-                            + 21
+L2 decided                  T + 114                    select_l12
+L1 row ``r`` decided        T + 164 + 16r              select_l12
 L0 quad row ``R`` decided   after L1 row ``R + 1``     select_l0
-output quad row ``R``       about T + 170 + 16R        last frame only
-last output beat            about T + 430              limit T + 512
+output quad row ``R``       T + 188 + 16R              last frame only
+last output beat            T + 443                    limit T + 512
 next tile's first beat      T + 1 after frame ``F``    no stall
 ==========================  =========================  =================
 
-select_l12 occupies 377 cycles a frame, and select_l0 at most 283, so neither
-falls behind the input's 384. The next-but-one tile writes a set that select_l0
+select_l12 occupies 377 cycles a frame, so it never falls behind the input's
+384. select_l0 needs 273 slots but follows select_l12 and is busy 383 to 412
+cycles a frame, overlapping the next frame's start, which its own start rule
+allows. The next-but-one tile writes a set that select_l0
 is still reading only in the last quad rows, behind the row limit, so the input
 never waits in steady state. The tile interval is 384 cycles and the stack
-overhead (last output beat minus the stack's last input beat) is about 430
-cycles, against 512. The model (``model/``) reproduces this schedule and reports
-both figures and the largest read-modify-write count.
+overhead (last output beat minus the stack's last input beat) is 443 cycles,
+against 512. The schedule model (``model/ffe_schedule.py``) reproduces this
+schedule for stacks of 1, 2, 4 and 16 frames and gives these figures, a largest
+read-modify-write count of 6, and the prefetch depth above.
 
 ``LANES`` is 4: one quad, one coefficient per lane, each slot. With two lanes a
 quad would take two slots, select_l0 would need 546 slots a frame, and the tile

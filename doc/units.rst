@@ -92,9 +92,10 @@ signal                   dir  width  meaning
 select_l12, an accepted ``res_add`` of ``F`` and, for a last frame, ``mean_valid``.
 ``l0_start`` for ``F`` waits for ``l12_start`` of ``F`` and an idle select_l0.
 ``l0_row_allow`` is ``max(l12_rows_done - 1, 0)`` while select_l12 works on
-select_l0's frame, and 16 otherwise. ``row_limit[s]`` is 16 when no frame on set
-``s`` waits for select_l0, ``l0_fed_rows`` while select_l0 reads set ``s``, and
-0 while set ``s`` holds a frame that select_l0 has not started.
+select_l0's frame, and 16 otherwise. For the tile that the input unit writes
+next on set ``s``, frame ``g`` counted over all tiles, ``row_limit[s]`` refers to
+frame ``g - 2``: 16 when select_l0 has finished it (or there is none),
+``l0_fed_rows`` while select_l0 reads it, and 0 while it waits for select_l0.
 
 select_l12
 ----------
