@@ -56,8 +56,8 @@ module ffe_input (
   logic        issue_set;
   logic        issue_last;
   logic [47:0] issue_data;
-  logic        pad_row_ok;
-  logic        held_row_ok;
+  logic        next_row_ok;   // the row of quad_count may be written
+  logic        new_tile_ok;   // row 0 of the next set may be written
 
   logic        tile_open_next;
   logic [7:0]  quad_count_next;
@@ -66,7 +66,6 @@ module ffe_input (
   logic        padding_next;
   logic        held_next;
   logic        ready_if_quad;
-  logic        ready_if_drop;
   logic        ready_if_idle;
   logic        ready_next;
 
@@ -82,10 +81,10 @@ module ffe_input (
   assign port_issue = accept && (tile_open != in_tile_start);
 
   // PADDING AND HELD BEAT
-  assign pad_row_ok = {1'b0, quad_count[7:4]} < row_limit[tile_set];
-  assign held_row_ok = row_limit[!tile_set] != 5'd0;
-  assign pad_issue = padding && !flush_pending && pad_row_ok;
-  assign held_issue = held_valid && !padding && !flush_pending && held_row_ok && (stack_open || stack_accept);
+  assign next_row_ok = {1'b0, quad_count[7:4]} < row_limit[tile_set];
+  assign new_tile_ok = row_limit[!tile_set] != 5'd0;
+  assign pad_issue = padding && !flush_pending && next_row_ok;
+  assign held_issue = held_valid && !padding && !flush_pending && new_tile_ok && (stack_open || stack_accept);
 
   // ISSUED QUAD
   assign issue = port_issue || pad_issue || held_issue;
@@ -123,7 +122,6 @@ module ffe_input (
   // Each outcome of the handshake has its own term, so the late in_valid and in_tile_start
   // only steer the last mux. An odd quad is followed by the top word and a cut by padding.
   assign ready_if_quad = !issue_index[0] && {1'b0, issue_index[7:4]} < row_limit[issue_set];
-  assign ready_if_drop = row_limit[!tile_set] != 5'd0;
 
   always_comb begin
     if (padding) begin
@@ -131,9 +129,9 @@ module ffe_input (
     end else if (held_valid) begin
       ready_if_idle = held_issue;
     end else if (tile_open) begin
-      ready_if_idle = pad_row_ok;
+      ready_if_idle = next_row_ok;
     end else begin
-      ready_if_idle = ready_if_drop;
+      ready_if_idle = new_tile_ok;
     end
   end
 
@@ -147,7 +145,7 @@ module ffe_input (
     end else if (in_tile_start) begin
       ready_next = ready_if_quad;
     end else begin
-      ready_next = ready_if_drop;
+      ready_next = new_tile_ok;
     end
   end
 
