@@ -33,8 +33,8 @@ Findings
        a cycle after the tile and re-read by the collapse, the stack ended 525 to
        570 cycles after its last beat, against 512.
      - select_l12 decides L2 first and hands every final L1 and L2 value to the
-       collapse, which never reads ``u_fused_l12``. Output starts about 170
-       cycles after the last beat and ends near 430.
+       collapse, which never reads ``u_fused_l12``. In the schedule model output
+       starts 188 cycles after the last beat and ends 443 cycles after it.
      - Workload run, ``FIGURE stack_overhead_cycles`` at most 512; schedule
        model.
    * - 2
