@@ -239,14 +239,22 @@ module ffe_select_l0
   logic [13:0] write_coef  [4];         // stage 10
   logic [13:0] kept_coef   [4];
 
-  // Slot flags per stage
-  logic top_row;
-  logic bottom_row;
-  logic right_edge;
+  // Edge flags, decoded a stage ahead of their use
+  logic top_row;                        // stage 6
+  logic bottom_row;                     // stage 6
+  logic right_edge;                     // stage 7
 
-  assign top_row = (stage_slot[6] < 9'd16);
-  assign bottom_row = (stage_slot[6] >= 9'd256);
-  assign right_edge = (stage_slot[7][3:0] == 4'd0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_row <= 1'b0;
+      bottom_row <= 1'b0;
+      right_edge <= 1'b0;
+    end else begin
+      top_row <= (stage_slot[5] < 9'd16);
+      bottom_row <= (stage_slot[5] >= 9'd256);
+      right_edge <= (stage_slot[6][3:0] == 4'd0);
+    end
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
     localparam int ROW = p / 2;
