@@ -45,9 +45,10 @@ module ffe_select_l0
   localparam int LINE = 17;
   localparam int STAGES = 11;
 
-  // Only four lanes are built, one per quad phase.
-  always_ff @(posedge clk) begin
-    assert (LANES == 4);
+  // Only four lanes are built, one per quad phase. Any other value stops elaboration on the
+  // missing module below.
+  if (LANES != 4) begin : g_lanes_unsupported
+    ffe_select_l0_builds_four_lanes_only u_stop ();
   end
 
   // FRAME STATE
@@ -67,7 +68,7 @@ module ffe_select_l0
   logic [2:0]  g1_count;
   logic        feed;
   logic        decide;
-  logic [7:0]  decision;
+  logic [3:0]  decision_row;
   logic        pair;
   logic        g1_pop;
   logic        g0_ok;
@@ -81,12 +82,12 @@ module ffe_select_l0
 
   assign feed = (slot < 9'd256);
   assign decide = (slot >= 9'(PRIME_SLOTS));
-  assign decision = 8'(slot - 9'(PRIME_SLOTS));
+  assign decision_row = 4'((slot - 9'(PRIME_SLOTS)) >> 4);
   assign pair = (slot[3:0] == 4'd15) & (slot >= 9'd31) & (slot <= 9'd239);
   assign g1_pop = feed & (slot < 9'd240) & ((slot[3:0] == 4'd0) | (slot[0] & (slot[3:0] != 4'd15)));
   assign g0_ok = ~feed | (g0_count >= (pair ? 5'd4 : 5'd2));
   assign g1_ok = pair ? ((slot == 9'd239) | (g1_count != 3'd0)) : (~g1_pop | (g1_count != 3'd0));
-  assign allow_ok = ~decide | (5'(decision[7:4]) < l0_row_allow);
+  assign allow_ok = ~decide | (5'(decision_row) < l0_row_allow);
   assign out_need = (frame_last & decide & ~forced) ? (pair ? 2'd2 : 2'd1) : 2'd0;
   assign out_ok = (out_reserved + 5'(out_need) <= 5'(OUT_DEPTH));
   assign issue = frame_active & preload_done & (forced | (g0_ok & g1_ok & allow_ok & out_ok));
@@ -286,7 +287,6 @@ module ffe_select_l0
 
     logic [11:0] tap [3][3];
     logic [17:0] horizontal;
-    logic [17:0] rounded;
     logic [11:0] magnitude [2];
     logic [13:0] square_in [2];
     logic [23:0] above_top;
@@ -310,7 +310,6 @@ module ffe_select_l0
     assign horizontal = (COL == 0) ?
         (18'(vertical[0]) + 18'(vertical[1]) * 18'd6 + 18'(vertical[2])) :
         ((18'(vertical[1]) + 18'(vertical[2])) << 2);
-    assign rounded = horizontal + 18'd32;
 
     // Squares from the ones' complement magnitude: x*x = m*m + s*(2m + 1)
     assign square_in[0] = coef;
@@ -342,7 +341,7 @@ module ffe_select_l0
           vertical[c] <= (15'(tap[1][c]) + 15'(tap[2][c])) << 2;
         end
       end
-      expand <= rounded[17:6];
+      expand <= 12'((horizontal + 18'd32) >> 6);
 
       // Stage 4: coefficient
       coef <= 14'(pixel[2]) - 14'(expand);
@@ -564,7 +563,7 @@ module ffe_select_l0
   end
 
   assign final_valid = (out_count != 4'd0);
-  assign final_first = out_queue[0][56];
+  assign final_first = final_valid & out_queue[0][56];
   assign final_coef = out_queue[0][55:0];
 
   // STATUS
