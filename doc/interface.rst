@@ -74,7 +74,8 @@ beats after a core reset, before the       accepted and dropped, no flag
 first ``in_tile_start``
 a beat with ``in_tile_start`` low where a  accepted and dropped, ``DROPPED`` flag;
 tile would begin (after the 256th beat)    beats are dropped until a tile start
-``in_tile_start`` inside a tile            the beat is held (``in_ready`` low); the
+``in_tile_start`` inside a tile            the beat is accepted and held inside,
+                                           and ``in_ready`` stays low while the
                                            missing quads of the current tile are
                                            filled with pixels of value 0; that
                                            frame ends its stack with the
