@@ -1,0 +1,17 @@
+# Tool commands for the flow. Nothing outside this folder names them.
+
+THREADS ?= 8
+
+# Synthesis: gatesyn runs tools/synth.tcl, which reads its settings from the environment.
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Place and route: laypnr runs each stage script of flow/ and exits.
+PNR := laypnr
+PNR_RUN = $(PNR) -exit
+
+# Pictures: OpenROAD's renderer, without a display.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# Sign-off.
+SIGNOFF := signoff
