@@ -1,0 +1,80 @@
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/checks.tcl
+
+# RUN-TIME SRAM VIEWS
+# The Liberty copy carries the SDC's 0.5 ns slew limit on address and mask pins in place of the kit's
+# 0.04 ns, which no cell meets and which stops repair. The LEF copy gives each input pin a gate area,
+# which the kit's LEF lacks, so that antenna repair sees the nets into the macros.
+file mkdir $view_dir
+foreach master $sram_masters {
+    set lib [glob $kit/sky130_sram_macros/lib/${master}_TT_*.lib]
+    set text [read [set in [open $lib]]]
+    close $in
+    set out [open $view_dir/$master.lib w]
+    puts -nonewline $out [string map {"max_transition       : 0.04;" "max_transition       : 0.5;"} $text]
+    close $out
+
+    set lines {}
+    set in [open $kit/sky130_sram_macros/lef/$master.lef]
+    foreach line [split [read $in] \n] {
+        lappend lines $line
+        if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+            lappend lines "      ANTENNAGATEAREA 0.06 ;"
+        }
+    }
+    close $in
+    set out [open $view_dir/$master.lef w]
+    puts -nonewline $out [join $lines \n]
+    close $out
+}
+
+# NETLIST
+read_libraries
+read_verilog $netlist
+link_design mitre_ffe
+read_constraints $sdc
+set_thread_count $threads
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# Taps stand every 2 x tap_distance in each row, so they take a fixed share of the free rows.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+for {set i 0} {$i < 20} {incr i} {
+    set tap_area [expr {$tap_share * ($core_area - $macro_area)}]
+    set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+}
+set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set core_y_margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_y_margin}]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area $tap_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_y_margin [expr {$core_margin + $core_width}] [expr {$core_y_margin + $core_height}]]
+source $platform/make_tracks.tcl
+
+set report [open [stage_dir floorplan]/floorplan.rpt w]
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "tap_area_um2 [format %.1f $tap_area]"
+puts $report "core_um [format %.2f $core_width] [format %.2f $core_height]"
+puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
+close $report
+
+save_stage floorplan

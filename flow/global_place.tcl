@@ -1,0 +1,18 @@
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/checks.tcl
+load_stage pdn
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# FIRST PLACEMENT
+# A quick placement by wire length gives the flops the places by which the chains are stitched.
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $place_density
+global_connect
+check_constraints [stage_dir global_place]/check_setup.rpt
+check_supplies
+check_macros $channel_min
+save_stage global_place

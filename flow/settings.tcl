@@ -1,0 +1,83 @@
+# PATHS
+set flow_dir [file normalize [file dirname [info script]]]
+set root [file dirname $flow_dir]
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root/build/flow"}]
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# LIBRARIES
+# The SRAM views are run-time copies made by the floorplan stage, with the address and mask slew
+# limit and the antenna areas that the kit's views lack.
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set view_dir $build/views
+set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set netlist $build/synth/mitre_ffe.v
+set sdc $root/constraints/mitre_ffe.sdc
+
+# SITES AND LAYERS
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set signal_layers met1-met4
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+
+# FLOORPLAN
+set utilization 0.45
+set aspect 1.6
+set core_margin 10.12
+
+# MACROS
+set channel_min 60.0
+set halo 5.0
+set macro_grid 6.9
+set macro_grid_offset 0.8
+set clock_reach 2600.0
+
+# PLACEMENT
+set place_density 0.60
+set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dl*}
+
+# SCAN
+set scan_chains 8
+
+proc stage_dir {name} {
+    set dir $::build/$name
+    file mkdir $dir
+    return $dir
+}
+
+proc read_libraries {{with_lef 1}} {
+    if {$with_lef} {
+        read_lef $::tech_lef
+        read_lef $::cell_lef
+        foreach master $::sram_masters { read_lef $::view_dir/$master.lef }
+    }
+    read_liberty $::slow_lib
+    foreach master $::sram_masters { read_liberty $::view_dir/$master.lib }
+}
+
+proc load_stage {name} {
+    read_db $::build/$name/$name.odb
+    read_libraries 0
+    read_constraints $::sdc
+    source $::platform/setRC.tcl
+    set_thread_count $::threads
+}
+
+proc save_stage {name} {
+    write_db [stage_dir $name]/$name.odb
+}
+
+proc sram_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::sram_masters} { lappend found $inst }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
