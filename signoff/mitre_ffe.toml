@@ -1,0 +1,59 @@
+include = "signoff/mitre_ffe.limits.toml"
+design = "design.json"
+
+# MODES
+# One SDC serves both modes: SIGNOFF_MODE picks the periods, port budgets and case analysis.
+[[mode]]
+name = "func"
+sdc = ["constraints/mitre_ffe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mitre_ffe.sdc"]
+
+[files]
+synth = "build/flow/synth/mitre_ffe.v"
+def = "build/flow/report/placed.def"
+gds = "build/flow/final/mitre_ffe.gds"
+
+# MACROS
+# The flow places the SRAMs from run-time copies of the kit's LEFs that add antenna gate areas.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the kit's 0.04 ns limit on SRAM address and mask pins is met by no cell; their setup and hold tables are flat over the whole slew range, so they are held to the SDC's 0.5 ns, the library's default for the macro's other inputs"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through ffe_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so that scan controls both resets"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to ring_clk"
