@@ -83,7 +83,6 @@ module ffe_collapse (
   assign l12_accept = l12_final_valid & l12_final_ready;
   assign l12_index_next = ~l12_accept ? l12_index : (l12_index == 9'(L12_ENTRIES - 1)) ? 9'd0 : l12_index + 9'd1;
   assign l12_parity_next = l12_parity ^ (l12_accept & (l12_index == 9'(L12_ENTRIES - 1)));
-  assign mean_take = l12_accept & (l12_index == 9'd0);
 
   assign l0_accept = l0_final_valid & l0_final_ready;
   assign l0_count_next = l0_count + 8'(l0_accept);
@@ -139,6 +138,7 @@ module ffe_collapse (
       l12_index <= 9'd0;
       l12_parity <= 1'b0;
       l12_final_ready <= 1'b0;
+      mean_take <= 1'b0;
       l12_s0_valid <= 1'b0;
       l12_s1_valid <= 1'b0;
       l12_s2_valid <= 1'b0;
@@ -156,6 +156,7 @@ module ffe_collapse (
       l12_index <= l12_index_next;
       l12_parity <= l12_parity_next;
       l12_final_ready <= l12_ready_next;
+      mean_take <= l12_accept & (l12_index == 9'd0);
       l12_s0_valid <= l12_accept;
       l12_s1_valid <= l12_s0_valid;
       l12_s2_valid <= l12_s1_valid;
@@ -184,8 +185,10 @@ module ffe_collapse (
   end
 
   // RESIDUAL MEAN
+  // G3' follows the held mean while the stack's first L2 entry is awaited, so
+  // the copy is complete at its accept and mean_take can leave a register.
   always_ff @(posedge gated_clk) begin
-    if (mean_take) begin
+    if (mean_valid & (l12_index == 9'd0)) begin
       for (int y = 0; y < 4; y++) begin
         for (int x = 0; x < 4; x++) begin
           g3[y][x] <= mean_data[12*(4*y+x) +: 12];

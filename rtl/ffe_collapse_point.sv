@@ -13,7 +13,7 @@ module ffe_collapse_point (
   logic [13:0] vertical_coef;
   logic        vertical_column_odd;
 
-  for (genvar j = 0; j < 3; j++) begin : g_column
+  for (genvar j = 0; j < 3; j++) begin : g_vertical
     logic [14:0] top;
     logic [14:0] middle;
     logic [14:0] bottom;
@@ -36,28 +36,32 @@ module ffe_collapse_point (
     vertical_column_odd <= column_odd;
   end
 
-  // HORIZONTAL TAPS AND ROUNDING
-  logic [17:0] left;
-  logic [17:0] center;
-  logic [17:0] right;
-  logic [17:0] total;
-  logic [11:0] expanded;
-  logic [13:0] expanded_coef;
+  // HORIZONTAL PARTS
+  // The coefficient enters as 64 * coef beside the rounding constant, so that
+  // (sum + 32) >> 6 + coef is taken in one shift of the final sum.
+  logic [17:0]        outer;
+  logic signed [20:0] inner;
+  logic [17:0]        left;
+  logic [17:0]        center;
+  logic [17:0]        right;
+  logic signed [20:0] scaled_coef;
+  logic signed [20:0] center_term;
 
   assign left = 18'(vertical[0]);
   assign center = 18'(vertical[1]);
   assign right = 18'(vertical[2]);
-  assign total = vertical_column_odd ? ((center + right) << 2) + 18'd32 : left + right + (center << 2) + (center << 1) + 18'd32;
+  assign scaled_coef = {{1{vertical_coef[13]}}, vertical_coef, 6'd32};
+  assign center_term = vertical_column_odd ? 21'sd0 : $signed({3'b000, (center << 2) + (center << 1)});
 
   always_ff @(posedge clk) begin
-    expanded <= total[17:6];
-    expanded_coef <= vertical_coef;
+    outer <= vertical_column_odd ? (center + right) << 2 : left + right;
+    inner <= center_term + scaled_coef;
   end
 
-  // COEFFICIENT AND CLAMP
-  logic signed [14:0] sum;
+  // SUM AND CLAMP
+  logic signed [20:0] sum;
 
-  assign sum = $signed({expanded_coef[13], expanded_coef}) + $signed({3'b000, expanded});
-  assign pixel = sum[14] ? 12'd0 : (sum[13:12] != 2'b00) ? 12'd4095 : sum[11:0];
+  assign sum = $signed({3'b000, outer}) + inner;
+  assign pixel = sum[20] ? 12'd0 : (sum[19:18] != 2'b00) ? 12'd4095 : sum[17:6];
 
 endmodule

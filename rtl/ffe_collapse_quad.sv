@@ -9,10 +9,10 @@ module ffe_collapse_quad (
   // VERTICAL TAPS
   // Even output rows take 1-6-1 over rows -1, 0, 1, odd rows take 4-4 over rows 0, 1.
   logic [14:0] vertical_even [3];
-  logic [14:0] vertical_odd [3];
+  logic [12:0] vertical_odd [3];       // a quarter of the odd-row sum
   logic [55:0] vertical_coef;
 
-  for (genvar j = 0; j < 3; j++) begin : g_column
+  for (genvar j = 0; j < 3; j++) begin : g_vertical
     logic [14:0] top;
     logic [14:0] middle;
     logic [14:0] bottom;
@@ -23,7 +23,7 @@ module ffe_collapse_quad (
 
     always_ff @(posedge clk) begin
       vertical_even[j] <= top + bottom + (middle << 2) + (middle << 1);
-      vertical_odd[j] <= (middle + bottom) << 2;
+      vertical_odd[j] <= 13'(middle + bottom);
     end
   end
 
@@ -31,44 +31,49 @@ module ffe_collapse_quad (
     vertical_coef <= coef;
   end
 
-  // HORIZONTAL TAPS AND ROUNDING
-  logic [11:0] expanded [4];
-  logic [55:0] expanded_coef;
+  // HORIZONTAL PARTS
+  // Each coefficient enters as 64 * coef beside the rounding constant, so that
+  // (sum + 32) >> 6 + coef is taken in one shift of the final sum.
+  logic [17:0]        outer [4];
+  logic signed [20:0] inner [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_phase
-    logic [17:0] center;
-    logic [17:0] right;
-    logic [17:0] total;
+    logic [17:0] vertical [3];
+    logic [13:0] value;
 
-    assign center = 18'(q >= 2 ? vertical_odd[1] : vertical_even[1]);
-    assign right = 18'(q >= 2 ? vertical_odd[2] : vertical_even[2]);
-
-    if (q % 2 == 1) begin : g_odd
-      assign total = ((center + right) << 2) + 18'd32;
-    end else begin : g_even
-      logic [17:0] left;
-
-      assign left = 18'(q >= 2 ? vertical_odd[0] : vertical_even[0]);
-      assign total = left + right + (center << 2) + (center << 1) + 18'd32;
+    for (genvar j = 0; j < 3; j++) begin : g_column
+      if (q >= 2) begin : g_odd_row
+        assign vertical[j] = 18'(vertical_odd[j]) << 2;
+      end else begin : g_even_row
+        assign vertical[j] = 18'(vertical_even[j]);
+      end
     end
 
-    always_ff @(posedge clk) begin
-      expanded[q] <= total[17:6];
+    assign value = vertical_coef[14*q +: 14];
+
+    if (q % 2 == 1) begin : g_odd_column
+      logic [13:0] held_coef;
+
+      always_ff @(posedge clk) begin
+        outer[q] <= (vertical[1] + vertical[2]) << 2;
+        held_coef <= value;
+      end
+
+      assign inner[q] = {held_coef[13], held_coef, 6'd32};
+    end else begin : g_even_column
+      always_ff @(posedge clk) begin
+        outer[q] <= vertical[0] + vertical[2];
+        inner[q] <= $signed({3'b000, (vertical[1] << 2) + (vertical[1] << 1)}) + $signed({value[13], value, 6'd32});
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    expanded_coef <= vertical_coef;
-  end
-
-  // COEFFICIENTS AND CLAMP
+  // SUMS AND CLAMP
   for (genvar q = 0; q < 4; q++) begin : g_clamp
-    logic [13:0]        value;
-    logic signed [14:0] sum;
+    logic signed [20:0] sum;
 
-    assign value = expanded_coef[14*q +: 14];
-    assign sum = $signed({value[13], value}) + $signed({3'b000, expanded[q]});
-    assign pixels[12*q +: 12] = sum[14] ? 12'd0 : (sum[13:12] != 2'b00) ? 12'd4095 : sum[11:0];
+    assign sum = $signed({3'b000, outer[q]}) + inner[q];
+    assign pixels[12*q +: 12] = sum[20] ? 12'd0 : (sum[19:18] != 2'b00) ? 12'd4095 : sum[17:6];
   end
 
 endmodule

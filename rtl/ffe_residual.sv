@@ -19,8 +19,9 @@ module ffe_residual (
   localparam int PIXELS = 16;
   localparam int SUM_BITS = 16;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    ADD,
     ROUND,
     DIVIDE,
     HOLD
@@ -30,6 +31,9 @@ module ffe_residual (
   state_t     state;
   logic [3:0] step;
   logic [4:0] divisor;
+  logic       add_set;
+  logic       add_first;
+  logic       add_last;
   logic       add_accept;
   logic       mean_load;
   logic       gate_enable;
@@ -42,7 +46,9 @@ module ffe_residual (
 
   assign add_accept = res_add & res_ready;
   assign mean_load = (state == HOLD) & (~mean_valid | mean_take);
-  assign g3_selected = res_set ? g3_bank1 : g3_bank0;
+  // The G3 bank is read in the cycle after the accept, from the request
+  // registers. The pyramid writes that set again only two frames later.
+  assign g3_selected = add_set ? g3_bank1 : g3_bank0;
 
   // STATE MACHINE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,15 +56,31 @@ module ffe_residual (
       state <= IDLE;
       step <= 4'd0;
       divisor <= 5'd1;
+      add_set <= 1'b0;
+      add_first <= 1'b0;
+      add_last <= 1'b0;
       res_ready <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           res_ready <= 1'b1;
-          if (add_accept & res_last) begin
-            state <= ROUND;
-            divisor <= res_count;
+          if (add_accept) begin
+            state <= ADD;
+            add_set <= res_set;
+            add_first <= res_first;
+            add_last <= res_last;
             res_ready <= 1'b0;
+          end
+          if (add_accept & res_last) begin
+            divisor <= res_count;
+          end
+        end
+        ADD: begin
+          if (add_last) begin
+            state <= ROUND;
+          end else begin
+            state <= IDLE;
+            res_ready <= 1'b1;
           end
         end
         ROUND: begin
@@ -71,11 +93,14 @@ module ffe_residual (
             state <= HOLD;
           end
         end
-        default: begin
+        HOLD: begin
           if (mean_load) begin
             state <= IDLE;
             res_ready <= 1'b1;
           end
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -119,7 +144,7 @@ module ffe_residual (
     logic                fits;
     logic [3:0]          difference;
 
-    assign base = (state == IDLE) & res_first ? '0 : sum[p];
+    assign base = add_first & (state == ADD) ? '0 : sum[p];
     assign operand = (state == ROUND) ? SUM_BITS'(divisor[4:1]) : SUM_BITS'(g3_selected[12*p +: 12]);
     assign trial = {remainder[p], sum[p][SUM_BITS-1]};
     assign fits = trial >= divisor;
@@ -127,10 +152,8 @@ module ffe_residual (
 
     always_ff @(posedge gated_clk) begin
       case (state)
-        IDLE: begin
-          if (add_accept) begin
-            sum[p] <= base + operand;
-          end
+        ADD: begin
+          sum[p] <= base + operand;
         end
         ROUND: begin
           sum[p] <= base + operand;
@@ -140,10 +163,12 @@ module ffe_residual (
           sum[p] <= {sum[p][SUM_BITS-2:0], fits};
           remainder[p] <= fits ? difference : trial[3:0];
         end
-        default: begin
+        HOLD: begin
           if (mean_load) begin
             mean_data[12*p +: 12] <= sum[p][11:0];
           end
+        end
+        default: begin
         end
       endcase
     end
