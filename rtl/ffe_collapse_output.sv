@@ -49,7 +49,8 @@ module ffe_collapse_output (
   end
 
   // HEAD REGISTER
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // The port register carries a reset, so it stays on the free-running clock.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= 48'd0;
       out_tile_start <= 1'b0;
