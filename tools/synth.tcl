@@ -1,6 +1,5 @@
 set root [file normalize [file dirname [info script]]/..]
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
-set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
 set file_list $::env(SYNTH_FILE_LIST)
 set out_dir $::env(SYNTH_DIR)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
@@ -36,7 +35,12 @@ foreach line [split [read [open $file_list]] \n] {
     set line [string trim $line]
     if {$line ne "" && ![string match #* $line]} { lappend files [file join $root $line] }
 }
-read_rtl -top mitre_ffe -parameter LANES=$lanes {*}$files
+# A LANES value from the environment overrides the top's parameter; empty keeps the RTL's own.
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    read_rtl -top mitre_ffe -parameter LANES=$::env(LANES) {*}$files
+} else {
+    read_rtl -top mitre_ffe {*}$files
+}
 link_design mitre_ffe
 
 # CONSTRAINTS
