@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 BUILD := build/flow
-LANES ?= 4
+# LANES overrides the top's parameter of that name; empty keeps the RTL's value.
+LANES ?=
 export THREADS LANES
 
 # RTL files come from design.json unless RTL_FILES is given.

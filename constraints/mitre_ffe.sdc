@@ -103,9 +103,12 @@ if {$mode eq "func"} {
     set_case_analysis 0 $scan_inputs
 } else {
     if {$mode eq "flow"} {
-        set scan_inputs [concat $scan_inputs [get_ports {scan_en test_mode}]]
         set ring $core
         set ring_period $clk_period
+
+        # Both test inputs are static in each sign-off mode. The flow still times them, from the
+        # start of the period, so that their buffer trees are built and repaired.
+        set_input_delay {*}$core 0.0 [get_ports {scan_en test_mode}]
     }
     set_input_delay {*}$core -max [expr {0.4 * $clk_period}] $scan_inputs
     set_input_delay {*}$core -min 0.0 $scan_inputs

@@ -114,8 +114,8 @@ foreach net [$block getNets] {
 # SCAN CHAINS
 # Each chain runs from scan_in[k] through scan data pins to scan_out[k]. A chain changes clock only
 # through a lockup latch, all chains are within two flops of each other (a synchronizer's two stages
-# stay together), and none ends on a flop whose
-# only other load is the data pin of the next stage of a synchronizer.
+# stay together), and none ends on a synchronizer's first stage.
+
 # Loads of a net, seen through the buffers and inverters that repair and port buffering put on it,
 # and through the gate that holds each scan output low in functional mode.
 proc pass_through {inst} {
@@ -185,12 +185,7 @@ for {set k 0} {$k < 8} {incr k} {
         set net [[$inst findITerm Q] getNet]
     }
     if {$net eq "NULL" || ![reaches $net $scan_out_net]} { fault "chain $k does not reach scan_out\[$k\]" }
-    if {$last ne ""} {
-        set others [lsearch -all -inline -not [lmap iterm [load_pins [[$last findITerm Q] getNet]] {expr {[[$iterm getMTerm] getName] eq "SCD" ? "" : $iterm}}] ""]
-        if {[llength $others] == 1 && [[[lindex $others 0] getMTerm] getName] eq "D"} {
-            fault "chain $k ends on [$last getName], which feeds only [[[lindex $others 0] getInst] getName]"
-        }
-    }
+    if {$last ne "" && [is_first_stage $last]} { fault "chain $k ends on [$last getName], a synchronizer's first stage" }
     lappend lengths $length
 }
 set scan_flops 0

@@ -122,3 +122,29 @@ proc clock_pin_of {inst} {
     }
     error "[$inst getName] has no clock pin"
 }
+
+# The cell or port that drives a net, seen back through buffers and inverters.
+proc source_of {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return port }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|bufbuf|inv|clkinv)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# A synchronizer's first stage: its data comes from a port, a tie cell or a flop on another clock.
+proc is_first_stage {inst} {
+    set source [source_of [[$inst findITerm D] getNet]]
+    if {$source eq "port"} { return 1 }
+    if {$source eq ""} { return 0 }
+    if {[string match *conb* [[$source getMaster] getName]]} { return 1 }
+    set clock [$source findITerm CLK]
+    if {$clock eq "NULL"} { set clock [$source findITerm CLK_N] }
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
+    expr {[clock_root [$clock getNet]] ne [clock_root [[clock_pin_of $inst] getNet]]}
+}

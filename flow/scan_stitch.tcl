@@ -1,9 +1,8 @@
 # SCAN STITCHING
 # Chains are stitched by place after a first global placement. Flops of the main clock fill equal strips
 # from west to east, each walked in bands from south to north. The flops of any other clock end the
-# chain whose strip lies nearest them, behind a lockup latch. A flop whose output feeds only the next
-# flop's data pin, such as a synchronizer's first stage, stays next to it, so that no chain ends on it
-# and its output gains no other load.
+# chain whose strip lies nearest them, behind a lockup latch. A synchronizer's first stage stays next
+# to its second, so that no chain ends on it and its output gains no other load.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +22,7 @@ foreach inst [$block getInsts] {
     dict set domain_of $inst $domain
 }
 
-# Units: runs of flops in which each output feeds only the next flop's data pin.
+# Units: a synchronizer's first stage and the flop that its output alone feeds stay together.
 set next_of {}
 set has_previous {}
 foreach inst [dict keys $domain_of] {
@@ -37,6 +36,7 @@ foreach inst [dict keys $domain_of] {
     set target [$load getInst]
     if {[[$load getMTerm] getName] ne "D" || ![dict exists $domain_of $target]} continue
     if {[dict get $domain_of $target] ne [dict get $domain_of $inst] || $target eq $inst} continue
+    if {![is_first_stage $inst]} continue
     dict set next_of $inst $target
     dict set has_previous $target 1
 }
@@ -192,9 +192,12 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             }
         }
     }
-    # The scan output is gated by scan_en, so that it stays low in functional mode as in the RTL.
+    # The scan output is gated by scan_en, so that it stays low in functional mode as in the RTL. The
+    # gate stands at the pin, where scan_en also enters.
     set gate [odb::dbInst_create $block $scan_gate_master "scan_out_gate_$k"]
-    $gate setLocation {*}[$previous getLocation]
+    set pin [[lindex [$scan_out getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $gate setLocation [expr {max([$core xMin], min([$core xMax], [$pin xMin]))}] [expr {max([$core yMin], min([$core yMax], [$pin yMin]))}]
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
