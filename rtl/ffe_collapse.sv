@@ -29,7 +29,7 @@ module ffe_collapse (
   output logic         out_tile_start
 );
 
-  localparam int CREDITS = 6;          // quads between the L0 accept and the output port
+  localparam int CREDITS = 5;          // quads between the L0 accept and the output port
   localparam int L12_ENTRIES = 320;
   localparam int L2_ENTRIES = 64;
 
@@ -116,7 +116,8 @@ module ffe_collapse (
   end
 
   // L0 READY
-  // Quad row R reads G1' rows up to R + 1, and an accept needs a free place in the output queue.
+  // Quad row R reads G1' rows up to R + 1, and an accept needs a free place in
+  // the output queue, counting the beat that leaves in this cycle.
   logic [3:0] l0_row_next;
   logic [4:0] rows_needed;
   logic       l0_ready_next;
@@ -124,7 +125,7 @@ module ffe_collapse (
   assign l0_row_next = l0_count_next[7:4];
   assign rows_needed = (l0_row_next == 4'd15) ? 5'd16 : 5'(l0_row_next) + 5'd2;
   assign l0_ready_next = (formed_parity_next == l0_parity_next) & (rows_formed_next >= rows_needed)
-                       & (credit_used + 3'(l0_accept) < 3'(CREDITS));
+                       & (credit_used + 3'(l0_accept) - 3'(output_pop) < 3'(CREDITS));
 
   // CONTROL REGISTERS
   logic [9:0] l12_s3_tag;

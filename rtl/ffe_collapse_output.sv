@@ -11,7 +11,7 @@ module ffe_collapse_output (
   output logic        out_tile_start
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 4;
 
   logic [48:0] memory [DEPTH];
   logic [2:0]  read_pointer;
