@@ -12,16 +12,17 @@ module ffe_collapse_output (
 );
 
   localparam int DEPTH = 4;
+  localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [48:0] memory [DEPTH];
-  logic [2:0]  read_pointer;
-  logic [2:0]  write_pointer;
-  logic [2:0]  count;
-  logic        pop;
-  logic        head_free;
-  logic        load_write;
-  logic        load_memory;
-  logic        write_memory;
+  logic [48:0]             memory [DEPTH];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [2:0]              count;
+  logic                    pop;
+  logic                    head_free;
+  logic                    load_write;
+  logic                    load_memory;
+  logic                    write_memory;
 
   assign pop = out_valid & out_ready;
   assign head_free = ~out_valid | pop;
@@ -33,16 +34,16 @@ module ffe_collapse_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      read_pointer <= 3'd0;
-      write_pointer <= 3'd0;
+      read_pointer <= '0;
+      write_pointer <= '0;
       count <= 3'd0;
     end else begin
       out_valid <= load_write | load_memory | (out_valid & ~pop);
       if (load_memory) begin
-        read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (write_memory) begin
-        write_pointer <= (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       count <= count + 3'(write_memory) - 3'(load_memory);
     end
