@@ -100,6 +100,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK REACH
+# Every register lies within the clock reach (Manhattan) of the clk pin.
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
+set root_y [$clock_box yMin]
+set beyond 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set box [$inst getBBox]
+    set far [expr {max(abs([$box xMin] - $root_x), abs([$box xMax] - $root_x)) + [$box yMax] - $root_y}]
+    if {[um $far] > $clock_reach} { incr beyond; fault "[$inst getName] lies [format %.0f [um $far]] um from the clock pin" }
+}
+
 # ROUTING LAYERS
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

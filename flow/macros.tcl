@@ -290,14 +290,15 @@ foreach {row members band_side outer_side} $rows {
 }
 
 # CLOCK REACH
-# No cell is placed where the Manhattan distance to the clock pin exceeds the tree's reach. The corners
-# beyond it are blocked in steps of one row band.
+# No register is placed where the Manhattan distance to the clock pin exceeds the tree's reach. The
+# corners beyond it take soft blockages in steps of 40 um, which keep placement out and still let
+# repair buffer the macro pins there.
 set step 40.0
 for {set y $core_y0} {$y < $core_y1} {set y [expr {$y + $step}]} {
     set top [expr {min($y + $step, $core_y1)}]
     set spare [expr {$clock_reach - ($top - [lindex $root 1])}]
-    blockage $core_x0 $y [expr {min($core_x1, [lindex $root 0] - $spare)}] $top 0
-    blockage [expr {max($core_x0, [lindex $root 0] + $spare)}] $y $core_x1 $top 0
+    blockage $core_x0 $y [expr {min($core_x1, [lindex $root 0] - $spare)}] $top 1
+    blockage [expr {max($core_x0, [lindex $root 0] + $spare)}] $y $core_x1 $top 1
 }
 
 puts $report "south_pin_gap_um [format %.2f [expr {$pin_span}]] east_room_um [format %.2f $east_room]"
