@@ -55,8 +55,10 @@ set_io_pin_constraint -pin_names [ports {^in_}] -region left:$band_low-$band_hig
 set_io_pin_constraint -pin_names [ports {^out_}] -region right:$band_low-$east_high
 set south_west [ports {^(rst_n|ring_rst_n|ring_clk|ring_in|scan_in)}]
 set south_east [ports {^(ring_out|scan_out|scan_en|test_mode)}]
-set_io_pin_constraint -pin_names $south_west -region bottom:$gap_low-[expr {$centre - $clear}]
-set_io_pin_constraint -pin_names $south_east -region bottom:[expr {$centre + $clear}]-$gap_high
+# The south pins take a window centred on clk, as wide as the nearer side of the gap allows.
+set half [expr {min($centre - $gap_low, $gap_high - $centre)}]
+set_io_pin_constraint -pin_names $south_west -region bottom:[expr {$centre - $half}]-[expr {$centre - $clear}]
+set_io_pin_constraint -pin_names $south_east -region bottom:[expr {$centre + $clear}]-[expr {$centre + $half}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 
 # PIN SIDES

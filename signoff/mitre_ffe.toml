@@ -57,3 +57,15 @@ reason = "in test mode the reset synchronizers are bypassed, so that scan contro
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk to ring_clk"
+
+# The ring handshakes: request, acknowledge and core-ready levels cross through ffe_sync, and each
+# data word is held while its request is high and taken on the synchronized rise.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node/cfg_req", "u_ring_bridge/cfg_ack", "u_ring_bridge/core_ready", "u_ring_bridge/status_req", "u_ring_node/status_ack"]
+reason = "handshake levels between clk and ring_clk, each through a two-flop ffe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node/cfg_word", "u_ring_bridge/status_word"]
+reason = "held words, loaded only while request and acknowledge are low and taken on the rise of the synchronized request"
