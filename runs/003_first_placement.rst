@@ -7,7 +7,8 @@ detailed placement. Timing is at ss_100C_1v60 with scan flops, clock gates, 5% d
 SRAMs), uncertainty and ideal clocks, in the flow's mode where ``scan_en`` and ``test_mode`` are free.
 The SRAM figures rest on their typical-only Liberty, so they are estimates.
 
-The first layout missed by 0.42 ns, on paths from ``scan_en`` to the scan outputs only:
+The first layout, from the working tree of that commit with some unit edits not yet committed, missed
+by 0.42 ns on paths from ``scan_en`` to the scan outputs only:
 
 ::
 
