@@ -104,6 +104,7 @@ module ffe_sequencer (
   logic [1:0] l0_sequence;
   logic [1:0] l0_target;
   logic       same_frame;
+  logic [4:0] reading_limit;
 
   // STACK FRAMING
   assign begin_frame = stack_active ? next_frame : 4'd0;
@@ -332,6 +333,16 @@ module ffe_sequencer (
   // already right in the cycle after l0_start. Row counts are used only while the unit is busy,
   // because they may still hold the previous frame's value just after a start.
   assign l0_target = l0_working ? l0_sequence : l0_sequence + 2'd1;
+
+  always_comb begin
+    if (l0_finished) begin
+      reading_limit = 5'd16;
+    end else if (l0_busy) begin
+      reading_limit = l0_fed_rows;
+    end else begin
+      reading_limit = 5'd0;
+    end
+  end
   assign same_frame = l12_working && l12_sequence == l0_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,10 +358,12 @@ module ffe_sequencer (
         l0_row_allow <= 5'd0;
       end
 
+      // A set that select_l0 has just finished is free in the same cycle, which keeps the input
+      // from losing a cycle at the end of every frame
       for (int s = 0; s < 2; s++) begin
         case (set_state[s])
           SET_FREE: row_limit[s] <= 5'd16;
-          SET_READING: row_limit[s] <= l0_busy ? l0_fed_rows : 5'd0;
+          SET_READING: row_limit[s] <= reading_limit;
           default: row_limit[s] <= 5'd0;
         endcase
       end
