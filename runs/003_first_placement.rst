@@ -45,7 +45,9 @@ The worst paths of the last layout all meet with about 0.44 ns to spare: ``u_sel
 (``tap_b_q`` to ``sum_q``), ``u_collapse`` (``l12_window`` to ``u_point/vertical``) and ``u_input``
 ``quad_index`` to ``u_pyramid/u_g1/spill_bottom``. The placement check passed, with eight chains of
 2,172 or 2,173 flops, the ring flops at the end of chain 7 behind one lockup latch. Sign-off's early
-run on this DEF passed lock, sdc, constrained, exceptions and the tap rule.
+run on this DEF passed lock, sdc, constrained, exceptions and the tap rule, and
+``signoff run signoff/mitre_ffe.toml --only crossings,structure,size,macros,grid`` passed all five, with
+the reset bypass of the shift mode listed and not verified.
 
 Not run: clock tree, routing and parasitic extraction, so these slacks leave out the tree's skew and
 the extracted wires.
