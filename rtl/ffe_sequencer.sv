@@ -65,7 +65,8 @@ module ffe_sequencer (
   logic [3:0] tile_frame;
   logic       tile_set;
   logic [3:0] depth_taken;
-  logic [3:0] stack_flags;
+  logic       stack_dropped;
+  logic       stack_long;
   logic [3:0] begin_frame;
   logic       begin_closing;
   logic       done_last;
@@ -112,9 +113,10 @@ module ffe_sequencer (
   assign done_last = stack_closing || tile_truncated;
 
   always_comb begin
-    end_flags = stack_flags;
-    end_flags[FLAG_TRUNCATED] = stack_flags[FLAG_TRUNCATED] || tile_truncated;
     end_flags[FLAG_DEPTH_MISMATCH] = tile_frame != depth_taken;
+    end_flags[FLAG_TRUNCATED] = tile_truncated;
+    end_flags[FLAG_DROPPED] = stack_dropped;
+    end_flags[FLAG_LONG_STACK] = stack_long;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,7 +127,8 @@ module ffe_sequencer (
       tile_frame <= 4'd0;
       tile_set <= 1'b0;
       depth_taken <= 4'd0;
-      stack_flags <= 4'd0;
+      stack_dropped <= 1'b0;
+      stack_long <= 1'b0;
       status_valid <= 1'b0;
       status_flags <= 4'd0;
       status_depth <= 5'd0;
@@ -140,11 +143,9 @@ module ffe_sequencer (
         tile_set <= quad_set;
         if (!stack_active) begin
           depth_taken <= cfg_depth;
-          stack_flags <= 4'd0;
+          stack_dropped <= 1'b0;
         end
-        if (begin_frame == 4'd15 && !tile_last) begin
-          stack_flags[FLAG_LONG_STACK] <= 1'b1;
-        end
+        stack_long <= begin_frame == 4'd15 && !tile_last;
       end
 
       if (tile_done && done_last) begin
@@ -158,7 +159,7 @@ module ffe_sequencer (
       // A beat dropped between stacks is reported at once, with no frame count
       if (beat_dropped) begin
         if (stack_active) begin
-          stack_flags[FLAG_DROPPED] <= 1'b1;
+          stack_dropped <= 1'b1;
         end else begin
           status_valid <= 1'b1;
           status_flags <= 4'd1 << FLAG_DROPPED;
