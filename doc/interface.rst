@@ -151,7 +151,10 @@ bit  name                set when
 3    ``LONG_STACK``      a stack reached 16 frames without ``in_last_frame``
 ===  ==================  ========================================================
 
-Bits 7:4 read 0.
+Bits 7:4 read 0. A flag reaches ``STATUS`` when the stack it belongs to
+finishes, together with ``LAST_DEPTH``. A beat dropped while no stack is open
+belongs to no stack, so its ``DROPPED`` flag is sent at once and leaves
+``LAST_DEPTH`` unchanged.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
