@@ -80,6 +80,9 @@ module ffe_select_l0
   logic        preload_step;
   logic        out_pop;
 
+  // Slot k feeds quad k and decides quad k - 17. A right-edge decision reads the first quad of
+  // the row after next, so its window ends with the read of the slot before. Those two slots are
+  // issued back to back, which keeps that write-back six cycles after the window's last read.
   assign feed = (slot < 9'd256);
   assign decide = (slot >= 9'(PRIME_SLOTS));
   assign decision_row = 4'((slot - 9'(PRIME_SLOTS)) >> 4);
@@ -425,7 +428,8 @@ module ffe_select_l0
       assign new_for[p] = new_delay[DELAY-1];
     end
 
-    assign square[p] = square_q;
+    assign square[p][0] = square_q[0];
+    assign square[p][1] = square_q[1];
     assign column_sum[p] = column_q;
     assign column_prev[p] = column_prev_q;
     assign greater[p] = greater_q;
