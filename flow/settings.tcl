@@ -14,6 +14,7 @@ set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set view_dir $build/views
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set netlist $build/synth/mitre_ffe.v
 set sdc $root/constraints/mitre_ffe.sdc
 
@@ -43,6 +44,10 @@ set clock_reach 2600.0
 set place_density 0.60
 set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dl*}
 
+# CLOCK TREE AND REPAIR
+# Hold repair may use the delay cells, which placement keeps out of the logic with the latches.
+set repair_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp*}
+
 # SCAN
 set scan_chains 8
 
@@ -60,6 +65,17 @@ proc read_libraries {{with_lef 1}} {
     }
     read_liberty $::slow_lib
     foreach master $::sram_masters { read_liberty $::view_dir/$master.lib }
+}
+
+# Both timing corners, each with the SRAMs' typical views.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    read_liberty -corner slow $::slow_lib
+    read_liberty -corner fast $::fast_lib
+    foreach master $::sram_masters {
+        read_liberty -corner slow $::view_dir/$master.lib
+        read_liberty -corner fast $::view_dir/$master.lib
+    }
 }
 
 proc load_stage {name} {
