@@ -5,14 +5,18 @@ BUILD := build/flow
 LANES ?=
 export THREADS LANES
 
-# RTL files come from design.json unless RTL_FILES is given.
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The flow synthesizes the committed RTL. HEAD's rtl/ is exported into the build folder, so that edits
+# in progress in the working tree stay out of the layout. RTL_FILES given on the command line wins.
+HEAD_RTL := $(BUILD)/rtl_head
+RTL_LIST := $(shell git show HEAD:design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+RTL_FILES ?= $(addprefix $(HEAD_RTL)/,$(RTL_LIST))
 SDC := constraints/mitre_ffe.sdc
 FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC)
 
 PLACE_STAGES := floorplan macros pins scan_swap pdn global_place detail_place
+ROUTE_STAGES := cts global_route route final
 
-.PHONY: all synth floorplan place report picture check early cts route gds signoff clean FORCE
+.PHONY: all synth floorplan place report picture check early cts route gds final_report signoff clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the hash of those inputs and
@@ -25,6 +29,7 @@ endef
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.sha: FORCE
+	@rm -rf $(HEAD_RTL) && mkdir -p $(HEAD_RTL) && git archive HEAD rtl | tar -x -C $(HEAD_RTL)
 	$(call stamp,tools/synth.tcl $(SDC) $(RTL_FILES))
 
 $(BUILD)/synth/mitre_ffe.v: $(BUILD)/synth/inputs.sha
@@ -54,6 +59,9 @@ $(eval $(call layout_stage,scan_swap,$(BUILD)/pins/pins.odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/scan_swap.odb,))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/pdn.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,detail_place,$(BUILD)/global_place/global_place.odb,))
+$(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb,))
+$(eval $(call layout_stage,global_route,$(BUILD)/cts/cts.odb,))
+$(eval $(call layout_stage,route,$(BUILD)/global_route/global_route.odb,))
 
 floorplan: $(BUILD)/pins/pins.odb
 
@@ -80,14 +88,40 @@ place: $(BUILD)/report/placed.def check
 early: $(BUILD)/report/placed.def
 	$(SIGNOFF) run signoff/mitre_ffe.toml --early $<
 
-# LATER STAGES
-cts route gds:
-	@echo "the $@ stage is not written yet"; exit 1
+# CLOCK TREE AND ROUTING
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+
+# GDS
+# The routed DEF is merged with the kit's cell and SRAM layouts.
+CELL_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+$(BUILD)/final/mitre_ffe.gds: $(BUILD)/route/route.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/final/mitre_ffe.def -rd gds=$@ -rd "lefs=$(CELL_LEFS)" \
+		-rd "cells=$(CELL_GDS)" -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(BUILD)/logs/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final/mitre_ffe.gds
+
+# FINAL REPORT AND PICTURE
+$(BUILD)/final/summary.rpt: $(BUILD)/route/route.odb flow/final_report.tcl
+	$(PNR_RUN) flow/final_report.tcl > $(BUILD)/logs/final_report.log 2>&1 || { tail -20 $(BUILD)/logs/final_report.log; exit 1; }
+	@cat $@
+
+$(BUILD)/final/layout.png: $(BUILD)/route/route.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/mitre_ffe.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
+
+final_report: $(BUILD)/final/summary.rpt
 
 signoff:
 	$(SIGNOFF) run signoff/mitre_ffe.toml
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/views $(addprefix $(BUILD)/,$(PLACE_STAGES)) $(BUILD)/report $(BUILD)/logs
+	rm -rf $(BUILD)/synth $(BUILD)/views $(addprefix $(BUILD)/,$(PLACE_STAGES) $(ROUTE_STAGES)) $(BUILD)/report $(BUILD)/logs
 
 FORCE:
