@@ -34,6 +34,7 @@ if {abs($planned - 45.0) > 0.5} { fault "floorplan utilization [format %.2f $pla
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed [expr {100.0 * $used / $core_area}]
@@ -41,6 +42,7 @@ if {$placed > 60.0} { fault "placed utilization [format %.1f $placed]% leaves to
 
 # PINS
 set die [$block getDieArea]
+set top_level [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
 set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -50,7 +52,7 @@ foreach bterm [$block getBTerms] {
     set wanted [expr {[string match in_* $name] ? "west" : [string match out_* $name] ? "east" : "south"}]
     if {$side ne $wanted} { fault "pin $name is on the $side edge, not the $wanted" }
     set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
-    if {[$layer getRoutingLevel] > 4} { fault "pin $name is on [$layer getName]" }
+    if {[$layer getRoutingLevel] > $top_level} { fault "pin $name is on [$layer getName]" }
     if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2.0 - $centre) > 5 * $dbu} { fault "clk is not at the middle of the south edge" }
 }
 
@@ -118,9 +120,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 4} { fault "net [$net getName] has a wire on [[$shape getTechLayer] getName]" }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $top_level} { fault "net [$net getName] has a wire on [$layer getName]"; break }
     }
 }
 
@@ -133,7 +137,7 @@ foreach net [$block getNets] {
 # and through the gate that holds each scan output low in functional mode.
 proc pass_through {inst} {
     if {[string match scan_out_gate_* [$inst getName]]} { return [[$inst findITerm X] getNet] }
-    if {![regexp {__(buf|clkbuf|dlygate|dlymetal|bufbuf|inv|clkinv)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} { return "" }
+    if {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|bufbuf|inv|clkinv)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} { return "" }
     foreach name {X Y} {
         set output [$inst findITerm $name]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} { return [$output getNet] }

@@ -130,7 +130,7 @@ proc source_of {net} {
         set driver [driver_of $net]
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|bufbuf|inv|clkinv)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} { return $inst }
+        if {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|bufbuf|inv|clkinv)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} { return $inst }
         set net [[$inst findITerm A] getNet]
         if {$net eq "NULL"} { return "" }
     }
