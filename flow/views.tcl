@@ -1,0 +1,49 @@
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/checks.tcl
+set out [stage_dir handoff]
+read_db $build/route/route.odb
+set_thread_count $threads
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+
+# ABSTRACT, NETLIST AND CONSTRAINTS
+# Without a corner the session writes the views that hold for all of them.
+if {$corner eq ""} {
+    read_libraries 0
+    write_abstract_lef -bloat_occupied_layers $out/mitre_ffe.lef
+    write_verilog $out/mitre_ffe.v
+    foreach mode {func shift} {
+        set ::SIGNOFF_MODE $mode
+        set ::clock_tree_built 1
+        read_constraints $sdc
+        set_propagated_clock [all_clocks]
+        write_sdc $out/mitre_ffe_$mode.sdc
+    }
+    exit
+}
+
+# TIMING VIEW OF ONE CORNER
+# One corner a session, since with several loaded the fast view takes the slow clock-to-output. The
+# constraints are read without their driving cells, which a model would otherwise count into every
+# arc at the clock port.
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach master $sram_masters { read_liberty $view_dir/$master.lib }
+set in [open $sdc]
+set lines {}
+foreach line [split [read $in] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} { lappend lines $line }
+}
+close $in
+set free_sdc $out/constraints_without_drivers.sdc
+set copy [open $free_sdc w]
+puts $copy [join $lines \n]
+close $copy
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_constraints $free_sdc
+set_propagated_clock [all_clocks]
+
+set rc [dict get {ss max tt nom ff min} [string range $corner 0 1]]
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+write_spef $out/mitre_ffe_$corner.spef
+read_spef $out/mitre_ffe_$corner.spef
+write_timing_model -library_name mitre_ffe_$corner $out/mitre_ffe_$corner.lib
