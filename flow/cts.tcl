@@ -131,11 +131,13 @@ global_connect
 # TREE
 # The root buffer stands at the clk pin in the middle of the south edge. The builder balances the
 # gated groups, the free registers and the 16 macro clock pins under one skew limit, which leaves
-# room for routing within the specification's 0.7 ns.
+# room for routing within the specification's 0.7 ns. Its tree joins nodes in pairs, so each halving
+# of the leaves saves a level: leaves drive up to 64 pins over 150 um, with a slew of 0.2 ns at ss,
+# which is about 0.13 ns at the typical corner.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_skew 0.4 -apply_ndr none
+    -max_skew 0.4 -apply_ndr none -sink_clustering_size 64 -sink_clustering_max_diameter 150 -max_slew 0.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
