@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC)
 PLACE_STAGES := floorplan macros pins scan_swap pdn global_place detail_place
 ROUTE_STAGES := cts global_route route final
 
-.PHONY: all synth floorplan place report picture check early cts route gds final_report signoff clean FORCE
+.PHONY: all synth floorplan place report picture check early cts route gds final_report clock_report check_final views signoff clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the hash of those inputs and
@@ -118,10 +118,51 @@ $(BUILD)/final/layout.png: $(BUILD)/route/route.odb flow/picture.tcl
 
 final_report: $(BUILD)/final/summary.rpt
 
-signoff:
-	$(SIGNOFF) run signoff/mitre_ffe.toml
+# CLOCK REPORT AND FINAL PLACEMENT CHECK
+# The clock report measures insertion, skew and clock-tree slew at every corner and mode and fails
+# above the limits; every corner and mode runs before the result is judged.
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES := func shift
+clock_report: $(BUILD)/route/route.odb
+	@status=0; for corner in $(CORNERS); do for mode in $(MODES); do \
+		CLOCK_DEF=$(BUILD)/final/mitre_ffe.def CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+			$(PNR_RUN) flow/clock_report.tcl > $(BUILD)/logs/clock_$${corner}_$$mode.log 2>&1 || status=1; \
+		grep '^CLOCK' $(BUILD)/logs/clock_$${corner}_$$mode.log; \
+	done; done; exit $$status
+
+check_final: $(BUILD)/route/route.odb
+	CHECK_DEF=$(BUILD)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_final.log 2>&1; \
+		status=$$?; grep -A40 '^CHECK' $(BUILD)/logs/check_final.log; exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, constraints of both modes, and a Liberty model and SPEF for each corner,
+# each corner in a session of its own.
+HANDOFF := $(BUILD)/handoff
+views: $(BUILD)/final/mitre_ffe.gds
+	@mkdir -p $(HANDOFF)
+	$(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 || { tail -20 $(BUILD)/logs/views.log; exit 1; }
+	@for corner in $(CORNERS); do \
+		VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/mitre_ffe.gds $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# SIGN-OFF
+# Rebuilds every result to GDS, then runs the sign-off command, the clock report and the placement
+# check. It fails unless sign-off passes whole and both checks pass; the pending list only lets the
+# command's verdict be OPEN, which still fails here.
+SIGNOFF_OUT := build/signoff/full
+signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
+	@status=0; \
+	$(SIGNOFF) run signoff/mitre_ffe.toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(BUILD)/logs/signoff.log; \
+	tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory clock_report || status=1; \
+	$(MAKE) --no-print-directory check_final || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/views $(addprefix $(BUILD)/,$(PLACE_STAGES) $(ROUTE_STAGES)) $(BUILD)/report $(BUILD)/logs
+	rm -rf $(BUILD)/synth $(BUILD)/views $(addprefix $(BUILD)/,$(PLACE_STAGES) $(ROUTE_STAGES) cts_tree clock_report handoff) $(BUILD)/report $(BUILD)/logs
 
 FORCE:
