@@ -140,7 +140,10 @@ check_final: $(BUILD)/route/route.odb
 HANDOFF := $(BUILD)/handoff
 views: $(BUILD)/final/mitre_ffe.gds
 	@mkdir -p $(HANDOFF)
-	$(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 || { tail -20 $(BUILD)/logs/views.log; exit 1; }
+	@for mode in $(MODES); do \
+		VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/views_$$mode.log; exit 1; }; \
+	done
 	@for corner in $(CORNERS); do \
 		VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
 			|| { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \

@@ -6,17 +6,20 @@ set_thread_count $threads
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
-# Without a corner the session writes the views that hold for all of them.
+# Without a corner the session writes the constraints of one mode, and with func also the views that
+# hold for every corner. Each mode has a session of its own, so that no constraint of one stays in
+# the other.
 if {$corner eq ""} {
     read_libraries 0
-    write_abstract_lef -bloat_occupied_layers $out/mitre_ffe.lef
-    write_verilog $out/mitre_ffe.v
-    foreach mode {func shift} {
-        set ::SIGNOFF_MODE $mode
-        set ::clock_tree_built 1
-        read_constraints $sdc
-        set_propagated_clock [all_clocks]
-        write_sdc $out/mitre_ffe_$mode.sdc
+    set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+    set ::SIGNOFF_MODE $mode
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $out/mitre_ffe_$mode.sdc
+    if {$mode eq "func"} {
+        write_abstract_lef -bloat_occupied_layers $out/mitre_ffe.lef
+        write_verilog $out/mitre_ffe.v
     }
     exit
 }
