@@ -124,7 +124,7 @@ foreach inst [$block getInsts] {
 }
 close $gate_report
 puts "CLOCK GATES $copies copies"
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect
 
@@ -138,7 +138,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -max_skew 0.4 -apply_ndr none -sink_clustering_size 64 -sink_clustering_max_diameter 150 -max_slew 0.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect
 save_stage cts_tree
@@ -154,7 +154,7 @@ report_clock_latency -digits 3 > $out/latency_before_repair.rpt
 repair_design
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect
 estimate_parasitics -placement

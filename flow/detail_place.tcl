@@ -46,7 +46,7 @@ proc pull_into_reach {} {
 }
 
 # LEGALIZE
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 pull_into_reach
 detailed_placement
 improve_placement

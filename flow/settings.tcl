@@ -44,6 +44,11 @@ set clock_reach 2600.0
 set place_density 0.60
 set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dl*}
 
+# LEGALIZATION
+# These cells break the n-implant spacing rule (npc.2) where they abut some neighbours, so each keeps
+# a free site on both sides.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # CLOCK TREE AND REPAIR
 # Hold repair may use the delay cells, which placement keeps out of the logic with the latches.
 set repair_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp*}
