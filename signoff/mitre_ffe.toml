@@ -13,7 +13,7 @@ sdc = ["constraints/mitre_ffe.sdc"]
 
 [files]
 synth = "build/flow/synth/mitre_ffe.v"
-def = "build/flow/report/placed.def"
+def = "build/flow/final/mitre_ffe.def"
 gds = "build/flow/final/mitre_ffe.gds"
 
 # MACROS
