@@ -61,14 +61,33 @@
   ],
   "bench": {
     "top": "mitre_ffe_tb",
-    "files": [],
+    "files": [
+      "tb/ffe_ref_pkg.sv",
+      "tb/ffe_tb_pkg.sv",
+      "tb/mitre_ffe_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=ring +seed=1",
+      "+test=exact +seed=1",
+      "+test=framing +seed=1",
+      "+test=framing +seed=2",
+      "+test=edges +seed=1",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/ffe_model.py",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"
