@@ -169,3 +169,16 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(addprefix $(BUILD)/,$(PLACE_STAGES) $(ROUTE_STAGES) cts_tree clock_report handoff) $(BUILD)/report $(BUILD)/logs
 
 FORCE:
+include tools/dft.mk
+
+# LANDING CHECKS
+# What every landing runs: the models, the bench and mutants under sign-off, the flow through
+# placement with its checks, equivalence, scan shift, the four-state reset check and early sign-off.
+.PHONY: ci
+ci:
+	python3 model/test_model.py
+	python3 model/ffe_schedule.py
+	$(SIGNOFF) run signoff/mitre_ffe.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	$(MAKE) THREADS=8 place
+	$(MAKE) THREADS=4 equiv scan_shift reset_x
+	$(MAKE) early

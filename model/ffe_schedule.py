@@ -11,12 +11,12 @@ PIPELINE = 5
 
 @dataclass
 class Settings:
-    pass1_cycles: int = 24          # last beat to G3 complete, the specification's bound
-    mean_cycles: int = 2            # res_add of a last frame to mean_valid
+    pass1_cycles: int = 9           # last beat to G3 complete, as the pyramid takes (bound 24)
+    mean_cycles: int = 19           # res_add of a last frame to mean_valid, as the residual unit takes
     fifo_depth: int = 24            # G0 prefetch FIFO of select_l0, words
     l12_g1_depth: int = 4           # G1 words select_l12 may hold ahead
     l0_g1_depth: int = 28           # three G1 rows in the lane plus four words ahead
-    ring_rows: int = 3              # G1' rows the collapse keeps
+    ring_rows: int = 4              # G1' rows the collapse keeps
     row_limits: bool = True         # off only to see the overwrite checks fire
     l0_buffer: int = 6              # final L0 quads the collapse can take, pipeline plus one
     g1_form_cycles: int = 1         # final L1 value to G1' entry
