@@ -319,30 +319,29 @@ Schedule and rates
 ~~~~~~~~~~~~~~~~~~
 
 Times count cycles from ``T``, the cycle of the last beat of a frame, with the
-source always valid and the sink always ready.
+source always valid and the sink always ready. The first column is the schedule
+model (``model/ffe_schedule.py``) with the latencies of the built units (pass 1
+in 9 cycles, the mean in 19), the second the testbench's measurement on the RTL.
 
-==========================  =========================  =================
-event                       cycle                      note
-==========================  =========================  =================
-pass 1 ends, G3 ready       T + 24 at most
-L2 decided                  T + 114                    select_l12
-L1 row ``r`` decided        T + 164 + 16r              select_l12
-L0 quad row ``R`` decided   after L1 row ``R + 1``     select_l0
-output quad row ``R``       T + 188 + 16R              last frame only
-last output beat            T + 443                    limit T + 512
-next tile's first beat      T + 1 after frame ``F``    no stall
-==========================  =========================  =================
+==========================  =====================  ==============  ===============
+event                       model                  RTL bench       limit
+==========================  =====================  ==============  ===============
+pass 1 ends, G3 ready       T + 9                                  T + 24
+select_l12 starts           T + 30
+L1 row ``r`` decided        T + 166 + 16r
+L0 quad row ``R`` decided   after L1 row ``R + 1``
+last output beat            T + 445                T + 454         T + 512
+tile interval               384                    384             384
+==========================  =====================  ==============  ===============
 
-select_l12 occupies 377 cycles a frame, so it never falls behind the input's
-384. select_l0 needs 273 slots but follows select_l12 and is busy 383 to 412
-cycles a frame, overlapping the next frame's start, which its own start rule
-allows. The next-but-one tile writes a set that select_l0
-is still reading only in the last quad rows, behind the row limit, so the input
-never waits in steady state. The tile interval is 384 cycles and the stack
-overhead (last output beat minus the stack's last input beat) is 443 cycles,
-against 512. The schedule model (``model/ffe_schedule.py``) reproduces this
-schedule for stacks of 1, 2, 4 and 16 frames and gives these figures, a largest
-read-modify-write count of 6, and the prefetch depth above.
+select_l12 occupies at most 377 cycles a frame (375 in the RTL), so it never
+falls behind the input's 384. select_l0 needs 273 slots but follows select_l12
+and is busy for most of a frame, overlapping the next frame's start, which its
+own start rule allows. The next-but-one tile writes a set that select_l0 is
+still reading only in the last quad rows, behind the row limit, so the input
+never waits in steady state. The model's largest read-modify-write count is 6,
+at right-edge decisions, and its smallest sufficient prefetch depth is 20 words
+against the 24 built.
 
 ``LANES`` is 4: one quad, one coefficient per lane, each slot. With two lanes a
 quad would take two slots, select_l0 would need 546 slots a frame, and the tile
