@@ -113,7 +113,7 @@ $(BUILD)/final/summary.rpt: $(BUILD)/route/route.odb flow/final_report.tcl
 	@cat $@
 
 $(BUILD)/final/layout.png: $(BUILD)/route/route.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/final/mitre_ffe.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
+	PICTURE_DEF=$(BUILD)/final/mitre_ffe.def PICTURE_PNG=$@ PICTURE_RESOLUTION=5.0 $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
 
 final_report: $(BUILD)/final/summary.rpt

@@ -14,5 +14,6 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters { read_lef $view_dir/$master.lef }
 read_def $copy
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution $::env(PICTURE_PNG)
 file delete $copy
