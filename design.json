@@ -83,7 +83,8 @@
       "+test=framing +seed=1",
       "+test=framing +seed=2",
       "+test=edges +seed=1",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=stalls +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
