@@ -387,3 +387,29 @@ Clock gates are ``ffe_clock_gate`` instances (a ``sky130_fd_sc_hd__sdlclkp_4``
 with its test enable on ``scan_en``), one for each register group with a common
 enable: the input packer, the pyramid, each L0 lane, the L12 lane, the residual,
 the collapse and the ring registers.
+
+Change orders
+-------------
+
+Both change orders are scripts on Rev A's routed database, and neither is built
+yet. Their rules are fixed here so that Rev A leaves room for them.
+
+CO-1 replaces an entry only where the new energy exceeds the stored one by an
+eighth. The comparison becomes ``new code > margin(stored code)``, where
+``margin`` decodes the stored code into its exponent ``e`` and mantissa ``m``
+(with the leading one restored above code 511), forms ``m + (m >> 3)`` and
+renormalizes: when the sum carries out of the mantissa, it is shifted right by
+one and ``e`` grows by one. A code below 512 is exact and takes
+``c + (c >> 3)`` directly, renormalized the same way. The margin sits on the
+stored codes in the empty second register stage of each lane's read-modify-write
+pipeline, a 10-bit add and a one-bit shift, so that the pipeline keeps five
+cycles.
+
+CO-2 adds a sticky clamp flag at ring address 5 (``CLAMP`` bit 0), read and
+cleared through the ring, set when any pixel of ``G0'`` clamps. A clamp sets a
+request level in the core on an ungated ``clk`` leaf, and the request holds
+until a synchronized acknowledge returns from the ring domain. A clamp that comes
+during the handshake is remembered and sent with the next request. The ring
+domain sets the flag from the request on an ungated ``ring_clk`` leaf, and a set
+wins over a clear in the same cycle. No clear crosses to the core, and a reset of
+either side clears request and acknowledge without setting the flag.
