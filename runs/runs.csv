@@ -3,3 +3,5 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 002_first_synthesis,7650da0,synthesis,,,,,,,43083,17381 registers; 47 clock gates; LANES=2 refused
 003_first_placement,7650da0 with uncommitted unit edits,detail_place,-0.419,-0.463,0.433,0% over 100%,not routed,5628035,60470,scan_en to scan_out paths of the flow mode
 003_first_placement,7650da0,detail_place,0.441,0.000,0.332,0% over 100% (tightest 107%),not routed,5628035,60919,scan outputs gated at their pins; registers held inside the clock reach; second repair
+004_first_route,2fc725e,route,0.652,0.000,0.146,0 (22 edges over the adjusted capacity with free tracks),5 (npc.2),5616400,64423,first tree and route; sign-off slack at ss and ff; clock insertion 3.87 ns at ss over the 3.2 ns limit; bench not yet in design.json
+005_signoff_layout,2fc725e,route,0.527,0.000,0.132,0 (31 edges over the adjusted capacity with free tracks),0,5616430,62713,leaves of 64 pins and padded conb_1 and and2_0; sign-off fails only mutants (80% against 85%); clock insertion 3.598 ns at ss over the 3.2 ns limit
