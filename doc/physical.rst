@@ -1,0 +1,166 @@
+Mitre-FFE physical design
+=========================
+
+Mitre-FFE is laid out as one flat sky130hd block with eight kit SRAMs in two rows and the datapath
+in the band between them, running west to east with the data. This note gives the layout as built:
+outline, pins, macros and channels, power grid, clock tree and routing, with the sizes behind them.
+Each figure names the run in ``runs/`` that made it. The flow's stages are ``flow/*.tcl``, run in
+order by the Makefile (``make place``, ``make route``, ``make gds``).
+
+.. image:: layout.png
+   :alt: Routed layout of Mitre-FFE
+
+The picture is the routed layout of run 005 without its supply wiring, drawn by ``flow/picture.tcl``
+from the final DEF (``make build/flow/final/layout.png``).
+
+Outline
+-------
+
+The outline follows from the measured cell area at 45% utilization and a 1.6:1 aspect, as the
+specification fixes it. In run 005 synthesis gave 656,059 um2 of cells and the SRAMs take
+1,807,178 um2. Taps stand every 28 um in each row, one 0.46 um site each, so they take 1.6% of the
+area left to cells, or 62,521 um2. The core is then
+
+* area (656,059 + 1,807,178 + 62,521) / 0.45 = 5,612,800 um2,
+* width sqrt(1.6 x 5,612,800) = 2,996.9 um, a whole number of sites,
+* height 2,996.9 / 1.6 = 1,873.1 um, rounded up to 689 rows of 2.72 um, or 1,874.08 um.
+
+The die adds 10.12 um on each side and four rows at the top and bottom, for 3,017.14 by
+1,895.84 um. Placement, the tree and repair bring the utilization to 49.7% (run 005).
+
+Pins
+----
+
+=========================================  ======  ==========================================
+Pins                                       Edge    Placement
+=========================================  ======  ==========================================
+``in_*``                                   west    within the height of the band
+``out_*``                                  east    within the band and the clock reach
+``clk``                                    south   middle of the core, at the trunk's root
+``rst_n``, ``ring_*``, ``scan_*``,         south   a 110.4 um window centred on ``clk``
+``test_mode``
+=========================================  ======  ==========================================
+
+The south window holds its 40 pins at four met2 tracks each (1.84 um), with half as much again for
+the clock's clearance and unequal halves. Pins are on met2 (south) and met3 (west and east).
+
+Macros and channels
+-------------------
+
+The south row holds ``u_in_buf1``, ``u_gauss_buf``, ``u_fused_l0_2`` and ``u_fused_l0_3``, the
+north row ``u_in_buf0``, ``u_fused_l12``, ``u_fused_l0_0`` and ``u_fused_l0_1``. Each macro is
+turned so that its port 1 read data face the band, and of the two orientations that do so the
+one with its clock pins nearer the clk pin is kept. The band runs from y = 490.7 um to 1,405.9 um,
+915 um high. A 330.7 um gap between ``u_gauss_buf`` and ``u_fused_l0_2`` leaves room for the south
+pins and the clock trunk.
+
+A channel between two macros carries the pins on the two edges that face it and half the pins of
+each neighbour's outer edge. We size it at half the track capacity of the layers that run along it:
+
+* vertical channels have met2 (0.46 um pitch) and met4 (0.92 um), 3.26 tracks/um, so 1.63 nets/um,
+* the two L0 banks of a row face each other with 9 + 4 pins and 74 outer pins each, so 87 nets need
+  53 um,
+* the input buffer and ``u_gauss_buf`` need 6 + 9 + (72 + 74) / 2 = 88 nets, or 54 um.
+
+Every channel therefore takes the 60 um minimum (60.26 um on the site grid), except the north
+row's, which are wider where ``u_fused_l0_0`` stands above ``u_fused_l0_2``. Macros keep 60 um to the
+core edge on their pin edges, and their top edges sit 0.8 um above a multiple of 6.9 um. A 5 um
+hard halo and soft blockages over the channels and their mouths keep the placer out of the tracks
+that the crossing nets need.
+
+Power grid
+----------
+
+Cells take met1 rails. Straps of 1.6 um run vertically on met4 at a 150 um pitch and horizontally
+on met5 at a 60 um pitch, and met5 crosses each SRAM to join its met4 supply pins. The met5 ends on
+the west and east edges are the block's supply pins.
+
+The pitches come from the drop budget of 3% per rail, 54 mV at 1.8 V. With the plan's 65 mW,
+36 mA flows in each rail over 31 met5 straps, 1.2 mA a strap. A 1.6 um met5 strap has 0.018 ohm/um,
+so a 3,000 um strap fed at both ends and loaded evenly drops I R / 8 = 1.2 mA x 53 ohm / 8 = 8 mV.
+A met1 rail between met4 straps 150 um apart carries a few microamperes and adds under 0.1 mV. The
+grid thus needs only sparse met4 straps, which leaves met4 to the signals. Sign-off measured
+145.5 mW in the testbench's workload and a worst drop of 1.28 mV, 0.07% (run 005). That lies far
+below the hand figure, which treats each strap alone, even at the measured power.
+
+Clock tree
+----------
+
+The clk pin lies at the middle of the south edge. The north corners of the core are about
+3,370 um (Manhattan) from it, beyond what the insertion limit reaches, so placement keeps every
+register within 2,600 um of the pin by soft blockages in those corners.
+
+The tree is built in ``flow/cts.tcl`` in two steps:
+
+* Each clock gate whose registers spread over the band is copied, one copy for each cluster of at
+  most 48 registers within 350 um, and the copy stands at the centre of its cluster. The 47 gates
+  of the netlist became 245 (run 005). Without the copies, one lane gate of select_l0 served
+  registers 1,850 um apart and the tree behind it took 2 ns of the 3.2 ns.
+* The tree builder then balances the gate copies, the free registers and the 16 macro clock pins
+  from a root buffer at the clk pin, under a 0.4 ns skew bound. Leaves drive up to 64 pins within
+  150 um at a slew of 0.2 ns at ss. In run 005 the tree has 1,300 buffers and 8 to 11 levels.
+
+After the tree, the constraints are read again so that the port budgets count from the mean clock
+arrival, and setup and hold are repaired at ss_100C_1v60 and ff_n40C_1v95 together, with 0.15 ns of
+hold margin. ``flow/clock_report.tcl`` measures every corner and mode on the extracted layout (the
+kit's maximum RC at ss, minimum at ff), macro pins included:
+
+=============  ============  =========  ==============  ==================
+Corner         Insertion     Skew       Macro pins      Tree slew (worst)
+=============  ============  =========  ==============  ==================
+ss_100C_1v60   3.598 ns      0.376 ns   3.222-3.538 ns  0.336 ns
+tt_025C_1v80   1.973 ns      0.186 ns                   0.205 ns
+ff_n40C_1v95   1.320 ns      0.123 ns                   0.148 ns
+=============  ============  =========  ==============  ==================
+
+Both modes read the same (run 005). The insertion at ss misses the specification's 3.2 ns by
+0.4 ns and stands in the pending list. Extracted wire delay is a few picoseconds a stage, so the
+insertion is set by the count of cells on the path: the builder joins nodes in pairs, and each
+level costs 0.25 to 0.35 ns at ss. A tree built by hand from the plan's trunk and regions was
+slower, because its long branches drove several loads each (run 004). The ring clock's tree has
+12 buffers and 1.40 ns of insertion at ss.
+
+The constraints set no clock-path slew limit, so the clock report only prints the tree slew. The
+ss figure of 0.336 ns is at a tree buffer's input; sign-off's clock pin slew at the typical corner
+is in the results table.
+
+Routing
+-------
+
+Signals and clocks are routed on met1 to met4, and met5 carries only the grid. Global routing
+holds back 45%, 35%, 15% and 10% of met1 to met4 for pin access and the detailed router's detours.
+These cuts are set in the global-route stage alone, since the placer would read them too. After
+global routing, timing is repaired on the routes and antennas are repaired with a 30% margin.
+After detailed routing, a repair on extracted wires routes again and keeps only rounds that gain,
+since the fast corner's port hold paths lost their margin between estimate and extraction
+(run 004).
+
+======================================  ==============================================
+Figure (run 005)                        Value
+======================================  ==============================================
+global routing overflow                 none (31 gcell edges over the held-back
+                                        capacity, each with free tracks)
+router markers, wiring faults           0, 0
+wire length                             3.01 m
+antenna diodes                          74 after global routing, 43 after detailed
+cells (without taps and fillers)        62,713
+======================================  ==============================================
+
+Results
+-------
+
+===================================  =========  ==========================
+Target                               Limit      Run 005
+===================================  =========  ==========================
+setup slack, every mode and corner   met        +0.527 ns (func, ss)
+hold slack, every mode and corner    met        +0.132 ns (ff)
+clock insertion at ss                3.2 ns     3.598 ns, missed
+clock skew                           0.7 ns     0.376 ns (ss)
+port registers from the mean         0.3 ns     0.090 ns
+static drop per rail                 3%         0.07%
+signals above met4                   none       none
+DRC and LVS                          clean      clean
+===================================  =========  ==========================
+
+Sign-off failed only on mutants (80% caught against 85%), which needs better tests and no layout
+change. The clock insertion at ss is the open physical target, and both stand in the pending list.
