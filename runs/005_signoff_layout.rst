@@ -81,7 +81,21 @@ Diagnosis and next fix
 ----------------------
 
 * Clock insertion. Each level of the builder's tree costs 0.25 to 0.35 ns at ss, and wire delay is
-  negligible, so the fix must remove levels. The next attempt is a tree of wider fanout near the
+  negligible, so the fix must remove levels. The latest register of this layout sits behind a
+  gate copy near the middle of the band, yet its path passes ten cells, since the builder gives
+  every sink the same depth. Three variants of this layout's tree were routed and measured after
+  the sign-off run, each with the clock report at ss (maximum RC); none was taken into the flow:
+
+  ===================================  ============  ========
+  Variant                              Insertion     Skew
+  ===================================  ============  ========
+  run 005 (gate groups of 48)          3.598 ns      0.376 ns
+  skew bound 0.55 ns in place of 0.4   3.598 ns      0.376 ns
+  gate groups of 100                   4.114 ns      0.433 ns
+  gate groups of 24                    3.511 ns      0.343 ns
+  ===================================  ============  ========
+
+  Groups of 24 gain 0.09 ns and still miss by 0.31 ns. The next attempt is a tree of wider fanout near the
   leaves, with the long branches of the hand-built trunk of run 004 split by repeaters so that no
   stage drives more than about 300 um of wire.
 * Mutants. The six survivors need tests in the testbench; the design is not changed for them.
