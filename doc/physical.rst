@@ -80,8 +80,13 @@ The pitches come from the drop budget of 3% per rail, 54 mV at 1.8 V. With the p
 so a 3,000 um strap fed at both ends and loaded evenly drops I R / 8 = 1.2 mA x 53 ohm / 8 = 8 mV.
 A met1 rail between met4 straps 150 um apart carries a few microamperes and adds under 0.1 mV. The
 grid thus needs only sparse met4 straps, which leaves met4 to the signals. Sign-off measured
-145.5 mW in the testbench's workload and a worst drop of 1.28 mV, 0.07% (run 005). That lies far
-below the hand figure, which treats each strap alone, even at the measured power.
+145.5 mW in the testbench's workload. Fed over the whole length of its met5 straps, as the pins
+that pdngen writes allow, the grid dropped 1.28 mV (0.07%, run 005), which says nothing about the
+SoC's connection. The SoC joins the block only at the strap ends on the west and east edges, so
+``signoff/mitre_ffe.sources.toml`` (written by ``scripts/power_sources.py`` from the routed DEF)
+feeds the analysis at those 62 points per rail. The drop is then 16.8 mV, 0.94% per rail, on the
+layout of run 005 (``signoff run --only power,ir``). The hand figure above, at the measured power
+rather than the plan's, gives 17 mV and agrees.
 
 Clock tree
 ----------
@@ -157,7 +162,7 @@ hold slack, every mode and corner    met        +0.132 ns (ff)
 clock insertion at ss                3.2 ns     3.598 ns, missed
 clock skew                           0.7 ns     0.376 ns (ss)
 port registers from the mean         0.3 ns     0.090 ns
-static drop per rail                 3%         0.07%
+static drop per rail                 3%         0.94%
 signals above met4                   none       none
 DRC and LVS                          clean      clean
 ===================================  =========  ==========================

@@ -1,4 +1,4 @@
-include = "signoff/mitre_ffe.limits.toml"
+include = ["signoff/mitre_ffe.limits.toml", "signoff/mitre_ffe.sources.toml"]
 design = "design.json"
 
 # MODES
