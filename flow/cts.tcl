@@ -11,138 +11,244 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [stage_dir cts]
 
-# CLOCK GATE GROUPS
-# A gate whose registers spread over the band needs a deep tree of its own below it, which alone takes
-# up most of the insertion limit. Such a gate is copied, one copy for each cluster of at most about
-# cluster_size registers within cluster_span um, and each copy stands at the centre of its cluster,
-# where the tree reaches it as a leaf. The copies share the gate's clock, enable and test enable, so
-# every register keeps its clock function.
-set cluster_span 350.0
-set cluster_size 48
-proc sink_points {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend points [list $iterm $x $y]
-    }
-    return $points
+# CLOCK TREE BY HAND
+# The builder joins nodes in pairs, which gave 8 to 11 levels of 0.25 to 0.35 ns at ss. This tree is
+# built in six levels: a gate copy or a leaf buffer over each small group of registers, four levels of
+# clkinv_16 with wide fanout over the band, and one clkbuf_16 at the clk pin for each quarter. An
+# inverter stage costs 0.2 to 0.35 ns at ss where a clkbuf_16 with the same wire costs 0.45 to 0.75.
+# Every path passes four inverters, so every register sees the rising clock.
+set gate_group 16
+set gate_span 120.0
+set leaf_size 24
+set leaf_span 120.0
+set level_fanouts {8 4 4 4}
+set level_cell clkinv_16
+set leaf_cell clkbuf_16
+set macro_leaf_cell clkbuf_4
+set root_cell clkbuf_16
+set db [ord::get_db]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc master {name} {
+    return [$::db findMaster sky130_fd_sc_hd__$name]
 }
 
-proc cluster {points count} {
-    set xs [lmap p $points {lindex $p 1}]
-    set ys [lmap p $points {lindex $p 2}]
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    lassign $count columns rows
-    set centres {}
-    for {set i 0} {$i < $columns} {incr i} {
-        for {set j 0} {$j < $rows} {incr j} {
-            lappend centres [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}] [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]]
-        }
-    }
-    for {set round 0} {$round < 12} {incr round} {
-        set members [lrepeat [llength $centres] {}]
-        foreach point $points {
-            lassign $point iterm x y
-            set best 0
-            set best_distance Inf
-            for {set k 0} {$k < [llength $centres]} {incr k} {
-                lassign [lindex $centres $k] cx cy
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$distance < $best_distance} { set best $k; set best_distance $distance }
-            }
-            lset members $best [concat [lindex $members $best] [list $point]]
-        }
-        set kept {}
-        set groups {}
-        foreach group $members {
-            if {![llength $group]} continue
-            set sx 0.0
-            set sy 0.0
-            foreach point $group { set sx [expr {$sx + [lindex $point 1]}]; set sy [expr {$sy + [lindex $point 2]}] }
-            lappend kept [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-            lappend groups $group
-        }
-        set centres $kept
-    }
-    return [list $centres $groups]
+proc out_pin {inst} {
+    set pin [$inst findITerm X]
+    if {$pin eq "NULL"} { set pin [$inst findITerm Y] }
+    return $pin
 }
 
+proc item {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $iterm $x $y]
+}
+
+proc centroid {group} {
+    set sx 0.0
+    set sy 0.0
+    foreach i $group { set sx [expr {$sx + [lindex $i 1]}]; set sy [expr {$sy + [lindex $i 2]}] }
+    return [list [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}]]
+}
+
+proc move_pin {iterm net} {
+    set sink [$iterm getInst]
+    set dont_touch [$sink isDoNotTouch]
+    $sink setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $sink setDoNotTouch $dont_touch
+}
+
+# Halves a list of {iterm x y} across its longer side until each part has at most fanout items
+# within span um.
+proc bisect {items fanout span} {
+    set n [llength $items]
+    set xs [lmap i $items {lindex $i 1}]
+    set ys [lmap i $items {lindex $i 2}]
+    set w [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set h [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$n <= $fanout && ($n == 1 || max($w, $h) <= $span * $::dbu)} { return [list $items] }
+    set axis [expr {$w >= $h ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {$n / 2}]
+    return [concat [bisect [lrange $sorted 0 $half-1] $fanout $span] [bisect [lrange $sorted $half end] $fanout $span]]
+}
+
+# One driver at the centroid of each group, on a net of its own; returns the drivers' inputs.
+proc drive_groups {groups cell tag} {
+    set made {}
+    set k 0
+    foreach group $groups {
+        lassign [centroid $group] cx cy
+        set m [master $cell]
+        set inst [odb::dbInst_create $::block $m cts_${tag}_$k]
+        $inst setLocation [expr {$cx - [$m getWidth] / 2}] [expr {$cy - [$m getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block cts_${tag}_$k]
+        $net setSigType CLOCK
+        [out_pin $inst] connect $net
+        foreach i $group { move_pin [lindex $i 0] $net }
+        lappend made [list [$inst findITerm A] $cx $cy]
+        incr k
+    }
+    return $made
+}
+
+# Sinks of clk
+set gates {}
+set macro_pins {}
+set free {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [$iterm getInst]
+    set master [$master getMaster]
+    if {[string match *sdlclkp* [$master getName]]} {
+        lappend gates $iterm
+    } elseif {[$master isBlock]} {
+        lappend macro_pins [item $iterm]
+    } else {
+        lappend free [item $iterm]
+    }
+}
+
+# CLOCK GATE COPIES
+# A sdlclkp_4 costs 0.5 ns at ss with 16 registers and 0.8 ns with 48, so each gate's registers are
+# split into groups of at most gate_group within gate_span um. Each group gets a copy of the gate at
+# its centroid, on the gate's clock, enable and test enable, and the copy drives the registers itself.
+set level {}
 set copies 0
 set gate_report [open $out/clock_gates.rpt w]
 puts $gate_report [format "%-56s %6s %6s" gate sinks copies]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match *sdlclkp* [$master getName]]} continue
-    if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk"} continue
+foreach iterm $gates {
+    set inst [$iterm getInst]
+    set m [$inst getMaster]
     set output [[$inst findITerm GCLK] getNet]
-    set points [sink_points $output]
-    set xs [lmap p $points {lindex $p 1}]
-    set ys [lmap p $points {lindex $p 2}]
-    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
-    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set columns [expr {max(1, int(ceil($width / $cluster_span)))}]
-    set rows [expr {max(1, int(ceil($height / $cluster_span)))}]
-    set wanted [expr {max($columns * $rows, int(ceil([llength $points] / double($cluster_size))))}]
-    set columns [expr {max(1, min($wanted, round(sqrt($wanted * ($width + 1.0) / ($height + 1.0)))))}]
-    set rows [expr {max(1, int(ceil($wanted / double($columns))))}]
-    lassign [cluster $points [list $columns $rows]] centres groups
-
-    # The gate itself serves the first cluster; each further one gets a copy on a net of its own.
-    set name [$inst getName]
-    set inputs {}
-    foreach pin {CLK GATE SCE VPWR VGND VPB VNB} {
-        lappend inputs $pin [[$inst findITerm $pin] getNet]
+    set items {}
+    foreach sink [$output getITerms] {
+        if {![$sink isOutputSignal]} { lappend items [item $sink] }
     }
+    set inputs {}
+    foreach pin {GATE SCE VPWR VGND VPB VNB} { lappend inputs $pin [[$inst findITerm $pin] getNet] }
+    set name [$inst getName]
+    set groups [bisect $items $gate_group $gate_span]
     for {set k 0} {$k < [llength $groups]} {incr k} {
-        lassign [lindex $centres $k] cx cy
+        set group [lindex $groups $k]
         if {$k == 0} {
             set gate $inst
         } else {
-            set gate [odb::dbInst_create $block $master ${name}_copy$k]
+            set gate [odb::dbInst_create $block $m ${name}_copy$k]
             foreach {pin net} $inputs { [$gate findITerm $pin] connect $net }
+            [$gate findITerm CLK] connect $clock_net
             set net [odb::dbNet_create $block [$output getName]_copy$k]
             [$gate findITerm GCLK] connect $net
-            foreach point [lindex $groups $k] {
-                set iterm [lindex $point 0]
-                set sink [$iterm getInst]
-                set dont_touch [$sink isDoNotTouch]
-                $sink setDoNotTouch 0
-                $iterm disconnect
-                $iterm connect $net
-                $sink setDoNotTouch $dont_touch
-            }
+            foreach i $group { move_pin [lindex $i 0] $net }
             incr copies
         }
-        $gate setLocation [expr {round($cx - [$master getWidth] / 2)}] [expr {round($cy - [$master getHeight] / 2)}]
+        lassign [centroid $group] cx cy
+        $gate setLocation [expr {$cx - [$m getWidth] / 2}] [expr {$cy - [$m getHeight] / 2}]
         $gate setPlacementStatus PLACED
+        lappend level [item [$gate findITerm CLK]]
     }
-    puts $gate_report [format "%-56s %6d %6d" [string map {\\ ""} $name] [llength $points] [expr {[llength $groups] - 1}]]
+    puts $gate_report [format "%-56s %6d %6d" [string map {\\ ""} $name] [llength $items] [expr {[llength $groups] - 1}]]
 }
 close $gate_report
 puts "CLOCK GATES $copies copies"
+
+# LEAVES
+# The free registers get a clkbuf_16 for each group of at most leaf_size within leaf_span um. Each
+# macro clock pin gets a clkbuf_4 of its own beside it, which is slower and keeps the macros, the
+# earliest sinks otherwise, nearer the registers.
+set level [concat $level [drive_groups [bisect $free $leaf_size $leaf_span] $leaf_cell leaf]]
+set level [concat $level [drive_groups [lmap p $macro_pins {list $p}] $macro_leaf_cell macro_leaf]]
+
+# INVERTER LEVELS
+set depth 2
+foreach fanout $level_fanouts {
+    set level [drive_groups [bisect $level $fanout 1e9] $level_cell l$depth]
+    incr depth
+}
+
+# ROOTS
+# One clkbuf_16 at the clk pin for each top-level inverter, so that no root drives more than one
+# long wire into the band.
+set pin_box [[$block findBTerm clk] getBBox]
+set m [master $root_cell]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$m getWidth] / 2}]
+set root_y [[$block getCoreArea] yMin]
+set k 0
+foreach i $level {
+    set root [odb::dbInst_create $block $m cts_root_$k]
+    $root setLocation $root_x $root_y
+    $root setPlacementStatus PLACED
+    set net [odb::dbNet_create $block cts_root_$k]
+    $net setSigType CLOCK
+    [out_pin $root] connect $net
+    move_pin [lindex $i 0] $net
+    [$root findITerm A] connect $clock_net
+    incr k
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect
 
-# TREE
-# The root buffer stands at the clk pin in the middle of the south edge. The builder balances the
-# gated groups, the free registers and the 16 macro clock pins under one skew limit, which leaves
-# room for routing within the specification's 0.7 ns. Its tree joins nodes in pairs, so each halving
-# of the leaves saves a level: leaves drive up to 64 pins over 150 um, with a slew of 0.2 ns at ss,
-# which is about 0.13 ns at the typical corner.
+# RING CLOCK
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_skew 0.4 -apply_ndr none -sink_clustering_size 64 -sink_clustering_max_diameter 150 -max_slew 0.2
+clock_tree_synthesis -clk_nets [list [[$block findBTerm ring_clk] getNet]] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -apply_ndr none -max_slew 0.2
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect
-save_stage cts_tree
 
+# BALANCE
+# Branches that arrive early take smaller inverters, from the upper levels down, as long as their own
+# latest register stays 50 ps ahead of the tree's latest. Smaller inverters also load the level
+# above less. clkinv_2 is left out, since its edges broke the 0.5 ns slew limit once routed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tree_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+                lappend pending [[out_pin $inst] getNet]
+            } elseif {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+                lappend sinks [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc latest {pins} {
+    set late 0.0
+    foreach pin $pins { set late [expr {max($late, [get_property $pin arrival_max_rise])}] }
+    return $late
+}
+
+set limit [expr {[latest [tree_sinks $clock_net]] - 0.05}]
+foreach {pattern sizes} {cts_l4_* {clkinv_8 clkinv_4} cts_l3_* {clkinv_8 clkinv_4} cts_l2_* {clkinv_8}} {
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set pins [tree_sinks [[out_pin $inst] getNet]]
+        set kept [$inst getMaster]
+        foreach size $sizes {
+            $inst swapMaster [master $size]
+            if {[latest $pins] > $limit} break
+            set kept [$inst getMaster]
+        }
+        $inst swapMaster $kept
+    }
+}
+save_stage cts_tree
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival once the tree stands, so the constraints are read
 # again. Setup and hold are then repaired at the slow and the fast corner together.
