@@ -191,6 +191,20 @@ Findings
        add meanwhile, and a last frame's pass 2 waits for its mean.
      - ``backpressure`` run.
 
+Status
+------
+
+At the commit that carries this text:
+
+* Passed: 1, 2 and 15 to 18 (``workload``, ``stalls`` and ``backpressure`` runs:
+  tile interval 384, stack overhead 454; schedule model), 3 and 12 (``edges``
+  and ``vectors`` runs, model self-tests), 4 (RTL assertion in every run, worst
+  count 6 at right-edge decisions), 7 and 8 (``resets`` and ``framing`` runs),
+  10 (placement check), 14 (``framing`` run).
+* Open: 5 and 13 (the CO-1 stage is not timed on Rev A's layout), 6 and 11
+  (Rev B not built), 9 (clock insertion; see the README for the latest
+  figure).
+
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0
 banks, read-after-write order between frames, entry widths, a one-frame stack
