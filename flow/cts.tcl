@@ -85,7 +85,7 @@ proc drive_groups {groups cell tag} {
         set inst [odb::dbInst_create $::block $m cts_${tag}_$k]
         $inst setLocation [expr {$cx - [$m getWidth] / 2}] [expr {$cy - [$m getHeight] / 2}]
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $::block cts_${tag}_$k]
+        set net [odb::dbNet_create $::block cts_${tag}_net_$k]
         $net setSigType CLOCK
         [out_pin $inst] connect $net
         foreach i $group { move_pin [lindex $i 0] $net }
@@ -181,7 +181,7 @@ foreach i $level {
     set root [odb::dbInst_create $block $m cts_root_$k]
     $root setLocation $root_x $root_y
     $root setPlacementStatus PLACED
-    set net [odb::dbNet_create $block cts_root_$k]
+    set net [odb::dbNet_create $block cts_root_net_$k]
     $net setSigType CLOCK
     [out_pin $root] connect $net
     move_pin [lindex $i 0] $net
