@@ -17,8 +17,8 @@ set out [stage_dir cts]
 # clkinv_16 with wide fanout over the band, and one clkbuf_16 at the clk pin for each quarter. An
 # inverter stage costs 0.2 to 0.35 ns at ss where a clkbuf_16 with the same wire costs 0.45 to 0.75.
 # Every path passes four inverters, so every register sees the rising clock.
-set gate_group 16
-set gate_span 120.0
+set gate_group 8
+set gate_span 60.0
 set leaf_size 24
 set leaf_span 120.0
 set level_fanouts {8 4 4 4}
@@ -193,8 +193,18 @@ detailed_placement
 global_connect
 
 # RING CLOCK
+# The builder gives a net behind a clock gate a tree only if it is listed, so the ring gate's output
+# is listed beside ring_clk itself.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_nets [list $ring_net]
+foreach iterm [$ring_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend ring_nets [[$inst findITerm GCLK] getNet]
+    }
+}
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [list [[$block findBTerm ring_clk] getNet]] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets $ring_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -apply_ndr none -max_slew 0.2
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
@@ -235,7 +245,7 @@ proc latest {pins} {
 }
 
 set limit [expr {[latest [tree_sinks $clock_net]] - 0.05}]
-foreach {pattern sizes} {cts_l4_* {clkinv_8 clkinv_4} cts_l3_* {clkinv_8 clkinv_4} cts_l2_* {clkinv_8}} {
+foreach {pattern sizes} {cts_l4_* {clkinv_8} cts_l3_* {clkinv_8 clkinv_4} cts_l2_* {clkinv_8}} {
     foreach inst [$block getInsts] {
         if {![string match $pattern [$inst getName]]} continue
         set pins [tree_sinks [[out_pin $inst] getNet]]
@@ -257,7 +267,7 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $out/latency_before_repair.rpt
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.15
 set_placement_padding -masters $padded_masters -left 1 -right 1

@@ -9,6 +9,10 @@ set_routing_layers -signal $signal_layers
 # slow corner and the cells are legalized.
 estimate_parasitics -placement
 buffer_ports
+# Registers kept with a constant input share one tie cell per value, whose net then spans the band.
+# Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_design
 global_connect
 

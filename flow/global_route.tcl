@@ -26,7 +26,8 @@ global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 
 # TIMING REPAIR ON ROUTES
-repair_design
+# Routes add wire after the last extraction, so slews keep a fifth of the limit in hand.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.15
 detailed_placement
