@@ -163,6 +163,7 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
+	$(MAKE) --no-print-directory dft || status=1; \
 	exit $$status
 
 clean:
