@@ -200,10 +200,10 @@ At the commit that carries this text:
   tile interval 384, stack overhead 454; schedule model), 3 and 12 (``edges``
   and ``vectors`` runs, model self-tests), 4 (RTL assertion in every run, worst
   count 6 at right-edge decisions), 7 and 8 (``resets`` and ``framing`` runs),
-  10 (placement check), 14 (``framing`` run).
+  9 (clock report at every corner and mode: 2.627 ns of insertion and 0.603 ns
+  of skew at ss, run 007), 10 (placement check), 14 (``framing`` run).
 * Open: 5 and 13 (the CO-1 stage is not timed on Rev A's layout), 6 and 11
-  (Rev B not built), 9 (clock insertion; see the README for the latest
-  figure).
+  (Rev B not built).
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0

@@ -10,7 +10,7 @@ order by the Makefile (``make place``, ``make route``, ``make gds``).
 .. image:: layout.png
    :alt: Routed layout of Mitre-FFE
 
-The picture is the routed layout of run 005 without its supply wiring, drawn by ``flow/picture.tcl``
+The picture is the routed layout of run 007 without its supply wiring, drawn by ``flow/picture.tcl``
 from the final DEF (``make build/flow/final/layout.png``).
 
 Outline
@@ -26,7 +26,7 @@ area left to cells, or 62,521 um2. The core is then
 * height 2,996.9 / 1.6 = 1,873.1 um, rounded up to 689 rows of 2.72 um, or 1,874.08 um.
 
 The die adds 10.12 um on each side and four rows at the top and bottom, for 3,017.14 by
-1,895.84 um. Placement, the tree and repair bring the utilization to 49.7% (run 005).
+1,895.84 um. Placement, the tree and repair bring the utilization to 50.9% (run 007).
 
 Pins
 ----
@@ -85,7 +85,8 @@ that pdngen writes allow, the grid dropped 1.28 mV (0.07%, run 005), which says 
 SoC's connection. The SoC joins the block only at the strap ends on the west and east edges, so
 ``signoff/mitre_ffe.sources.toml`` (written by ``scripts/power_sources.py`` from the routed DEF)
 feeds the analysis at those 62 points per rail. The drop is then 16.8 mV, 0.94% per rail, on the
-layout of run 005 (``signoff run --only power,ir``). The hand figure above, at the measured power
+layout of run 005 (``signoff run --only power,ir``), and 19.4 mV, 1.08%, at 162.9 mW on the final
+layout of run 007. The hand figure above, at the measured power
 rather than the plan's, gives 17 mV and agrees.
 
 Clock tree
@@ -95,39 +96,46 @@ The clk pin lies at the middle of the south edge. The north corners of the core 
 3,370 um (Manhattan) from it, beyond what the insertion limit reaches, so placement keeps every
 register within 2,600 um of the pin by soft blockages in those corners.
 
-The tree is built in ``flow/cts.tcl`` in two steps:
+The tree is built by hand in ``flow/cts.tcl``, in six cell levels from the pin to any register
+(runs 006 and 007):
 
-* Each clock gate whose registers spread over the band is copied, one copy for each cluster of at
-  most 48 registers within 350 um, and the copy stands at the centre of its cluster. The 47 gates
-  of the netlist became 245 (run 005). Without the copies, one lane gate of select_l0 served
-  registers 1,850 um apart and the tree behind it took 2 ns of the 3.2 ns.
-* The tree builder then balances the gate copies, the free registers and the 16 macro clock pins
-  from a root buffer at the clk pin, under a 0.4 ns skew bound. Leaves drive up to 64 pins within
-  150 um at a slew of 0.2 ns at ss. In run 005 the tree has 1,300 buffers and 8 to 11 levels.
+* Each clock gate is copied over groups of at most 8 registers within 60 um, split by halving
+  along the longer side, and each copy stands at its group's centroid and drives the registers
+  itself. Larger groups left the clock pins above the 150 ps that sign-off allows at tt (run 007).
+  The 47 gates of the netlist become about 2,900.
+* Registers on no gate get a ``clkbuf_16`` for each group of at most 24 within 120 um, and each of
+  the 16 macro clock pins a ``clkbuf_4`` beside it, which keeps the macros, otherwise the earliest
+  sinks, near the registers.
+* Four levels of ``clkinv_16`` with fanouts of 8, 4, 4 and 4 join those 1,721 drivers, and a
+  ``clkbuf_16`` at the clk pin drives each of the four top inverters. Every path passes four
+  inverters, so every register sees the rising edge.
+* Inverters whose branch arrives more than 50 ps ahead of the latest register are made smaller
+  (``clkinv_8`` at the top two inverter levels, down to ``clkinv_4`` at the third), which brings
+  the early branches toward the late.
+
+The tree builder, which this replaced, joins nodes in pairs and needed 8 to 11 levels of 0.25 to
+0.35 ns at ss (3.598 ns in run 005). An inverter stage costs 0.2 to 0.35 ns at ss where a
+``clkbuf_16`` with the same wire costs 0.45 to 0.75 ns, and a millimetre of met3 or met4 adds about
+20 ps, so the insertion is set by the number of cells on the path, not by distance. The ring clock
+keeps the builder's tree, with ``clkbuf_8`` and ``clkbuf_16`` only.
 
 After the tree, the constraints are read again so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired at ss_100C_1v60 and ff_n40C_1v95 together, with 0.15 ns of
 hold margin. ``flow/clock_report.tcl`` measures every corner and mode on the extracted layout (the
 kit's maximum RC at ss, minimum at ff), macro pins included:
 
-=============  ============  =========  ==============  ==================
-Corner         Insertion     Skew       Macro pins      Tree slew (worst)
-=============  ============  =========  ==============  ==================
-ss_100C_1v60   3.598 ns      0.376 ns   3.222-3.538 ns  0.336 ns
-tt_025C_1v80   1.973 ns      0.186 ns                   0.205 ns
-ff_n40C_1v95   1.320 ns      0.123 ns                   0.148 ns
-=============  ============  =========  ==============  ==================
+=============  ============  =========  ==================
+Corner         Insertion     Skew       Tree slew (worst)
+=============  ============  =========  ==================
+ss_100C_1v60   2.627 ns      0.603 ns   0.449 ns
+tt_025C_1v80   1.475 ns      0.333 ns   0.281 ns
+ff_n40C_1v95   1.016 ns      0.234 ns   0.207 ns
+=============  ============  =========  ==================
 
-Both modes read the same (run 005). The insertion at ss misses the specification's 3.2 ns by
-0.4 ns and stands in the pending list. Extracted wire delay is a few picoseconds a stage, so the
-insertion is set by the count of cells on the path: the builder joins nodes in pairs, and each
-level costs 0.25 to 0.35 ns at ss. A tree built by hand from the plan's trunk and regions was
-slower, because its long branches drove several loads each (run 004). The ring clock's tree has
-12 buffers and 1.40 ns of insertion at ss.
-
-The constraints set no clock-path slew limit, so the clock report only prints the tree slew. The
-ss figure of 0.336 ns is at a tree buffer's input; sign-off's clock pin slew at the typical corner
-is in the results table.
+Both modes read the same (run 007). The ring clock has 1.293 ns of insertion and 0.639 ns of skew at
+ss, between the registers behind its gate and the free ones; its ports count from the ring_clk pin
+with 18 ns on each side. The constraints set no clock-path slew limit, so the clock report only prints the tree slew;
+sign-off's clock pin slew at the typical corner is in the results table.
 
 Routing
 -------
@@ -141,31 +149,30 @@ since the fast corner's port hold paths lost their margin between estimate and e
 (run 004).
 
 ======================================  ==============================================
-Figure (run 005)                        Value
+Figure (run 007)                        Value
 ======================================  ==============================================
-global routing overflow                 none (31 gcell edges over the held-back
+global routing overflow                 none (15 gcell edges over the held-back
                                         capacity, each with free tracks)
+antenna diodes                          75 after global routing
 router markers, wiring faults           0, 0
-wire length                             3.01 m
-antenna diodes                          74 after global routing, 43 after detailed
-cells (without taps and fillers)        62,713
+wire length                             3.17 m
+cells (without taps and fillers)        66,128
 ======================================  ==============================================
 
 Results
 -------
 
 ===================================  =========  ==========================
-Target                               Limit      Run 005
+Target                               Limit      Run 007
 ===================================  =========  ==========================
-setup slack, every mode and corner   met        +0.527 ns (func, ss)
-hold slack, every mode and corner    met        +0.132 ns (ff)
-clock insertion at ss                3.2 ns     3.598 ns, missed
-clock skew                           0.7 ns     0.376 ns (ss)
-port registers from the mean         0.3 ns     0.090 ns
-static drop per rail                 3%         0.94%
+setup slack, every mode and corner   met        +0.475 ns (func, ss)
+hold slack, every mode and corner    met        +0.139 ns (ff)
+clock insertion at ss                3.2 ns     2.627 ns
+clock skew                           0.7 ns     0.603 ns (ss)
+static drop per rail                 3%         1.08% (19.4 mV)
 signals above met4                   none       none
 DRC and LVS                          clean      clean
 ===================================  =========  ==========================
 
-Sign-off failed only on mutants (80% caught against 85%), which needs better tests and no layout
-change. The clock insertion at ss is the open physical target, and both stand in the pending list.
+The whole sign-off run on this layout gave SIGNOFF PASS, and the clock report,
+the placement check and the scan, reset and equivalence checks passed on it.

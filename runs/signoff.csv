@@ -1,16 +1,16 @@
 name,figure,value
 mitre_ffe,bench_stack_overhead_cycles,454
 mitre_ffe,bench_tile_interval_cycles,384
-mitre_ffe,cell_area_um2,924398
+mitre_ffe,cell_area_um2,990807
 mitre_ffe,core_area_um2,5.61643e+06
 mitre_ffe,die_area_um2,5.72001e+06
 mitre_ffe,excepted_endpoints,1806
 mitre_ffe,exceptions,11
-mitre_ffe,hold_slack_ns,0.131624
+mitre_ffe,hold_slack_ns,0.138792
 mitre_ffe,max_delays_ns,63.333
 mitre_ffe,period_ns,13.333
-mitre_ffe,power_mw,145.538
-mitre_ffe,setup_slack_ns,0.52683
+mitre_ffe,power_mw,162.888
+mitre_ffe,setup_slack_ns,0.475214
 mitre_ffe,synth_cells,43034
-mitre_ffe,timed_endpoints,91874
-mitre_ffe,wire_length_um,3.01027e+06
+mitre_ffe,timed_endpoints,97154
+mitre_ffe,wire_length_um,3.16794e+06
