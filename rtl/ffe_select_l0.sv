@@ -1,4 +1,4 @@
-// Level 0 generation and selection in four lanes, one quad per slot.
+// Level 0 generation and selection in four lanes, or in two at half the rate.
 module ffe_select_l0
   import ffe_pkg::*;
 #(
@@ -45,11 +45,13 @@ module ffe_select_l0
   localparam int LINE = 17;
   localparam int STAGES = 11;
 
-  // Only four lanes are built, one per quad phase. Any other value stops elaboration on the
-  // missing module below.
-  if (LANES != 4) begin : g_lanes_unsupported
-    ffe_select_l0_builds_four_lanes_only u_stop ();
+  // Four lanes take one quad phase each and two lanes one quad column each. Any other value
+  // stops elaboration on the missing module below.
+  if (LANES != 4 && LANES != 2) begin : g_lanes_unsupported
+    ffe_select_l0_builds_two_or_four_lanes u_stop ();
   end
+
+  localparam int FOUR_LANES = (LANES == 4) ? 4 : 0;
 
   // FRAME STATE
   logic       frame_active;
@@ -77,6 +79,9 @@ module ffe_select_l0
   logic        out_ok;
   logic [1:0]  out_need;
   logic        issue;
+  logic        rate_hold;               // two lanes issue every other cycle
+  logic        stage_issue;             // slot entering the stored-entry pipeline
+  logic [8:0]  stage_issue_slot;
   logic        preload_step;
   logic        out_pop;
 
@@ -93,7 +98,7 @@ module ffe_select_l0
   assign allow_ok = ~decide | (5'(decision_row) < l0_row_allow);
   assign out_need = (frame_last & decide & ~forced) ? (pair ? 2'd2 : 2'd1) : 2'd0;
   assign out_ok = (out_reserved + 5'(out_need) <= 5'(OUT_DEPTH));
-  assign issue = frame_active & preload_done & (forced | (g0_ok & g1_ok & allow_ok & out_ok));
+  assign issue = frame_active & preload_done & ~rate_hold & (forced | (g0_ok & g1_ok & allow_ok & out_ok));
   assign preload_step = frame_active & ~preload_done & (g1_count != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,8 +209,8 @@ module ffe_select_l0
         stage_slot[s] <= '0;
       end
     end else begin
-      stage_valid <= {stage_valid[STAGES-1:1], issue};
-      stage_slot[1] <= slot;
+      stage_valid <= {stage_valid[STAGES-1:1], stage_issue};
+      stage_slot[1] <= stage_issue_slot;
       for (int s = 2; s <= STAGES; s++) begin
         stage_slot[s] <= stage_slot[s-1];
       end
@@ -218,7 +223,7 @@ module ffe_select_l0
 
   assign lane_enable = frame_active | (|stage_valid);
 
-  for (genvar p = 0; p < 4; p++) begin : g_gate
+  for (genvar p = 0; p < LANES; p++) begin : g_gate
     ffe_clock_gate u_gate (
       .clk         (clk),
       .enable      (lane_enable),
@@ -260,7 +265,7 @@ module ffe_select_l0
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_lane
+  for (genvar p = 0; p < FOUR_LANES; p++) begin : g_lane
     localparam int ROW = p / 2;
     localparam int COL = p % 2;
     localparam int DELAY = (p == 0) ? 0 : ((p == 1) ? 1 : 14 + p);
@@ -439,6 +444,261 @@ module ffe_select_l0
     assign write_coef[p] = coef_pipe[5];
     assign bank_wr_data[32*p +: 32] = write_data;
     assign kept_coef[p] = kept_coef_q;
+  end
+
+  if (LANES == 4) begin : g_four_issue
+    assign rate_hold = 1'b0;
+    assign stage_issue = issue;
+    assign stage_issue_slot = slot;
+  end
+
+  // TWO LANES
+  // Lane c computes column c of the quad, the top row in the cycle after the slot's issue and the
+  // bottom row in the cycle after that. From the column sums on, the stored-entry pipeline is the
+  // four-lane one, one cycle behind the issue. The first slot of a right-edge pair enters it one
+  // cycle later still, so that the pair's decisions stay back to back and the right-edge write-back
+  // stays six cycles after the window's last read. Every register that hands a slot over to that
+  // pipeline holds for two cycles, which covers both delays.
+  if (LANES == 2) begin : g_two
+    logic [8:1]  issued;                // issue delayed by 1 to 8 cycles
+    logic [2:1]  issued_pair;
+    logic [8:0]  issued_slot [1:2];
+    logic [7:1]  top_line;              // slot feeds quad row 0
+    logic [7:1]  bottom_line;           // slot feeds nothing
+    logic [13:0] decided [4];           // coefficient of the decided quad, by phase
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued <= '0;
+        issued_pair <= '0;
+        issued_slot[1] <= '0;
+        issued_slot[2] <= '0;
+        top_line <= '0;
+        bottom_line <= '0;
+      end else begin
+        issued <= {issued[7:1], issue};
+        issued_pair <= {issued_pair[1], issue & pair};
+        issued_slot[1] <= slot;
+        issued_slot[2] <= issued_slot[1];
+        top_line <= {top_line[6:1], (slot < 9'd16)};
+        bottom_line <= {bottom_line[6:1], (slot >= 9'd256)};
+      end
+    end
+
+    assign rate_hold = issued[1];
+    assign stage_issue = (issued[1] & ~issued_pair[1]) | (issued[2] & issued_pair[2]);
+    assign stage_issue_slot = issued_pair[2] ? issued_slot[2] : issued_slot[1];
+
+    for (genvar c = 0; c < 2; c++) begin : g_column
+      logic [11:0] pixel_bottom;        // bottom row pixel of the issued quad
+      logic [11:0] pixel     [3];       // stages 1 to 3
+      logic [14:0] vertical  [3];       // stage 2
+      logic [11:0] expand;              // stage 3
+      logic [13:0] coef;                // stage 4
+      logic [13:0] coef_line [2][LINE]; // top and bottom row
+      logic [17:0] part_low  [2];       // stage 5
+      logic [17:0] part_high [2];
+      logic [12:0] part_sign [2];
+      logic [23:0] square_q  [2];       // stage 6, new quad and quad above
+      logic [23:0] square_top [2];      // top row squares, held for the bottom row
+      logic [25:0] column_q  [2];       // stage 7, held two cycles
+      logic [25:0] column_prev_q [2];
+      logic [13:0] decided_q [2];       // held two cycles
+
+      logic        bottom_half;
+      logic [11:0] tap [3][3];
+      logic [11:0] outer [3];
+      logic [14:0] centre [3];
+      logic [14:0] lower [3];
+      logic [17:0] horizontal;
+      logic [11:0] magnitude [2];
+      logic [13:0] square_in [2];
+      logic [23:0] above_top;
+      logic [23:0] above_bottom;
+      logic [23:0] new_top;
+      logic [23:0] new_bottom;
+
+      always_comb begin
+        for (int r = 0; r < 3; r++) begin
+          for (int k = 0; k < 3; k++) begin
+            tap[r][k] = window[(3*r+k)*12 +: 12];
+          end
+        end
+      end
+
+      // Expand: rows 1, 6, 1 for the top row and 4, 4 for the bottom row, on one adder
+      assign bottom_half = issued[2];
+      always_comb begin
+        for (int k = 0; k < 3; k++) begin
+          outer[k] = bottom_half ? 12'd0 : tap[0][k];
+          centre[k] = bottom_half ? (15'(tap[1][k]) << 2) : (15'(tap[1][k]) * 15'd6);
+          lower[k] = bottom_half ? (15'(tap[2][k]) << 2) : 15'(tap[2][k]);
+        end
+      end
+      assign horizontal = (c == 0) ?
+          (18'(vertical[0]) + 18'(vertical[1]) * 18'd6 + 18'(vertical[2])) :
+          ((18'(vertical[1]) + 18'(vertical[2])) << 2);
+
+      // Squares of the row's new coefficient and of the same phase a quad row above
+      assign square_in[0] = coef;
+      assign square_in[1] = issued[4] ? coef_line[0][15] : coef_line[1][15];
+      assign magnitude[0] = square_in[0][11:0] ^ {12{square_in[0][13]}};
+      assign magnitude[1] = square_in[1][11:0] ^ {12{square_in[1][13]}};
+
+      assign new_top = square_top[0];
+      assign above_top = square_top[1];
+      assign new_bottom = square_q[0];
+      assign above_bottom = square_q[1];
+
+      always_ff @(posedge lane_clk[c]) begin
+        // Stages 1 to 3: expand and G0, top row first
+        pixel_bottom <= quad[12*(2+c) +: 12];
+        pixel[0] <= issued[1] ? pixel_bottom : quad[12*c +: 12];
+        pixel[1] <= pixel[0];
+        pixel[2] <= pixel[1];
+        for (int k = 0; k < 3; k++) begin
+          vertical[k] <= 15'(outer[k]) + centre[k] + lower[k];
+        end
+        expand <= 12'((horizontal + 18'd32) >> 6);
+
+        // Stage 4: coefficient
+        coef <= 14'(pixel[2]) - 14'(expand);
+
+        // Stages 5 and 6: squares
+        for (int q = 0; q < 2; q++) begin
+          part_low[q] <= 18'(magnitude[q]) * 18'(magnitude[q][5:0]);
+          part_high[q] <= 18'(magnitude[q]) * 18'(magnitude[q][11:6]);
+          part_sign[q] <= square_in[q][13] ? {magnitude[q], 1'b1} : 13'd0;
+          square_q[q] <= 24'(part_low[q]) + (24'(part_high[q]) << 6) + 24'(part_sign[q]);
+        end
+        if (issued[6]) begin
+          square_top <= square_q;
+        end
+
+        // Stage 7: column sums of both rows, clamped at the top and bottom rows
+        if (issued[7]) begin
+          column_q[0] <= 26'(above_top) + 26'(above_bottom) + 26'(bottom_line[7] ? above_bottom : new_top);
+          column_q[1] <= 26'(top_line[7] ? new_top : above_bottom) + 26'(new_top) + 26'(new_bottom);
+          column_prev_q <= column_q;
+        end
+
+        // Lines, and the decided quad's coefficients
+        if (issued[4]) begin
+          decided_q[0] <= coef_line[0][16];
+          decided_q[1] <= coef_line[1][16];
+          coef_line[0][0] <= coef;
+          for (int i = 1; i < LINE; i++) begin
+            coef_line[0][i] <= coef_line[0][i-1];
+          end
+        end
+        if (issued[5]) begin
+          coef_line[1][0] <= coef;
+          for (int i = 1; i < LINE; i++) begin
+            coef_line[1][i] <= coef_line[1][i-1];
+          end
+        end
+      end
+
+      assign decided[c] = decided_q[0];
+      assign decided[2+c] = decided_q[1];
+      assign column_sum[c] = column_q[0];
+      assign column_sum[2+c] = column_q[1];
+      assign column_prev[c] = column_prev_q[0];
+      assign column_prev[2+c] = column_prev_q[1];
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_phase
+      localparam int ROW = p / 2;
+      localparam int COL = p % 2;
+      localparam int DELAY = (p == 0) ? 0 : ((p == 1) ? 1 : 14 + p);
+
+      logic [13:0] coef_pipe   [6];     // stages 5 to 10
+      logic [27:0] energy;              // stage 8
+      logic [13:0] code_q;
+      logic [27:0] read_data;           // stored read beside the macro
+      logic [27:0] read_hold;           // second register, no logic
+      logic [13:0] stored_coef [LINE];
+      logic        greater_q;
+      logic [LINE-1:0] greater_line;
+      logic [13:0] write_code;
+      logic [31:0] write_data;
+      logic [13:0] kept_coef_q;
+
+      logic [25:0] left;
+      logic [25:0] middle;
+      logic [25:0] right;
+      logic [27:0] gathered;
+
+      // Row sums of three column sums, clamped at the left and right columns
+      assign left = (COL == 0) ? column_prev[2*ROW] : (right_edge ? column_sum[2*ROW] : column_prev[2*ROW+1]);
+      assign middle = (COL == 0) ? column_prev[2*ROW+1] : column_sum[2*ROW];
+      assign right = (COL == 0) ? (right_edge ? column_prev[2*ROW+1] : column_sum[2*ROW]) : column_sum[2*ROW+1];
+      assign gathered = 28'(left) + 28'(middle) + 28'(right);
+
+      always_ff @(posedge lane_clk[COL]) begin
+        // Stages 8 and 9: energy and code
+        energy <= gathered;
+        code_q <= energy_code(energy);
+
+        // Stored entry
+        read_data <= {bank_rd_data[32*p+14 +: 14], bank_rd_data[32*p +: 14]};
+        read_hold <= read_data;
+
+        // Stage 10: comparison, write code and coefficients
+        greater_q <= (code_q > stored_for[3-p]);
+        write_code <= new_for[3-p];
+        kept_coef_q <= stored_coef[16];
+        coef_pipe[0] <= decided[p];
+        for (int s = 1; s < 6; s++) begin
+          coef_pipe[s] <= coef_pipe[s-1];
+        end
+
+        // Lines
+        if (stage_valid[9]) begin
+          stored_coef[0] <= read_hold[13:0];
+          for (int i = 1; i < LINE; i++) begin
+            stored_coef[i] <= stored_coef[i-1];
+          end
+        end
+        if (stage_valid[10]) begin
+          greater_line <= {greater_line[LINE-2:0], greater_q};
+        end
+
+        // Write data beside the bank
+        write_data <= {frame_index, write_code, coef_pipe[5]};
+      end
+
+      // Delayed stored and new codes
+      if (DELAY == 0) begin : g_direct
+        assign stored_for[p] = read_hold[27:14];
+        assign new_for[p] = code_q;
+      end else begin : g_delayed
+        logic [13:0] stored_delay [DELAY];
+        logic [13:0] new_delay [DELAY];
+
+        always_ff @(posedge lane_clk[COL]) begin
+          if (stage_valid[9]) begin
+            stored_delay[0] <= read_hold[27:14];
+            new_delay[0] <= code_q;
+            for (int i = 1; i < DELAY; i++) begin
+              stored_delay[i] <= stored_delay[i-1];
+              new_delay[i] <= new_delay[i-1];
+            end
+          end
+        end
+
+        assign stored_for[p] = stored_delay[DELAY-1];
+        assign new_for[p] = new_delay[DELAY-1];
+      end
+
+      assign greater[p] = greater_q;
+      assign greater_prev[p] = greater_line[0];
+      assign greater_up[p] = greater_line[15];
+      assign greater_corner[p] = greater_line[16];
+      assign write_coef[p] = coef_pipe[5];
+      assign bank_wr_data[32*p +: 32] = write_data;
+      assign kept_coef[p] = kept_coef_q;
+    end
   end
 
   // VOTE

@@ -1,5 +1,7 @@
 // Mitre-FFE top: focus-fusion units, their SRAMs and the register ring.
-module mitre_ffe (
+module mitre_ffe #(
+  parameter int LANES = 4               // level 0 lanes, 2 or 4
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -296,7 +298,9 @@ module mitre_ffe (
     .final_coef     (l12_final_coef)
   );
 
-  ffe_select_l0 u_select_l0 (
+  ffe_select_l0 #(
+    .LANES (LANES)
+  ) u_select_l0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
