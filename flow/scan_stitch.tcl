@@ -151,6 +151,13 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             lappend pieces [serpentine [dict get $units $domain] $band]
         }
     }
+    # A flop whose input comes from another clock or a constant may not end a chain. One that the walk
+    # leaves last starts its piece instead.
+    set last_piece [lindex $pieces end]
+    for {set moved 0} {$moved < [llength $last_piece] && [is_first_stage [lindex $last_piece end]]} {incr moved} {
+        set last_piece [linsert [lrange $last_piece 0 end-1] 0 [lindex $last_piece end]]
+    }
+    lset pieces end $last_piece
     set scan_in [$block findBTerm "scan_in\[$k\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
