@@ -21,6 +21,7 @@ class Settings:
     l0_buffer: int = 6              # final L0 quads the collapse can take, pipeline plus one
     g1_form_cycles: int = 1         # final L1 value to G1' entry
     output_cycles: int = 2          # L0 quad and G1' to the output register
+    lanes: int = 4                  # level 0 lanes, 2 or 4
 
 
 # SLOT TABLES
@@ -97,6 +98,7 @@ class SelectUnit:
         self.writeback = {}
         self.rmw_worst = 0
         self.last_writeback = None
+        self.last_issue = None
 
     def current(self):
         level, n, slots = self.passes[self.pass_index]
@@ -105,7 +107,10 @@ class SelectUnit:
     def done_issuing(self):
         return self.pass_index >= len(self.passes)
 
-    def issue(self, t):
+    def issue(self, t, delay=0):
+        """Issue the current slot at t; its stored read and write-back follow delay cycles later."""
+        self.last_issue = t
+        t += delay
         level, n, (feed, decision, read) = self.current()
         if read is not None:
             self.last_read[(level, read)] = t
@@ -387,6 +392,15 @@ class Schedule:
 
     def try_l0_issue(self, unit, t, frame, stack, last, fifo, g1):
         level, n, (feed, decision, read) = unit.current()
+        delay = 0
+        if self.settings.lanes == 2:
+            # Two lanes take a slot every other cycle. The stored-entry pipeline starts a cycle
+            # later, and two cycles later for the first slot of a right-edge pair.
+            if unit.last_issue is not None and t - unit.last_issue < 2:
+                self.stall("select_l0 two lanes")
+                return
+            pair_first = unit.slot % 16 == 15 and 31 <= unit.slot <= 239
+            delay = 2 if pair_first else 1
         if decision is not None and decision[0] >= self.l0_row_allow(frame, t):
             self.stall("select_l0 L1 rows")
             return
@@ -402,11 +416,11 @@ class Schedule:
             if outstanding >= self.settings.l0_buffer:
                 self.stall("select_l0 collapse L0")
                 return
-        unit.issue(t)
+        unit.issue(t, delay)
         if feed is not None and feed[1] == 15:
             self.l0_fed_rows[frame] = feed[0] + 1
         if decision is not None and last:
-            self.l0_arrival[(stack, decision)] = t + PIPELINE
+            self.l0_arrival[(stack, decision)] = t + delay + PIPELINE
             self.l0_issued[stack] = self.l0_issued.get(stack, 0) + 1
 
     # COLLAPSE
@@ -456,12 +470,21 @@ class Schedule:
             overheads.append(self.out_time[stack][-1] - self.last_beat[last_frame])
         return overheads
 
+    def stack_cycles(self):
+        """First beat of each stack to its last output beat."""
+        spans = []
+        for stack in range(self.stacks):
+            frames = [f for f, (s, _, _) in enumerate(self.frames) if s == stack]
+            spans.append(self.out_time[stack][-1] - self.first_beat[frames[0]])
+        return spans
+
 
 # SCENARIOS
 
 FRAME_COUNTS = (1, 2, 4, 16)
-TILE_LIMIT = 384
-OVERHEAD_LIMIT = 512
+TILE_LIMIT = {4: 384, 2: 672}       # cycles a tile, by lanes
+OVERHEAD_LIMIT = 512                 # last beat to last output, four lanes
+LATENCY_BASE = 512                   # a stack of N frames ends within N tiles and this
 RMW_LIMIT = 6
 
 
@@ -514,12 +537,13 @@ def main():
     parser.add_argument("--ring-rows", type=int, default=Settings.ring_rows)
     parser.add_argument("--l0-buffer", type=int, default=Settings.l0_buffer)
     parser.add_argument("--fifo-depth", type=int, default=Settings.fifo_depth)
+    parser.add_argument("--lanes", type=int, choices=(2, 4), default=Settings.lanes)
     parser.add_argument("--no-row-limits", action="store_true", help="let the input overrun select_l0 (checks the checks)")
     parser.add_argument("--no-search", action="store_true", help="skip the minimum-size searches")
     parser.add_argument("--timeline", action="store_true", help="print the event times of one stack")
     arguments = parser.parse_args()
     settings = Settings(ring_rows=arguments.ring_rows, l0_buffer=arguments.l0_buffer, fifo_depth=arguments.fifo_depth,
-                        row_limits=not arguments.no_row_limits)
+                        row_limits=not arguments.no_row_limits, lanes=arguments.lanes)
     print("settings " + " ".join("%s=%s" % item for item in vars(settings).items()))
 
     if arguments.timeline:
@@ -530,16 +554,21 @@ def main():
         schedule = scenario(frames, settings)
         interval = schedule.tile_interval()
         overhead = max(schedule.stack_overheads())
+        span = max(schedule.stack_cycles())
+        span_limit = TILE_LIMIT[settings.lanes] * frames + LATENCY_BASE
         rmw = max(schedule.rmw.values())
         print("stack_frames %d tile_interval_cycles %d stack_overhead_cycles %d rmw_worst_cycles %d"
               " (select_l12 %d, select_l0 %d) input_stall_cycles %d"
               % (frames, interval, overhead, rmw, schedule.rmw["select_l12"], schedule.rmw["select_l0"], schedule.input_stalls))
+        print("  stack_cycles %d (limit %d)" % (span, span_limit))
         print("  stalls " + ", ".join("%s %d" % item for item in sorted(schedule.stalls.items())))
         for violation in schedule.violations[:5]:
             print("  VIOLATION " + violation)
-        if interval > TILE_LIMIT:
-            missed.append("tile_interval_cycles %d > %d (stack_frames %d)" % (interval, TILE_LIMIT, frames))
-        if overhead > OVERHEAD_LIMIT:
+        if interval > TILE_LIMIT[settings.lanes]:
+            missed.append("tile_interval_cycles %d > %d (stack_frames %d)" % (interval, TILE_LIMIT[settings.lanes], frames))
+        if span > span_limit:
+            missed.append("stack_cycles %d > %d (stack_frames %d)" % (span, span_limit, frames))
+        if settings.lanes == 4 and overhead > OVERHEAD_LIMIT:
             missed.append("stack_overhead_cycles %d > %d (stack_frames %d)" % (overhead, OVERHEAD_LIMIT, frames))
         if rmw > RMW_LIMIT:
             missed.append("rmw_worst_cycles %d > %d (stack_frames %d)" % (rmw, RMW_LIMIT, frames))
