@@ -37,7 +37,7 @@ $(BUILD)/synth/mitre_ffe.v: $(BUILD)/synth/inputs.sha
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.f
 	SYNTH_FILE_LIST=$(BUILD)/synth/files.f SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/synth.log; exit 1; }
-	@grep -A3 '^=== mitre_ffe' $(BUILD)/synth/cells.rpt | tail -1
+	@awk '$$3 == "cells" {print "cells " $$1; exit}' $(BUILD)/synth/cells.rpt
 
 synth: $(BUILD)/synth/mitre_ffe.v
 
@@ -166,6 +166,28 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	$(MAKE) --no-print-directory dft || status=1; \
 	exit $$status
 
+# TWO-LANE TRIAL
+# The sizing trial: the design at LANES=2, synthesized and placed in a build folder of its own, its
+# schedule model and the testbench runs. The block as delivered keeps four lanes.
+TWO_LANES := build/two_lanes
+.PHONY: two_lanes two_lanes_bad
+two_lanes:
+	$(MAKE) --no-print-directory place BUILD=$(TWO_LANES)/flow BUILD_DIR=$(CURDIR)/$(TWO_LANES)/flow LANES=2
+	@printf 'TWO LANES cells synthesized %s, placed %s\n' \
+		"$$(awk '$$3 == "cells" {print $$1; exit}' $(TWO_LANES)/flow/synth/cells.rpt)" \
+		"$$(awk '$$1 == "cells" {print $$2}' $(TWO_LANES)/flow/report/summary.rpt)"
+	@python3 model/ffe_schedule.py --lanes 2 --no-search > $(TWO_LANES)/schedule.txt || true
+	@grep -E '^stack_frames|stack_cycles' $(TWO_LANES)/schedule.txt
+	@tail -1 $(TWO_LANES)/schedule.txt | grep -q -E '^SCHEDULE (MEETS|MISSES) LIMITS$$' \
+		|| { echo "TWO LANES FAIL: the schedule model did not finish"; exit 1; }
+	tools/two_lanes.sh
+
+# The bench runs on a copy whose right-edge pairs lose their delay, where the bound's assertion must fail.
+two_lanes_bad:
+	@tools/two_lanes.sh --drop-pair-delay > $(TWO_LANES)/two_lanes_bad.log 2>&1; \
+		[ $$? -eq 1 ] && grep -q 'immediate assertion failed' $(TWO_LANES)/bench/drop_pair_delay/run_*.log \
+		&& echo "two_lanes: fails without the pair delay" || { echo "two_lanes: did not fail without the pair delay"; exit 1; }
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/views $(addprefix $(BUILD)/,$(PLACE_STAGES) $(ROUTE_STAGES) cts_tree clock_report handoff) $(BUILD)/report $(BUILD)/logs
 
@@ -174,7 +196,8 @@ include tools/dft.mk
 
 # LANDING CHECKS
 # What every landing runs: the models, the bench and mutants under sign-off, the flow through
-# placement with its checks, equivalence, scan shift, the four-state reset check and early sign-off.
+# placement with its checks, equivalence, scan shift, the four-state reset check, early sign-off and
+# the two-lane trial.
 .PHONY: ci
 ci:
 	python3 model/test_model.py
@@ -183,3 +206,5 @@ ci:
 	$(MAKE) THREADS=8 place
 	$(MAKE) THREADS=4 equiv scan_shift reset_x
 	$(MAKE) early
+	$(MAKE) THREADS=8 two_lanes
+	$(MAKE) two_lanes_bad
