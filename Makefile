@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC)
 PLACE_STAGES := floorplan macros pins scan_swap pdn global_place detail_place
 ROUTE_STAGES := cts global_route route final
 
-.PHONY: all synth floorplan place report picture check early cts route gds final_report clock_report check_final views signoff clean FORCE
+.PHONY: all synth floorplan place report picture check early cts route gds final_report clock_report co1_stage co1_stage_bad check_final views signoff clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the hash of those inputs and
@@ -130,6 +130,18 @@ clock_report: $(BUILD)/route/route.odb
 		grep '^CLOCK' $(BUILD)/logs/clock_$${corner}_$$mode.log; \
 	done; done; exit $$status
 
+# The stored energies' second register, which Rev A keeps free for change order CO-1: setup slack at
+# ss and cell density around it. The bad run points the same check at lane 0's comparison stage.
+co1_stage: $(BUILD)/route/route.odb
+	@CO1_DEF=$(BUILD)/final/mitre_ffe.def $(PNR_RUN) flow/co1_stage.tcl > $(BUILD)/logs/co1_stage.log 2>&1; \
+		status=$$?; grep '^CO1' $(BUILD)/logs/co1_stage.log; exit $$status
+
+co1_stage_bad: $(BUILD)/route/route.odb
+	@CO1_DEF=$(BUILD)/final/mitre_ffe.def CO1_STAGES='compare {u_select_l0/g_lane\[0\].code_q*} {u_select_l0/g_lane\[0\].greater_q*}' \
+		$(PNR_RUN) flow/co1_stage.tcl > $(BUILD)/logs/co1_stage_bad.log 2>&1; \
+		[ $$? -eq 1 ] && grep -q '^CO1 FAIL compare: slack' $(BUILD)/logs/co1_stage_bad.log \
+		&& echo "co1_stage: fails on the comparison stage" || { echo "co1_stage: did not fail on the comparison stage"; exit 1; }
+
 check_final: $(BUILD)/route/route.odb
 	CHECK_DEF=$(BUILD)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_final.log 2>&1; \
 		status=$$?; grep -A40 '^CHECK' $(BUILD)/logs/check_final.log; exit $$status
@@ -163,6 +175,7 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
+	$(MAKE) --no-print-directory co1_stage || status=1; \
 	$(MAKE) --no-print-directory dft || status=1; \
 	exit $$status
 
