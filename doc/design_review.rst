@@ -8,9 +8,10 @@ and the test or run that covers it. A second reading of the plan produced four
 more cases (rows 11 to 14). While writing the specification we replaced the
 plan's single streaming pass by two passes (see the Mitre-FFE specification,
 section Micro-architecture). Rows 15 to 18 are faults of that change that we
-found by working its schedule through cycle by cycle. An independent review of
-the two-pass change has not been run yet. A row stays open until its test or
-run has landed and passed.
+found by working its schedule through cycle by cycle. Row 19 is a fault of the
+two-lane select_l0, found while writing it. An independent review of the
+two-pass change and of the two-lane select_l0 has not been run yet. A row stays
+open until its test or run has landed and passed.
 
 Findings
 --------
@@ -75,7 +76,8 @@ Findings
      - Stored energies pass an empty second register stage beside the
        comparators, which CO-1 fills. With the floating code of row 12 the margin
        is a 10-bit mantissa add with renormalization.
-     - Rev A timing of that stage (open until the first placed run); Rev B ECO
+     - Rev A: ``make co1_stage`` on the routed layout, at least 11 ns of slack
+       at ss and under 60% density at each lane's second register. Rev B ECO
        run.
    * - 6
      - CO-2 flops on gated leaves lose clears, and read-then-clear loses clamps
@@ -190,6 +192,17 @@ Findings
      - The residual holds a mean until the collapse takes it and refuses a new
        add meanwhile, and a last frame's pass 2 waits for its mean.
      - ``backpressure`` run.
+   * - 19
+     - Two lanes break the 6-cycle bound at the right edge
+     - high
+     - With a slot every other cycle, a right-edge decision is two cycles after
+       the slot whose read ends its window, and its write-back comes 7 cycles
+       after that read.
+     - The first slot of a right-edge pair enters the stored-entry pipeline a
+       cycle later than the others, so that the pair's decisions stay back to
+       back (specification, section Level-0 lanes and size).
+     - ``make two_lanes``: the twelve bench runs at two lanes, RTL assertion in
+       each; ``make two_lanes_bad`` sees the assertion fail without the delay.
 
 Status
 ------
@@ -201,9 +214,13 @@ At the commit that carries this text:
   and ``vectors`` runs, model self-tests), 4 (RTL assertion in every run, worst
   count 6 at right-edge decisions), 7 and 8 (``resets`` and ``framing`` runs),
   9 (clock report at every corner and mode: 2.627 ns of insertion and 0.603 ns
-  of skew at ss, run 007), 10 (placement check), 14 (``framing`` run).
-* Open: 5 and 13 (the CO-1 stage is not timed on Rev A's layout), 6 and 11
-  (Rev B not built).
+  of skew at ss, run 007), 10 (placement check), 14 (``framing`` run), 19
+  (``make two_lanes`` and ``make two_lanes_bad``, run 008).
+* Passed for Rev A: 5 (``make co1_stage`` on the layout of run 007: 11.319 to
+  11.714 ns of slack at ss and 42.8 to 54.8% density at the second registers of
+  the four L0 lanes and select_l12).
+* Open: 5 for Rev B and 13 (the margin logic itself is not built or timed), 6
+  and 11 (Rev B not built).
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0

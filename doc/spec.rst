@@ -145,7 +145,7 @@ unit               job                                                          
 ``ffe_pyramid``    reduce chain G0 to G1, G2 and G3 while a tile arrives         ``u_gauss_buf`` (port 0)
 ``ffe_select_l12`` L2 and L1 generation, windows, votes and read-modify-write    ``u_fused_l12``,
                                                                                  ``u_gauss_buf`` (port 1)
-``ffe_select_l0``  L0 generation, four lanes, windows, votes and                 ``u_fused_l0_0`` to
+``ffe_select_l0``  L0 generation in ``LANES`` lanes, windows, votes and         ``u_fused_l0_0`` to
                    read-modify-write                                             ``_3``, in-buffer reads
 ``ffe_residual``   G3 sums over the stack and the rounded mean                   flops
 ``ffe_collapse``   expand-and-add from G3' to G0', clamp, output stream          flops
@@ -343,9 +343,51 @@ never waits in steady state. The model's largest read-modify-write count is 6,
 at right-edge decisions, and its smallest sufficient prefetch depth is 20 words
 against the 24 built.
 
-``LANES`` is 4: one quad, one coefficient per lane, each slot. With two lanes a
-quad would take two slots, select_l0 would need 546 slots a frame, and the tile
-interval would grow to 672 cycles as the statement of work says.
+Level-0 lanes and size
+~~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` is a parameter of the top, 4 or 2, and the block is delivered with 4.
+With four lanes each lane takes one quad phase, and a slot issues in every cycle.
+With two lanes lane ``c`` takes quad column ``c``, the top row of the quad in
+the cycle after the slot issues and the bottom row in the cycle after that, so
+slots issue every other cycle. Only L0 generation is shared this way: the G0
+expand, the coefficient, the two squares and the column sums. The energies,
+codes, comparisons, stored reads and write-back stay four wide and run one cycle
+behind the issue. The first slot of a right-edge pair runs two cycles behind,
+so that the pair's decisions stay back to back and the right-edge write-back
+stays 6 cycles after the window's last read. Every register that hands a slot
+from the shared part to the four-wide part holds for two cycles, which serves
+both delays. ``make two_lanes`` builds and measures the two-lane design.
+
+=====================================  ===============  ===============
+figure                                 four lanes       two lanes
+=====================================  ===============  ===============
+cells after synthesis                  43,042           41,677
+registers after synthesis              17,329           17,053
+cells placed, without taps             60,579           58,851
+tile interval, model and bench         384, 384         580, 580
+stack overhead, model and bench        445, 454         1,181, 1,215
+one-frame stacks, first beat to end    827 (896)        1,674 (1,184)
+read-modify-write, worst               6                6
+=====================================  ===============  ===============
+
+The model's figures come from ``model/ffe_schedule.py`` with ``--lanes``, the
+bench's from its workload run, and the limits in parentheses are N tiles plus
+512 cycles, with 384 or 672 cycles a tile as the statement of work gives them.
+Two lanes save 3.2% of the synthesized cells and 2.9% of the placed ones. The
+size is set by registers (two fifths of the synthesized cells), by the 17,500
+buffers and inverters that placement adds to meet the slew and fan-out limits,
+and by the units outside select_l0, not by the lanes' arithmetic. Both counts lie far from the planned
+36,000 placed cells: two lanes 63% over and four lanes 68% over. The planned
+size is therefore corrected to the measured one, about 43,000 cells after
+synthesis and 61,000 placed, and no logic is added or removed to reach another.
+
+Two lanes come nearer 36,000 by 1,728 placed cells, but we keep four. Two lanes
+miss the tile interval of 384 and the stack overhead of 512 cycles (580 and
+1,215 in the bench), and for stacks of one to four frames they also miss the
+two-lane span of 672N + 512 cycles, because with two passes each stack waits for
+the previous stack's L0 pass. The rate of 580 cycles a tile is within the 672
+that the statement of work allows for two lanes.
 
 Clocks, resets and crossings
 ----------------------------
@@ -404,6 +446,9 @@ one and ``e`` grows by one. A code below 512 is exact and takes
 stored codes in the empty second register stage of each lane's read-modify-write
 pipeline, a 10-bit add and a one-bit shift, so that the pipeline keeps five
 cycles.
+On Rev A's layout that stage has 11.3 to 11.7 ns of setup slack at ss, and the
+cells around the second registers take 43 to 55% of the area
+(``make co1_stage``, layout of run 007).
 
 CO-2 adds a sticky clamp flag at ring address 5 (``CLAMP`` bit 0), read and
 cleared through the ring, set when any pixel of ``G0'`` clamps. A clamp sets a

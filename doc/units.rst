@@ -124,6 +124,10 @@ signal                  dir  width  meaning
 select_l0
 ---------
 
+The parameter ``LANES`` (4 or 2) sets the number of lanes, as the
+specification gives in section Level-0 lanes and size. The ports are the same
+for both.
+
 ======================  ===  =====  ===================================================
 signal                  dir  width  meaning
 ======================  ===  =====  ===================================================
