@@ -1,0 +1,247 @@
+diff -ruN a/rtl/ffe_clamp_report.sv b/rtl/ffe_clamp_report.sv
+--- a/rtl/ffe_clamp_report.sv
++++ b/rtl/ffe_clamp_report.sv
+@@ -0,0 +1,45 @@
++// Core side of the clamp flag: a clamp raises a request level that holds until the ring acknowledges it.
++module ffe_clamp_report (
++  input  logic clk,
++  input  logic rst_n,
++  input  logic clamp,                   // an output quad clamped
++  input  logic ring_live,               // ring registers out of reset
++  output logic clamp_req,
++  input  logic clamp_ack
++);
++
++  logic ack_synced;
++  logic live_synced;
++  logic pending;
++  logic send;
++
++  ffe_sync #(.WIDTH(2)) u_sync (
++    .clk   (clk),
++    .rst_n (rst_n),
++    .d     ({clamp_ack, ring_live}),
++    .q     ({ack_synced, live_synced})
++  );
++
++  // A clamp during a transfer goes with the next one. While the ring is in reset, and until it is
++  // seen out of it, the request stays low and clamps are dropped, so that a ring reset leaves no
++  // request behind that would set the flag after it.
++  assign send = live_synced && !clamp_req && !ack_synced && (pending || clamp);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      clamp_req <= 1'b0;
++      pending <= 1'b0;
++    end else if (!live_synced) begin
++      clamp_req <= 1'b0;
++      pending <= 1'b0;
++    end else begin
++      if (send) begin
++        clamp_req <= 1'b1;
++      end else if (ack_synced) begin
++        clamp_req <= 1'b0;
++      end
++      pending <= (pending || clamp) && !send;
++    end
++  end
++
++endmodule
+diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
+--- a/rtl/ffe_collapse.sv
++++ b/rtl/ffe_collapse.sv
+@@ -26,7 +26,10 @@
+   output logic         out_valid,
+   input  logic         out_ready,
+   output logic [47:0]  out_data,
+-  output logic         out_tile_start
++  output logic         out_tile_start,
++
++  // clamp flag
++  output logic         clamp
+ );
+ 
+   localparam int CREDITS = 5;          // quads between the L0 accept and the output port
+@@ -380,6 +383,7 @@
+   // L0 EXPAND
+   logic [107:0] l0_window_bits;
+   logic [47:0]  l0_pixels;
++  logic         l0_clamped;
+ 
+   for (genvar i = 0; i < 3; i++) begin : g_l0_pack_row
+     for (genvar j = 0; j < 3; j++) begin : g_l0_pack_column
+@@ -390,10 +394,13 @@
+   ffe_collapse_quad u_quad (
+     .clk    (gated_clk),
+     .window (l0_window_bits),
+-    .coef   (l0_s1_coef),
+-    .pixels (l0_pixels)
++    .coef    (l0_s1_coef),
++    .pixels  (l0_pixels),
++    .clamped (l0_clamped)
+   );
+ 
++  assign clamp = l0_s3_valid && l0_clamped;
++
+   // OUTPUT QUEUE
+   ffe_collapse_output u_output (
+     .clk            (clk),
+diff -ruN a/rtl/ffe_collapse_quad.sv b/rtl/ffe_collapse_quad.sv
+--- a/rtl/ffe_collapse_quad.sv
++++ b/rtl/ffe_collapse_quad.sv
+@@ -3,7 +3,8 @@
+   input  logic         clk,
+   input  logic [107:0] window,
+   input  logic [55:0]  coef,
+-  output logic [47:0]  pixels
++  output logic [47:0]  pixels,
++  output logic         clamped          // a pixel of the quad was clamped
+ );
+ 
+   // VERTICAL TAPS
+@@ -69,11 +70,16 @@
+   end
+ 
+   // SUMS AND CLAMP
++  logic [3:0] out_of_range;
++
+   for (genvar q = 0; q < 4; q++) begin : g_clamp
+     logic signed [20:0] sum;
+ 
+     assign sum = $signed({3'b000, outer[q]}) + inner[q];
+     assign pixels[12*q +: 12] = sum[20] ? 12'd0 : (sum[19:18] != 2'b00) ? 12'd4095 : sum[17:6];
++    assign out_of_range[q] = sum[20] | sum[19] | sum[18];
+   end
+ 
++  assign clamped = |out_of_range;
++
+ endmodule
+diff -ruN a/rtl/ffe_ring_node.sv b/rtl/ffe_ring_node.sv
+--- a/rtl/ffe_ring_node.sv
++++ b/rtl/ffe_ring_node.sv
+@@ -19,7 +19,12 @@
+   // STATUS HANDSHAKE
+   input  logic       status_req,
+   output logic       status_ack,
+-  input  logic [8:0] status_word    // {flags, frames}
++  input  logic [8:0] status_word,   // {flags, frames}
++
++  // CLAMP FLAG
++  input  logic       clamp_req,
++  output logic       clamp_ack,
++  output logic       ring_live
+ );
+ 
+   localparam logic [3:0] ADDR_IDENT = 4'd0;
+@@ -27,6 +32,7 @@
+   localparam logic [3:0] ADDR_DEPTH = 4'd2;
+   localparam logic [3:0] ADDR_STATUS = 4'd3;
+   localparam logic [3:0] ADDR_LAST_DEPTH = 4'd4;
++  localparam logic [3:0] ADDR_CLAMP = 4'd5;
+   localparam logic [7:0] IDENT_VALUE = 8'hF1;
+ 
+   logic       data_beat;
+@@ -61,6 +67,11 @@
+   logic [3:0] status_set;
+   logic [3:0] status_clear;
+ 
++  logic       clamp_req_synced;
++  logic       clamp_set;
++  logic       clamp_clear;
++  logic       clamp_flag;
++
+   // PACKET FRAMING
+   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+     if (!ring_rst_n) begin
+@@ -103,6 +114,7 @@
+       ADDR_DEPTH: read_value = {4'd0, depth};
+       ADDR_STATUS: read_value = {4'd0, status_flags};
+       ADDR_LAST_DEPTH: read_value = {3'd0, last_depth};
++      ADDR_CLAMP: read_value = {7'd0, clamp_flag};
+       default: read_value = 8'd0;
+     endcase
+   end
+@@ -145,6 +157,8 @@
+     end
+   end
+ 
++  assign ring_live = registers_live;
++
+   ffe_clock_gate u_register_gate (
+     .clk         (ring_clk),
+     .enable      (register_update || !registers_live),
+@@ -249,4 +263,27 @@
+     end
+   end
+ 
++  // CLAMP FLAG
++  // On ring_clk itself rather than the register gate. A set from the core wins over a write of 1
++  // in the same cycle, and no clear crosses to the core.
++  ffe_sync u_clamp_sync (
++    .clk   (ring_clk),
++    .rst_n (ring_rst_n),
++    .d     (clamp_req),
++    .q     (clamp_req_synced)
++  );
++
++  assign clamp_set = clamp_req_synced && !clamp_ack;
++  assign clamp_clear = register_write && execute_address == ADDR_CLAMP && ring_in_data[0];
++
++  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
++    if (!ring_rst_n) begin
++      clamp_ack <= 1'b0;
++      clamp_flag <= 1'b0;
++    end else begin
++      clamp_ack <= clamp_req_synced;
++      clamp_flag <= (clamp_flag && !clamp_clear) || clamp_set;
++    end
++  end
++
+ endmodule
+diff -ruN a/rtl/mitre_ffe.sv b/rtl/mitre_ffe.sv
+--- a/rtl/mitre_ffe.sv
++++ b/rtl/mitre_ffe.sv
+@@ -142,6 +142,12 @@
+   logic            status_ack;
+   logic [8:0]      status_word;
+ 
++  // Clamp flag
++  logic            clamp;
++  logic            clamp_req;
++  logic            clamp_ack;
++  logic            ring_live;
++
+   // SRAM ports
+   logic [1:0]      ib_en0;
+   logic [1:0][8:0] ib_addr0;
+@@ -373,7 +379,17 @@
+     .out_valid       (out_valid),
+     .out_ready       (out_ready),
+     .out_data        (out_data),
+-    .out_tile_start  (out_tile_start)
++    .out_tile_start  (out_tile_start),
++    .clamp           (clamp)
++  );
++
++  ffe_clamp_report u_clamp_report (
++    .clk       (clk),
++    .rst_n     (core_rst_n),
++    .clamp     (clamp),
++    .ring_live (ring_live),
++    .clamp_req (clamp_req),
++    .clamp_ack (clamp_ack)
+   );
+ 
+   // REGISTER RING
+@@ -409,7 +425,10 @@
+     .core_ready     (core_ready),
+     .status_req     (status_req),
+     .status_ack     (status_ack),
+-    .status_word    (status_word)
++    .status_word    (status_word),
++    .clamp_req      (clamp_req),
++    .clamp_ack      (clamp_ack),
++    .ring_live      (ring_live)
+   );
+ 
+   // INPUT BUFFERS
