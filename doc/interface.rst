@@ -134,7 +134,9 @@ address  name            access  reset    function
 2        ``DEPTH``       RW      0x0F     bits 3:0 programmed stack depth minus 1
 3        ``STATUS``      RW1C    0x00     sticky flags, write 1 to clear
 4        ``LAST_DEPTH``  R       0x00     frames in the last finished stack (1 to 16)
-5        ``CLAMP``       R       0x00     reserved for the clamp flag, reads 0
+5        ``CLAMP``       RW1C    0x00     Rev A: reserved, reads 0 and ignores writes;
+                                          Rev B: bit 0 sticky clamp flag, write 1 to
+                                          clear
 6-15     reserved        R       0x00     read 0, writes ignored
 =======  ==============  ======  =======  =================================================
 
@@ -156,6 +158,11 @@ finishes, together with ``LAST_DEPTH``. A beat dropped while no stack is open
 belongs to no stack, so its ``DROPPED`` flag is sent at once and leaves
 ``LAST_DEPTH`` unchanged.
 
+In Rev B, ``CLAMP`` bit 0 is set when a pixel of an output quad is clamped to 0
+or 4095, that is when its sum before the clamp lies outside 0 to 4095. The flag
+is set at most 16 ``ring_clk`` cycles after the clamped quad is first presented
+on ``out_data``; a read before that may return either value. Bits 7:1 read 0.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -164,6 +171,10 @@ case                                   outcome
 =====================================  ==========================================
 flag set and ``STATUS`` write 1 in     the flag stays set
 the same ``ring_clk`` cycle
+clamp flag set and ``CLAMP`` write 1   the flag stays set (Rev B)
+in the same ``ring_clk`` cycle
+clamps while a clamp is being sent to  sent together once the transfer ends;
+the ring                               the flag is set once (Rev B)
 write of ``CTRL`` or ``DEPTH`` near a  a stack whose first beat is accepted
 stack start                            more than 16 ``clk`` cycles plus 6
                                        ``ring_clk`` cycles after the data beat
@@ -176,7 +187,13 @@ ring reset alone                       registers return to their reset values
                                        and are sent to the core; the current
                                        stack finishes with the values it took
                                        at its start; status sent by the core
-                                       during the reset is delivered after it
+                                       during the reset is delivered after it;
+                                       in Rev B the clamp flag is cleared, and
+                                       clamps from the reset until one
+                                       ``ring_clk`` and 3 ``clk`` cycles after
+                                       it are not reported
+core reset in Rev B                    the clamp flag keeps its value; a clamp
+                                       not yet sent is lost with the stack
 both resets                            as after power-up
 =====================================  ==========================================
 

@@ -458,3 +458,20 @@ during the handshake is remembered and sent with the next request. The ring
 domain sets the flag from the request on an ungated ``ring_clk`` leaf, and a set
 wins over a clear in the same cycle. No clear crosses to the core, and a reset of
 either side clears request and acknowledge without setting the flag.
+
+The core learns of a ring reset from the ring node's ``registers_live`` level,
+which falls with ``ring_rst_n`` and rises one ``ring_clk`` edge after it. Through
+a two-flop synchronizer it holds the request low, and drops remembered clamps,
+from about 3 ``clk`` cycles after the ring reset starts until 3 after it ends.
+The minimum reset of 4 ``ring_clk`` cycles (12 ``clk`` cycles) is longer, so the
+ring sees the request low when it leaves reset and no request from before the
+reset can set the flag after it. A core reset drops the request, and the ring's
+acknowledge falls within three ``ring_clk`` edges. The core sends nothing while
+its synchronized acknowledge is high, and the collapse gives no quad for far
+longer than that after a core reset.
+
+In the layout the clamp test of CO-2 reads the carry into bit 18 of each
+pixel's sum, which the adder of Rev A already forms, and bits 18 to 20 of the
+signed operand: bits 18 to 20 of the sum follow from them alone, because the
+other operand is below 2^18. A simulation of Rev A's netlist against the RTL's
+sums finds the carry nets (``flow/eco_co2_taps.py``).
