@@ -11,6 +11,7 @@ CODE_BITS = 14
 FRAME_BITS = 4
 CODE_LSB = 14
 FRAME_LSB = 28
+LARGEST_CODE = 10239
 
 # STATUS FLAGS
 DEPTH_MISMATCH = 1
@@ -112,6 +113,30 @@ def energy_codes(coef):
     return np.vectorize(energy_code, otypes=[np.int64])(energies(coef))
 
 
+# CO-1 MARGIN
+
+def margin_code(code):
+    code = int(code)
+    if code < 0 or code > LARGEST_CODE:
+        raise ValueError("code out of range: %d" % code)
+
+    # Codes up to 1023 equal their energy, so a sum of up to 574 is already its own code.
+    if code < 512:
+        return code + (code >> 3)
+
+    exponent = code >> 9
+    mantissa = 512 | (code & 511)
+    total = mantissa + (mantissa >> 3)
+    if total >= 1024:
+        total >>= 1
+        exponent += 1
+    return (exponent << 9) | (total & 511)
+
+
+def margin_codes(codes):
+    return np.vectorize(margin_code, otypes=[np.int64])(np.asarray(codes, dtype=np.int64))
+
+
 # SELECTION
 
 def votes(new_codes, stored_codes):
@@ -146,14 +171,15 @@ class FusedLevel:
         return (self.frame << FRAME_LSB) | (self.code << CODE_LSB) | coef
 
 
-def select(fused, coef, codes, frame):
+def select(fused, coef, codes, frame, margin=False):
     if frame == 0:
         result = FusedLevel(coef.shape[0])
         result.coef = np.array(coef, dtype=np.int64)
         result.code = np.array(codes, dtype=np.int64)
         result.frame[:, :] = 0
         return result, np.ones(coef.shape, dtype=bool)
-    replace = votes(codes, fused.code) >= 5
+    stored = margin_codes(fused.code) if margin else fused.code
+    replace = votes(codes, stored) >= 5
     result = fused.copy()
     result.coef[replace] = coef[replace]
     result.code[replace] = codes[replace]
@@ -183,8 +209,11 @@ def collapse(fused_coefs, residual):
 
 # STACK
 
-def fuse_stack(frames):
-    """Fuses 1 to 16 tiles. Returns the output tile and a dict of the fused state."""
+def fuse_stack(frames, margin=False):
+    """Fuses 1 to 16 tiles. Returns the output tile and a dict of the fused state.
+
+    With margin set, a stored code is compared through margin_code (change order CO-1).
+    """
     if not 1 <= len(frames) <= MAX_FRAMES:
         raise ValueError("a stack holds 1 to 16 frames")
     fused = [None] * LEVELS
@@ -196,7 +225,7 @@ def fuse_stack(frames):
             raise ValueError("a frame is a 32x32 tile of 12-bit pixels")
         laplace, top = laplacian_levels(tile)
         for k in range(LEVELS):
-            fused[k], mask = select(fused[k], laplace[k], energy_codes(laplace[k]), frame)
+            fused[k], mask = select(fused[k], laplace[k], energy_codes(laplace[k]), frame, margin)
             replaced[k].append(mask)
         residual_sums = top.copy() if residual_sums is None else residual_sums + top
     mean = residual_mean(residual_sums, len(frames))

@@ -1,3 +1,4 @@
+import hashlib
 import sys
 from contextlib import contextmanager
 from pathlib import Path
@@ -131,6 +132,100 @@ def check_stack_framing():
     return failures
 
 
+# Margin of CO-1 worked by hand from the rule: exact codes below 512, a carry into
+# exponent 1, mantissa carries at exponents 1, 3 and 5, and exponent 19, the largest that an
+# energy reaches (9 * 4095^2 has code 9791). Code 10239 is the largest code of all.
+MARGIN_EXAMPLES = [
+    (0, 0), (7, 7), (8, 9), (100, 112), (455, 511),
+    (456, 513), (511, 574),
+    (512, 576), (910, 1023), (911, 1024), (1023, 1087),
+    (1934, 2047), (1935, 2048), (3071, 3135),
+    (9728, 9792), (9791, 9862), (10239, 10303),
+]
+
+
+def check_margin_code():
+    failures = []
+    for code, expected in MARGIN_EXAMPLES:
+        got = model.margin_code(code)
+        if got != expected:
+            failures.append("margin(%d) = %d, expected %d" % (code, got, expected))
+
+    # The same rule on energies, over every code that an energy reaches: the stored code's
+    # lower bound plus an eighth at mantissa precision, coded again
+    for code in range(model.energy_code(9 * 4095 ** 2) + 1):
+        if code < 512:
+            energy = code + (code >> 3)
+        else:
+            exponent = code >> 9
+            mantissa = 512 | (code & 511)
+            energy = (mantissa + (mantissa >> 3)) << (exponent - 1)
+        if model.margin_code(code) != model.energy_code(energy):
+            failures.append("margin(%d) = %d, code of %d is %d" % (code, model.margin_code(code), energy, model.energy_code(energy)))
+            break
+    if model.energy_code(9 * 4095 ** 2) != 9791:
+        failures.append("largest energy code %d, not 9791" % model.energy_code(9 * 4095 ** 2))
+    return failures
+
+
+def check_margin_vote_example():
+    # Stored codes are all 1935, whose margin is 2048. New codes of 2049 count and 2048
+    # does not, so the votes are those of the plain example above. Without the margin
+    # every position would be replaced.
+    failures = []
+    stored = np.full((3, 3), 1935)
+    new = np.array([[2049, 2049, 2048], [2049, 2048, 2048], [2048, 2048, 2048]])
+    fused = model.FusedLevel(3)
+    fused.coef[:, :] = -7
+    fused.code[:, :] = stored
+    fused.frame[:, :] = 2
+    coef = np.arange(9).reshape(3, 3) + 100
+    expected_replace = np.array([[8, 5, 2], [5, 3, 1], [2, 1, 0]]) >= 5
+    result, replace = model.select(fused, coef, new, 3, margin=True)
+    if not np.array_equal(replace, expected_replace):
+        failures.append("with margin replaced %s, expected %s" % (replace.tolist(), expected_replace.tolist()))
+    if not np.array_equal(result.code, np.where(expected_replace, new, 1935)):
+        failures.append("with margin fused codes wrong")
+    _, replace = model.select(fused, coef, new, 3)
+    if not replace.all():
+        failures.append("without margin %d positions kept" % np.count_nonzero(~replace))
+    return failures
+
+
+# Digest of Rev A's results on two stacks, taken from the model before CO-1 was added
+REV_A_DIGEST = "51f2ae06fd92e398e513c4f54d7d9dea3b57e9dd67526894d3d1ed419c1fece7"
+
+
+def digest_stacks():
+    rng = np.random.default_rng(15)
+    base = rng.integers(0, 4096, (32, 32))
+    stacks = [[rng.integers(2048 - a, 2048 + a + 1, (32, 32)) for a in (300, 900, 2047, 600, 1500)]]
+    stacks.append([np.clip(2048 + (base - 2048) * k // 16, 0, 4095) for k in (12, 13, 14, 15, 16)])
+    return stacks
+
+
+def stack_digest(**options):
+    digest = hashlib.sha256()
+    for frames in digest_stacks():
+        output, state = model.fuse_stack(frames, **options)
+        digest.update(np.asarray(output, dtype=np.int64).tobytes())
+        for level in state["levels"]:
+            digest.update(level.words().astype(np.int64).tobytes())
+        digest.update(np.asarray(state["residual"], dtype=np.int64).tobytes())
+    return digest.hexdigest()
+
+
+def check_margin_off_is_rev_a():
+    failures = []
+    if stack_digest() != REV_A_DIGEST:
+        failures.append("default results differ from Rev A")
+    if stack_digest(margin=False) != REV_A_DIGEST:
+        failures.append("results with the margin off differ from Rev A")
+    if stack_digest(margin=True) == REV_A_DIGEST:
+        failures.append("results with the margin on equal Rev A")
+    return failures
+
+
 # MUTANTS
 # Each check is run once more with the model broken in the way the check must catch,
 # and that run has to fail.
@@ -152,6 +247,27 @@ def energy_code_shifted(energy):
 
 def residual_mean_truncated(sums, count):
     return np.asarray(sums, dtype=np.int64) // count
+
+
+def margin_code_shifted_below_512(code):
+    exponent = code >> 9
+    mantissa = code if code < 512 else 512 | (code & 511)
+    total = mantissa + (mantissa >> 3)
+    if total >= (512 if code < 512 else 1024):
+        total >>= 1
+        exponent += 1
+    return (exponent << 9) | (total & 511)
+
+
+def margin_code_none(code):
+    return int(code)
+
+
+MARGIN_SELECT = model.select
+
+
+def select_margin_always(fused, coef, codes, frame, margin=False):
+    return MARGIN_SELECT(fused, coef, codes, frame, True)
 
 
 STRICT_VOTES = model.votes
@@ -177,6 +293,9 @@ CHECKS = [
     ("residual rounded mean", check_residual_mean, "residual_mean", residual_mean_truncated),
     ("hand-worked 3x3 vote", check_vote_example, "votes", votes_greater_or_equal),
     ("stack framing and flags", check_stack_framing, "MAX_FRAMES", 15),
+    ("CO-1 margin on hand-worked codes", check_margin_code, "margin_code", margin_code_shifted_below_512),
+    ("CO-1 hand-worked 3x3 vote at the margin", check_margin_vote_example, "margin_code", margin_code_none),
+    ("CO-1 off reproduces Rev A", check_margin_off_is_rev_a, "select", select_margin_always),
 ]
 
 
