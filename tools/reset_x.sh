@@ -17,7 +17,7 @@ threads=${DFT_THREADS:-4}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 models=$root/tb/models
 
-work=$(realpath -m "$root/build/dft")/reset_x
+work=$(realpath -m "${DFT_WORK:-$root/build/dft}")/reset_x
 [[ $drop_reset -eq 1 ]] && work=$work/drop_reset
 rm -rf "$work"
 mkdir -p "$work"

@@ -16,7 +16,7 @@ chain_report=$(realpath "$2")
 threads=${DFT_THREADS:-4}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-work=$(realpath -m "$root/build/dft")/scan_shift
+work=$(realpath -m "${DFT_WORK:-$root/build/dft}")/scan_shift
 [[ $break_chain -eq 1 ]] && work=$work/break_chain
 rm -rf "$work"
 mkdir -p "$work"

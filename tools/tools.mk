@@ -15,3 +15,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
 # Sign-off.
 SIGNOFF := signoff
+
+# Synthesis of one block of an ECO: gatesyn runs tools/synth_block.tcl on SYNTH_TOP and SYNTH_FILES.
+SYNTH_BLOCK_RUN = $(SYNTH) tools/synth_block.tcl

@@ -1,0 +1,29 @@
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref
+set top $::env(SYNTH_TOP)
+set out_dir $::env(SYNTH_DIR)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set_thread_count $threads
+
+# LIBRARIES
+read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+read_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+# CELL CHOICE
+# As for the whole design, so that the block's cells could have come from its synthesis.
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dl*}
+set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI}
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_flatten_separator /
+
+# SOURCES
+read_rtl -top $top {*}$::env(SYNTH_FILES)
+link_design $top
+
+synthesize
+report_results
+report_cell_usage -flat > $out_dir/cells.rpt
+write_netlist $out_dir/$top.v
