@@ -6,7 +6,8 @@ set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.2}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.7}]
-set out [stage_dir clock_report]
+set out [expr {[info exists ::env(CLOCK_OUT)] ? [file normalize $::env(CLOCK_OUT)] : [stage_dir clock_report]}]
+file mkdir $out
 
 # LAYOUT AND TIMING VIEWS
 read_lef $tech_lef

@@ -1,0 +1,161 @@
+# Change order CO-1 on Rev A's routed database: the margin block goes between each stored-energy
+# register and its second register, in the four level-0 lanes and in select_l12. The block's cells
+# come from the synthesized netlist of ffe_stored_margin, one copy a lane.
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/checks.tcl
+set eco_build $::env(ECO_BUILD)
+file mkdir $eco_build
+read_db $::env(ECO_DB)
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_thread_count $threads
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# MARGIN BLOCK
+# Cells of the synthesized block as {master name {pin net ...}}; its ports are code and margined.
+set cells {}
+set text [read [open $::env(ECO_NETLIST)]]
+foreach {all master name body} [regexp -all -inline {(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+    set pins {}
+    foreach {connection pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $body] { lappend pins $pin $net }
+    lappend cells [list $master $name $pins]
+}
+if {[llength $cells] == 0} { error "no cells in $::env(ECO_NETLIST)" }
+regsub -all {\s} [join [regexp -all -inline {assign[^;]*;} $text]] "" assigns
+if {$assigns ne ""} { error "the margin netlist has assignments, which this script does not splice: $assigns" }
+
+# LANES
+# Tag, launching register group and capturing register group of each lane.
+set lanes {
+    l0_0 {u_select_l0/g_lane[0].read_data} {u_select_l0/g_lane[0].read_hold}
+    l0_1 {u_select_l0/g_lane[1].read_data} {u_select_l0/g_lane[1].read_hold}
+    l0_2 {u_select_l0/g_lane[2].read_data} {u_select_l0/g_lane[2].read_hold}
+    l0_3 {u_select_l0/g_lane[3].read_data} {u_select_l0/g_lane[3].read_hold}
+    l12  {u_select_l12/u_vote/stored_q} {u_select_l12/u_vote/stored_near_q}
+}
+set register_of {}
+foreach inst [$block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {[regexp {^(.*)\[(\d+)\]\$_[A-Z0-9_]+$} $plain -> group bit]} {
+        dict set register_of "$group $bit" $inst
+    }
+}
+
+# Follow the edits from here, so that placement and routing take only what changes.
+follow_edits
+set added {}
+set touched {}
+foreach {tag launch capture} $lanes {
+    set xs {}
+    set ys {}
+    set net_of {}
+    for {set k 0} {$k < 14} {incr k} {
+        set bit [expr {14 + $k}]
+        if {![dict exists $register_of "$capture $bit"]} { error "no register $capture\[$bit\]" }
+        set target [dict get $register_of "$capture $bit"]
+        set d [$target findITerm D]
+        set code_net [$d getNet]
+        if {[driver_of $code_net] ne [[dict get $register_of "$launch $bit"] findITerm Q]
+            && ![string match *buf* [[[[driver_of $code_net] getInst] getMaster] getName]]} {
+            error "$capture\[$bit\] is not fed by $launch\[$bit\]"
+        }
+        dict set net_of "code\[$k\]" $code_net
+        $d disconnect
+        set margined [odb::dbNet_create $block "eco_co1_${tag}_margined_$k"]
+        $d connect $margined
+        dict set net_of "margined\[$k\]" $margined
+        lappend touched $code_net $margined
+        lassign [$target getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    foreach cell $cells {
+        lassign $cell master name pins
+        set inst [odb::dbInst_create $block [$db findMaster $master] "eco_co1_${tag}_[string trim $name _\\]"]
+        foreach {pin net_name} $pins {
+            if {![dict exists $net_of $net_name]} {
+                set net [odb::dbNet_create $block "eco_co1_${tag}_n[string trim $net_name _]"]
+                dict set net_of $net_name $net
+                lappend touched $net
+            }
+            [$inst findITerm $pin] connect [dict get $net_of $net_name]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend added $inst
+    }
+}
+global_connect
+puts "ECO CO-1 added [llength $added] cells in [expr {[llength $lanes] / 3}] lanes"
+
+# PLACE AND ROUTE
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
+set result [follow_edits -detailed -route_args $route_args]
+puts "ECO CO-1 placed and routed: $result"
+
+# REPAIR
+# Each copy's outputs run to registers up to 400 um apart, further than its small cells can drive
+# within the slew limit. The cells of the start are held, so that repair sizes only new cells and
+# buffers the nets that miss.
+set before [llength [$block getInsts]]
+set frozen {}
+set is_added {}
+foreach inst $added { dict set is_added $inst 1 }
+foreach inst [$block getInsts] {
+    if {![dict exists $is_added $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend frozen $inst
+    }
+}
+repair_design -slew_margin 20
+foreach inst $frozen { $inst setDoNotTouch 0 }
+set repaired [expr {[llength [$block getInsts]] - $before}]
+set result [follow_edits -detailed -route_args $route_args]
+global_route -end_incremental
+puts "ECO CO-1 repair added $repaired cells: $result"
+if {[dict get $result violations] > 0} { error "the router left [dict get $result violations] violations" }
+
+# FILL
+# The edits took the fillers out; they close the row gaps again around the new cells.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+
+# CHECKS AND TIMING
+check_legal $eco_build/check_placement.rpt
+check_supplies
+set open_wires [check_wiring]
+drt::check_drc -output_file $eco_build/drc.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set summary [open $eco_build/summary.rpt w]
+puts $summary "cells_added [expr {[llength $added] + $repaired}]"
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -digits 3 > $eco_build/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 > $eco_build/hold_$corner.rpt
+    puts $summary [format "%s wns_ns %.3f tns_ns %.3f hold_ns %.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+set stage_pins {}
+foreach {tag launch capture} $lanes {
+    for {set bit 14} {$bit < 28} {incr bit} {
+        lappend stage_pins [string map {\\ ""} [[dict get $register_of "$capture $bit"] getName]]/D
+    }
+}
+set stage_paths [find_timing_paths -to [get_pins $stage_pins] -path_delay max -group_path_count 1 -corner slow]
+puts $summary [format "margin_stage_slack_ns %.3f" [get_property [lindex $stage_paths 0] slack]]
+report_checks -to [get_pins $stage_pins] -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $eco_build/margin_stage.rpt
+puts $summary "wiring_faults $open_wires"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/electrical.rpt
+close $summary
+puts [read [open $eco_build/summary.rpt]]
+write_db $eco_build/co1.odb
+write_def $eco_build/mitre_ffe.def
+write_verilog $eco_build/mitre_ffe.v
+if {$open_wires > 0} { error "the edits left $open_wires wiring faults" }

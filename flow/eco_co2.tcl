@@ -1,0 +1,243 @@
+# Change order CO-2 on the routed database of CO-1: the clamp test and request in the core, beside
+# the collapse's output registers, and the flag in the ring node. Both blocks come from their own
+# synthesized netlists; their registers take the names of the full synthesis and join the scan
+# chains and clock leaves of their neighbours.
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/eco.tcl
+set eco_build $::env(ECO_BUILD)
+file mkdir $eco_build
+read_db $::env(ECO_DB)
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_thread_count $threads
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+set before_cells [llength [$block getInsts]]
+
+# REGISTER NAMES
+# Each new register is named as the full synthesis of the changed RTL names it.
+set full_names {}
+foreach name [regexp -all -inline {\\\S*clamp\S*\$\S+} [read [open $::env(ECO_SYNTH)]]] {
+    set name [string trimleft $name \\]
+    regexp {^(.*)\$[^$]*$} $name -> base
+    dict set full_names $base $name
+}
+proc names_for {cells prefix} {
+    set names {}
+    foreach cell $cells {
+        lassign $cell master name
+        if {![regexp {^sky130_fd_sc_hd__e?df} $master]} continue
+        regexp {^(.*)\$[^$]*$} $name -> base
+        if {![dict exists $::full_names "$prefix$base"]} { error "the full synthesis has no register $prefix$base" }
+        dict set names $name [dict get $::full_names "$prefix$base"]
+    }
+    return $names
+}
+
+# TAPS
+# Nets of the carry into bit 18 of each pixel's sum, found by simulating the netlist of the start.
+set carry {}
+foreach line [split [read [open $::env(ECO_TAPS)]] \n] {
+    if {[regexp {^TAP carry18_(\d) true (\S+)$} $line -> q net_name]} {
+        if {[dict exists $carry $q]} continue
+        set net [$block findNet [string trimleft $net_name \\]]
+        if {$net eq "NULL"} { error "no net $net_name" }
+        dict set carry $q $net
+    }
+}
+if {[dict size $carry] != 4} { error "carry nets found for [dict size $carry] of 4 pixels" }
+
+follow_edits
+
+# CORE BLOCK
+# Bits 18 to 20 of each pixel's signed operand: the even pixels' registers, and for the odd pixels
+# the sign-extended coefficient, whose bits 12 and 13 stand at 18 and 19 and bit 13 again at 20.
+set anchor [eco_register u_collapse/l0_s3_valid]
+set ports [dict create clk [[$anchor findITerm CLK] getNet] rst_n [[$anchor findITerm RESET_B] getNet] \
+    valid [[$anchor findITerm Q] getNet] \
+    ring_live [eco_register_net u_ring_node/registers_live Q]]
+foreach q {0 1 2 3} {
+    dict set ports "carry\[$q\]" [dict get $carry $q]
+    if {$q % 2 == 0} {
+        foreach bit {18 19 20} {
+            dict set ports "high$bit\[$q\]" [eco_register_net "u_collapse/u_quad/inner\[$q\]\[$bit\]" Q]
+        }
+    } else {
+        set held "u_collapse/u_quad/g_phase\[$q\].g_odd_column.held_coef"
+        dict set ports "high18\[$q\]" [eco_register_net "$held\[12\]" Q]
+        dict set ports "high19\[$q\]" [eco_register_net "$held\[13\]" Q]
+        dict set ports "high20\[$q\]" [eco_register_net "$held\[13\]" Q]
+    }
+}
+set clamp_req [odb::dbNet_create $block u_clamp_report/clamp_req]
+set clamp_ack [odb::dbNet_create $block u_ring_node/clamp_ack]
+dict set ports clamp_req $clamp_req
+dict set ports clamp_ack $clamp_ack
+set clock_driver [[driver_of [dict get $ports clk]] getInst]
+if {[string match *clkp* [[$clock_driver getMaster] getName]]} { error "the core leaf [$clock_driver getName] is gated" }
+set core_cells [eco_read_block $::env(ECO_CORE_NETLIST)]
+lassign [$anchor getLocation] x y
+lassign [eco_splice $core_cells eco_co2_core_ $ports [names_for $core_cells ""] $x $y] core_added core_registers
+
+# RING BLOCK
+# The read of address 5 goes into bit 0 of the forwarded data ahead of its register.
+set forward [eco_register u_ring_node/ring_out_valid]
+set data_register [eco_register {u_ring_node/ring_out_data[0]}]
+set data_d [$data_register findITerm D]
+set read_bit [$data_d getNet]
+$data_d disconnect
+set read_bit_flag [odb::dbNet_create $block eco_co2_ring_read_bit]
+$data_d connect $read_bit_flag
+set in_data0 ""
+foreach iterm [[[$block findBTerm "ring_in_data\[0\]"] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[[$iterm getInst] getMaster] getName]]} {
+        set in_data0 [[[$iterm getInst] findITerm X] getNet]
+    }
+}
+if {$in_data0 eq ""} { error "no input buffer on ring_in_data\[0\]" }
+set ports [dict create ring_clk [[$forward findITerm CLK] getNet] ring_rst_n [[$forward findITerm RESET_B] getNet] \
+    clamp_req $clamp_req clamp_ack $clamp_ack ring_in_valid [[$forward findITerm D] getNet] ring_in_data0 $in_data0 \
+    data_beat [eco_register_net u_ring_node/data_beat Q] execute_here [eco_register_net u_ring_node/execute_here Q] \
+    execute_write [eco_register_net u_ring_node/execute_write Q] read_bit $read_bit read_bit_flag $read_bit_flag]
+foreach bit {0 1 2 3} {
+    dict set ports "execute_address\[$bit\]" [eco_register_net "u_ring_node/execute_address\[$bit\]" Q]
+}
+set clock_driver [[driver_of [dict get $ports ring_clk]] getInst]
+if {[string match *clkp* [[$clock_driver getMaster] getName]]} { error "the ring leaf [$clock_driver getName] is gated" }
+set ring_cells [eco_read_block $::env(ECO_RING_NETLIST)]
+lassign [$forward getLocation] x y
+lassign [eco_splice $ring_cells eco_co2_ring_ $ports [names_for $ring_cells "u_ring_node/"] $x $y] ring_added ring_registers
+
+# SCAN
+# The ring registers join the ring piece of the last chain. That chain gives three registers of clk
+# to the others, and the core's new registers spread over chains 0 to 6, each unit to the shortest
+# chain, ahead of that chain's nearest member, so that the chains stay within two of each other. A
+# synchronizer's first stage keeps its second right behind it, and no unit goes between them.
+proc chain_order {registers} {
+    return [lsort -command {apply {{a b} {
+        regsub {stage(\d)\\?\[(\d+)\\?\]} [$a getName] {[\2]stage\1} ka
+        regsub {stage(\d)\\?\[(\d+)\\?\]} [$b getName] {[\2]stage\1} kb
+        string compare $ka $kb
+    }}} $registers]
+}
+proc units_of {registers} {
+    set units {}
+    set ordered [chain_order $registers]
+    for {set i 0} {$i < [llength $ordered]} {incr i} {
+        set inst [lindex $ordered $i]
+        if {[string match *stage1* [$inst getName]] && $i + 1 < [llength $ordered]} {
+            lappend units [list $inst [lindex $ordered [incr i]]]
+        } else {
+            lappend units [list $inst]
+        }
+    }
+    return $units
+}
+proc second_stage {inst} {
+    set source [driver_of [[$inst findITerm D] getNet]]
+    expr {$source ne "" && [[$source getInst] findITerm CLK] ne "NULL" && [is_first_stage [$source getInst]]}
+}
+eco_scan_insert [chain_order $ring_registers] $forward
+
+set chains [eco_chain_members $scan_chains]
+set last [lindex $chains end]
+set latch_index [lsearch -glob [lmap inst $last {[$inst getMaster] getName}] *dlxtn*]
+if {$latch_index < 4} { error "chain [expr {$scan_chains - 1}] has no lockup latch with registers of clk ahead of it" }
+set moved {}
+set index [expr {$latch_index - 1}]
+while {[llength $moved] < 3 && $index > 0} {
+    set inst [lindex $last $index]
+    set before [lindex $last [expr {$index - 1}]]
+    if {![is_first_stage $inst] && ![is_first_stage $before] && ![second_stage $inst]} {
+        eco_scan_remove $inst [lindex $last [expr {$index + 1}]]
+        lappend moved [list $inst]
+        set last [lreplace $last $index $index]
+    }
+    incr index -1
+}
+if {[llength $moved] != 3} { error "found [llength $moved] registers of clk to move out of the last chain" }
+
+set lengths {}
+for {set k 0} {$k < $scan_chains - 1} {incr k} { lappend lengths [llength [lindex $chains $k]] }
+foreach unit [concat [units_of $core_registers] $moved] {
+    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    lassign [[lindex $unit 0] getLocation] ux uy
+    set best ""
+    set best_distance 1e18
+    foreach member [lindex $chains $shortest] {
+        if {[string match *dlxtn* [[$member getMaster] getName]] || [second_stage $member]} continue
+        lassign [$member getLocation] mx my
+        set distance [expr {abs($mx - $ux) + abs($my - $uy)}]
+        if {$distance < $best_distance} { set best $member; set best_distance $distance }
+    }
+    eco_scan_insert $unit $best
+    lset lengths $shortest [expr {[lindex $lengths $shortest] + [llength $unit]}]
+}
+global_connect
+set added [concat $core_added $ring_added]
+puts "ECO CO-2 added [llength $added] cells, [llength $core_registers] registers in the core and [llength $ring_registers] in the ring node"
+
+# PLACE AND ROUTE
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
+set result [follow_edits -detailed -route_args $route_args]
+puts "ECO CO-2 placed and routed: $result"
+
+# REPAIR
+# As in CO-1: the cells of the start are held, so that repair sizes only new cells and buffers the
+# nets that miss. A delay cell of a port's hold repair would otherwise become a plain buffer.
+set before [llength [$block getInsts]]
+set frozen {}
+set is_added {}
+foreach inst $added { dict set is_added $inst 1 }
+foreach inst [$block getInsts] {
+    if {![dict exists $is_added $inst] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend frozen $inst
+    }
+}
+repair_design -slew_margin 20
+foreach inst $frozen { $inst setDoNotTouch 0 }
+set repaired [expr {[llength [$block getInsts]] - $before}]
+set result [follow_edits -detailed -route_args $route_args]
+global_route -end_incremental
+puts "ECO CO-2 repair added $repaired cells: $result"
+if {[dict get $result violations] > 0} { error "the router left [dict get $result violations] violations" }
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+
+# CHECKS AND TIMING
+check_legal $eco_build/check_placement.rpt
+check_supplies
+set open_wires [check_wiring]
+drt::check_drc -output_file $eco_build/drc.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set summary [open $eco_build/summary.rpt w]
+puts $summary "cells_added [expr {[llength $added] + $repaired}]"
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -digits 3 > $eco_build/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 > $eco_build/hold_$corner.rpt
+    puts $summary [format "%s wns_ns %.3f tns_ns %.3f hold_ns %.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+puts $summary "wiring_faults $open_wires"
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/electrical.rpt
+set chains [open $eco_build/scan_chains.rpt w]
+set k 0
+foreach chain [eco_trace_chains $scan_chains] {
+    puts $chains "chain $k length [lindex $chain 0] domains [lindex $chain 1]"
+    incr k
+}
+close $chains
+puts [read [open $eco_build/summary.rpt]]
+write_db $eco_build/co2.odb
+write_def $eco_build/mitre_ffe.def
+write_verilog $eco_build/mitre_ffe.v
+if {$open_wires > 0} { error "the edits left $open_wires wiring faults" }
