@@ -1,4 +1,4 @@
-// Layout change of CO-2 in the core: the clamp test from the collapse's sum carries, and the request.
+// Layout change of CO-2 in the core: the clamp test beside the collapse's adders, and the request.
 module eco_co2_core (
   input  logic       clk,
   input  logic       rst_n,
@@ -12,19 +12,19 @@ module eco_co2_core (
   output logic       clamp_req
 );
 
-  logic [3:0] carry19;
-  logic [3:0] carry20;
-  logic [3:0] out_of_range;
-  logic       clamp;
+  logic clamp;
 
-  // The other operand is below 2^18, so bits 18 to 20 of the sum take only the carry.
-  for (genvar q = 0; q < 4; q++) begin : g_pixel
-    assign carry19[q] = high18[q] & carry[q];
-    assign carry20[q] = high19[q] & carry19[q];
-    assign out_of_range[q] = (high18[q] ^ carry[q]) | (high19[q] ^ carry19[q]) | (high20[q] ^ carry20[q]);
-  end
-
-  assign clamp = valid && (|out_of_range);
+  // Instance names follow the design's, so that the registers come out named as its synthesis names them.
+  eco_co2_clamp_test u_collapse (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .valid  (valid),
+    .carry  (carry),
+    .high18 (high18),
+    .high19 (high19),
+    .high20 (high20),
+    .clamp  (clamp)
+  );
 
   ffe_clamp_report u_clamp_report (
     .clk       (clk),

@@ -6,7 +6,7 @@ diff -ruN a/rtl/ffe_clamp_report.sv b/rtl/ffe_clamp_report.sv
 +module ffe_clamp_report (
 +  input  logic clk,
 +  input  logic rst_n,
-+  input  logic clamp,                   // an output quad clamped
++  input  logic clamp,                   // a quad clamped in the cycle before
 +  input  logic ring_live,               // ring registers out of reset
 +  output logic clamp_req,
 +  input  logic clamp_ack
@@ -62,26 +62,36 @@ diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
  );
  
    localparam int CREDITS = 5;          // quads between the L0 accept and the output port
-@@ -380,6 +383,7 @@
+@@ -380,6 +383,8 @@
    // L0 EXPAND
    logic [107:0] l0_window_bits;
    logic [47:0]  l0_pixels;
-+  logic         l0_clamped;
++  logic [3:0]   l0_out_of_range;
++  logic [3:0]   clamp_pixels;           // pixels of the last quad that clamped
  
    for (genvar i = 0; i < 3; i++) begin : g_l0_pack_row
      for (genvar j = 0; j < 3; j++) begin : g_l0_pack_column
-@@ -390,10 +394,13 @@
+@@ -390,10 +395,22 @@
    ffe_collapse_quad u_quad (
      .clk    (gated_clk),
      .window (l0_window_bits),
 -    .coef   (l0_s1_coef),
 -    .pixels (l0_pixels)
-+    .coef    (l0_s1_coef),
-+    .pixels  (l0_pixels),
-+    .clamped (l0_clamped)
++    .coef         (l0_s1_coef),
++    .pixels       (l0_pixels),
++    .out_of_range (l0_out_of_range)
    );
  
-+  assign clamp = l0_s3_valid && l0_clamped;
++  // The sums settle late in their cycle, so each pixel's test is registered before the four meet.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      clamp_pixels <= 4'd0;
++    end else begin
++      clamp_pixels <= l0_s3_valid ? l0_out_of_range : 4'd0;
++    end
++  end
++
++  assign clamp = |clamp_pixels;
 +
    // OUTPUT QUEUE
    ffe_collapse_output u_output (
@@ -95,26 +105,17 @@ diff -ruN a/rtl/ffe_collapse_quad.sv b/rtl/ffe_collapse_quad.sv
    input  logic [55:0]  coef,
 -  output logic [47:0]  pixels
 +  output logic [47:0]  pixels,
-+  output logic         clamped          // a pixel of the quad was clamped
++  output logic [3:0]   out_of_range     // pixels whose sum lies outside 0 to 4095
  );
  
    // VERTICAL TAPS
-@@ -69,11 +70,16 @@
-   end
- 
-   // SUMS AND CLAMP
-+  logic [3:0] out_of_range;
-+
-   for (genvar q = 0; q < 4; q++) begin : g_clamp
-     logic signed [20:0] sum;
+@@ -74,6 +75,7 @@
  
      assign sum = $signed({3'b000, outer[q]}) + inner[q];
      assign pixels[12*q +: 12] = sum[20] ? 12'd0 : (sum[19:18] != 2'b00) ? 12'd4095 : sum[17:6];
 +    assign out_of_range[q] = sum[20] | sum[19] | sum[18];
    end
  
-+  assign clamped = |out_of_range;
-+
  endmodule
 diff -ruN a/rtl/ffe_ring_node.sv b/rtl/ffe_ring_node.sv
 --- a/rtl/ffe_ring_node.sv
