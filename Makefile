@@ -177,6 +177,111 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory co1_stage || status=1; \
 	$(MAKE) --no-print-directory dft || status=1; \
+	$(MAKE) --no-print-directory signoff_revb || status=1; \
+	exit $$status
+
+# REV B
+# The change orders on Rev A's routed database. Their RTL and bench changes are patches in eco/,
+# applied to copies of rtl/ and tb/ in build/revb/src; each layout change is a script that starts
+# from the routed database of the stage before.
+REVB := build/revb
+REVB_RTL_PATCHES := eco/co1/rtl.patch eco/co2/rtl.patch
+REVB_TB_PATCHES := $(wildcard eco/co1/tb.patch eco/co2/tb.patch)
+REVB_RTL_LIST = $(RTL_LIST) rtl/ffe_stored_margin.sv rtl/ffe_clamp_report.sv
+
+$(REVB)/src/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD:rtl HEAD:tb HEAD:design.json; cat $(REVB_RTL_PATCHES) $(REVB_TB_PATCHES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(REVB)/src/design.json: $(REVB)/src/inputs.sha
+	@rm -rf $(REVB)/src/rtl $(REVB)/src/tb && git archive HEAD rtl tb | tar -x -C $(REVB)/src
+	@for patch in $(REVB_RTL_PATCHES) $(REVB_TB_PATCHES); do \
+		patch -d $(REVB)/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = ["$(REVB)/src/" + f for f in sys.argv[1:]]; \
+		d["bench"]["files"] = ["$(REVB)/src/" + f for f in d["bench"]["files"]]; \
+		json.dump(d, open("$@", "w"), indent=2)' $(REVB_RTL_LIST)
+
+# Synthesis of the changed RTL, which the sign-off command's equivalence check reads.
+$(REVB)/synth/mitre_ffe.v: $(REVB)/src/design.json tools/synth.tcl $(SDC)
+	@mkdir -p $(REVB)/synth $(REVB)/logs
+	@printf '%s\n' $(addprefix $(REVB)/src/,$(REVB_RTL_LIST)) > $(REVB)/synth/files.f
+	SYNTH_FILE_LIST=$(REVB)/synth/files.f SYNTH_DIR=$(REVB)/synth $(SYNTH_RUN) > $(REVB)/logs/synth.log 2>&1 \
+		|| { tail -20 $(REVB)/logs/synth.log; exit 1; }
+
+# CO-1: the margin block, synthesized alone and set into each lane.
+$(REVB)/co1/ffe_stored_margin.v: $(REVB)/src/design.json tools/synth_block.tcl
+	@mkdir -p $(REVB)/co1 $(REVB)/logs
+	SYNTH_TOP=ffe_stored_margin SYNTH_DIR=$(REVB)/co1 SYNTH_FILES=$(REVB)/src/rtl/ffe_stored_margin.sv \
+		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co1_synth.log 2>&1 || { tail -20 $(REVB)/logs/co1_synth.log; exit 1; }
+
+$(REVB)/co1/co1.odb: $(BUILD)/route/route.odb $(REVB)/co1/ffe_stored_margin.v flow/eco_co1.tcl $(FLOW_COMMON)
+	ECO_BUILD=$(CURDIR)/$(REVB)/co1 ECO_DB=$(BUILD)/route/route.odb ECO_NETLIST=$(REVB)/co1/ffe_stored_margin.v \
+		$(PNR_RUN) flow/eco_co1.tcl > $(REVB)/logs/co1.log 2>&1 || { tail -20 $(REVB)/logs/co1.log; exit 1; }
+	@cat $(REVB)/co1/summary.rpt
+
+# CO-2: the clamp test and request in the core and the flag in the ring node, each block synthesized
+# alone. The test taps the carries of the collapse's adders, found by simulating the netlist of CO-1.
+CO2_CORE_FILES = $(REVB)/src/rtl/ffe_sync.sv $(REVB)/src/rtl/ffe_clamp_report.sv eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv
+CO2_RING_FILES = $(REVB)/src/rtl/ffe_sync.sv eco/co2/eco_co2_ring.sv
+$(REVB)/co2/eco_co2_core.v: $(REVB)/src/design.json tools/synth_block.tcl eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv
+	@mkdir -p $(REVB)/co2/core $(REVB)/logs
+	SYNTH_TOP=eco_co2_core SYNTH_DIR=$(REVB)/co2/core SYNTH_FILES="$(CO2_CORE_FILES)" \
+		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co2_core_synth.log 2>&1 || { tail -20 $(REVB)/logs/co2_core_synth.log; exit 1; }
+	cp $(REVB)/co2/core/eco_co2_core.v $@
+
+$(REVB)/co2/eco_co2_ring.v: $(REVB)/src/design.json tools/synth_block.tcl eco/co2/eco_co2_ring.sv
+	@mkdir -p $(REVB)/co2/ring $(REVB)/logs
+	SYNTH_TOP=eco_co2_ring SYNTH_DIR=$(REVB)/co2/ring SYNTH_FILES="$(CO2_RING_FILES)" \
+		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co2_ring_synth.log 2>&1 || { tail -20 $(REVB)/logs/co2_ring_synth.log; exit 1; }
+	cp $(REVB)/co2/ring/eco_co2_ring.v $@
+
+$(REVB)/co2/taps.txt: $(REVB)/co1/co1.odb flow/eco_co2_taps.py
+	@mkdir -p $(REVB)/co2
+	python3 flow/eco_co2_taps.py $(REVB)/co1/mitre_ffe.v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib > $@
+	@grep -E '^TAP carry18|^TAPS' $@
+
+$(REVB)/co2/co2.odb: $(REVB)/co1/co1.odb $(REVB)/co2/eco_co2_core.v $(REVB)/co2/eco_co2_ring.v $(REVB)/co2/taps.txt \
+		$(REVB)/synth/mitre_ffe.v flow/eco_co2.tcl flow/eco.tcl $(FLOW_COMMON)
+	ECO_BUILD=$(CURDIR)/$(REVB)/co2 ECO_DB=$(REVB)/co1/co1.odb ECO_CORE_NETLIST=$(REVB)/co2/eco_co2_core.v \
+		ECO_RING_NETLIST=$(REVB)/co2/eco_co2_ring.v ECO_TAPS=$(REVB)/co2/taps.txt ECO_SYNTH=$(REVB)/synth/mitre_ffe.v \
+		$(PNR_RUN) flow/eco_co2.tcl > $(REVB)/logs/co2.log 2>&1 || { tail -20 $(REVB)/logs/co2.log; exit 1; }
+	@cat $(REVB)/co2/summary.rpt
+
+# Final views of Rev B: the last change's DEF and netlist, and the merged GDS.
+$(REVB)/final/mitre_ffe.gds: $(REVB)/co2/co2.odb flow/gds.py
+	@mkdir -p $(REVB)/final
+	cp $(REVB)/co2/mitre_ffe.def $(REVB)/co2/mitre_ffe.v $(REVB)/final/
+	klayout -zz -r flow/gds.py -rd def=$(REVB)/final/mitre_ffe.def -rd gds=$@ -rd "lefs=$(CELL_LEFS)" \
+		-rd "cells=$(CELL_GDS)" -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(REVB)/logs/gds.log 2>&1 \
+		|| { tail -20 $(REVB)/logs/gds.log; exit 1; }
+	@tail -1 $(REVB)/logs/gds.log
+
+.PHONY: revb revb_checks signoff_revb
+revb: $(REVB)/final/mitre_ffe.gds $(REVB)/synth/mitre_ffe.v
+
+# The project's own checks on Rev B: the clock report at every corner and mode, the placement check,
+# the scan shift through the lengthened chains and the four-state reset check.
+revb_checks: revb
+	@status=0; for corner in $(CORNERS); do for mode in $(MODES); do \
+		CLOCK_DEF=$(REVB)/final/mitre_ffe.def CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_OUT=$(REVB)/clock_report \
+			$(PNR_RUN) flow/clock_report.tcl > $(REVB)/logs/clock_$${corner}_$$mode.log 2>&1 || status=1; \
+		grep '^CLOCK' $(REVB)/logs/clock_$${corner}_$$mode.log; \
+	done; done; \
+	CHECK_DEF=$(REVB)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(REVB)/logs/check_final.log 2>&1 || status=1; \
+	grep -A40 '^CHECK' $(REVB)/logs/check_final.log; \
+	DFT_WORK=$(REVB)/dft tools/scan_shift.sh $(REVB)/co2/co2.odb $(REVB)/co2/scan_chains.rpt || status=1; \
+	DFT_WORK=$(REVB)/dft tools/reset_x.sh $(REVB)/synth/files.f $(REVB)/synth/mitre_ffe.v || status=1; \
+	exit $$status
+
+REVB_SIGNOFF_OUT := build/signoff/revb
+signoff_revb: revb
+	@status=0; \
+	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -j $(THREADS) --out $(REVB_SIGNOFF_OUT) > $(REVB)/logs/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(REVB)/logs/signoff.log; \
+	tail -1 $(REVB)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory revb_checks || status=1; \
 	exit $$status
 
 # TWO-LANE TRIAL
