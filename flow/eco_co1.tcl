@@ -3,6 +3,7 @@
 # come from the synthesized netlist of ffe_stored_margin, one copy a lane.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/eco.tcl
 set eco_build $::env(ECO_BUILD)
 file mkdir $eco_build
 read_db $::env(ECO_DB)
@@ -18,17 +19,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # MARGIN BLOCK
-# Cells of the synthesized block as {master name {pin net ...}}; its ports are code and margined.
-set cells {}
-set text [read [open $::env(ECO_NETLIST)]]
-foreach {all master name body} [regexp -all -inline {(sky130_fd_sc_hd__\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
-    set pins {}
-    foreach {connection pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $body] { lappend pins $pin $net }
-    lappend cells [list $master $name $pins]
-}
-if {[llength $cells] == 0} { error "no cells in $::env(ECO_NETLIST)" }
-regsub -all {\s} [join [regexp -all -inline {assign[^;]*;} $text]] "" assigns
-if {$assigns ne ""} { error "the margin netlist has assignments, which this script does not splice: $assigns" }
+# Ports code and margined; no registers.
+set cells [eco_read_block $::env(ECO_NETLIST)]
 
 # LANES
 # Tag, launching register group and capturing register group of each lane.
@@ -48,13 +40,18 @@ foreach inst [$block getInsts] {
 }
 
 # Follow the edits from here, so that placement and routing take only what changes.
+# Places of the start's cells, to count those that the change moves
+set start_places {}
+foreach inst [$block getInsts] {
+    if {![string match FILLER* [$inst getName]]} { dict set start_places [$inst getName] [$inst getLocation] }
+}
+
 follow_edits
 set added {}
-set touched {}
 foreach {tag launch capture} $lanes {
     set xs {}
     set ys {}
-    set net_of {}
+    set ports {}
     for {set k 0} {$k < 14} {incr k} {
         set bit [expr {14 + $k}]
         if {![dict exists $register_of "$capture $bit"]} { error "no register $capture\[$bit\]" }
@@ -65,33 +62,19 @@ foreach {tag launch capture} $lanes {
             && ![string match *buf* [[[[driver_of $code_net] getInst] getMaster] getName]]} {
             error "$capture\[$bit\] is not fed by $launch\[$bit\]"
         }
-        dict set net_of "code\[$k\]" $code_net
+        dict set ports "code\[$k\]" $code_net
         $d disconnect
         set margined [odb::dbNet_create $block "eco_co1_${tag}_margined_$k"]
         $d connect $margined
-        dict set net_of "margined\[$k\]" $margined
-        lappend touched $code_net $margined
+        dict set ports "margined\[$k\]" $margined
         lassign [$target getLocation] x y
         lappend xs $x
         lappend ys $y
     }
     set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    foreach cell $cells {
-        lassign $cell master name pins
-        set inst [odb::dbInst_create $block [$db findMaster $master] "eco_co1_${tag}_[string trim $name _\\]"]
-        foreach {pin net_name} $pins {
-            if {![dict exists $net_of $net_name]} {
-                set net [odb::dbNet_create $block "eco_co1_${tag}_n[string trim $net_name _]"]
-                dict set net_of $net_name $net
-                lappend touched $net
-            }
-            [$inst findITerm $pin] connect [dict get $net_of $net_name]
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        lappend added $inst
-    }
+    lassign [eco_splice $cells "eco_co1_${tag}_" $ports {} $x $y] lane_added
+    lappend added {*}$lane_added
 }
 global_connect
 puts "ECO CO-1 added [llength $added] cells in [expr {[llength $lanes] / 3}] lanes"
@@ -123,6 +106,17 @@ global_route -end_incremental
 puts "ECO CO-1 repair added $repaired cells: $result"
 if {[dict get $result violations] > 0} { error "the router left [dict get $result violations] violations" }
 
+# LIMIT
+# A change may add or move at most 300 cells; fillers are not counted.
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} { incr moved }
+}
+set changed [expr {[llength $added] + $repaired + $moved}]
+puts "ECO CO-1 changed $changed cells: [llength $added] added, $repaired added by repair, $moved moved"
+if {$changed > 300} { error "the change adds or moves $changed cells, over 300" }
+
 # FILL
 # The edits took the fillers out; they close the row gaps again around the new cells.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -136,6 +130,7 @@ drt::check_drc -output_file $eco_build/drc.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set summary [open $eco_build/summary.rpt w]
 puts $summary "cells_added [expr {[llength $added] + $repaired}]"
+puts $summary "cells_moved $moved"
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -digits 3 > $eco_build/setup_$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 > $eco_build/hold_$corner.rpt

@@ -52,6 +52,12 @@ foreach line [split [read [open $::env(ECO_TAPS)]] \n] {
 }
 if {[dict size $carry] != 4} { error "carry nets found for [dict size $carry] of 4 pixels" }
 
+# Places of the start's cells, to count those that the change moves
+set start_places {}
+foreach inst [$block getInsts] {
+    if {![string match FILLER* [$inst getName]]} { dict set start_places [$inst getName] [$inst getLocation] }
+}
+
 follow_edits
 
 # CORE BLOCK
@@ -208,6 +214,17 @@ global_route -end_incremental
 puts "ECO CO-2 repair added $repaired cells: $result"
 if {[dict get $result violations] > 0} { error "the router left [dict get $result violations] violations" }
 
+# LIMIT
+# A change may add or move at most 300 cells; fillers are not counted.
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} { incr moved }
+}
+set changed [expr {[llength $added] + $repaired + $moved}]
+puts "ECO CO-2 changed $changed cells: [llength $added] added, $repaired added by repair, $moved moved"
+if {$changed > 300} { error "the change adds or moves $changed cells, over 300" }
+
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
@@ -220,6 +237,7 @@ drt::check_drc -output_file $eco_build/drc.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set summary [open $eco_build/summary.rpt w]
 puts $summary "cells_added [expr {[llength $added] + $repaired}]"
+puts $summary "cells_moved $moved"
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 10 -digits 3 > $eco_build/setup_$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 > $eco_build/hold_$corner.rpt

@@ -26,11 +26,8 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["FILLER_*", "u_clamp_report/*", "u_collapse/clamp_pixels*", "u_ring_node/clamp_*", "u_ring_node/u_clamp_sync/*"]
 reason = "filler cells are taken out for the changes and placed again around the new cells; the registers of CO-2 are new sinks on existing leaves of both clock trees"
 
-# Each change adds or moves at most 300 cells.
-[[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 300
+# The limit of 300 cells added or moved holds for each change on its own, which the two layout
+# scripts check; this table's figures count both changes together.
 
 # MACROS
 # The flow places the SRAMs from run-time copies of the kit's LEFs that add antenna gate areas.
