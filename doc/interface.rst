@@ -158,10 +158,13 @@ finishes, together with ``LAST_DEPTH``. A beat dropped while no stack is open
 belongs to no stack, so its ``DROPPED`` flag is sent at once and leaves
 ``LAST_DEPTH`` unchanged.
 
-In Rev B, ``CLAMP`` bit 0 is set when a pixel of an output quad is clamped to 0
-or 4095, that is when its sum before the clamp lies outside 0 to 4095. The flag
-is set at most 16 ``ring_clk`` cycles after the clamped quad is first presented
-on ``out_data``; a read before that may return either value. Bits 7:1 read 0.
+In Rev B, ``CLAMP`` bit 0 is set when the collapse forms an output quad with a
+pixel clamped to 0 or 4095, that is with a sum before the clamp outside 0 to
+4095. The quad is formed before it enters the output queue, at most 5 quads
+ahead of ``out_data`` when the sink stalls. The flag is set at most 16
+``ring_clk`` cycles after the clamped quad is first presented on ``out_data``,
+and may be set earlier. Bits 7:1 read 0. Firmware reads and clears ``CLAMP``
+once a stack's last quad has been taken.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -175,6 +178,9 @@ clamp flag set and ``CLAMP`` write 1   the flag stays set (Rev B)
 in the same ``ring_clk`` cycle
 clamps while a clamp is being sent to  sent together once the transfer ends;
 the ring                               the flag is set once (Rev B)
+``CLAMP`` write 1 while a clamped      the clamp was counted when the quad was
+quad waits in the output queue         formed, so the write clears it and the
+                                       quad does not set the flag again (Rev B)
 write of ``CTRL`` or ``DEPTH`` near a  a stack whose first beat is accepted
 stack start                            more than 16 ``clk`` cycles plus 6
                                        ``ring_clk`` cycles after the data beat
