@@ -314,8 +314,8 @@ include tools/dft.mk
 
 # LANDING CHECKS
 # What every landing runs: the models, the bench and mutants under sign-off, the flow through
-# placement with its checks, equivalence, scan shift, the four-state reset check, early sign-off and
-# the two-lane trial.
+# placement with its checks, equivalence, scan shift, the four-state reset check, early sign-off, the
+# two-lane trial and Rev B's testbench on its patched copies.
 .PHONY: ci
 ci:
 	python3 model/test_model.py
@@ -326,3 +326,5 @@ ci:
 	$(MAKE) early
 	$(MAKE) THREADS=8 two_lanes
 	$(MAKE) two_lanes_bad
+	$(MAKE) build/revb/src/design.json
+	$(SIGNOFF) run signoff/mitre_ffe_revb.toml --only design,bench --out build/signoff/ci_revb -j 8

@@ -433,8 +433,10 @@ the collapse and the ring registers.
 Change orders
 -------------
 
-Both change orders are scripts on Rev A's routed database, and neither is built
-yet. Their rules are fixed here so that Rev A leaves room for them.
+Both change orders are scripts on Rev A's routed database and make up Rev B.
+Their rules were fixed here before Rev A's freeze, so that Rev A left room for
+them. The RTL and testbench changes are patches in ``eco/``, and ``make revb``
+applies them to copies before it runs the two layout scripts.
 
 CO-1 replaces an entry only where the new energy exceeds the stored one by an
 eighth. The comparison becomes ``new code > margin(stored code)``, where
