@@ -73,16 +73,17 @@ proc eco_splice {cells prefix port_nets names x y} {
         if {$register} {
             set master sky130_fd_sc_hd__s${kind}_$drive
             if {![dict exists $names $name]} { error "no name in the full netlist for register $name" }
-            set inst_name [dict get $names $name]
+            # Written as the design's other names are held, with the separators escaped
+            set inst_name [string map {/ \\/ [ \\[ ] \\]} [dict get $names $name]]
         } else {
-            set inst_name "${prefix}[string trim $name _]"
+            set inst_name "${prefix}[string trim [regsub -all {[^A-Za-z0-9_]} $name _] _]"
         }
         set inst [odb::dbInst_create $block [$db findMaster $master] $inst_name]
         if {$inst eq "NULL"} { error "cannot create $inst_name of $master" }
         foreach {pin net_name} $pins {
             if {![dict exists $net_of $net_name]} {
                 if {[string match "1'b*" $net_name]} { error "$name ties $pin to a constant" }
-                set net [odb::dbNet_create $block "${prefix}n[string trim [string map {\[ _ \] _} $net_name] _]"]
+                set net [odb::dbNet_create $block "${prefix}n[string trim [regsub -all {[^A-Za-z0-9_]} $net_name _] _]"]
                 if {$net eq "NULL"} { error "cannot create the net of $net_name" }
                 dict set net_of $net_name $net
             }

@@ -80,8 +80,8 @@ foreach q {0 1 2 3} {
         dict set ports "high20\[$q\]" [eco_register_net "$held\[13\]" Q]
     }
 }
-set clamp_req [odb::dbNet_create $block u_clamp_report/clamp_req]
-set clamp_ack [odb::dbNet_create $block u_ring_node/clamp_ack]
+set clamp_req [odb::dbNet_create $block eco_co2_clamp_req]
+set clamp_ack [odb::dbNet_create $block eco_co2_clamp_ack]
 dict set ports clamp_req $clamp_req
 dict set ports clamp_ack $clamp_ack
 set clock_driver [[driver_of [dict get $ports clk]] getInst]
