@@ -9,7 +9,8 @@ more cases (rows 11 to 14). While writing the specification we replaced the
 plan's single streaming pass by two passes (see the Mitre-FFE specification,
 section Micro-architecture). Rows 15 to 18 are faults of that change that we
 found by working its schedule through cycle by cycle. Row 19 is a fault of the
-two-lane select_l0, found while writing it. An independent review of the
+two-lane select_l0, found while writing it, and rows 20 and 21 are faults of
+Rev B's change orders, found by its layout and its testbench. An independent review of the
 two-pass change and of the two-lane select_l0 has not been run yet. A row stays
 open until its test or run has landed and passed.
 
@@ -87,7 +88,8 @@ Findings
        happened in between.
      - The sticky flag lives in the ring domain on an ungated leaf, and a set wins
        over a clear. The crossing is the level handshake of row 11.
-     - Rev B testbench (not built yet).
+     - Rev B testbench (``eco/co2/tb.patch``): clears in the same ``ring_clk``
+       cycle as a set and around it, then reads; ``make signoff_revb``.
    * - 7
      - A reset of one side leaves depth and enable out of step
      - high
@@ -133,8 +135,9 @@ Findings
        synchronized acknowledge returns, and remembers a clamp that arrives
        during the handshake. Resets clear request and acknowledge and never
        set the flag.
-     - Rev B testbench: clamps in consecutive cycles, in each synchronizer phase
-       and at a reset (not built yet).
+     - Rev B testbench: clamps during a transfer, reads at each synchronizer
+       phase, ring and core resets at each phase of a transfer; ``make
+       signoff_revb``.
    * - 12
      - The 14-bit energy code was left open, and truncation loses weak texture
      - high
@@ -150,7 +153,9 @@ Findings
      - With the floating code the margin is a 10-bit add on the mantissa and a
        renormalizing shift, about four adder levels. Its timing must be shown on
        Rev A's placement before the freeze.
-     - Open: trial timing of the CO-1 stage on the placed Rev A database.
+     - Rev B's layout change on Rev A's routed database: 35 cells a lane,
+       margin stage +2.09 ns at ss in the flow's timing; sign-off slack of
+       Rev B.
    * - 14
      - A truncated tile makes the collapse stream stale data
      - high
@@ -203,6 +208,30 @@ Findings
        back (specification, section Level-0 lanes and size).
      - ``make two_lanes``: the twelve bench runs at two lanes, RTL assertion in
        each; ``make two_lanes_bad`` sees the assertion fail without the delay.
+   * - 20
+     - CO-2's clamp test after the adders misses setup
+     - high
+     - The carry into bit 18 of a pixel's sum settles near 11.8 ns at ss. The
+       test of the four pixels and the request logic behind it missed setup by
+       0.95 ns on the first layout change.
+     - Each pixel's test is registered beside its adder (``clamp_pixels`` in the
+       collapse), in the RTL patch and in the layout block alike, so the four
+       meet a cycle later.
+     - Rev B sign-off slack; the flow's own timing after the change, +0.226 ns
+       at ss.
+   * - 21
+     - A clear can erase a clamp that has not reached the port
+     - low
+     - The clamp counts when the collapse forms the quad. With the sink stalled,
+       a write of 1 to ``CLAMP`` while the clamped quad waits in the output
+       queue clears it, and the quad does not set the flag when it leaves.
+     - Specified as the outcome in the interface document, with firmware reading
+       and clearing ``CLAMP`` after a stack's last quad. Counting at the port
+       would widen every entry of the output queue, which the layout change does
+       not do.
+     - Interface document, section Where requests meet. The CO-2 bench's
+       ``clamp_held`` run, outside the twelve, expects the count at the port and
+       fails; it stays as a listed miss.
 
 Status
 ------

@@ -188,7 +188,19 @@ global_connect
 set added [concat $core_added $ring_added]
 puts "ECO CO-2 added [llength $added] cells, [llength $core_registers] registers in the core and [llength $ring_registers] in the ring node"
 
+set is_new {}
+foreach inst $added { dict set is_new $inst 1 }
+
 # PLACE AND ROUTE
+# The start's cells are locked while the new ones are legalized, so that none of them moves and the
+# frozen placement and clock tree hold.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match FILLER* [$inst getName]] && ![dict exists $is_new $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 set result [follow_edits -detailed -route_args $route_args]
 puts "ECO CO-2 placed and routed: $result"
@@ -211,6 +223,7 @@ foreach inst $frozen { $inst setDoNotTouch 0 }
 set repaired [expr {[llength [$block getInsts]] - $before}]
 set result [follow_edits -detailed -route_args $route_args]
 global_route -end_incremental
+foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "ECO CO-2 repair added $repaired cells: $result"
 if {[dict get $result violations] > 0} { error "the router left [dict get $result violations] violations" }
 

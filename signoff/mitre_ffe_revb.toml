@@ -23,8 +23,8 @@ gds = "build/revb/final/mitre_ffe.gds"
 [frozen]
 start = "build/flow/final/mitre_ffe.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "u_clamp_report/*", "u_collapse/clamp_pixels*", "u_ring_node/clamp_*", "u_ring_node/u_clamp_sync/*"]
-reason = "filler cells are taken out for the changes and placed again around the new cells; the registers of CO-2 are new sinks on existing leaves of both clock trees"
+except = ["u_clamp_report/*", "u_collapse/clamp_pixels*", "u_ring_node/clamp_*", "u_ring_node/u_clamp_sync/*"]
+reason = "the registers of CO-2 are new sinks on existing leaves of both clock trees"
 
 # The limit of 300 cells added or moved holds for each change on its own, which the two layout
 # scripts check; this table's figures count both changes together.
