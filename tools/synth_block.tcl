@@ -23,6 +23,12 @@ set_flatten_separator /
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 link_design $top
 
+# CONSTRAINTS
+# A block without them is built for area.
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    read_sdc $::env(SYNTH_SDC)
+}
+
 synthesize
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
