@@ -225,9 +225,10 @@ $(REVB)/co1/co1.odb: $(BUILD)/route/route.odb $(REVB)/co1/ffe_stored_margin.v fl
 # alone. The test taps the carries of the collapse's adders, found by simulating the netlist of CO-1.
 CO2_CORE_FILES = $(REVB)/src/rtl/ffe_sync.sv $(REVB)/src/rtl/ffe_clamp_report.sv eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv
 CO2_RING_FILES = $(REVB)/src/rtl/ffe_sync.sv eco/co2/eco_co2_ring.sv
-$(REVB)/co2/eco_co2_core.v: $(REVB)/src/design.json tools/synth_block.tcl eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv
+$(REVB)/co2/eco_co2_core.v: $(REVB)/src/design.json tools/synth_block.tcl eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv \
+		constraints/eco_co2_core.sdc
 	@mkdir -p $(REVB)/co2/core $(REVB)/logs
-	SYNTH_TOP=eco_co2_core SYNTH_DIR=$(REVB)/co2/core SYNTH_FILES="$(CO2_CORE_FILES)" \
+	SYNTH_TOP=eco_co2_core SYNTH_DIR=$(REVB)/co2/core SYNTH_FILES="$(CO2_CORE_FILES)" SYNTH_SDC=constraints/eco_co2_core.sdc \
 		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co2_core_synth.log 2>&1 || { tail -20 $(REVB)/logs/co2_core_synth.log; exit 1; }
 	cp $(REVB)/co2/core/eco_co2_core.v $@
 

@@ -119,11 +119,11 @@ set ring_cells [eco_read_block $::env(ECO_RING_NETLIST)]
 lassign [$forward getLocation] x y
 lassign [eco_splice $ring_cells eco_co2_ring_ $ports [names_for $ring_cells "u_ring_node/"] $x $y] ring_added ring_registers
 
-# SCAN
-# The ring registers join the ring piece of the last chain. That chain gives three registers of clk
-# to the others, and the core's new registers spread over chains 0 to 6, each unit to the shortest
-# chain, ahead of that chain's nearest member, so that the chains stay within two of each other. A
-# synchronizer's first stage keeps its second right behind it, and no unit goes between them.
+set is_added {}
+foreach inst [concat $core_added $ring_added] { dict set is_added $inst 1 }
+
+# UNITS
+# A synchronizer's two stages stay together on one clock leaf and next to each other in a chain.
 proc chain_order {registers} {
     return [lsort -command {apply {{a b} {
         regsub {stage(\d)\\?\[(\d+)\\?\]} [$a getName] {[\2]stage\1} ka
@@ -144,6 +144,82 @@ proc units_of {registers} {
     }
     return $units
 }
+
+# CLOCK LEAVES
+# Each new register takes an ungated leaf of its clock near it, the one whose clock pins see the
+# smallest slew at ss now, with 0.1 ns added for every 150 um of distance, and no leaf takes more
+# than one unit. The leaves of
+# Rev A were built up to the slew limit at tt, so the first layout put all of a block's registers
+# on one leaf and took 32 clock pins over it.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set leaf_slew {}
+proc leaf_slew {net} {
+    if {[dict exists $::leaf_slew $net]} { return [dict get $::leaf_slew $net] }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    dict set ::leaf_slew $net $worst
+    return $worst
+}
+# Registers of the start on ungated leaves: {x y leaf root}
+set sinks {}
+set root_of {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_added $inst] || [string match FILLER* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$inst findITerm Q] eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {![dict exists $root_of $net]} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match *clkp* [[[$driver getInst] getMaster] getName]]} {
+            dict set root_of $net ""
+        } else {
+            dict set root_of $net [clock_root $net]
+        }
+    }
+    if {[dict get $root_of $net] eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend sinks [list $x $y $net [dict get $root_of $net]]
+}
+set taken {}
+set radius [expr {round(150 * [$block getDbUnitsPerMicron])}]
+foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
+    set register [lindex $unit 0]
+    set root [clock_root [[$register findITerm CLK] getNet]]
+    lassign [$register getLocation] rx ry
+    set near {}
+    foreach sink $sinks {
+        lassign $sink x y net sink_root
+        if {$sink_root ne $root || [dict exists $taken $net]} continue
+        lappend near [list [expr {abs($x - $rx) + abs($y - $ry)}] $net]
+    }
+    set best ""
+    set best_score 1e18
+    set seen {}
+    foreach candidate [lrange [lsort -integer -index 0 $near] 0 59] {
+        lassign $candidate distance net
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set score [expr {[leaf_slew $net] + $distance / double($radius) * 0.1}]
+        if {$score < $best_score} { set best $net; set best_score $score }
+    }
+    if {$best eq ""} { error "no ungated leaf of $root for [$register getName]" }
+    foreach member $unit {
+        set clock_iterm [$member findITerm CLK]
+        $clock_iterm disconnect
+        $clock_iterm connect $best
+    }
+    dict set taken $best 1
+}
+
+# SCAN
+# The ring registers join the ring piece of the last chain. That chain gives three registers of clk
+# to the others, and the core's new registers spread over chains 0 to 6, each unit to the shortest
+# chain, ahead of that chain's nearest member, so that the chains stay within two of each other. A
+# synchronizer's first stage keeps its second right behind it, and no unit goes between them.
 proc second_stage {inst} {
     set source [driver_of [[$inst findITerm D] getNet]]
     expr {$source ne "" && [[$source getInst] findITerm CLK] ne "NULL" && [is_first_stage [$source getInst]]}
@@ -219,6 +295,23 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design -slew_margin 20
+
+# The new registers sit on other leaves than their neighbours, so the reset's removal and the
+# synchronizers' hold come closer than in the rest of the design. A delay cell in front of each
+# pin under 0.15 ns at ff restores the margin. A general hold repair was tried and buffered over
+# two thousand paths of the start that meet with less than that margin.
+set delayed 0
+foreach register [concat $core_registers $ring_registers] {
+    foreach pin_name {D RESET_B} {
+        if {[$register findITerm $pin_name] eq "NULL"} continue
+        set pin [get_pins [string map {\\ ""} [$register getName]]/$pin_name]
+        if {[get_property $pin slack_min] < 0.15} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pin -buffer_name eco_co2_hold -net_name eco_co2_hold
+            incr delayed
+        }
+    }
+}
+puts "ECO CO-2 delay cells at $delayed register pins"
 foreach inst $frozen { $inst setDoNotTouch 0 }
 set repaired [expr {[llength [$block getInsts]] - $before}]
 set result [follow_edits -detailed -route_args $route_args]
