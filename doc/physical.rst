@@ -176,3 +176,47 @@ DRC and LVS                          clean      clean
 
 The whole sign-off run on this layout gave SIGNOFF PASS, and the clock report,
 the placement check and the scan, reset and equivalence checks passed on it.
+
+Rev B
+-----
+
+Rev B is Rev A's routed database with the two change orders applied by scripts, ``flow/eco_co1.tcl``
+and then ``flow/eco_co2.tcl`` (``make revb``). Each script copies the cells of a block that
+synthesis builds alone (``eco/co2/`` holds the blocks of CO-2; the margin block of CO-1 is the
+patched RTL's ``ffe_stored_margin``), connects its ports to the nets of existing registers, and
+places each new cell at the centre of the cells it connects to. The start's cells are locked and
+held from repair, so only new cells are legalized, sized and buffered. The changes are placed and
+routed incrementally, fillers are put back, and the router, wiring and legality checks run again.
+
+* CO-1 puts one copy of the margin block (35 cells) between each stored-energy register and its
+  second register, in the four L0 lanes and in select_l12.
+* CO-2 registers each pixel's clamp test beside the collapse's adders. The test reads the carry
+  into bit 18 of the pixel's sum, which Rev A's adder already forms; ``flow/eco_co2_taps.py`` finds
+  those nets by simulating the start netlist with 512 random states and comparing every net with
+  the carries that the RTL's sums give. The carries settle near 11.8 ns at ss, so the core block
+  is synthesized against that arrival (``constraints/eco_co2_core.sdc``). The request and its
+  synchronizers sit in the core and the flag with its synchronizer in the ring node. The flag's
+  read goes into bit 0 of the forwarded data ahead of its register.
+* Rev A's leaves were built up to the clock-pin slew limit at tt, and the first layout change,
+  with all new registers on two leaves, took 32 clock pins over it. Each new register, or
+  synchronizer pair, now takes the nearest ungated leaf of its clock with the least slew, one
+  unit a leaf. The skew to those leaves brought three pins of new registers under 0.15 ns of hold
+  at ff (the reset's removal, a synchronizer), and each got a delay cell. A general hold repair
+  buffered over two thousand start paths that meet with less margin, so it is not used.
+* The 14 new registers join the scan chains: the ring node's four the last chain's ring piece,
+  which gives three registers of ``clk`` to other chains, and the core's ten the shortest chains,
+  ahead of their nearest member. The chains then hold 2,167 or 2,168 flops.
+
+================================  ============  ============
+Figure (flow's own timing)        CO-1          CO-2
+================================  ============  ============
+cells added, of which repair      203, 28       124, 88
+start cells moved                 0             0
+setup WNS at ss after the change  +0.440 ns     +0.442 ns
+hold WNS at ff after the change   +0.151 ns     +0.141 ns
+margin stage slack at ss          +1.930 ns
+router violations, wiring faults  0, 0          0, 0
+================================  ============  ============
+
+Most of CO-2's repair buffers drive the scan connections of the core's registers to chains in
+other strips. The sign-off figures of Rev B are in ``runs/``.

@@ -444,7 +444,9 @@ eighth. The comparison becomes ``new code > margin(stored code)``, where
 (with the leading one restored above code 511), forms ``m + (m >> 3)`` and
 renormalizes: when the sum carries out of the mantissa, it is shifted right by
 one and ``e`` grows by one. A code below 512 is exact and takes
-``c + (c >> 3)`` directly, renormalized the same way. The margin sits on the
+``c + (c >> 3)`` directly. Since codes up to 1023 equal their energy, a sum of
+512 or more is already the code of exponent 1 and needs no shift. Both shifts
+round down, so the margin is at most one eighth of the energy. The margin sits on the
 stored codes in the empty second register stage of each lane's read-modify-write
 pipeline, a 10-bit add and a one-bit shift, so that the pipeline keeps five
 cycles.

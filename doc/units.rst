@@ -184,3 +184,24 @@ runs on ``clk``, holds the core side of both handshakes, and gives the sequencer
 ``cfg_valid``, ``cfg_enable`` and ``cfg_depth`` and takes the ``status_*``
 signals. Flags that arrive while a status transfer is in flight are collected and
 sent with the next one.
+
+Rev B
+-----
+
+The patches of ``eco/`` add two modules and change four. ``ffe_stored_margin`` raises a stored
+code by an eighth; one instance sits in the second register stage of each L0 lane and of
+select_l12's vote. ``ffe_clamp_report`` holds the core side of the clamp flag on ungated ``clk``.
+
+=================  ===  =====  ====================================================
+signal             dir  width  meaning
+=================  ===  =====  ====================================================
+``clamp``          in   1      a quad formed in the cycle before had a clamped
+                               pixel (the collapse's ``clamp_pixels``)
+``ring_live``      in   1      the ring node's ``registers_live``, not synchronized
+``clamp_req``      out  1      request level to the ring node
+``clamp_ack``      in   1      the ring node's acknowledge, not synchronized
+=================  ===  =====  ====================================================
+
+The collapse gains the ``clamp`` output, ``ffe_collapse_quad`` the four pixels'
+``out_of_range`` tests, and ``ffe_ring_node`` the ``clamp_req`` input, the
+``clamp_ack`` and ``ring_live`` outputs and the ``CLAMP`` register.
