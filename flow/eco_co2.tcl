@@ -164,6 +164,21 @@ proc leaf_slew {net} {
     dict set ::leaf_slew $net $worst
     return $worst
 }
+# The clock port that reaches a net through buffers and inverters alone; empty behind a clock gate.
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match *clkp* [[$inst getMaster] getName]]} { return "" }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # Registers of the start on ungated leaves: {x y leaf root}
 set sinks {}
 set root_of {}
@@ -172,14 +187,7 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$inst findITerm Q] eq "NULL" || [$pin getNet] eq "NULL"} continue
     set net [$pin getNet]
-    if {![dict exists $root_of $net]} {
-        set driver [driver_of $net]
-        if {$driver eq "" || [string match *clkp* [[[$driver getInst] getMaster] getName]]} {
-            dict set root_of $net ""
-        } else {
-            dict set root_of $net [clock_root $net]
-        }
-    }
+    if {![dict exists $root_of $net]} { dict set root_of $net [ungated_root $net] }
     if {[dict get $root_of $net] eq ""} continue
     lassign [$inst getLocation] x y
     lappend sinks [list $x $y $net [dict get $root_of $net]]
@@ -207,10 +215,17 @@ foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
         if {$score < $best_score} { set best $net; set best_score $score }
     }
     if {$best eq ""} { error "no ungated leaf of $root for [$register getName]" }
+    # A ring register also moves beside its leaf's buffer, so that it adds little wire to the leaf;
+    # drawn toward the core it had lengthened a leaf past the clock-pin slew limit.
+    set beside ""
+    if {$root eq "ring_clk"} {
+        set beside [[[driver_of $best] getInst] getLocation]
+    }
     foreach member $unit {
         set clock_iterm [$member findITerm CLK]
         $clock_iterm disconnect
         $clock_iterm connect $best
+        if {$beside ne ""} { $member setLocation {*}$beside }
     }
     dict set taken $best 1
 }
@@ -277,6 +292,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The ring registers are legalized beside their leaf first and held there, since the placement
+# of the changes would draw the synchronizer toward the core and lengthen its clock wire.
+remove_fillers
+detailed_placement
+set held {}
+foreach inst $ring_registers {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 set result [follow_edits -detailed -route_args $route_args]
 puts "ECO CO-2 placed and routed: $result"
@@ -317,6 +341,7 @@ set repaired [expr {[llength [$block getInsts]] - $before}]
 set result [follow_edits -detailed -route_args $route_args]
 global_route -end_incremental
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $held { $inst setPlacementStatus PLACED }
 puts "ECO CO-2 repair added $repaired cells: $result"
 if {[dict get $result violations] > 0} { error "the router left [dict get $result violations] violations" }
 
