@@ -217,7 +217,7 @@ Findings
      - Each pixel's test is registered beside its adder (``clamp_pixels`` in the
        collapse), in the RTL patch and in the layout block alike, so the four
        meet a cycle later.
-     - Rev B sign-off slack; the flow's own timing after the change, +0.226 ns
+     - Rev B sign-off slack; the flow's own timing after the change, +0.440 ns
        at ss.
    * - 21
      - A clear can erase a clamp that has not reached the port
@@ -248,8 +248,9 @@ At the commit that carries this text:
 * Passed for Rev A: 5 (``make co1_stage`` on the layout of run 007: 11.319 to
   11.714 ns of slack at ss and 42.8 to 54.8% density at the second registers of
   the four L0 lanes and select_l12).
-* Open: 5 for Rev B and 13 (the margin logic itself is not built or timed), 6
-  and 11 (Rev B not built).
+* Passed for Rev B: 5, 6, 11, 13, 20 (Rev B's sign-off, run 010: SIGNOFF PASS
+  with the Rev B testbench, setup +0.473 ns at ss, each change under 300
+  cells) and 21 (specified; the ``clamp_held`` run is a listed miss).
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0

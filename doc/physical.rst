@@ -197,12 +197,14 @@ routed incrementally, fillers are put back, and the router, wiring and legality 
   is synthesized against that arrival (``constraints/eco_co2_core.sdc``). The request and its
   synchronizers sit in the core and the flag with its synchronizer in the ring node. The flag's
   read goes into bit 0 of the forwarded data ahead of its register.
-* Rev A's leaves were built up to the clock-pin slew limit at tt, and the first layout change,
-  with all new registers on two leaves, took 32 clock pins over it. Each new register, or
-  synchronizer pair, now takes the nearest ungated leaf of its clock with the least slew, one
-  unit a leaf. The skew to those leaves brought three pins of new registers under 0.15 ns of hold
-  at ff (the reset's removal, a synchronizer), and each got a delay cell. A general hold repair
-  buffered over two thousand start paths that meet with less margin, so it is not used.
+* Each new register, or synchronizer pair, takes an ungated leaf of its clock near it, the one
+  whose clock pins see the least slew, one unit a leaf. A leaf counts as ungated only when buffers
+  and inverters alone lead from it to the clock port; a leaf below the ring node's register gate
+  once passed for ungated and clocked the acknowledge with the gate, which sign-off's equivalence
+  check caught. The ring registers are legalized beside their leaf's buffer and held there: drawn
+  toward the core, the synchronizer had lengthened its leaf to 160.55 ps of clock-pin slew at tt,
+  against 150. A delay cell would go in front of any new register pin under 0.15 ns of hold at ff;
+  with these leaves none is needed.
 * The 14 new registers join the scan chains: the ring node's four the last chain's ring piece,
   which gives three registers of ``clk`` to other chains, and the core's ten the shortest chains,
   ahead of their nearest member. The chains then hold 2,167 or 2,168 flops.
@@ -210,10 +212,10 @@ routed incrementally, fillers are put back, and the router, wiring and legality 
 ================================  ============  ============
 Figure (flow's own timing)        CO-1          CO-2
 ================================  ============  ============
-cells added, of which repair      203, 28       124, 88
+cells added, of which repair      203, 28       120, 84
 start cells moved                 0             0
-setup WNS at ss after the change  +0.440 ns     +0.442 ns
-hold WNS at ff after the change   +0.151 ns     +0.141 ns
+setup WNS at ss after the change  +0.440 ns     +0.440 ns
+hold WNS at ff after the change   +0.151 ns     +0.151 ns
 margin stage slack at ss          +1.930 ns
 router violations, wiring faults  0, 0          0, 0
 ================================  ============  ============
