@@ -26,7 +26,7 @@ read-modify-write worst, model / RTL     6 / 6               6 / 6
 =======================================  ==================  ==================
 
 The four-lane placement figures are those of the flow of run 007 at detailed placement. The bench
-ran in Poppy through ``tools/two_lanes.sh``. Eleven runs passed, and the workload run printed its
+ran in the simulator through ``tools/two_lanes.sh``. Eleven runs passed, and the workload run printed its
 figures and failed only on the bench's four-lane limits:
 
 ::
