@@ -163,6 +163,26 @@ views: $(BUILD)/final/mitre_ffe.gds
 	cp $(BUILD)/final/mitre_ffe.gds $(HANDOFF)/
 	@ls $(HANDOFF)
 
+# Each corner's Liberty model read into a one-instance top, its port slacks held to those of the
+# routed block with its own parasitics. The bad case reads the slow model as the fast one.
+VIEWS_CHECK = status=0; for corner in $(CORNERS); do \
+		for part in flat model; do \
+			VIEW_DB=$(1) VIEW_OUT=$(CURDIR)/$(2) VIEW_CORNER=$$corner VIEW_PART=$$part $(PNR_RUN) flow/views_check.tcl \
+				> $(2)/check_$${part}_$$corner.log 2>&1 || status=1; \
+			grep '^VIEWS' $(2)/check_$${part}_$$corner.log | grep -v FAULT; \
+		done; \
+	done; exit $$status
+.PHONY: views_check views_check_bad
+views_check: views
+	@$(call VIEWS_CHECK,$(BUILD)/route/route.odb,$(HANDOFF))
+
+views_check_bad: views
+	@VIEW_OUT=$(CURDIR)/$(HANDOFF) VIEW_CORNER=ff_n40C_1v95 VIEW_PART=model VIEW_LIB=$(HANDOFF)/mitre_ffe_ss_100C_1v60.lib \
+		$(PNR_RUN) flow/views_check.tcl > $(HANDOFF)/check_bad.log 2>&1; \
+		[ $$? -eq 1 ] && grep -q '^VIEWS ff_n40C_1v95 FAIL' $(HANDOFF)/check_bad.log \
+		&& echo "views_check: fails with the slow model read as the fast one" \
+		|| { echo "views_check: did not fail with the slow model read as the fast one"; exit 1; }
+
 # SIGN-OFF
 # Rebuilds every result to GDS, then runs the sign-off command, the clock report and the placement
 # check. It fails unless sign-off passes whole and both checks pass; the pending list only lets the
@@ -178,6 +198,7 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	$(MAKE) --no-print-directory co1_stage || status=1; \
 	$(MAKE) --no-print-directory dft || status=1; \
 	$(MAKE) --no-print-directory signoff_revb || status=1; \
+	$(MAKE) --no-print-directory views_check views_check_bad views_check_revb || status=1; \
 	exit $$status
 
 # REV B
@@ -259,8 +280,27 @@ $(REVB)/final/mitre_ffe.gds: $(REVB)/co2/co2.odb flow/gds.py
 		|| { tail -20 $(REVB)/logs/gds.log; exit 1; }
 	@tail -1 $(REVB)/logs/gds.log
 
-.PHONY: revb revb_checks signoff_revb
+.PHONY: revb revb_checks signoff_revb views_revb
 revb: $(REVB)/final/mitre_ffe.gds $(REVB)/synth/mitre_ffe.v
+
+# Rev B's hand-off views, written as Rev A's from the last change's database.
+REVB_HANDOFF := $(REVB)/handoff
+views_revb: revb
+	@mkdir -p $(REVB_HANDOFF) $(REVB)/logs
+	@for mode in $(MODES); do \
+		VIEW_DB=$(REVB)/co2/co2.odb VIEW_OUT=$(CURDIR)/$(REVB_HANDOFF) VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl \
+			> $(REVB)/logs/views_$$mode.log 2>&1 || { tail -20 $(REVB)/logs/views_$$mode.log; exit 1; }; \
+	done
+	@for corner in $(CORNERS); do \
+		VIEW_DB=$(REVB)/co2/co2.odb VIEW_OUT=$(CURDIR)/$(REVB_HANDOFF) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl \
+			> $(REVB)/logs/views_$$corner.log 2>&1 || { tail -20 $(REVB)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(REVB)/final/mitre_ffe.gds $(REVB_HANDOFF)/
+	@ls $(REVB_HANDOFF)
+
+.PHONY: views_check_revb
+views_check_revb: views_revb
+	@$(call VIEWS_CHECK,$(REVB)/co2/co2.odb,$(REVB_HANDOFF))
 
 # The project's own checks on Rev B: the clock report at every corner and mode, the placement check,
 # the scan shift through the lengthened chains and the four-state reset check.

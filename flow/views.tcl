@@ -1,7 +1,9 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
-set out [stage_dir handoff]
-read_db $build/route/route.odb
+# Rev A by default, or the database and folder of another revision.
+set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : [stage_dir handoff]}]
+file mkdir $out
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/route/route.odb"}]
 set_thread_count $threads
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 
