@@ -57,7 +57,7 @@ Energy and its code
 
 The energy of a coefficient is the sum of the squares of the nine coefficients
 of its clamped 3x3 window (``c(y-1..y+1)``, ``c(x-1..x+1)``), each clamped
-position counted once for every window position that maps to it. It is below
+position counted once for every window position that maps to it. It is at most
 ``9 * 4095^2 < 2^28``.
 
 The stored energy is a 14-bit floating code, so that weak texture keeps its
@@ -68,7 +68,8 @@ detail and strong texture keeps its range:
   the code is ``(p - 8) << 9 | (e >> (p - 9)) & 511``.
 
 The code is monotonic in ``e``, exact below 1024, and within 0.2% above. The
-largest code is 10239. Codes are compared as unsigned numbers.
+largest energy gives code 9791, and the format's largest code is 10239. Codes
+are compared as unsigned numbers.
 
 Selection
 ~~~~~~~~~
@@ -217,7 +218,8 @@ needs the new codes and the stored codes of the 3x3 window around ``p``, and
 the new codes need the squares of a 5x5 window. Each unit streams its level in
 raster order, one position (L1, L2) or one quad (L0) per slot, and keeps rows of
 squares, codes, stored codes and coefficients in registers. Each stored entry is
-read exactly once per frame, and the windows are built from those registers.
+read once per frame, and again by the bottom-row slots described below, and the
+windows are built from those registers.
 
 The decision for position ``(y, x)`` of L1 or L2 is taken in the slot that
 feeds position ``(y + 2, x + 2)`` and reads the stored entry ``(y + 1, x + 1)``.
@@ -268,7 +270,9 @@ Pass 2 order and interlocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer starts pass 2 of frame ``F`` in select_l12 when pass 1 of ``F``
-has ended and select_l12 has finished frame ``F - 1``. select_l12 does L2 then
+has ended and select_l12 has finished frame ``F - 1``, and in the last frame of
+a stack also the residual mean is ready, since the collapse takes it at that
+start. select_l12 does L2 then
 L1. It reports the number of L1 rows it has decided in the current frame.
 
 select_l0 starts frame ``F`` once select_l12 has started it and select_l0 has
@@ -281,20 +285,24 @@ safely:
 * The input unit may write quad row ``r`` of a set only after select_l0 has fed
   quad row ``r`` of the frame that last used that set (the sequencer gives a row
   limit for each set).
-* Once the input unit has written quad row ``r + 1``, the pyramid writes G1 row
-  ``r`` of the same set. select_l0 has then fed quad row ``r + 1`` and needs no
+* Once the input unit has written quad row ``min(r + 1, 15)``, the pyramid
+  writes G1 row ``r`` of the same set. select_l0 has then fed quad row ``r + 1`` and needs no
   G1 row below ``r + 1``, and select_l12 has decided L1 row ``r + 1``, so it has
   fed L1 row ``r + 3`` and needs no G1 row below it.
 * The pyramid writes G2 row ``t`` of a set after the input unit has written quad
-  row ``2t + 3``. By then select_l12 has decided L1 row ``2t + 3`` and no longer
+  row ``min(2t + 3, 15)``. By then select_l12 has decided L1 row ``2t + 3`` and no longer
   reads G2 row ``t``, whose last use is for L1 row ``2t + 2``.
 
 select_l0 reads G0 at 1.5 words a slot. Port 1 gives one word a cycle, and port
 0 of the same buffer gives the rest whenever the input unit is not writing that
 buffer. The input unit has priority. Near the end of a frame the next-but-one
 tile may already be writing the same buffer, so select_l0 keeps a prefetch FIFO
-of 24 words, filled while port 0 is free. The overlap is at most the last 33
-feed slots of select_l0, and the schedule model needs at least 19 words.
+of 24 words, filled while port 0 is free. With the source valid and the sink
+ready the overlap is at most the last 33 feed slots of select_l0, and the
+schedule model needs at least 20 words. After a stall at the output the overlap
+can cover most of a frame, which only slows select_l0. A slot issues only with
+its G0 words at hand, and the first slot of a right-edge pair only with the
+words of both slots (four), so that the second slot follows it without a stall.
 
 Last frame and collapse
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +317,11 @@ G2' from the final L2 values, then G1' row by row from the final L1 values, and
 G0' quad by quad. Output quad row ``R`` needs G1' rows ``R - 1`` to ``R + 1``.
 The collapse keeps G3' (16), G2' (64) and a ring of four G1' rows, and
 accepts the final L2 values of the next stack only after it has formed the
-last G1' row of the current one. A ring of three rows would hold L1 row ``y``
+last G1' row of the current one. The ring frees column by column: L1 position
+``(r, x)`` from row 4 on takes the place of ``(r - 4, x)`` and is accepted once
+the L0 stream of the same stack has taken quad ``(r - 3, x)``, the last output
+quad that reads that column. Rows 0 to 3 wait until the previous stack has
+left the L0 stream. A ring of three rows would hold L1 row ``y``
 until output row ``y - 2`` has left, which stretches every L1 row to about 28
 cycles. The collapse also takes at least six final L0 quads ahead of its
 output (the five-cycle pipeline and one more), or select_l0 stalls in every
@@ -334,8 +346,9 @@ last output beat            T + 445                T + 454         T + 512
 tile interval               384                    384             384
 ==========================  =====================  ==============  ===============
 
-select_l12 occupies at most 377 cycles a frame (375 in the RTL), so it never
-falls behind the input's 384. select_l0 needs 273 slots but follows select_l12
+select_l12 occupies at most 377 cycles a frame from its start to its last
+write-back (372 slots and the five-cycle pipeline), so it never falls behind the
+input's 384. select_l0 needs 273 slots but follows select_l12
 and is busy for most of a frame, overlapping the next frame's start, which its
 own start rule allows. The next-but-one tile writes a set that select_l0 is
 still reading only in the last quad rows, behind the row limit, so the input
@@ -382,12 +395,14 @@ and by the units outside select_l0, not by the lanes' arithmetic. Both counts li
 size is therefore corrected to the measured one, about 43,000 cells after
 synthesis and 61,000 placed, and no logic is added or removed to reach another.
 
-Two lanes come nearer 36,000 by 1,728 placed cells, but we keep four. Two lanes
-miss the tile interval of 384 and the stack overhead of 512 cycles (580 and
-1,215 in the bench), and for stacks of one to four frames they also miss the
-two-lane span of 672N + 512 cycles, because with two passes each stack waits for
-the previous stack's L0 pass. The rate of 580 cycles a tile is within the 672
-that the statement of work allows for two lanes.
+Two lanes come nearer 36,000 by 1,728 placed cells, but we keep four. The rate
+of 580 cycles a tile is within the 672 that the statement of work allows for two
+lanes, but stacks of one to five frames miss the two-lane span of 672N + 512
+cycles (3,951 cycles against 3,872 at five frames, and 4,521 against 4,544 at
+six, ``model/ffe_schedule.py --lanes 2 --frames 5,6``), because with two passes
+each stack waits for the previous stack's L0 pass. Four lanes meet their span
+for every stack length, and the sign-off limits of 384 cycles a tile and 512
+cycles of stack overhead are those of four lanes.
 
 Clocks, resets and crossings
 ----------------------------
@@ -429,6 +444,34 @@ Clock gates are ``ffe_clock_gate`` instances (a ``sky130_fd_sc_hd__sdlclkp_4``
 with its test enable on ``scan_en``), one for each register group with a common
 enable: the input packer, the pyramid, each L0 lane, the L12 lane, the residual,
 the collapse and the ring registers.
+
+Floorplan and budgets
+---------------------
+
+The layout as built, with the derivation of every size, is in the note
+Mitre-FFE physical design. It works to the budgets below, and the port budgets
+are in the interface document, section Port timing.
+
+* Utilization counts cells, taps and macros over the core area, as the placer
+  computes it. The outline is a 1.6:1 rectangle at 45%, fixed at the RTL freeze
+  from the measured cell area: 0.66 mm2 of cells, 0.06 mm2 of taps and 1.81 mm2
+  of SRAMs give a core of 5.61 mm2, 2,996.9 by 1,874.1 um.
+* The SRAMs stand in a north and a south row with the datapath in the band
+  between them. Each turns its read data toward the band, and each channel is
+  sized at half the track capacity of the layers along it, and at least 60 um.
+* A register-to-register stage at ss has 13.333 ns less 0.4 ns of setup
+  uncertainty, about 0.65 ns of clock-to-output and 0.45 to 0.7 ns of setup of a
+  scan flop, and 5% of on-chip variation, which leaves about 10.5 ns of logic,
+  or eight full-adder levels.
+* An SRAM drives read data after the falling edge, 6.667 ns into the cycle,
+  plus 0.34 to 0.48 ns in its typical view and the 10% derate. The reader then
+  has about 5 ns, an estimate, so read data are registered beside the macro
+  with at most one mux ahead.
+* The clock reaches every register and the 16 macro clock pins with at most
+  3.2 ns of insertion and 0.7 ns of skew at ss. Every clock sink stays within
+  2,600 um (Manhattan) of the ``clk`` pin at the middle of the south edge.
+* The static drop is at most 3% per rail (54 mV at 1.8 V) with 4 mW for each
+  SRAM, and the grid is fed only at the met5 strap ends on the outline.
 
 Change orders
 -------------

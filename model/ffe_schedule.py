@@ -541,6 +541,8 @@ def main():
     parser.add_argument("--no-row-limits", action="store_true", help="let the input overrun select_l0 (checks the checks)")
     parser.add_argument("--no-search", action="store_true", help="skip the minimum-size searches")
     parser.add_argument("--timeline", action="store_true", help="print the event times of one stack")
+    parser.add_argument("--frames", type=lambda text: tuple(int(n) for n in text.split(",")), default=FRAME_COUNTS,
+                        help="stack lengths to run, such as 1,2,4,16")
     arguments = parser.parse_args()
     settings = Settings(ring_rows=arguments.ring_rows, l0_buffer=arguments.l0_buffer, fifo_depth=arguments.fifo_depth,
                         row_limits=not arguments.no_row_limits, lanes=arguments.lanes)
@@ -550,7 +552,7 @@ def main():
         timeline(settings)
 
     missed = []
-    for frames in FRAME_COUNTS:
+    for frames in arguments.frames:
         schedule = scenario(frames, settings)
         interval = schedule.tile_interval()
         overhead = max(schedule.stack_overheads())
