@@ -222,3 +222,34 @@ router violations, wiring faults  0, 0          0, 0
 
 Most of CO-2's repair buffers drive the scan connections of the core's registers to chains in
 other strips. The sign-off figures of Rev B are in ``runs/``.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of Rev A from its routed database, and ``make views_revb``
+those of Rev B from the last change's: the GDS, an abstract LEF, the netlist, the SDC of each mode,
+and for each corner a SPEF and a Liberty timing model. Each corner is written in a session of its
+own, since with several corners loaded the fast model would take slow clock-to-output delays, and
+the models are written from the SDC without its driving cells, which the model would otherwise
+count into every arc.
+
+``make views_check`` (``views_check_revb`` for Rev B) reads each corner's model into a one-instance
+top, gives the ports their budgets from an ideal clock delayed by the block's mean arrival (2.000 ns
+at ss, 1.116 ns at tt, 0.758 ns at ff), and compares every port's setup and hold slack with the
+routed block's own, timed with its SPEF. The model holds no on-chip variation of the block's clock
+tree, so it reads up to a tenth of the mean arrival optimistic. The check allows 0.25 ns and fails
+on a negative slack. ``make views_check_bad`` reads the slow model as the fast one and fails. The
+reset ports have no arc in the model, since both resets assert asynchronously, so the top must
+bound them itself from the pins (10 ns to every register in the block's own constraints).
+
+=============  ==============================  ==============================
+Corner         Rev A, largest difference       Rev B, largest difference
+=============  ==============================  ==============================
+ss_100C_1v60   0.191 ns                        0.191 ns
+tt_025C_1v80   0.107 ns                        0.107 ns
+ff_n40C_1v95   0.073 ns                        0.073 ns
+=============  ==============================  ==============================
+
+Each figure is over 242 port checks. Reading Rev A's views for the check first showed them stale:
+they had been written before run 007's route, and 5,780 nets of the routed block had no parasitics
+in their SPEF. They were written again, and ``make signoff`` now ends with the views and their check.
