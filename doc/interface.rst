@@ -39,6 +39,35 @@ port                     dir  width  edge    clock       function
 
 In functional mode ``scan_en`` and ``test_mode`` are low.
 
+Port timing
+~~~~~~~~~~~
+
+Each budget below is the part of the clock period that lies outside the block.
+In functional mode ``clk`` runs at 75 MHz and ``ring_clk`` at 25 MHz. The
+pixel and output ports count from the mean arrival of ``clk`` at the block's
+registers, because the DMA and ISP neighbours are balanced to the block's
+insertion delay. The ring ports count from the ``ring_clk`` pin. Every input is
+timed with a ``sky130_fd_sc_hd__buf_4`` driver and every output with a 10 fF
+load. Every minimum (hold) budget is 0 ns.
+
+===============================================================  ===  ==========  ====================
+ports                                                            dir  functional  counted from
+===============================================================  ===  ==========  ====================
+``in_valid``, ``in_tile_start``, ``in_last_frame``, ``in_data``  in   5.3 ns      mean ``clk`` arrival
+``in_ready``                                                     out  5.3 ns      mean ``clk`` arrival
+``out_valid``, ``out_tile_start``, ``out_data``                  out  6.7 ns      mean ``clk`` arrival
+``out_ready``                                                    in   6.7 ns      mean ``clk`` arrival
+``ring_in_valid``, ``ring_in_data``                              in   18 ns       ``ring_clk`` pin
+``ring_out_valid``, ``ring_out_data``                            out  18 ns       ``ring_clk`` pin
+===============================================================  ===  ==========  ====================
+
+In scan shift both clocks run at 25 MHz, and each of these ports and each scan
+port has 40% of the period (16 ns) outside the block, counted from the mean
+arrival of its own clock. ``scan_in`` and ``scan_out[6:0]`` belong to ``clk``
+and ``scan_out[7]`` to ``ring_clk``. ``scan_en`` and ``test_mode`` are static in
+each mode. The reset pins are asynchronous and take no time outside the block,
+and their assertion reaches every register within 10 ns.
+
 Pixel streams
 -------------
 
@@ -50,14 +79,17 @@ uses the same format and order, and ``out_tile_start`` is high on the first quad
 of every fused tile and low on the others.
 
 ``in_valid`` may rise and fall freely, and the source may change a beat that was
-not accepted. The block sets ``in_ready`` independently of ``in_valid``. Once
-``out_valid`` is high it stays high with the same beat until the beat is
-accepted.
+not accepted. The block sets ``in_ready`` independently of ``in_valid``,
+``in_tile_start`` and ``in_last_frame``. Once ``out_valid`` is high it stays
+high with the same beat until the beat is accepted or a core reset drops it.
 
 The block accepts at most two beats in three cycles, so a tile takes at least 384
-cycles. With the source always valid and the sink always ready, a tile is
-accepted every 384 cycles, across stack boundaries too, and the last beat of a
-stack's fused tile leaves at most 512 cycles after the stack's last input beat.
+cycles. With ``LANES`` = 4, as the block is delivered, and with the source
+always valid and the sink always ready, a tile is accepted every 384 cycles,
+across stack boundaries too, and the last beat of a stack's fused tile leaves at
+most 512 cycles after the stack's last input beat.
+The two-lane build (``LANES`` = 2) is a sizing trial with lower rates, which the
+Mitre-FFE specification gives in section Level-0 lanes and size.
 
 Framing
 -------
@@ -67,35 +99,45 @@ the count of earlier beats, and ``in_last_frame`` is sampled with it. The other
 255 beats of a tile carry ``in_tile_start`` low, and their ``in_last_frame`` is
 ignored.
 
-=========================================  ========================================
-case                                       outcome
-=========================================  ========================================
-beats after a core reset, before the       accepted and dropped, no flag
-first ``in_tile_start``
-a beat with ``in_tile_start`` low where a  accepted and dropped, ``DROPPED`` flag;
-tile would begin (after the 256th beat)    beats are dropped until a tile start
-``in_tile_start`` inside a tile            the beat is accepted and held inside,
-                                           and ``in_ready`` stays low while the
-                                           missing quads of the current tile are
-                                           filled with pixels of value 0; that
-                                           frame ends its stack with the
-                                           ``TRUNCATED`` flag; the held beat then
-                                           starts the next stack as frame 0
-tile with ``in_last_frame``                ends its stack
-sixteenth frame without ``in_last_frame``  ends its stack, ``LONG_STACK`` flag; the
-                                           next tile starts a new stack
-stack length differs from the programmed   fused normally, ``DEPTH_MISMATCH`` flag
-depth
-=========================================  ========================================
+``ENABLE`` acts only between stacks, that is after a core reset and after the
+last tile of a stack. While it is 0 there, ``in_ready`` is low, so no beat is
+accepted, dropped or flagged. Once a stack has started it always completes,
+whatever ``ENABLE`` does meanwhile, unless a core reset ends it. The table gives
+the outcome of each accepted beat.
+
+============================================================  ============================================
+case                                                          outcome
+============================================================  ============================================
+beats after a core reset, before the first ``in_tile_start``  accepted and dropped, no flag
+``in_tile_start`` low where a tile would begin                accepted and dropped, ``DROPPED`` flag. A
+                                                              tile would begin after the 256th beat of a
+                                                              tile, and beats are dropped until a tile
+                                                              start.
+``in_tile_start`` inside a tile                               the beat is accepted and held inside, and
+                                                              ``in_ready`` stays low while the missing
+                                                              quads of the current tile are filled with
+                                                              pixels of value 0. That frame ends its stack
+                                                              with the ``TRUNCATED`` flag. The held beat
+                                                              then starts the next stack as frame 0 once
+                                                              ``ENABLE`` is 1, and ``in_ready`` stays low
+                                                              until then. That stack takes ``DEPTH`` when
+                                                              it starts.
+tile with ``in_last_frame``                                   ends its stack
+sixteenth frame without ``in_last_frame``                     ends its stack, ``LONG_STACK`` flag. The
+                                                              next tile starts a new stack.
+stack length differs from the programmed depth                fused normally, ``DEPTH_MISMATCH`` flag
+============================================================  ============================================
 
 ``in_ready`` is low while ``rst_n`` is low, after a core reset until the ring's
 first configuration has arrived, while padding a cut tile, while the input
-buffer that the next beat goes to is still being read, and, at a stack start,
-while ``ENABLE`` is 0. A stack that has started always completes.
+buffer that the next beat goes to is still being read, and between stacks while
+``ENABLE`` is 0.
 
 Fused tiles leave in the order in which their stacks ended. Backpressure on the
 output stalls the collapse and then, once the buffers ahead of it are full,
-``in_ready``. No beat is lost or reordered at a stack boundary.
+``in_ready``. No beat is lost or reordered at a stack boundary. A core reset
+abandons the fused tile being sent and every stack inside the block, and the
+next fused tile starts with ``out_tile_start``.
 
 Register ring
 -------------
@@ -120,8 +162,10 @@ bits    field      meaning
 * ``done`` = 1: forwarded unchanged.
 * ``done`` = 0, ``hop`` > 0: forwarded with ``hop`` one less.
 * ``done`` = 0, ``hop`` = 0: executed here and forwarded with ``done`` set.
-  For a read, the forwarded data beat carries the register's value. For a write,
-  the register takes the data beat, and the data beat is forwarded unchanged.
+  For a read, the forwarded data beat carries the value that the register holds
+  in the cycle of the data beat, before any set or clear at the end of that
+  cycle. For a write, the register takes the data beat, and the data beat is
+  forwarded unchanged.
 
 Registers
 ~~~~~~~~~
@@ -153,55 +197,82 @@ bit  name                set when
 3    ``LONG_STACK``      a stack reached 16 frames without ``in_last_frame``
 ===  ==================  ========================================================
 
-Bits 7:4 read 0. A flag reaches ``STATUS`` when the stack it belongs to
-finishes, together with ``LAST_DEPTH``. A beat dropped while no stack is open
-belongs to no stack, so its ``DROPPED`` flag is sent at once and leaves
-``LAST_DEPTH`` unchanged.
+Bits 7:4 read 0. A stack finishes when its last tile is complete at the input,
+that is when its 256th beat is accepted or, for a cut tile, when the padding
+ends, which is before ``in_ready`` next rises. Its flags reach ``STATUS``
+together with ``LAST_DEPTH`` at most 16 ``clk`` cycles plus 6 ``ring_clk``
+cycles after it finishes, and a read whose data beat comes later returns them.
+A beat dropped while no stack is open belongs to no stack, so its ``DROPPED``
+flag is sent at once and leaves ``LAST_DEPTH`` unchanged.
 
 In Rev B, ``CLAMP`` bit 0 is set when the collapse forms an output quad with a
 pixel clamped to 0 or 4095, that is with a sum before the clamp outside 0 to
 4095. The quad is formed before it enters the output queue, at most 5 quads
 ahead of ``out_data`` when the sink stalls. The flag is set at most 16
 ``ring_clk`` cycles after the clamped quad is first presented on ``out_data``,
-and may be set earlier. Bits 7:1 read 0. Firmware reads and clears ``CLAMP``
-once a stack's last quad has been taken.
+and may be set earlier. Bits 7:1 read 0. Firmware reads and clears ``CLAMP`` no
+earlier than 16 ``ring_clk`` cycles after a stack's last quad has been taken.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-=====================================  ==========================================
-case                                   outcome
-=====================================  ==========================================
-flag set and ``STATUS`` write 1 in     the flag stays set
-the same ``ring_clk`` cycle
-clamp flag set and ``CLAMP`` write 1   the flag stays set (Rev B)
-in the same ``ring_clk`` cycle
-clamps while a clamp is being sent to  sent together once the transfer ends;
-the ring                               the flag is set once (Rev B)
-``CLAMP`` write 1 while a clamped      the clamp was counted when the quad was
-quad waits in the output queue         formed, so the write clears it and the
-                                       quad does not set the flag again (Rev B)
-write of ``CTRL`` or ``DEPTH`` near a  a stack whose first beat is accepted
-stack start                            more than 16 ``clk`` cycles plus 6
-                                       ``ring_clk`` cycles after the data beat
-                                       uses the new value; an earlier one may
-                                       use either value (order free)
-core reset alone                       the ring keeps its registers and sends
-                                       them again; ``in_ready`` stays low until
-                                       they arrive
-ring reset alone                       registers return to their reset values
-                                       and are sent to the core; the current
-                                       stack finishes with the values it took
-                                       at its start; status sent by the core
-                                       during the reset is delivered after it;
-                                       in Rev B the clamp flag is cleared, and
-                                       clamps from the reset until one
-                                       ``ring_clk`` and 3 ``clk`` cycles after
-                                       it are not reported
-core reset in Rev B                    the clamp flag keeps its value; a clamp
-                                       not yet sent is lost with the stack
-both resets                            as after power-up
-=====================================  ==========================================
+=========================================================  ============================================
+case                                                       outcome
+=========================================================  ============================================
+flag set and ``STATUS`` write 1 in one ``ring_clk`` cycle  the flag stays set
+clamp set and ``CLAMP`` write 1 in one ``ring_clk`` cycle  the flag stays set (Rev B)
+flag set in the cycle of a read's data beat                the read returns the value before the set,
+                                                           and the next read returns the flag
+``STATUS`` write 1 soon after a stack finishes             a write whose data beat comes more than 16
+                                                           ``clk`` cycles plus 6 ``ring_clk`` cycles
+                                                           after the stack finished clears its flags.
+                                                           An earlier one may leave them set (order
+                                                           free).
+clamps while a clamp is being sent to the ring             sent together once the transfer ends, and
+                                                           the flag is set once (Rev B)
+``CLAMP`` write 1 soon after a clamp                       a write whose data beat comes 16
+                                                           ``ring_clk`` cycles or more after the
+                                                           clamped quad was first presented on
+                                                           ``out_data`` clears the flag, and that quad
+                                                           does not set it again. An earlier write,
+                                                           also one while the quad waits in the output
+                                                           queue, may leave the flag set (order free,
+                                                           Rev B).
+write of ``CTRL`` or ``DEPTH`` near a stack start          a stack whose first beat is accepted more
+                                                           than 16 ``clk`` cycles plus 6 ``ring_clk``
+                                                           cycles after the data beat uses the new
+                                                           value. An earlier one may use either value
+                                                           (order free).
+core reset alone                                           the ring keeps its registers and sends them
+                                                           again, and ``in_ready`` stays low until they
+                                                           arrive. A stack that finished less than 16
+                                                           ``clk`` cycles plus 6 ``ring_clk`` cycles
+                                                           before ``rst_n`` falls may or may not be
+                                                           reported (order free).
+ring reset alone                                           registers return to their reset values and
+                                                           are sent to the core. The current stack
+                                                           finishes with the values it took at its
+                                                           start. A stack that finishes during the
+                                                           reset is reported after it. One that
+                                                           finished less than 16 ``clk`` cycles plus 6
+                                                           ``ring_clk`` cycles before ``ring_rst_n``
+                                                           fell is reported after the reset or lost,
+                                                           ``STATUS`` and ``LAST_DEPTH`` alike (order
+                                                           free).
+ring reset in Rev B                                        the clamp flag is cleared. Clamps of quads
+                                                           formed before or during the reset are not
+                                                           reported, nor, depending on clock phase,
+                                                           those formed up to 3 ``ring_clk`` cycles and
+                                                           3 ``clk`` cycles after ``ring_rst_n`` rises
+                                                           (order free).
+core reset in Rev B                                        the clamp flag keeps its value. Clamps of
+                                                           quads first presented on ``out_data`` 16
+                                                           ``ring_clk`` cycles or more before ``rst_n``
+                                                           falls have set it. A clamp of a quad
+                                                           presented later, or still inside the block,
+                                                           may or may not set it (order free).
+both resets                                                as after power-up
+=========================================================  ============================================
 
 Resets
 ------
@@ -210,5 +281,11 @@ Each reset asserts asynchronously and must stay low for at least 4 cycles of
 ``clk`` and 4 cycles of ``ring_clk``. After ``rst_n`` rises, the block accepts
 a beat no earlier than the third ``clk`` edge, once the configuration has
 arrived. After ``ring_rst_n`` rises, the node forwards beats from the third
-``ring_clk`` edge on. No port accepts a transfer while the logic behind it is in
+``ring_clk`` edge on. Beats at the first and second edges are ignored. They are
+neither forwarded nor counted, so the first packet's command beat comes at the
+third edge or later. No port accepts a transfer while the logic behind it is in
 reset.
+
+In scan shift ``rst_n`` and ``ring_rst_n`` are held high. ``test_mode`` takes
+the reset synchronizers out of the path, so a low reset pin would hold the
+chains' registers in reset.
