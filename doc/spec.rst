@@ -118,8 +118,8 @@ decomposition and no clamp acts.
 Stacks and frames
 -----------------
 
-A stack starts with the first tile after a core reset, after the end of the
-previous stack, or after an enable. Its frames are numbered 0 to 15. The stack
+A stack starts with the first tile after a core reset or after the end of the
+previous stack, and only while the enable is 1. Its frames are numbered 0 to 15. The stack
 ends with the first of:
 
 * the frame whose first beat carries ``in_last_frame``;
@@ -129,8 +129,9 @@ ends with the first of:
   interface document), which sets the truncated flag.
 
 A stack whose length differs from the programmed depth is fused all the same,
-and the depth-mismatch flag is set. The stack depth and the enable are taken from
-the ring's registers when a stack starts, and hold for that stack.
+and the depth-mismatch flag is set. The stack depth is taken from the ring's
+registers when a stack starts and holds for that stack. The enable acts only
+between stacks, so a change of it during a stack has no effect on that stack.
 
 Micro-architecture
 ------------------
@@ -413,7 +414,8 @@ Clocks, resets and crossings
   synchronizer of its own clock. In ``test_mode`` the synchronizer is bypassed.
 
 A core reset alone clears both passes, the collapse and the sequencer, drops
-``in_ready`` and ``out_valid``, and keeps the ring registers. A ring reset alone
+``in_ready`` and ``out_valid``, abandons the fused tile being sent, and keeps the
+ring registers. A ring reset alone
 returns the ring registers to their defaults and holds ``ring_out_valid`` low,
 and the core finishes the current stack with the values it took at its start.
 
@@ -438,7 +440,8 @@ Full scan runs on eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced
 and stitched by placement after the netlist is synthesized. A chain that changes
 clock domain does so through a lockup latch, and no chain ends on the first stage
 of a synchronizer. In shift mode both clocks run at 25 MHz with ``scan_en`` and
-``test_mode`` high.
+``test_mode`` high, and ``rst_n`` and ``ring_rst_n`` are held high, because
+``test_mode`` bypasses the reset synchronizers.
 
 Clock gates are ``ffe_clock_gate`` instances (a ``sky130_fd_sc_hd__sdlclkp_4``
 with its test enable on ``scan_en``), one for each register group with a common
@@ -507,9 +510,11 @@ wins over a clear in the same cycle. No clear crosses to the core, and a reset o
 either side clears request and acknowledge without setting the flag.
 
 The core learns of a ring reset from the ring node's ``registers_live`` level,
-which falls with ``ring_rst_n`` and rises one ``ring_clk`` edge after it. Through
-a two-flop synchronizer it holds the request low, and drops remembered clamps,
-from about 3 ``clk`` cycles after the ring reset starts until 3 after it ends.
+which falls with ``ring_rst_n`` and rises at the third ``ring_clk`` edge after
+``ring_rst_n`` rises, one edge after the node's reset synchronizer releases it.
+Through a two-flop synchronizer it holds the request low, and drops remembered
+clamps, from about 3 ``clk`` cycles after the ring reset starts until 3
+``ring_clk`` cycles and 3 ``clk`` cycles after ``ring_rst_n`` rises.
 The minimum reset of 4 ``ring_clk`` cycles (12 ``clk`` cycles) is longer, so the
 ring sees the request low when it leaves reset and no request from before the
 reset can set the flag after it. A core reset drops the request, and the ring's
