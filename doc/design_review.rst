@@ -10,9 +10,13 @@ plan's single streaming pass by two passes (see the Mitre-FFE specification,
 section Micro-architecture). Rows 15 to 18 are faults of that change that we
 found by working its schedule through cycle by cycle. Row 19 is a fault of the
 two-lane select_l0, found while writing it, and rows 20 and 21 are faults of
-Rev B's change orders, found by its layout and its testbench. An independent review of the
-two-pass change and of the two-lane select_l0 has not been run yet. A row stays
-open until its test or run has landed and passed.
+Rev B's change orders, found by its layout and its testbench. Rows 22 to 40
+come from an independent review of the specification as built, with the two
+passes, both ``LANES`` values and the change orders, by readers who had no part
+in it and had only the statement of work, the specification and the interface
+document. Each hunted one kind of fault: ordinary operation, limits and errors
+and mode changes, and the budgets. A row stays open until its test or run has
+landed and passed.
 
 Findings
 --------
@@ -225,13 +229,190 @@ Findings
      - The clamp counts when the collapse forms the quad. With the sink stalled,
        a write of 1 to ``CLAMP`` while the clamped quad waits in the output
        queue clears it, and the quad does not set the flag when it leaves.
-     - Specified as the outcome in the interface document, with firmware reading
-       and clearing ``CLAMP`` after a stack's last quad. Counting at the port
-       would widen every entry of the output queue, which the layout change does
-       not do.
+     - The interface document gives such a clear as order free (row 32), with
+       firmware reading and clearing ``CLAMP`` 16 ``ring_clk`` cycles after a
+       stack's last quad. Counting at the port would widen every entry of the
+       output queue, which the layout change does not do.
      - Interface document, section Where requests meet. The CO-2 bench's
-       ``clamp_held`` run, outside the twelve, expects the count at the port and
-       fails; it stays as a listed miss.
+       ``clamp_held`` run, outside the twelve, expects the flag set, one of the
+       two outcomes, and fails on the RTL, which gives the other; it stays as a
+       listed miss.
+
+   * - 22
+     - The collapse's G1' ring release is not stated
+     - medium
+     - Read as freeing a whole row at a time, the ring of four G1' rows slows L1
+       to 19 or more cycles a row in a last frame, and the last output beat of a
+       one-frame stack moves to T + 486 or later, against T + 512.
+     - The specification gives the rule that the RTL follows: the ring frees
+       column by column, L1 position (r, x) waiting until the L0 stream has taken
+       quad (r - 3, x).
+     - ``workload``, ``vectors`` and ``backpressure`` runs (every output quad
+       against the model; stack overhead 454).
+   * - 23
+     - Pass 2 of a last frame can start before the residual mean exists
+     - medium
+     - By the start rule as written, a one-frame stack after idle starts pass 2
+       near T + 10, and the collapse takes the mean then, but the mean is ready
+       near T + 28.
+     - The start rule now names the wait for the mean, which the sequencer has
+       (``mean_valid`` in ``l12_ready``).
+     - ``workload`` and ``exact`` runs (one-frame stacks after idle, output
+       against the model).
+   * - 24
+     - The two-lane span misses 672N + 512 for more stacks than stated
+     - medium
+     - By the specification's own figures two lanes miss the span for stacks of
+       five frames too, not only one to four.
+     - Corrected from the schedule model: one to five frames miss it (3,951
+       cycles against 3,872 at five), six meet it (4,521 against 4,544).
+     - ``model/ffe_schedule.py --lanes 2 --frames 5,6``.
+   * - 25
+     - The interface gives the four-lane rates for both ``LANES`` values
+     - medium
+     - A testbench written from the interface checks 384 and 512 cycles on the
+       two-lane build, which gives 580 and 1,215 by design.
+     - The interface gives the rates for ``LANES`` = 4, as delivered, and points
+       to the specification for two lanes.
+     - Interface document, section Pixel streams.
+   * - 26
+     - The specification gives no physical or timing budgets
+     - high
+     - The specification names its physical plans but holds no utilization
+       definition, outline, stage budget, SRAM read window, clock, drop or port
+       budgets, so the outline and every budget that depends on it cannot be
+       checked from it.
+     - A section Floorplan and budgets in the specification, pointing to the
+       physical design note for the derivations, and a section Port timing in the
+       interface.
+     - Placement check; sign-off; ``make clock_report``.
+   * - 27
+     - Six misstated figures in the specification
+     - low
+     - Prefetch depth 19 and 20 words, each stored entry read exactly once
+       despite the bottom-row re-reads, write rules naming quad rows 16 and 17,
+       select_l12 at 375 cycles below its 377-cycle minimum, and a largest code
+       of 10239 that no energy reaches.
+     - Corrected: 20 words, the re-reads named, ``min(r + 1, 15)`` and ``min(2t +
+       3, 15)``, 377 cycles, and 9791 as the largest code reached.
+     - Schedule model; model self-tests (largest code 9791).
+   * - 28
+     - No stall rule ahead of a right-edge pair
+     - low
+     - After an output stall select_l0 can run on port 1 of the input buffer
+       alone, and the two slots of a right-edge pair need three new words in two
+       cycles, so a stall could fall between them and break the 6-cycle bound.
+     - The specification states the RTL's rule: the first slot of a pair issues
+       only with the G0 words of both slots at hand.
+     - RTL assertion of the bound in every run; ``stalls`` and ``backpressure``
+       runs.
+   * - 29
+     - ``ENABLE`` = 0 conflicts with the rules for dropped beats
+     - medium
+     - With ``ENABLE`` at 0 a stray beat between stacks was both accepted and
+       dropped (framing rules) and not accepted (``in_ready`` low).
+     - ``ENABLE`` acts only between stacks, and there ``in_ready`` stays low
+       whatever ``in_tile_start`` is, as the input unit does.
+     - ``resets`` run, which now fails if ``in_ready`` is high between stacks
+       while ``ENABLE`` is 0 (seen to fail on a scratch copy that ignores
+       ``ENABLE``).
+   * - 30
+     - A beat held by a cut tile has no outcome with ``ENABLE`` = 0
+     - medium
+     - A tile start inside a tile is accepted and held. If ``ENABLE`` has fallen
+       meanwhile, nothing said whether the next stack starts, waits or drops the
+       beat.
+     - The held beat waits with ``in_ready`` low until ``ENABLE`` is 1, and the
+       stack then takes the depth of that time.
+     - Probed in the simulator on a scratch bench. Not checked by the testbench;
+       listed.
+   * - 31
+     - A change of ``ENABLE`` during a stack is undefined
+     - medium
+     - The rules "a stack starts after an enable" and "the enable holds for that
+       stack" disagree for an enable written to 0 and back to 1 in mid-stack.
+     - The enable acts only between stacks, and a started stack completes.
+     - Probed in the simulator (a 4-frame stack ended with ``LAST_DEPTH`` 4 and
+       no flag). Not checked by the testbench; listed.
+   * - 32
+     - A ``CLAMP`` clear soon after a clamp has the wrong outcome (Rev B)
+     - medium
+     - A write of 1 to ``CLAMP`` one to three ``ring_clk`` cycles after a clamped
+       quad is formed clears the flag before the set arrives, and the flag ends
+       at 1 where the interface said 0.
+     - A clear 16 ``ring_clk`` cycles or more after the quad is first presented
+       clears that clamp, and an earlier one is order free.
+     - Probed in the simulator on Rev B. The CO-2 bench does not check a clear
+       inside that window; listed.
+   * - 33
+     - A core reset just after a clamped quad (Rev B)
+     - medium
+     - A core reset two ``clk`` cycles after a clamped quad has left gave no flag
+       in about a third of clock phases, against the 16-cycle promise, and a flag
+       in the others, against "lost".
+     - Order free for a quad presented less than 16 ``ring_clk`` cycles before
+       the reset or still inside the block.
+     - Interface document, section Where requests meet.
+   * - 34
+     - The firmware's ``CLAMP`` procedure misses a late clamp (Rev B)
+     - medium
+     - Read as soon as a stack's last quad is taken, ``CLAMP`` can miss that
+       quad's clamp, which then counts for the next stack.
+     - Firmware reads and clears ``CLAMP`` no earlier than 16 ``ring_clk`` cycles
+       after the last quad is taken.
+     - Interface document, section Registers.
+   * - 35
+     - ``STATUS`` and ``LAST_DEPTH`` have no bound, and a stack's end is
+       undefined
+     - medium
+     - A reset of either side near a stack's end could leave its flags present or
+       gone, and a verifier could only check "eventually".
+     - A stack finishes when its 256th beat is accepted or its padding is done.
+       Its status reaches the ring within 16 ``clk`` and 6 ``ring_clk`` cycles,
+       and resets or clears inside that time are order free.
+     - Probed in the simulator (at most 159.8 ns). The ring run reads status 60
+       ``ring_clk`` cycles after the output, not at the bound; listed.
+   * - 36
+     - The cycle whose value a read returns is undefined
+     - medium
+     - With the command and data beats apart, a flag set between them may or may
+       not be read.
+     - A read returns the register as it stands in the cycle of the data beat,
+       and a set in that cycle is order free.
+     - Interface document, section Register ring.
+   * - 37
+     - Ring beats in the first two edges after a ring reset
+     - low
+     - Nothing said whether such a beat counts, and one lost command beat shifts
+       the framing of every later packet.
+     - Such beats are neither forwarded nor counted, as the node's reset
+       synchronizer gives, and the neighbour must not send them.
+     - Probed in the simulator. Not checked by the testbench; listed.
+   * - 38
+     - The output stream rule has no reset exception
+     - low
+     - A core reset drops ``out_valid`` with a beat not accepted, which a stream
+       checker built from the rule would flag.
+     - The rule excepts a core reset, and the fused tile being sent is abandoned.
+     - The testbench's held-beat check already allows it (all runs).
+   * - 39
+     - Reset pin levels in scan shift are not given
+     - low
+     - In ``test_mode`` the reset synchronizers are bypassed, so a low reset pin
+       holds its flops and the chains do not shift.
+     - Both reset pins are held high in shift.
+     - ``make scan_shift`` (both pins high).
+   * - 40
+     - The CO-2 blackout after a ring reset ends later than stated (Rev B)
+     - low
+     - The specification said 3 ``clk`` cycles after the reset and the interface
+       one ``ring_clk`` and 3 ``clk`` cycles. A clamp 4 ``clk`` cycles after the
+       reset was lost by one and reported by the other.
+     - ``registers_live`` rises at the third ``ring_clk`` edge after the reset,
+       so the blackout ends 3 ``ring_clk`` and 3 ``clk`` cycles after it, in both
+       documents.
+     - Probed in the simulator on Rev B (last lost clamp 141 ns, first reported
+       143 ns). Not checked by the testbench; listed.
 
 Status
 ------
@@ -251,6 +432,16 @@ At the commit that carries this text:
 * Passed for Rev B: 5, 6, 11, 13, 20 (Rev B's sign-off, run 010: SIGNOFF PASS
   with the Rev B testbench, setup +0.473 ns at ss, each change under 300
   cells) and 21 (specified; the ``clamp_held`` run is a listed miss).
+* Second review, fixed in the documents and passed by existing runs: 22, 23 and
+  28 (``workload``, ``vectors``, ``stalls`` and ``backpressure`` runs, RTL
+  assertion), 24 and 27 (schedule model, model self-tests), 26 (placement
+  check, sign-off, clock report), 38 and 39 (all runs, ``make scan_shift``).
+  29 passed its new check in the ``resets`` run.
+* Second review, fixed in the documents only: 25, 33, 34 and 36 state outcomes
+  that are order free or rules for the neighbours, with nothing more for the
+  testbench to check. 30, 31, 32, 35, 37 and 40 state outcomes that the
+  testbench does not check yet. They were probed in the simulator on a scratch
+  bench, which is not kept, and stay open as listed gaps of the testbench.
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0
@@ -258,3 +449,14 @@ banks, read-after-write order between frames, entry widths, a one-frame stack
 returning its input exactly, the outline and macro rows, the busiest channel's
 track count, the stage budget and the SRAM read window, the port budgets and the
 static IR drop estimate.
+
+Checked and found sound by the second review: the 6-cycle bound at every level,
+edge and flush slot with both ``LANES`` values (worked by script), the SRAM port
+use cycle by cycle, the arithmetic with a one-frame stack returning its input,
+the four-lane rates (384 cycles a tile, stacks ending by 384N + 443), memory
+capacities and field widths, the reset minimum lengths, the configuration and
+clamp crossings with their bounds, the seventeenth frame and the tile-start
+errors, backpressure at stack boundaries, and the room and slack kept for CO-1
+(about 175 cells) and CO-2. The configuration bound of 16 ``clk`` and 6
+``ring_clk`` cycles was met with no margin in that review's own model of the
+crossing with one extra synchronizer cycle.
