@@ -324,16 +324,18 @@ Findings
        beat.
      - The held beat waits with ``in_ready`` low until ``ENABLE`` is 1, and the
        stack then takes the depth of that time.
-     - Probed in the simulator on a scratch bench. Not checked by the testbench;
-       listed.
+     - ``framing`` run: a tile cut while ``ENABLE`` is 0 holds ``in_ready``
+       low until ``ENABLE`` is 1, and the stack takes the depth written during
+       the wait.
    * - 31
      - A change of ``ENABLE`` during a stack is undefined
      - medium
      - The rules "a stack starts after an enable" and "the enable holds for that
        stack" disagree for an enable written to 0 and back to 1 in mid-stack.
      - The enable acts only between stacks, and a started stack completes.
-     - Probed in the simulator (a 4-frame stack ended with ``LAST_DEPTH`` 4 and
-       no flag). Not checked by the testbench; listed.
+     - ``ring`` run: ``ENABLE`` written to 0, and to 0 and back to 1, in a
+       4-frame stack, which ends with ``LAST_DEPTH`` 4 and no flag, and no stack
+       starting while it is 0.
    * - 32
      - A ``CLAMP`` clear soon after a clamp has the wrong outcome (Rev B)
      - medium
@@ -342,8 +344,8 @@ Findings
        at 1 where the interface said 0.
      - A clear 16 ``ring_clk`` cycles or more after the quad is first presented
        clears that clamp, and an earlier one is order free.
-     - Probed in the simulator on Rev B. The CO-2 bench does not check a clear
-       inside that window; listed.
+     - Rev B ``ring`` run: four clamps, one behind a stalled sink, each cleared
+       16 ``ring_clk`` cycles after it was presented, leave the flag at 0.
    * - 33
      - A core reset just after a clamped quad (Rev B)
      - medium
@@ -370,8 +372,9 @@ Findings
      - A stack finishes when its 256th beat is accepted or its padding is done.
        Its status reaches the ring within 16 ``clk`` and 6 ``ring_clk`` cycles,
        and resets or clears inside that time are order free.
-     - Probed in the simulator (at most 159.8 ns). The ring run reads status 60
-       ``ring_clk`` cycles after the output, not at the bound; listed.
+     - ``ring`` run: eight stacks, four of them cut, each read at the first
+       ``ring_clk`` edge past the bound. A cut tile's end is dated from the next
+       rise of ``in_ready``, up to one ``clk`` cycle late.
    * - 36
      - The cycle whose value a read returns is undefined
      - medium
@@ -387,7 +390,8 @@ Findings
        the framing of every later packet.
      - Such beats are neither forwarded nor counted, as the node's reset
        synchronizer gives, and the neighbour must not send them.
-     - Probed in the simulator. Not checked by the testbench; listed.
+     - ``ring`` run: a write at the first two edges after a ring reset does not
+       land, and a lone command beat there does not shift the next read.
    * - 38
      - The output stream rule has no reset exception
      - low
@@ -411,8 +415,9 @@ Findings
      - ``registers_live`` rises at the third ``ring_clk`` edge after the reset,
        so the blackout ends 3 ``ring_clk`` and 3 ``clk`` cycles after it, in both
        documents.
-     - Probed in the simulator on Rev B (last lost clamp 141 ns, first reported
-       143 ns). Not checked by the testbench; listed.
+     - Rev B ``resets`` run: six ring resets, each with a clamped quad presented
+       just after the blackout, read the flag set. A blackout 10 ``clk`` cycles
+       too long was caught and one 6 cycles too long was not.
 
 Status
 ------
@@ -437,11 +442,12 @@ At the commit that carries this text:
   assertion), 24 and 27 (schedule model, model self-tests), 26 (placement
   check, sign-off, clock report), 38 and 39 (all runs, ``make scan_shift``).
   29 passed its new check in the ``resets`` run.
+* Second review, with new checks in existing runs, each seen to fail once on a
+  broken copy of the RTL (``tb/README.rst``): 30, 31, 35 and 37 (``framing``
+  and ``ring`` runs), 32 and 40 (Rev B ``ring`` and ``resets`` runs).
 * Second review, fixed in the documents only: 25, 33, 34 and 36 state outcomes
   that are order free or rules for the neighbours, with nothing more for the
-  testbench to check. 30, 31, 32, 35, 37 and 40 state outcomes that the
-  testbench does not check yet. They were probed in the simulator on a scratch
-  bench, which is not kept, and stay open as listed gaps of the testbench.
+  testbench to check.
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0
