@@ -86,7 +86,11 @@ for name in "${PROOFS[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
     wait -n
   done
-  rm -f "$WORK/$name.result" "$WORK/${name}_bad.result"
+  if [ "$mode" = bad ]; then
+    rm -f "$WORK/${name}_bad.result"
+  else
+    rm -f "$WORK/$name.result"
+  fi
   run_one "$name" &
 done
 wait
