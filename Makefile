@@ -325,6 +325,16 @@ signoff_revb: revb
 	$(MAKE) --no-print-directory revb_checks || status=1; \
 	exit $$status
 
+# MUTANT PROOFS
+# The proofs that four surviving mutants of the sign-off draw change no behaviour, and the broken
+# copies on which each proof must fail.
+.PHONY: proofs proofs_bad
+proofs:
+	formal/run.sh
+
+proofs_bad:
+	formal/run.sh bad
+
 # TWO-LANE TRIAL
 # The sizing trial: the design at LANES=2, synthesized and placed in a build folder of its own, its
 # schedule model and the testbench runs. The block as delivered keeps four lanes.
