@@ -139,21 +139,21 @@ Micro-architecture
 Units
 ~~~~~
 
-=================  ============================================================  ======================
-unit               job                                                           memories
-=================  ============================================================  ======================
-``ffe_input``      handshake, framing and padding, packs two quads into three    ``u_in_buf0``,
-                   words, ping-pong writes, quad stream to the pyramid           ``u_in_buf1`` (port 0)
-``ffe_pyramid``    reduce chain G0 to G1, G2 and G3 while a tile arrives         ``u_gauss_buf`` (port 0)
-``ffe_select_l12`` L2 and L1 generation, windows, votes and read-modify-write    ``u_fused_l12``,
-                                                                                 ``u_gauss_buf`` (port 1)
-``ffe_select_l0``  L0 generation in ``LANES`` lanes, windows, votes and         ``u_fused_l0_0`` to
-                   read-modify-write                                             ``_3``, in-buffer reads
-``ffe_residual``   G3 sums over the stack and the rounded mean                   flops
-``ffe_collapse``   expand-and-add from G3' to G0', clamp, output stream          flops
-``ffe_sequencer``  frames, stacks, sets, pass starts, interlocks, status         none
-``ffe_ring_node``  ``ring_clk`` domain, packets, registers, handshakes            none
-=================  ============================================================  ======================
+===================  ============================================================  ========================
+unit                 job                                                           memories
+===================  ============================================================  ========================
+``ffe_input``        handshake, framing and padding, packs two quads into three    ``u_in_buf0``,
+                     words, ping-pong writes, quad stream to the pyramid           ``u_in_buf1`` (port 0)
+``ffe_pyramid``      reduce chain G0 to G1, G2 and G3 while a tile arrives         ``u_gauss_buf`` (port 0)
+``ffe_select_l12``   L2 and L1 generation, windows, votes and read-modify-write    ``u_fused_l12``,
+                                                                                   ``u_gauss_buf`` (port 1)
+``ffe_select_l0``    L0 generation in ``LANES`` lanes, windows, votes and          ``u_fused_l0_0`` to
+                     read-modify-write                                             ``_3``, in-buffer reads
+``ffe_residual``     G3 sums over the stack and the rounded mean                   flops
+``ffe_collapse``     expand-and-add from G3' to G0', clamp, output stream          flops
+``ffe_sequencer``    frames, stacks, sets, pass starts, interlocks, status         none
+``ffe_ring_node``    ``ring_clk`` domain, packets, registers, handshakes           none
+===================  ============================================================  ========================
 
 Work on a frame falls into two passes.
 
@@ -336,16 +336,16 @@ source always valid and the sink always ready. The first column is the schedule
 model (``model/ffe_schedule.py``) with the latencies of the built units (pass 1
 in 9 cycles, the mean in 19), the second the testbench's measurement on the RTL.
 
-==========================  =====================  ==============  ===============
-event                       model                  RTL bench       limit
-==========================  =====================  ==============  ===============
-pass 1 ends, G3 ready       T + 9                                  T + 24
+==========================  =======================  ==============  ===============
+event                       model                    RTL bench       limit
+==========================  =======================  ==============  ===============
+pass 1 ends, G3 ready       T + 9                                    T + 24
 select_l12 starts           T + 30
 L1 row ``r`` decided        T + 166 + 16r
 L0 quad row ``R`` decided   after L1 row ``R + 1``
-last output beat            T + 445                T + 454         T + 512
-tile interval               384                    384             384
-==========================  =====================  ==============  ===============
+last output beat            T + 445                  T + 454         T + 512
+tile interval               384                      384             384
+==========================  =======================  ==============  ===============
 
 select_l12 occupies at most 377 cycles a frame from its start to its last
 write-back (372 slots and the five-cycle pipeline), so it never falls behind the

@@ -107,7 +107,7 @@ signal                  dir  width  meaning
 ``gauss_rd_en``         out  1
 ``gauss_rd_addr``       out  8
 ``gauss_rd_data``       in   32     port 1 data, register at the end of the next cycle
-``g2_*``, ``g3_bank*``  both        pyramid banks
+``g2_*``, ``g3_bank*``  i/o         pyramid banks
 ``fused_rd_en``         out  1      ``u_fused_l12`` port 1
 ``fused_rd_addr``       out  9
 ``fused_rd_data``       in   32
@@ -139,7 +139,7 @@ signal                  dir  width  meaning
 ``ib_rd0_data``         in   32
 ``ib_wr_busy``          in   1      the input unit writes that buffer in this cycle;
                                     a port 0 read asked in the same cycle is not done
-``gauss_*``             both        as select_l12, owner when ``gauss_phase`` is 1
+``gauss_*``             i/o         as select_l12, owner when ``gauss_phase`` is 1
 ``bank_rd_en``          out  4      ``u_fused_l0_0`` to ``_3`` port 1
 ``bank_rd_addr``        out  4x8
 ``bank_rd_data``        in   4x32
