@@ -10,3 +10,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 008_two_lanes,e4c1859 LANES=2,detail_place,0.666,0.000,0.483,not routed,not routed,5583795,58851,two-lane trial: 41677 cells synthesized (43042 at four lanes); tile interval 580 and stack overhead 1215 in the bench; LANES stays 4
 009_resignoff,e4c1859,route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,layout of run 007 unchanged (same netlist and databases); SIGNOFF PASS with 30 checks on the new RTL; own checks pass
 010_revb,e4c1859 with eco/co1 and eco/co2,route,0.473,0.000,0.127,0 (incremental routes of the changes),0,5616430,66454,CO-1 203 cells and CO-2 120 cells added on Rev A's routed database, none moved; SIGNOFF PASS with 30 checks; Rev B own checks pass
+011_clean_rebuild,e4c1859 (bench of 7de8a08),route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,make signoff in a fresh clone: layouts of runs 007 and 010 byte for byte; SIGNOFF PASS for Rev A (29 checks) and Rev B (30); lock passed apart; Rev B setup +0.473 hold +0.127
