@@ -434,9 +434,9 @@ At the commit that carries this text:
 * Passed for Rev A: 5 (``make co1_stage`` on the layout of run 007: 11.319 to
   11.714 ns of slack at ss and 42.8 to 54.8% density at the second registers of
   the four L0 lanes and select_l12).
-* Passed for Rev B: 5, 6, 11, 13, 20 (Rev B's sign-off, run 010: SIGNOFF PASS
-  with the Rev B testbench, setup +0.473 ns at ss, each change under 300
-  cells) and 21 (specified; the ``clamp_held`` run is a listed miss).
+* Passed for Rev B: 5, 6, 11, 13, 20 (Rev B's sign-off, runs 010 and 011:
+  SIGNOFF PASS with the Rev B testbench, setup +0.473 ns at ss, each change
+  under 300 cells) and 21 (specified; the ``clamp_held`` run is a listed miss).
 * Second review, fixed in the documents and passed by existing runs: 22, 23 and
   28 (``workload``, ``vectors``, ``stalls`` and ``backpressure`` runs, RTL
   assertion), 24 and 27 (schedule model, model self-tests), 26 (placement
