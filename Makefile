@@ -208,7 +208,7 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 REVB := build/revb
 REVB_RTL_PATCHES := eco/co1/rtl.patch eco/co2/rtl.patch
 REVB_TB_PATCHES := $(wildcard eco/co1/tb.patch eco/co2/tb.patch)
-REVB_RTL_LIST = $(RTL_LIST) rtl/ffe_stored_margin.sv rtl/ffe_clamp_report.sv
+REVB_RTL_LIST = $(RTL_LIST) rtl/ffe_stored_margin.sv rtl/ffe_clamp_report.sv rtl/ffe_clamp_queue.sv
 
 $(REVB)/src/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -319,7 +319,7 @@ revb_checks: revb
 REVB_SIGNOFF_OUT := build/signoff/revb
 signoff_revb: revb
 	@status=0; \
-	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -j $(THREADS) --out $(REVB_SIGNOFF_OUT) > $(REVB)/logs/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) -j $(THREADS) --out $(REVB_SIGNOFF_OUT) > $(REVB)/logs/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(REVB)/logs/signoff.log; \
 	tail -1 $(REVB)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory revb_checks || status=1; \
@@ -377,5 +377,5 @@ ci:
 	$(MAKE) early
 	$(MAKE) THREADS=8 two_lanes
 	$(MAKE) two_lanes_bad
-	$(MAKE) build/revb/src/design.json
-	$(SIGNOFF) run signoff/mitre_ffe_revb.toml --only design,bench --out build/signoff/ci_revb -j 8
+	$(MAKE) $(REVB)/src/design.json
+	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) --only design,bench --out build/signoff/ci_revb -j 8

@@ -205,13 +205,20 @@ cycles after it finishes, and a read whose data beat comes later returns them.
 A beat dropped while no stack is open belongs to no stack, so its ``DROPPED``
 flag is sent at once and leaves ``LAST_DEPTH`` unchanged.
 
-In Rev B, ``CLAMP`` bit 0 is set when the collapse forms an output quad with a
-pixel clamped to 0 or 4095, that is with a sum before the clamp outside 0 to
-4095. The quad is formed before it enters the output queue, at most 5 quads
-ahead of ``out_data`` when the sink stalls. The flag is set at most 16
-``ring_clk`` cycles after the clamped quad is first presented on ``out_data``,
-and may be set earlier. Bits 7:1 read 0. Firmware reads and clears ``CLAMP`` no
-earlier than 16 ``ring_clk`` cycles after a stack's last quad has been taken.
+In Rev B, ``CLAMP`` bit 0 is set when an output quad with a pixel clamped to 0
+or 4095, that is with a sum before the clamp outside 0 to 4095, is first
+presented on ``out_data``. A clamped quad that still waits in the output queue,
+up to 5 quads behind the port while the sink stalls, has not set the flag. The
+flag is set at most 16 ``ring_clk`` cycles after the quad is first presented,
+and not before. Bits 7:1 read 0. Firmware reads and clears ``CLAMP`` no earlier
+than 16 ``ring_clk`` cycles after a stack's last quad has been taken.
+
+The clamp counts at the port rather than when the quad is formed because
+firmware reads and then clears the flag once per stack. When it does so late,
+quads of the next stack may already wait behind a stalled sink. Counted when
+formed, their clamps would be read as the finished stack's or erased by its
+clear. Counted at the port, they set the flag after the clear and are read with
+their own stack.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -230,14 +237,16 @@ flag set in the cycle of a read's data beat                the read returns the 
                                                            free).
 clamps while a clamp is being sent to the ring             sent together once the transfer ends, and
                                                            the flag is set once (Rev B)
-``CLAMP`` write 1 soon after a clamp                       a write whose data beat comes 16
+``CLAMP`` write 1 near a clamp                            a write whose data beat comes 16
                                                            ``ring_clk`` cycles or more after the
                                                            clamped quad was first presented on
                                                            ``out_data`` clears the flag, and that quad
-                                                           does not set it again. An earlier write,
-                                                           also one while the quad waits in the output
-                                                           queue, may leave the flag set (order free,
-                                                           Rev B).
+                                                           does not set it again. A write whose data
+                                                           beat comes before the quad is first
+                                                           presented, also while it waits in the
+                                                           output queue, leaves the flag set once the
+                                                           quad is presented. A write in between may
+                                                           leave the flag set (order free, Rev B).
 write of ``CTRL`` or ``DEPTH`` near a stack start          a stack whose first beat is accepted more
                                                            than 16 ``clk`` cycles plus 6 ``ring_clk``
                                                            cycles after the data beat uses the new
@@ -260,17 +269,20 @@ ring reset alone                                           registers return to t
                                                            ``STATUS`` and ``LAST_DEPTH`` alike (order
                                                            free).
 ring reset in Rev B                                        the clamp flag is cleared. Clamps of quads
-                                                           formed before or during the reset are not
-                                                           reported, nor, depending on clock phase,
-                                                           those formed up to 3 ``ring_clk`` cycles and
-                                                           3 ``clk`` cycles after ``ring_rst_n`` rises
-                                                           (order free).
+                                                           first presented before or during the reset
+                                                           are not reported, nor, depending on clock
+                                                           phase, those first presented up to 3
+                                                           ``ring_clk`` cycles and 3 ``clk`` cycles
+                                                           after ``ring_rst_n`` rises (order free).
+                                                           Clamped quads presented later set the flag,
+                                                           also those formed before the reset.
 core reset in Rev B                                        the clamp flag keeps its value. Clamps of
                                                            quads first presented on ``out_data`` 16
                                                            ``ring_clk`` cycles or more before ``rst_n``
                                                            falls have set it. A clamp of a quad
-                                                           presented later, or still inside the block,
-                                                           may or may not set it (order free).
+                                                           presented later may or may not set it
+                                                           (order free), and one of a quad still inside
+                                                           the block does not.
 both resets                                                as after power-up
 =========================================================  ============================================
 

@@ -501,7 +501,11 @@ cells around the second registers take 43 to 55% of the area
 (``make co1_stage``, layout of run 007).
 
 CO-2 adds a sticky clamp flag at ring address 5 (``CLAMP`` bit 0), read and
-cleared through the ring, set when any pixel of ``G0'`` clamps. A clamp sets a
+cleared through the ring, set when a quad of ``G0'`` with a clamped pixel is
+first presented on ``out_data``. Each place of the output queue, and its head,
+carries a clamp mark beside the quad. The clamp test comes a cycle after its
+quad is written, so the place written in the cycle before takes the test's
+result directly. A clamped quad's first cycle at the port sets a
 request level in the core on an ungated ``clk`` leaf, and the request holds
 until a synchronized acknowledge returns from the ring domain. A clamp that comes
 during the handshake is remembered and sent with the next request. The ring

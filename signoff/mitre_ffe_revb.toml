@@ -1,7 +1,11 @@
 include = ["signoff/mitre_ffe.limits.toml", "signoff/mitre_ffe.sources.toml"]
 # Rev B: Rev A with the change orders, built as scripts on Rev A's routed database. The RTL and bench
 # are copies with the patches of eco/ applied (make revb).
-design = "build/revb/src/design.json"
+design = "$revb/src/design.json"
+
+# The build folder of Rev B; another can be given with -D revb=FOLDER (make REVB=FOLDER).
+[vars]
+revb = "build/revb"
 
 # MODES
 # One SDC serves both modes: SIGNOFF_MODE picks the periods, port budgets and case analysis.
@@ -14,16 +18,16 @@ name = "shift"
 sdc = ["constraints/mitre_ffe.sdc"]
 
 [files]
-synth = "build/revb/synth/mitre_ffe.v"
-def = "build/revb/final/mitre_ffe.def"
-gds = "build/revb/final/mitre_ffe.gds"
+synth = "$revb/synth/mitre_ffe.v"
+def = "$revb/final/mitre_ffe.def"
+gds = "$revb/final/mitre_ffe.gds"
 
 # FROZEN
 # Rev A's placement, clock tree, pins and outline stay; only the cells of the changes are new.
 [frozen]
 start = "build/flow/final/mitre_ffe.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_clamp_report/*", "u_collapse/clamp_pixels*", "u_ring_node/clamp_*", "u_ring_node/u_clamp_sync/*"]
+except = ["u_clamp_report/*", "u_collapse/clamp_pixels*", "u_collapse/u_output/u_clamp_queue/*", "u_ring_node/clamp_*", "u_ring_node/u_clamp_sync/*"]
 reason = "the registers of CO-2 are new sinks on existing leaves of both clock trees"
 
 # The limit of 300 cells added or moved holds for each change on its own, which the two layout

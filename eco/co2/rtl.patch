@@ -1,3 +1,75 @@
+diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
+--- a/rtl/ffe_clamp_queue.sv
++++ b/rtl/ffe_clamp_queue.sv
+@@ -0,0 +1,68 @@
++// Clamp marks of the quads in the output queue, so that a clamp counts when its quad reaches the port.
++module ffe_clamp_queue (
++  input  logic       clk,
++  input  logic       rst_n,
++  input  logic       write_valid,
++  input  logic       out_valid,
++  input  logic       out_ready,
++  input  logic [2:0] count,
++  input  logic [1:0] read_pointer,
++  input  logic [1:0] write_pointer,
++  input  logic       clamp,             // the quad written in the cycle before clamped
++  output logic       clamp_presented    // a clamped quad is on out_data for its first cycle
++);
++
++  localparam int DEPTH = 4;
++
++  logic             pop;
++  logic             head_free;
++  logic             load_write;
++  logic             load_memory;
++  logic             write_memory;
++  logic [DEPTH-1:0] entry_marks;
++  logic [DEPTH-1:0] entry_now;
++  logic             head_mark;
++  logic             head_now;
++  logic             head_written;
++  logic             entry_written;
++  logic [1:0]       written_pointer;
++  logic             head_loaded;
++
++  // QUEUE MOVES
++  // The same terms as the queue's own, from its registers.
++  assign pop = out_valid & out_ready;
++  assign head_free = ~out_valid | pop;
++  assign load_write = write_valid & head_free & (count == 3'd0);
++  assign load_memory = head_free & (count != 3'd0);
++  assign write_memory = write_valid & ~load_write;
++
++  // MARKS AS THEY STAND
++  // The clamp test is a cycle behind its quad, so the place written in the cycle before takes the
++  // test's result directly.
++  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
++    assign entry_now[i] = (entry_written && written_pointer == 2'(i)) ? clamp : entry_marks[i];
++  end
++
++  assign head_now = head_written ? clamp : head_mark;
++  assign clamp_presented = head_loaded & head_now;
++
++  // MARK REGISTERS
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      entry_marks <= '0;
++      head_mark <= 1'b0;
++      head_written <= 1'b0;
++      entry_written <= 1'b0;
++      written_pointer <= 2'd0;
++      head_loaded <= 1'b0;
++    end else begin
++      entry_marks <= entry_now;
++      head_mark <= load_memory ? entry_now[read_pointer] : head_now;
++      head_written <= load_write;
++      entry_written <= write_memory;
++      written_pointer <= write_pointer;
++      head_loaded <= load_write | load_memory;
++    end
++  end
++
++endmodule
 diff -ruN a/rtl/ffe_clamp_report.sv b/rtl/ffe_clamp_report.sv
 --- a/rtl/ffe_clamp_report.sv
 +++ b/rtl/ffe_clamp_report.sv
@@ -6,7 +78,7 @@ diff -ruN a/rtl/ffe_clamp_report.sv b/rtl/ffe_clamp_report.sv
 +module ffe_clamp_report (
 +  input  logic clk,
 +  input  logic rst_n,
-+  input  logic clamp,                   // a quad clamped in the cycle before
++  input  logic clamp,                   // a clamped quad reached out_data
 +  input  logic ring_live,               // ring registers out of reset
 +  output logic clamp_req,
 +  input  logic clamp_ack
@@ -62,16 +134,17 @@ diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
  );
  
    localparam int CREDITS = 5;          // quads between the L0 accept and the output port
-@@ -380,6 +383,8 @@
+@@ -380,6 +383,9 @@
    // L0 EXPAND
    logic [107:0] l0_window_bits;
    logic [47:0]  l0_pixels;
 +  logic [3:0]   l0_out_of_range;
 +  logic [3:0]   clamp_pixels;           // pixels of the last quad that clamped
++  logic         clamp_formed;
  
    for (genvar i = 0; i < 3; i++) begin : g_l0_pack_row
      for (genvar j = 0; j < 3; j++) begin : g_l0_pack_column
-@@ -390,10 +395,22 @@
+@@ -390,21 +396,35 @@
    ffe_collapse_quad u_quad (
      .clk    (gated_clk),
      .window (l0_window_bits),
@@ -91,11 +164,68 @@ diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
 +    end
 +  end
 +
-+  assign clamp = |clamp_pixels;
++  assign clamp_formed = |clamp_pixels;
 +
    // OUTPUT QUEUE
    ffe_collapse_output u_output (
-     .clk            (clk),
+-    .clk            (clk),
+-    .gated_clk      (gated_clk),
+-    .rst_n          (rst_n),
+-    .write_valid    (l0_s3_valid),
+-    .write_data     ({l0_s3_first, l0_pixels}),
+-    .out_valid      (out_valid),
+-    .out_ready      (out_ready),
+-    .out_data       (out_data),
+-    .out_tile_start (out_tile_start)
++    .clk             (clk),
++    .gated_clk       (gated_clk),
++    .rst_n           (rst_n),
++    .write_valid     (l0_s3_valid),
++    .write_data      ({l0_s3_first, l0_pixels}),
++    .out_valid       (out_valid),
++    .out_ready       (out_ready),
++    .out_data        (out_data),
++    .out_tile_start  (out_tile_start),
++    .clamp           (clamp_formed),
++    .clamp_presented (clamp)
+   );
+ 
+ endmodule
+diff -ruN a/rtl/ffe_collapse_output.sv b/rtl/ffe_collapse_output.sv
+--- a/rtl/ffe_collapse_output.sv
++++ b/rtl/ffe_collapse_output.sv
+@@ -8,7 +8,9 @@
+   output logic        out_valid,
+   input  logic        out_ready,
+   output logic [47:0] out_data,
+-  output logic        out_tile_start
++  output logic        out_tile_start,
++  input  logic        clamp,          // the quad written in the cycle before clamped
++  output logic        clamp_presented
+ );
+ 
+   localparam int DEPTH = 4;
+@@ -71,6 +73,20 @@
+     end
+   end
+ 
++  // CLAMP MARKS
++  ffe_clamp_queue u_clamp_queue (
++    .clk             (clk),
++    .rst_n           (rst_n),
++    .write_valid     (write_valid),
++    .out_valid       (out_valid),
++    .out_ready       (out_ready),
++    .count           (count),
++    .read_pointer    (read_pointer),
++    .write_pointer   (write_pointer),
++    .clamp           (clamp),
++    .clamp_presented (clamp_presented)
++  );
++
+   // The collapse issues a quad only against a free place, so the queue never overflows.
+   always_ff @(posedge clk) begin
+     if (write_memory) begin
 diff -ruN a/rtl/ffe_collapse_quad.sv b/rtl/ffe_collapse_quad.sv
 --- a/rtl/ffe_collapse_quad.sv
 +++ b/rtl/ffe_collapse_quad.sv
