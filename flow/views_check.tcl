@@ -6,10 +6,12 @@ set views [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "$build/hand
 set model_lib [expr {[info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : "$views/mitre_ffe_$corner.lib"}]
 set flat_file $views/check_flat_$corner.txt
 
-# The model holds no on-chip variation of the block's own clock tree, which leaves its port slacks
-# up to a tenth of the mean clock arrival optimistic (0.19 ns at ss). A view of another corner or
-# of an older layout is off by a nanosecond or more.
-set tolerance 0.25
+# Optimism is the model's slack less the flat block's, for setup and hold alike. A top timed by the
+# model must never pass a path that fails flat, so optimism is held to rounding. Pessimism costs the
+# top margin only, and its bound catches a view of another corner or of an older layout, which is
+# off by a nanosecond or more.
+set optimism_limit 0.010
+set pessimism_limit 0.25
 set_thread_count $threads
 
 # Worst slack of every timed port, as {port max_slack min_slack}. A port with no path gives "none".
@@ -127,11 +129,17 @@ set_output_delay -clock ring_clk -max 18.0 $ring_out
 set_output_delay -clock ring_clk -min 0.0 $ring_out
 
 # COMPARISON
-# Every port that the flat block times must be timed by the model, within the tolerance, and meet
-# its budget.
+# Every port that the flat block times must be timed by the model, within both limits, and meet its
+# budget. Each check goes to a table beside the logs.
+puts "VIEWS $corner sign: optimism = model slack - flat slack, setup and hold alike, at most $optimism_limit ns"
 set faults {}
 set compared 0
-set worst_gap 0.0
+set optimism {-1e9 none}
+set pessimism {-1e9 none}
+set table_file $views/check_compare_$corner.txt
+if {[info exists ::env(VIEW_LIB)]} { set table_file $views/check_compare_${corner}_[file rootname [file tail $model_lib]].txt }
+set table [open $table_file w]
+puts $table "port check flat model optimism"
 # The model has no arc from either reset, which asserts asynchronously, so those ports are reported
 # and left to the top's own bound on them.
 set asynchronous {rst_n ring_rst_n}
@@ -142,21 +150,34 @@ foreach line [port_slacks] {
         puts "VIEWS $corner NOT COMPARED $port: no arc in the model, flat slack [dict get $flat $port]"
         continue
     }
-    foreach kind {max min} model [list $model_max $model_min] reference [dict get $flat $port] {
+    foreach kind {setup hold} model [list $model_max $model_min] reference [dict get $flat $port] {
         if {$reference eq "none" && $model eq "none"} continue
         if {$reference eq "none" || $model eq "none"} {
             lappend faults "$port $kind: flat $reference, model $model"
             continue
         }
         incr compared
-        set gap [expr {abs($model - $reference)}]
-        set worst_gap [expr {max($worst_gap, $gap)}]
-        if {$gap > $tolerance} { lappend faults "$port $kind: flat $reference, model $model" }
+        set gap [expr {$model - $reference}]
+        puts $table "$port $kind $reference $model [format %.3f $gap]"
+        if {$gap > [lindex $optimism 0]} { set optimism [list $gap "$port $kind"] }
+        if {-$gap > [lindex $pessimism 0]} { set pessimism [list [expr {-$gap}] "$port $kind"] }
+        if {$gap > $optimism_limit + 1e-9} {
+            lappend faults "$port $kind: optimistic by [format %.3f $gap], flat $reference, model $model"
+        }
+        if {-$gap > $pessimism_limit} {
+            lappend faults "$port $kind: pessimistic by [format %.3f [expr {-$gap}]], flat $reference, model $model"
+        }
         if {$model < 0} { lappend faults "$port $kind: model slack $model" }
     }
 }
-if {$compared == 0} { lappend faults "no port timed" }
-puts "VIEWS $corner model: $compared port checks, largest difference [format %.3f $worst_gap] ns"
+close $table
+if {$compared == 0} {
+    lappend faults "no port timed"
+} else {
+    puts "VIEWS $corner model: $compared port checks"
+    puts "VIEWS $corner largest optimism [format %.3f [lindex $optimism 0]] ns at [lindex $optimism 1]"
+    puts "VIEWS $corner largest pessimism [format %.3f [lindex $pessimism 0]] ns at [lindex $pessimism 1]"
+}
 foreach fault [lrange $faults 0 400] { puts "VIEWS $corner FAULT $fault" }
 if {[llength $faults]} {
     puts "VIEWS $corner FAIL: [llength $faults] faults"
