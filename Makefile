@@ -16,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC)
 PLACE_STAGES := floorplan macros pins scan_swap pdn global_place detail_place
 ROUTE_STAGES := cts global_route route final
 
-.PHONY: all synth floorplan place report picture check early cts route gds final_report clock_report co1_stage co1_stage_bad check_final views signoff clean FORCE
+.PHONY: all synth floorplan place report picture check early cts route gds final_report clock_report co1_stage co1_stage_bad check_final worst_paths views signoff clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the hash of those inputs and
@@ -146,6 +146,16 @@ check_final: $(BUILD)/route/route.odb
 	CHECK_DEF=$(BUILD)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_final.log 2>&1; \
 		status=$$?; grep -A40 '^CHECK' $(BUILD)/logs/check_final.log; exit $$status
 
+# WORST PATHS
+# The five worst paths of clk, setup at ss and hold at ff, with their logic levels, cell and wire
+# delay, clock skew and place in the floorplan.
+worst_paths: $(BUILD)/route/route.odb
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		PATHS_CORNER=$$corner PATHS_OUT=$(CURDIR)/$(BUILD)/paths $(PNR_RUN) flow/worst_paths.tcl > $(BUILD)/logs/paths_$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD)/logs/paths_$$corner.log; exit 1; }; \
+	done
+	python3 flow/worst_paths.py $(BUILD)/paths/max_ss_100C_1v60.rpt $(BUILD)/paths/min_ff_n40C_1v95.rpt | tee $(BUILD)/paths/summary.txt
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, constraints of both modes, and a Liberty model and SPEF for each corner,
 # each corner in a session of its own.
@@ -224,15 +234,20 @@ $(REVB)/src/design.json: $(REVB)/src/inputs.sha
 		d["bench"]["files"] = ["$(REVB)/src/" + f for f in d["bench"]["files"]]; \
 		json.dump(d, open("$@", "w"), indent=2)' $(REVB_RTL_LIST)
 
+# The patched RTL's content alone, so that a change of the bench leaves the layout as it is.
+$(REVB)/src/rtl.sha: $(REVB)/src/design.json
+	@cat $(addprefix $(REVB)/src/,$(REVB_RTL_LIST)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 # Synthesis of the changed RTL, which the sign-off command's equivalence check reads.
-$(REVB)/synth/mitre_ffe.v: $(REVB)/src/design.json tools/synth.tcl $(SDC)
+$(REVB)/synth/mitre_ffe.v: $(REVB)/src/rtl.sha tools/synth.tcl $(SDC)
 	@mkdir -p $(REVB)/synth $(REVB)/logs
 	@printf '%s\n' $(addprefix $(REVB)/src/,$(REVB_RTL_LIST)) > $(REVB)/synth/files.f
 	SYNTH_FILE_LIST=$(REVB)/synth/files.f SYNTH_DIR=$(REVB)/synth $(SYNTH_RUN) > $(REVB)/logs/synth.log 2>&1 \
 		|| { tail -20 $(REVB)/logs/synth.log; exit 1; }
 
 # CO-1: the margin block, synthesized alone and set into each lane.
-$(REVB)/co1/ffe_stored_margin.v: $(REVB)/src/design.json tools/synth_block.tcl
+$(REVB)/co1/ffe_stored_margin.v: $(REVB)/src/rtl.sha tools/synth_block.tcl
 	@mkdir -p $(REVB)/co1 $(REVB)/logs
 	SYNTH_TOP=ffe_stored_margin SYNTH_DIR=$(REVB)/co1 SYNTH_FILES=$(REVB)/src/rtl/ffe_stored_margin.sv \
 		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co1_synth.log 2>&1 || { tail -20 $(REVB)/logs/co1_synth.log; exit 1; }
@@ -242,18 +257,26 @@ $(REVB)/co1/co1.odb: $(BUILD)/route/route.odb $(REVB)/co1/ffe_stored_margin.v fl
 		$(PNR_RUN) flow/eco_co1.tcl > $(REVB)/logs/co1.log 2>&1 || { tail -20 $(REVB)/logs/co1.log; exit 1; }
 	@cat $(REVB)/co1/summary.rpt
 
-# CO-2: the clamp test and request in the core and the flag in the ring node, each block synthesized
-# alone. The test taps the carries of the collapse's adders, found by simulating the netlist of CO-1.
+# CO-2: the clamp test and request in the core, the clamp marks at the output queue and the flag in
+# the ring node, each block synthesized alone. The test taps the carries of the collapse's adders,
+# found by simulating the netlist of CO-1.
 CO2_CORE_FILES = $(REVB)/src/rtl/ffe_sync.sv $(REVB)/src/rtl/ffe_clamp_report.sv eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv
+CO2_OUTPUT_FILES = $(REVB)/src/rtl/ffe_clamp_queue.sv eco/co2/eco_co2_output.sv
 CO2_RING_FILES = $(REVB)/src/rtl/ffe_sync.sv eco/co2/eco_co2_ring.sv
-$(REVB)/co2/eco_co2_core.v: $(REVB)/src/design.json tools/synth_block.tcl eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv \
+$(REVB)/co2/eco_co2_core.v: $(REVB)/src/rtl.sha tools/synth_block.tcl eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv \
 		constraints/eco_co2_core.sdc
 	@mkdir -p $(REVB)/co2/core $(REVB)/logs
 	SYNTH_TOP=eco_co2_core SYNTH_DIR=$(REVB)/co2/core SYNTH_FILES="$(CO2_CORE_FILES)" SYNTH_SDC=constraints/eco_co2_core.sdc \
 		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co2_core_synth.log 2>&1 || { tail -20 $(REVB)/logs/co2_core_synth.log; exit 1; }
 	cp $(REVB)/co2/core/eco_co2_core.v $@
 
-$(REVB)/co2/eco_co2_ring.v: $(REVB)/src/design.json tools/synth_block.tcl eco/co2/eco_co2_ring.sv
+$(REVB)/co2/eco_co2_output.v: $(REVB)/src/rtl.sha tools/synth_block.tcl eco/co2/eco_co2_output.sv constraints/eco_co2_output.sdc
+	@mkdir -p $(REVB)/co2/output $(REVB)/logs
+	SYNTH_TOP=eco_co2_output SYNTH_DIR=$(REVB)/co2/output SYNTH_FILES="$(CO2_OUTPUT_FILES)" SYNTH_SDC=constraints/eco_co2_output.sdc \
+		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co2_output_synth.log 2>&1 || { tail -20 $(REVB)/logs/co2_output_synth.log; exit 1; }
+	cp $(REVB)/co2/output/eco_co2_output.v $@
+
+$(REVB)/co2/eco_co2_ring.v: $(REVB)/src/rtl.sha tools/synth_block.tcl eco/co2/eco_co2_ring.sv
 	@mkdir -p $(REVB)/co2/ring $(REVB)/logs
 	SYNTH_TOP=eco_co2_ring SYNTH_DIR=$(REVB)/co2/ring SYNTH_FILES="$(CO2_RING_FILES)" \
 		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co2_ring_synth.log 2>&1 || { tail -20 $(REVB)/logs/co2_ring_synth.log; exit 1; }
@@ -264,10 +287,11 @@ $(REVB)/co2/taps.txt: $(REVB)/co1/co1.odb flow/eco_co2_taps.py
 	python3 flow/eco_co2_taps.py $(REVB)/co1/mitre_ffe.v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib > $@
 	@grep -E '^TAP carry18|^TAPS' $@
 
-$(REVB)/co2/co2.odb: $(REVB)/co1/co1.odb $(REVB)/co2/eco_co2_core.v $(REVB)/co2/eco_co2_ring.v $(REVB)/co2/taps.txt \
-		$(REVB)/synth/mitre_ffe.v flow/eco_co2.tcl flow/eco.tcl $(FLOW_COMMON)
+$(REVB)/co2/co2.odb: $(REVB)/co1/co1.odb $(REVB)/co2/eco_co2_core.v $(REVB)/co2/eco_co2_output.v $(REVB)/co2/eco_co2_ring.v \
+		$(REVB)/co2/taps.txt $(REVB)/synth/mitre_ffe.v flow/eco_co2.tcl flow/eco.tcl $(FLOW_COMMON)
 	ECO_BUILD=$(CURDIR)/$(REVB)/co2 ECO_DB=$(REVB)/co1/co1.odb ECO_CORE_NETLIST=$(REVB)/co2/eco_co2_core.v \
-		ECO_RING_NETLIST=$(REVB)/co2/eco_co2_ring.v ECO_TAPS=$(REVB)/co2/taps.txt ECO_SYNTH=$(REVB)/synth/mitre_ffe.v \
+		ECO_OUTPUT_NETLIST=$(REVB)/co2/eco_co2_output.v ECO_RING_NETLIST=$(REVB)/co2/eco_co2_ring.v \
+		ECO_TAPS=$(REVB)/co2/taps.txt ECO_SYNTH=$(REVB)/synth/mitre_ffe.v \
 		$(PNR_RUN) flow/eco_co2.tcl > $(REVB)/logs/co2.log 2>&1 || { tail -20 $(REVB)/logs/co2.log; exit 1; }
 	@cat $(REVB)/co2/summary.rpt
 

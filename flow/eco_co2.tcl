@@ -1,7 +1,7 @@
-# Change order CO-2 on the routed database of CO-1: the clamp test and request in the core, beside
-# the collapse's output registers, and the flag in the ring node. Both blocks come from their own
-# synthesized netlists; their registers take the names of the full synthesis and join the scan
-# chains and clock leaves of their neighbours.
+# Change order CO-2 on the routed database of CO-1: the clamp test, the output queue's clamp marks
+# and the request in the core, beside the collapse's output registers, and the flag in the ring
+# node. Both blocks come from their own synthesized netlists; their registers take the names of the
+# full synthesis and join the scan chains and clock leaves of their neighbours.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/eco.tcl
@@ -58,6 +58,18 @@ foreach inst [$block getInsts] {
     if {![string match FILLER* [$inst getName]]} { dict set start_places [$inst getName] [$inst getLocation] }
 }
 
+# The net behind an input port's buffer
+proc input_buffer_net {port} {
+    set found ""
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[[$iterm getInst] getMaster] getName]]} {
+            set found [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    if {$found eq ""} { error "no input buffer on $port" }
+    return $found
+}
+
 follow_edits
 
 # CORE BLOCK
@@ -82,13 +94,40 @@ foreach q {0 1 2 3} {
 }
 set clamp_req [odb::dbNet_create $block eco_co2_clamp_req]
 set clamp_ack [odb::dbNet_create $block eco_co2_clamp_ack]
+set clamp_formed [odb::dbNet_create $block eco_co2_clamp_formed]
+set clamp_presented [odb::dbNet_create $block eco_co2_clamp_presented]
 dict set ports clamp_req $clamp_req
 dict set ports clamp_ack $clamp_ack
+dict set ports clamp_formed $clamp_formed
+dict set ports clamp_presented $clamp_presented
 set clock_driver [[driver_of [dict get $ports clk]] getInst]
 if {[string match *clkp* [[$clock_driver getMaster] getName]]} { error "the core leaf [$clock_driver getName] is gated" }
 set core_cells [eco_read_block $::env(ECO_CORE_NETLIST)]
 lassign [$anchor getLocation] x y
 lassign [eco_splice $core_cells eco_co2_core_ $ports [names_for $core_cells ""] $x $y] core_added core_registers
+
+# OUTPUT BLOCK
+# The clamp marks sit beside the queue's registers, six hundred um east of the adders, and read
+# them and the sink's ready.
+set queue [eco_register u_collapse/u_output/out_valid]
+set ports [dict create clk [[$queue findITerm CLK] getNet] rst_n [[$queue findITerm RESET_B] getNet] \
+    write_valid [[$anchor findITerm Q] getNet] out_valid [[$queue findITerm Q] getNet] \
+    out_ready [input_buffer_net out_ready] clamp $clamp_formed clamp_presented $clamp_presented]
+foreach bit {0 1 2} {
+    dict set ports "count\[$bit\]" [eco_register_net "u_collapse/u_output/count\[$bit\]" Q]
+}
+foreach bit {0 1} {
+    dict set ports "read_pointer\[$bit\]" [eco_register_net "u_collapse/u_output/read_pointer\[$bit\]" Q]
+    dict set ports "write_pointer\[$bit\]" [eco_register_net "u_collapse/u_output/write_pointer\[$bit\]" Q]
+}
+set clock_driver [[driver_of [dict get $ports clk]] getInst]
+if {[string match *clkp* [[$clock_driver getMaster] getName]]} { error "the queue's leaf [$clock_driver getName] is gated" }
+set output_cells [eco_read_block $::env(ECO_OUTPUT_NETLIST)]
+lassign [$queue getLocation] x y
+lassign [eco_splice $output_cells eco_co2_output_ $ports [names_for $output_cells "u_collapse/u_output/"] $x $y] \
+    output_added output_registers
+lappend core_added {*}$output_added
+lappend core_registers {*}$output_registers
 
 # RING BLOCK
 # The read of address 5 goes into bit 0 of the forwarded data ahead of its register.
@@ -99,13 +138,7 @@ set read_bit [$data_d getNet]
 $data_d disconnect
 set read_bit_flag [odb::dbNet_create $block eco_co2_ring_read_bit]
 $data_d connect $read_bit_flag
-set in_data0 ""
-foreach iterm [[[$block findBTerm "ring_in_data\[0\]"] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[[$iterm getInst] getMaster] getName]]} {
-        set in_data0 [[[$iterm getInst] findITerm X] getNet]
-    }
-}
-if {$in_data0 eq ""} { error "no input buffer on ring_in_data\[0\]" }
+set in_data0 [input_buffer_net "ring_in_data\[0\]"]
 set ports [dict create ring_clk [[$forward findITerm CLK] getNet] ring_rst_n [[$forward findITerm RESET_B] getNet] \
     clamp_req $clamp_req clamp_ack $clamp_ack ring_in_valid [[$forward findITerm D] getNet] ring_in_data0 $in_data0 \
     data_beat [eco_register_net u_ring_node/data_beat Q] execute_here [eco_register_net u_ring_node/execute_here Q] \

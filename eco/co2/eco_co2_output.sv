@@ -1,0 +1,28 @@
+// Layout change of CO-2 at the collapse's output queue: the clamp marks, fed from the queue's registers.
+module eco_co2_output (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       write_valid,
+  input  logic       out_valid,
+  input  logic       out_ready,
+  input  logic [2:0] count,
+  input  logic [1:0] read_pointer,
+  input  logic [1:0] write_pointer,
+  input  logic       clamp,
+  output logic       clamp_presented
+);
+
+  ffe_clamp_queue u_clamp_queue (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .write_valid     (write_valid),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .count           (count),
+    .read_pointer    (read_pointer),
+    .write_pointer   (write_pointer),
+    .clamp           (clamp),
+    .clamp_presented (clamp_presented)
+  );
+
+endmodule
