@@ -29,7 +29,8 @@ if {$corner eq ""} {
 # TIMING VIEW OF ONE CORNER
 # One corner a session, since with several loaded the fast view takes the slow clock-to-output. The
 # constraints are read without their driving cells, which a model would otherwise count into every
-# arc at the clock port.
+# arc at the clock port. Their derates go into the model's setup and hold arcs only, and its
+# clock-to-output arcs stay nominal for the top to derate as any cell.
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters { read_liberty $view_dir/$master.lib }
 set in [open $sdc]

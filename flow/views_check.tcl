@@ -40,7 +40,9 @@ proc port_slacks {} {
 # FLAT TIMING
 # The routed block with its own parasitics and the constraints that the views were written from.
 # The session also writes the one-instance top that the model is read into, and the mean clock
-# arrival behind the port budgets, which the top gives its inputs and outputs instead.
+# arrival behind the port budgets, which the top gives its inputs and outputs instead. That
+# arrival is derated like every clock path, late where the budget launches data and early where
+# it captures, so both values are kept.
 if {$part eq "flat"} {
     read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/route/route.odb"}]
     read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -52,7 +54,8 @@ if {$part eq "flat"} {
     set_propagated_clock [all_clocks]
 
     lassign [at_mean_arrival clk] - - - reference
-    set latency [get_property $reference arrival_max_rise]
+    set late [get_property $reference arrival_max_rise]
+    set early [get_property $reference arrival_min_rise]
 
     set buses {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -75,32 +78,42 @@ if {$part eq "flat"} {
     close $top
 
     set out [open $flat_file w]
-    puts $out "latency $latency"
+    puts $out "latency $late $early"
     foreach line [port_slacks] { puts $out $line }
     close $out
-    puts "VIEWS $corner flat: mean clock arrival [format %.3f $latency] ns at [get_full_name $reference]"
+    puts "VIEWS $corner flat: mean clock arrival [format %.3f $late] ns late, [format %.3f $early] ns early at [get_full_name $reference]"
     exit
 }
 
 # MODEL AT A TOP
 # The corner's Liberty model in a one-instance top, with the port budgets counted from an ideal
-# clock delayed by the block's mean arrival, as a top balanced to the block would see them.
+# clock delayed by the block's mean arrival, as a top balanced to the block would see them. The
+# model's setup and hold arcs already hold the block's own derates, and its clock-to-output arcs
+# take the top's, as every cell's delay does.
 read_lef $tech_lef
 read_lef $views/mitre_ffe.lef
 read_liberty $model_lib
 read_verilog $views/check_top.v
 link_design mitre_ffe_top
 
+# A flat table without both arrivals, or with a line of another shape, fails the check.
 set in [open $flat_file]
 set flat {}
+set faults {}
 foreach line [split [string trim [read $in]] \n] {
-    if {[lindex $line 0] eq "latency"} {
-        set latency [lindex $line 1]
-    } else {
+    if {[lindex $line 0] eq "latency" && [llength $line] == 3} {
+        lassign $line - late early
+    } elseif {[llength $line] == 3} {
         dict set flat [lindex $line 0] [lrange $line 1 2]
+    } else {
+        lappend faults "unread line in $flat_file: $line"
     }
 }
 close $in
+if {![info exists early]} {
+    puts "VIEWS $corner FAIL: no mean clock arrival in $flat_file"
+    exit 1
+}
 
 create_clock -name clk -period 13.333 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -113,14 +126,14 @@ set_timing_derate -late 1.05
 set_load 0.010 [all_outputs]
 set in_ports [get_ports {in_valid in_tile_start in_last_frame in_data[*]}]
 set out_ports [get_ports {out_valid out_tile_start out_data[*]}]
-set_input_delay -clock clk -max [expr {$latency + 5.3}] $in_ports
-set_input_delay -clock clk -min $latency $in_ports
-set_output_delay -clock clk -max [expr {5.3 - $latency}] [get_ports in_ready]
-set_output_delay -clock clk -min [expr {-$latency}] [get_ports in_ready]
-set_input_delay -clock clk -max [expr {$latency + 6.7}] [get_ports out_ready]
-set_input_delay -clock clk -min $latency [get_ports out_ready]
-set_output_delay -clock clk -max [expr {6.7 - $latency}] $out_ports
-set_output_delay -clock clk -min [expr {-$latency}] $out_ports
+set_input_delay -clock clk -max [expr {$late + 5.3}] $in_ports
+set_input_delay -clock clk -min $early $in_ports
+set_output_delay -clock clk -max [expr {5.3 - $early}] [get_ports in_ready]
+set_output_delay -clock clk -min [expr {-$late}] [get_ports in_ready]
+set_input_delay -clock clk -max [expr {$late + 6.7}] [get_ports out_ready]
+set_input_delay -clock clk -min $early [get_ports out_ready]
+set_output_delay -clock clk -max [expr {6.7 - $early}] $out_ports
+set_output_delay -clock clk -min [expr {-$late}] $out_ports
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay -clock ring_clk -max 18.0 $ring_in
@@ -132,8 +145,8 @@ set_output_delay -clock ring_clk -min 0.0 $ring_out
 # Every port that the flat block times must be timed by the model, within both limits, and meet its
 # budget. Each check goes to a table beside the logs.
 puts "VIEWS $corner sign: optimism = model slack - flat slack, setup and hold alike, at most $optimism_limit ns"
-set faults {}
 set compared 0
+set optimistic 0
 set optimism {-1e9 none}
 set pessimism {-1e9 none}
 set table_file $views/check_compare_$corner.txt
@@ -143,9 +156,11 @@ puts $table "port check flat model optimism"
 # The model has no arc from either reset, which asserts asynchronously, so those ports are reported
 # and left to the top's own bound on them.
 set asynchronous {rst_n ring_rst_n}
+set unseen [dict keys $flat]
 foreach line [port_slacks] {
     lassign $line port model_max model_min
     if {![dict exists $flat $port]} { lappend faults "$port: not a port of the routed block"; continue }
+    set unseen [lsearch -all -inline -exact -not $unseen $port]
     if {$port in $asynchronous} {
         puts "VIEWS $corner NOT COMPARED $port: no arc in the model, flat slack [dict get $flat $port]"
         continue
@@ -159,6 +174,7 @@ foreach line [port_slacks] {
         incr compared
         set gap [expr {$model - $reference}]
         puts $table "$port $kind $reference $model [format %.3f $gap]"
+        if {$gap > 0.0005} { incr optimistic }
         if {$gap > [lindex $optimism 0]} { set optimism [list $gap "$port $kind"] }
         if {-$gap > [lindex $pessimism 0]} { set pessimism [list [expr {-$gap}] "$port $kind"] }
         if {$gap > $optimism_limit + 1e-9} {
@@ -171,10 +187,11 @@ foreach line [port_slacks] {
     }
 }
 close $table
+foreach port $unseen { lappend faults "$port: a port of the routed block, not of the model" }
 if {$compared == 0} {
     lappend faults "no port timed"
 } else {
-    puts "VIEWS $corner model: $compared port checks"
+    puts "VIEWS $corner model: $compared port checks, $optimistic of them optimistic"
     puts "VIEWS $corner largest optimism [format %.3f [lindex $optimism 0]] ns at [lindex $optimism 1]"
     puts "VIEWS $corner largest pessimism [format %.3f [lindex $pessimism 0]] ns at [lindex $pessimism 1]"
 }
