@@ -233,23 +233,69 @@ own, since with several corners loaded the fast model would take slow clock-to-o
 the models are written from the SDC without its driving cells, which the model would otherwise
 count into every arc.
 
+The writing session holds the block's 5% early and late derates, and the model writer folds them
+into some arcs only. We checked each arc type by writing the ss and ff models once more without
+the derates. Every setup and hold arc at an input moved (by 0.03 to 0.34 ns at ss), while every
+clock-to-output arc, early and late, and both clock-tree arcs stayed the same to the last digit.
+The setup and hold arcs therefore carry the variation of the block's own clock tree and paths, and
+the clock-to-output arcs are nominal. A top must derate the block's instance as it derates every
+cell (5% early and late on cell delays), which completes the clock-to-output arcs, and needs no
+derate on the block's checks. A top that leaves the instance out of its derates reads the outputs
+optimistic, by up to 0.272 ns at ss (``in_ready`` setup, seen with a copy of the check below
+whose top had no derates).
+
 ``make views_check`` (``views_check_revb`` for Rev B) reads each corner's model into a one-instance
-top, gives the ports their budgets from an ideal clock delayed by the block's mean arrival (2.000 ns
-at ss, 1.116 ns at tt, 0.758 ns at ff), and compares every port's setup and hold slack with the
-routed block's own, timed with its SPEF. The model holds no on-chip variation of the block's clock
-tree, so it reads up to a tenth of the mean arrival optimistic. The check allows 0.25 ns and fails
-on a negative slack. ``make views_check_bad`` reads the slow model as the fast one and fails. The
-reset ports have no arc in the model, since both resets assert asynchronously, so the top must
-bound them itself from the pins (10 ns to every register in the block's own constraints).
+top and compares the setup and hold slack of every port with the routed block's own, timed flat
+with its SPEF, its derates and propagated clocks. The top gives the ports their budgets from an
+ideal clock delayed by the block's mean arrival. The block's constraints take that arrival from a
+reference register, so it is derated like any clock path, late where the budget launches data
+(input setup, output hold) and early where it captures (input hold, output setup). The top uses
+both values, for Rev A 1.996 and 1.806 ns at ss, 1.114 and 1.008 ns at tt, and 0.757 and 0.685 ns
+at ff.
 
-=============  ==============================  ==============================
-Corner         Rev A, largest difference       Rev B, largest difference
-=============  ==============================  ==============================
-ss_100C_1v60   0.191 ns                        0.191 ns
-tt_025C_1v80   0.107 ns                        0.107 ns
-ff_n40C_1v95   0.073 ns                        0.073 ns
-=============  ==============================  ==============================
+The optimism of a check is the model's slack less the block's, for setup and hold alike. The check
+fails where:
 
-Each figure is over 242 port checks. Reading Rev A's views for the check first showed them stale:
-they had been written before run 007's route, and 5,780 nets of the routed block had no parasitics
-in their SPEF. They were written again, and ``make signoff`` now ends with the views and their check.
+* a check is more than 0.010 ns optimistic,
+* a check is more than 0.25 ns pessimistic, as a view of another corner or of an older layout is,
+* the model's slack is negative,
+* a port is timed on one side only, or the flat table lacks an arrival or has a line it can't read.
+
+Each corner's log gives the largest optimism and pessimism and the check that gave each. ``make
+views_check_bad`` reads the slow model as the fast one and fails, and a model written without the
+derates failed with 0.316 ns of optimism at ``in_valid`` setup at ss.
+
+=============  =================================  ================================
+Corner         Largest optimism                   Largest pessimism
+=============  =================================  ================================
+Rev A, ss      0.000 ns, none optimistic          0.140 ns, ``in_ready`` hold
+Rev A, tt      0.000 ns, none optimistic          0.002 ns, ``out_data[39]`` setup
+Rev A, ff      0.000 ns, none optimistic          0.002 ns, ``out_data[22]`` setup
+Rev B, ss      0.000 ns, none optimistic          0.003 ns, ``out_data[0]`` setup
+Rev B, tt      0.000 ns, none optimistic          0.068 ns, ``in_ready`` hold
+Rev B, ff      0.001 ns, ``in_data[24]`` hold     0.002 ns, ``out_data[4]`` setup
+=============  =================================  ================================
+
+The figures come from ``make views_check`` and ``make views_check_revb`` on the layouts of run 011,
+over 242 port checks at each corner. The two large pessimisms are clock reconvergence credit. The
+reference register of the budgets shares the first stages of the tree with the register that
+drives ``in_ready``, and the flat hold check of that port takes back the derate on the common
+stages (0.140 ns at ss in Rev A, 0.067 ns at tt in Rev B). The neighbour of a top shares no stage
+inside the block, so the model's figure is the one a top sees. Which register is the reference
+depends on the layout, so the figure moves between corners and revisions.
+
+Before the check counted the budgets from both arrivals, it used the late one throughout. The
+models then read input hold and output setup optimistic by exactly the difference of the two
+(0.190 ns at ss, 0.106 ns at tt, 0.072 ns at ff), which the earlier tolerance of 0.25 ns let
+through and the 0.010 ns limit failed on 103 checks at each corner.
+
+The models still leave out:
+
+* arcs from either reset, since both resets assert asynchronously, so the top must bound them
+  itself from the pins (10 ns to every register in the block's own constraints),
+* the shift mode, since the models are written in func, where the scan ports are held,
+* any reconvergence credit inside the block, which makes them pessimistic where a budget's
+  reference register shares clock stages with a port's register,
+* SRAM timing beyond the typical view with its 10% derate.
+
+They have been read into the one-instance top of the check, not into an SoC.
