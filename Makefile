@@ -193,6 +193,32 @@ views_check_bad: views
 		&& echo "views_check: fails with the slow model read as the fast one" \
 		|| { echo "views_check: did not fail with the slow model read as the fast one"; exit 1; }
 
+# INTEGRATION FIGURES
+# The figures of the integration notes from each revision's final layout: clock insertion at every
+# corner, each in a session of its own, then the supply pins, layers, keep-out and scan chains, with
+# the rail currents from that revision's sign-off reports. A figure that can't be measured fails.
+INTEGRATION_REPORT = mkdir -p $(2); status=0; for corner in $(CORNERS) layout; do \
+		INTEGRATION_DEF=$(1) INTEGRATION_OUT=$(CURDIR)/$(2) INTEGRATION_SIGNOFF=$(3) INTEGRATION_CORNER=$$corner \
+			$(PNR_RUN) flow/integration_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
+		grep '^INTEGRATION' $(2)/$$corner.log; \
+	done; exit $$status
+.PHONY: integration_report integration_report_revb
+integration_report: $(BUILD)/route/route.odb
+	@$(call INTEGRATION_REPORT,$(BUILD)/final/mitre_ffe.def,$(BUILD)/integration,$(SIGNOFF_OUT))
+
+integration_report_revb: revb
+	@$(call INTEGRATION_REPORT,$(REVB)/final/mitre_ffe.def,$(REVB)/integration,$(REVB_SIGNOFF_OUT))
+
+# The bad case takes the rail currents of Rev B's sign-off for Rev A's layout.
+.PHONY: integration_report_bad
+integration_report_bad: $(BUILD)/route/route.odb
+	@mkdir -p $(BUILD)/integration/bad; INTEGRATION_DEF=$(BUILD)/final/mitre_ffe.def INTEGRATION_OUT=$(CURDIR)/$(BUILD)/integration/bad \
+		INTEGRATION_SIGNOFF=$(REVB_SIGNOFF_OUT) INTEGRATION_CORNER=layout $(PNR_RUN) flow/integration_report.tcl \
+		> $(BUILD)/integration/bad/layout.log 2>&1; \
+		[ $$? -eq 1 ] && grep -q '^INTEGRATION FAULT layout: sign-off in .* did not analyse' $(BUILD)/integration/bad/layout.log \
+		&& echo "integration_report: fails with another layout's sign-off" \
+		|| { echo "integration_report: did not fail with another layout's sign-off"; exit 1; }
+
 # SIGN-OFF
 # Rebuilds every result to GDS, then runs the sign-off command, the clock report and the placement
 # check. It fails unless sign-off passes whole and both checks pass; the pending list only lets the
