@@ -1,0 +1,267 @@
+Mitre-FFE integration notes
+===========================
+
+Mitre-FFE is one flat sky130hd hard block, 3,017.14 by 1,895.84 um, with eight kit SRAMs inside.
+It takes the tile DMA's pixel stream on its west edge, sends fused tiles to the ISP back end from
+its east edge, and has its clocks, resets, register ring and scan ports on the south edge. This
+note gives what the engineer who places the block in the SoC needs: the views, the clocks to
+balance to, the resets, the supply, the layers, scan, and what the views leave out. Ports and
+their budgets are in the Mitre-FFE interface, section Ports.
+
+Both revisions are delivered. Rev B is Rev A with the change orders CO-1 and CO-2 applied on the
+routed database, with the same outline, pins, supply grid and clock tree. Where only one figure
+is given, it is Rev A's.
+
+Every figure below was measured on the layouts of run 011 (``make integration_report`` for Rev A,
+``make integration_report_revb`` for Rev B, which write ``integration/`` in each revision's build
+folder), or comes from the sign-off reports of run 011 where so named.
+
+Views
+-----
+
+``make views`` writes Rev A's views into ``build/flow/handoff``, and ``make views_revb`` writes
+Rev B's into ``build/revb/handoff``. Both sets have the same file names.
+
+==================================  ========================================================
+File                                Use
+==================================  ========================================================
+``mitre_ffe.lef``                   floorplan and top-level routing: the abstract with the
+                                    outline, every signal and supply pin, and obstructions
+``mitre_ffe_<corner>.lib``          top-level timing, one Liberty model for each of
+                                    ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``mitre_ffe_func.sdc``,             the block's own constraints in functional and shift
+``mitre_ffe_shift.sdc``             mode with the port budgets, written as read on the layout
+``mitre_ffe_<corner>.spef``         extraction: the block's own parasitics for a flat
+                                    timing run at the top, with ``mitre_ffe.v``
+``mitre_ffe.v``                     netlist for flat timing and for LVS at the top
+``mitre_ffe.gds``                   the merged layout, standard cells and SRAMs included,
+                                    for the top's GDS, DRC with fill, and LVS
+==================================  ========================================================
+
+The models are written from the constraints without their driving cells, one corner a session.
+Each model has been read into a one-instance top and compared with the routed block, port by
+port (Mitre-FFE physical design, section Hand-off views). None has been read into an SoC.
+
+For the top's LVS the GDS and ``mitre_ffe.v`` go together. The netlist has no supply ports, so
+the supply pins ``VPWR`` and ``VGND`` are connected at the top by name. The GDS carries its pin
+shapes on the kit's drawing datatype as well as the pin datatype. The block has no metal density
+fill (see Layers and keep-out), so fill at the top must be drawn over the block's area from the
+merged GDS, since the abstract closes every layer.
+
+Clocks
+------
+
+``clk`` (75 MHz) clocks every register but the ring node, and both ports of every SRAM.
+``ring_clk`` (25 MHz) clocks the ring node alone and no SRAM. The DMA and ISP neighbours are
+balanced to ``clk``'s insertion delay, since the port budgets of the pixel streams count from the
+mean arrival of ``clk`` at the block's registers (Mitre-FFE interface, section Port timing). The
+ring ports count from the ``ring_clk`` pin and need no balancing.
+
+The tables give the rising arrival at the clock pins, measured with wires extracted at the
+corner's extreme of the kit's rules (maximum RC at ss, minimum at ff), propagated clocks and the
+constraints of the functional mode. The figures include the constraints' 5% late derate, as the
+clock report and sign-off read them, so the maximum at ss is the insertion that the README gives.
+Without the derate every figure is the same divided by 1.05 (the report files hold both). The
+clock report reads the same arrivals in shift mode. Registers include the scan lockup latch.
+
+Rev A (layout of run 011, ``make integration_report``), in ns:
+
+============  ==========  ============  =================  =================
+Corner        Clock       Sinks         Registers          SRAM clock pins
+                                        min / mean / max   min / mean / max
+============  ==========  ============  =================  =================
+ss_100C_1v60  clk         17,282 + 16   2.024 2.386 2.627  2.228 2.374 2.482
+tt_025C_1v80  clk         17,282 + 16   1.142 1.330 1.475  1.255 1.347 1.418
+ff_n40C_1v95  clk         17,282 + 16   0.782 0.902 1.016  0.857 0.920 0.973
+ss_100C_1v60  ring_clk    48            0.654 0.842 1.293  none
+tt_025C_1v80  ring_clk    48            0.364 0.462 0.695  none
+ff_n40C_1v95  ring_clk    48            0.249 0.313 0.465  none
+============  ==========  ============  =================  =================
+
+Rev B (layout of run 011, ``make integration_report_revb``), in ns:
+
+============  ==========  ============  =================  =================
+Corner        Clock       Sinks         Registers          SRAM clock pins
+                                        min / mean / max   min / mean / max
+============  ==========  ============  =================  =================
+ss_100C_1v60  clk         17,292 + 16   2.048 2.390 2.630  2.233 2.378 2.485
+tt_025C_1v80  clk         17,292 + 16   1.156 1.332 1.477  1.258 1.348 1.420
+ff_n40C_1v95  clk         17,292 + 16   0.790 0.903 1.016  0.859 0.921 0.974
+ss_100C_1v60  ring_clk    52            0.664 0.838 1.303  none
+tt_025C_1v80  ring_clk    52            0.371 0.461 0.701  none
+ff_n40C_1v95  ring_clk    52            0.253 0.313 0.469  none
+============  ==========  ============  =================  =================
+
+The SRAM clock pins sit inside the registers' spread at every corner, and their mean is within
+18 ps of the registers' mean. A neighbour balanced to the registers' mean is therefore balanced to
+the SRAMs too.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low. The rules below
+are the Mitre-FFE specification's (section Clocks, resets and crossings) and the Mitre-FFE
+interface's (section Resets).
+
+* Assertion is asynchronous. Inside the block it reaches every register within 10 ns of the pin.
+* Release goes through a two-flop synchronizer of the reset's own clock, so the top needs no
+  timing relation between a reset pin and either clock.
+* Each reset must stay low for at least 4 cycles of ``clk`` and 4 cycles of ``ring_clk``
+  (160 ns with the ring clock at 25 MHz), with both clocks running.
+* After ``rst_n`` rises the block accepts a pixel beat no earlier than the third ``clk`` edge,
+  and only once the ring has sent its configuration, so ``in_ready`` stays low until then.
+* After ``ring_rst_n`` rises the ring node forwards beats from the third ``ring_clk`` edge on.
+  Beats at the first and second edges are ignored.
+* Either reset may be asserted alone. What each does alone is given in the interface, section
+  Where requests meet.
+* In scan shift both resets are held high, since ``test_mode`` takes the synchronizers out of the
+  path.
+
+The Liberty models carry no arc from either reset pin, so the top's timing sees no path through
+them. The top must therefore time its own reset nets up to the block's pins itself, keep them
+free of pulses shorter than the minimum length, since any pulse asserts a reset, and hold them
+high whenever ``test_mode`` is high.
+
+Power
+-----
+
+The block has one supply, ``VPWR`` and ``VGND`` at 1.8 V, which also feed the SRAMs. The grid is
+met1 rails, vertical met4 straps and horizontal met5 straps of 1.6 um (Mitre-FFE physical design,
+section Power grid). Its pins are the met5 straps, which reach the west and east edges, and short
+met4 stubs on the north and south edges:
+
+======  =====  ==============================================  =====  ==================
+Net     Layer  Where                                           Count  Size (um)
+======  =====  ==============================================  =====  ==================
+VPWR    met5   strap across the whole width, west to east      31     1.6 x 3,017.14
+VPWR    met5   strap end square on the west edge               31     1.6 x 1.6
+VPWR    met5   strap end square on the east edge               31     1.6 x 1.6
+VPWR    met5   strap near the south edge, touching no edge     1      1.6 x 2,700.8
+VPWR    met4   strap end on the north edge                     19     1.6 x 0.3
+VPWR    met4   strap end on the south edge                     19     1.6 x 0.3
+VGND    met5   strap across the whole width, west to east      31     1.6 x 3,017.14
+VGND    met5   strap end square on the west edge               31     1.6 x 1.6
+VGND    met5   strap end square on the east edge               31     1.6 x 1.6
+VGND    met4   strap end on the north edge                     20     1.6 x 0.3
+VGND    met4   strap end on the south edge                     20     1.6 x 0.3
+======  =====  ==============================================  =====  ==================
+
+The met5 straps of the two nets alternate every 30 um, each net at a 60 um pitch. The SoC feeds
+the block at the 62 met5 strap ends of each rail on the west and east edges. Sign-off's static
+drop analysis assumes exactly that, with ideal sources at those points, and the figures below hold
+only for it. The met4 stubs were not used as sources.
+
+======================================  ============  ============
+Figure (sign-off reports, run 011)      Rev A         Rev B
+======================================  ============  ============
+power in the workload, tt               162.9 mW      157.8 mW
+current per rail                        90.5 mA       87.7 mA
+largest current at one strap end        3.17 mA       3.14 mA
+static drop, VPWR                       1.08%         1.03%
+                                        (19.4 mV)     (18.5 mV)
+static drop, VGND                       1.03%         0.98%
+                                        (18.5 mV)     (17.7 mV)
+drop left for the SoC, worst rail       1.92%         1.97%
+                                        (34.6 mV)     (35.5 mV)
+======================================  ============  ============
+
+The current per rail is the sum over the 62 sources of sign-off's drop analysis, as
+``make integration_report`` reads it from the reports, and equals the power over 1.8 V. The largest single source is a VGND strap end (2.67 mA on VPWR in Rev A). The workload is the testbench's sustained run of back-to-back stacks at 75 MHz.
+The drop limit of 3% (54 mV) holds per rail from the SoC's supply to any cell, so the block's
+drop and the SoC's drop up to the strap ends add. The SoC's grid must keep its own drop at the
+block's strap ends within what is left.
+
+Layers and keep-out
+-------------------
+
+Signals and clocks use met1 to met4, and met5 carries only the supply straps. Measured on the
+layout of run 011 (Rev A; Rev B's wire is 1 to 3% longer on each layer):
+
+=====  ==========  ================  ==========================  =======================
+Layer  Direction   Signal wire       Supply shapes               Abstract obstruction
+=====  ==========  ================  ==========================  =======================
+met1   horizontal  0.93 m            0.48 um rails in every row  whole outline
+met2   vertical    1.23 m            via stack pads              whole outline
+met3   horizontal  0.66 m            via stack pads              whole outline
+met4   vertical    0.34 m            22 VPWR and 23 VGND straps  whole outline
+                                     of 1.6 um, 150 um apart
+                                     per net, cut by the SRAMs
+met5   horizontal  none              32 VPWR and 31 VGND straps  whole outline
+                                     of 1.6 um, 60 um apart per
+                                     net
+=====  ==========  ================  ==========================  =======================
+
+The SRAMs' own obstructions cover 30.5 to 31.4% of the outline on each of met1 to met4. The
+abstract LEF is written with every occupied layer closed over the whole outline, so with these
+views the SoC routes over the block on no layer, met5 included. On met5 the block itself has only
+the straps, with 28.4 um between neighbours, but a view that opens those gaps has not been
+written or checked.
+
+The block keeps its own margin inside the outline: the core starts 10.12 um inside the west and
+east edges and 10.88 um inside the south and north edges, and no cell lies outside the core.
+The signal pins lie on the outline, on met3 on the west and east edges and on met2 on the south
+edge. The block asks for no halo outside its outline. Its DRC ran on the block alone, so
+spacing to the SoC's cells and wires at the outline has not been checked.
+
+No metal density fill is drawn in the block. The sign-off command does not check density, so the
+density of met1 to met5 inside the outline is unchecked and is left to the SoC's fill and DRC.
+
+Scan
+----
+
+Full scan runs on eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. The chains were
+walked pin to pin in each routed layout (``make integration_report``). The last chain holds the
+ring node's registers at its end, behind a lockup latch.
+
+=====  ==============  ===============  ===========  ===========  ==================  ==================
+Chain  Scan in         Scan out         Rev A flops  Rev B flops  Clock domains       Lockup latch
+=====  ==============  ===============  ===========  ===========  ==================  ==================
+0      ``scan_in[0]``  ``scan_out[0]``  2,166        2,168        ``clk``             none
+1      ``scan_in[1]``  ``scan_out[1]``  2,166        2,168        ``clk``             none
+2      ``scan_in[2]``  ``scan_out[2]``  2,166        2,168        ``clk``             none
+3      ``scan_in[3]``  ``scan_out[3]``  2,166        2,168        ``clk``             none
+4      ``scan_in[4]``  ``scan_out[4]``  2,166        2,168        ``clk``             none
+5      ``scan_in[5]``  ``scan_out[5]``  2,166        2,168        ``clk``             none
+6      ``scan_in[6]``  ``scan_out[6]``  2,166        2,167        ``clk``             none
+7      ``scan_in[7]``  ``scan_out[7]``  2,167        2,168        ``clk``, then       ``scan_lockup_7_0``
+                                                                  ``ring_clk``
+=====  ==============  ===============  ===========  ===========  ==================  ==================
+
+The lockup latch is a ``sky130_fd_sc_hd__dlxtn_1``, open while ``clk`` is low, between the last
+``clk`` flop and the first ``ring_clk`` flop of chain 7. ``scan_in`` and ``scan_out[6:0]`` belong
+to ``clk`` and ``scan_out[7]`` to ``ring_clk``.
+
+Shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high and both resets high.
+Each scan port, and each pixel and ring port, has 40% of the period (16 ns) outside the block in
+shift (Mitre-FFE interface, section Port timing).
+
+* ``scan_en`` high selects the scan data of every flop, opens every clock gate through its test
+  enable, and lets each chain's last flop reach ``scan_out``. While it is low each ``scan_out``
+  is held low.
+* ``test_mode`` high takes both reset synchronizers out of the path, so the reset pins reach the
+  registers directly.
+* In functional mode both are low. Each is static within a mode, and sign-off times only the
+  functional and shift modes.
+
+What the views leave out
+------------------------
+
+* The SRAMs have typical Liberty views only, so every SRAM path in the models and in the block's
+  own timing rests on that view with a 10% derate at every corner. SRAM timing is an estimate.
+* SRAM power comes from their Liberty and the specification's 4 mW per macro, so the power,
+  rail currents and drop above are estimates.
+* The models carry no arc from ``rst_n`` or ``ring_rst_n`` (see Resets).
+* The models hold no on-chip variation of the block's own clock tree, and before the model check
+  was tightened they read up to 0.191 ns optimistic at ss (Mitre-FFE physical design, section
+  Hand-off views).
+* Read with the ss SPEF that ``make views`` wrote for the layout of run 011, the block's registers
+  see a mean ``clk`` arrival of 1.996 ns and a latest one of 2.239 ns, against 2.386 ns and
+  2.627 ns with the extraction used above and by the clock report. The views' wires are
+  extracted without the timing option of the extractor that these figures use, so the models and
+  SPEF put the block's clock earlier than sign-off does. A top balanced to the models should
+  check its balance against the figures above.
+* No metal density fill (see Layers and keep-out).
+* The open items of the Mitre-FFE README, section Closed and open, hold for these views too.
+  Those that touch integration are given above. The others concern the testbench, the number of
+  level-0 lanes, the surviving mutants and the proof of the layout after the clock tree, and
+  change no view.
