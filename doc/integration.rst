@@ -175,7 +175,7 @@ Layers and keep-out
 -------------------
 
 Signals and clocks use met1 to met4, and met5 carries only the supply straps. Measured on the
-layout of run 011 (Rev A; Rev B's wire is 1 to 3% longer on each layer):
+layout of run 011 (Rev A; Rev B's signal wire is up to 3% longer on each layer):
 
 =====  ==========  ================  ==========================  =======================
 Layer  Direction   Signal wire       Supply shapes               Abstract obstruction
