@@ -220,13 +220,16 @@ integration_report_bad: $(BUILD)/route/route.odb
 		|| { echo "integration_report: did not fail with another layout's sign-off"; exit 1; }
 
 # SIGN-OFF
-# Rebuilds every result to GDS, then runs the sign-off command, the clock report and the placement
-# check. It fails unless sign-off passes whole and both checks pass; the pending list only lets the
-# command's verdict be OPEN, which still fails here.
+# Rebuilds every result to GDS, then runs the sign-off command and the project's own checks for both
+# revisions, and writes the hand-off views and the figures of the documents. It fails unless sign-off
+# passes whole and every check passes; the pending list only lets the command's verdict be OPEN,
+# which still fails here.
 SIGNOFF_OUT := build/signoff/full
+# RELEASE=1 holds both revisions to the command's release bars, under which nothing may be open.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	@status=0; \
-	$(SIGNOFF) run signoff/mitre_ffe.toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/mitre_ffe.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(BUILD)/logs/signoff.log; \
 	tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
@@ -235,6 +238,16 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	$(MAKE) --no-print-directory dft || status=1; \
 	$(MAKE) --no-print-directory signoff_revb || status=1; \
 	$(MAKE) --no-print-directory views_check views_check_bad views_check_revb || status=1; \
+	$(MAKE) --no-print-directory worst_paths || status=1; \
+	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_bad || status=1; \
+	exit $$status
+
+# The release: every result rebuilt and signed off under the release bars, with the mutant proofs.
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff RELEASE=1 || status=1; \
+	$(MAKE) --no-print-directory proofs proofs_bad || status=1; \
 	exit $$status
 
 # REV B
@@ -369,7 +382,8 @@ revb_checks: revb
 REVB_SIGNOFF_OUT := build/signoff/revb
 signoff_revb: revb
 	@status=0; \
-	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) -j $(THREADS) --out $(REVB_SIGNOFF_OUT) > $(REVB)/logs/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(REVB_SIGNOFF_OUT) \
+		> $(REVB)/logs/signoff.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(REVB)/logs/signoff.log; \
 	tail -1 $(REVB)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory revb_checks || status=1; \
