@@ -226,17 +226,23 @@ Findings
    * - 21
      - A clear can erase a clamp that has not reached the port
      - low
-     - The clamp counts when the collapse forms the quad. With the sink stalled,
-       a write of 1 to ``CLAMP`` while the clamped quad waits in the output
-       queue clears it, and the quad does not set the flag when it leaves.
-     - The interface document gives such a clear as order free (row 32), with
-       firmware reading and clearing ``CLAMP`` 16 ``ring_clk`` cycles after a
-       stack's last quad. Counting at the port would widen every entry of the
-       output queue, which the layout change does not do.
-     - Interface document, section Where requests meet. The CO-2 bench's
-       ``clamp_held`` run, outside the twelve, expects the flag set, one of the
-       two outcomes, and fails on the RTL, which gives the other; it stays as a
+     - The clamp counted when the collapse formed the quad. With the sink
+       stalled, a write of 1 to ``CLAMP`` while the clamped quad waited in the
+       output queue cleared it, and the quad did not set the flag when it left.
+       The interface document first gave such a clear as order free, and the
+       ``clamp_held`` run, which expected the flag set, failed on the RTL as a
        listed miss.
+     - Settled from the firmware's use of the flag, read and then cleared once
+       per stack: a clear written late for one stack would erase, or a read
+       would claim, a clamp of the next stack's quad waiting behind a stalled
+       sink. The clamp now counts when its quad is first presented on
+       ``out_data``. Each place of the output queue and its head carry a clamp
+       mark, in the RTL patch and in a layout block of its own beside the
+       queue's registers.
+     - Interface document, sections Registers and Where requests meet. The
+       Rev B ``ring`` run (also ``+test=clamp_held``) holds a clamped quad in
+       the queue, clears the flag and sees it set after the quad's first
+       presentation; the check fails on the earlier patch.
 
    * - 22
      - The collapse's G1' ring release is not stated
@@ -343,7 +349,9 @@ Findings
        quad is formed clears the flag before the set arrives, and the flag ends
        at 1 where the interface said 0.
      - A clear 16 ``ring_clk`` cycles or more after the quad is first presented
-       clears that clamp, and an earlier one is order free.
+       clears that clamp, and one less than that after it is order free. Since
+       row 21 was settled, a clear before the first presentation leaves the
+       flag to be set.
      - Rev B ``ring`` run: four clamps, one behind a stalled sink, each cleared
        16 ``ring_clk`` cycles after it was presented, leave the flag at 0.
    * - 33
@@ -436,7 +444,8 @@ At the commit that carries this text:
   the four L0 lanes and select_l12).
 * Passed for Rev B: 5, 6, 11, 13, 20 (Rev B's sign-off, runs 010 and 011:
   SIGNOFF PASS with the Rev B testbench, setup +0.473 ns at ss, each change
-  under 300 cells) and 21 (specified; the ``clamp_held`` run is a listed miss).
+  under 300 cells) and 21 (Rev B ``ring`` run; Rev B signed off again with the
+  clamp marks in the release run).
 * Second review, fixed in the documents and passed by existing runs: 22, 23 and
   28 (``workload``, ``vectors``, ``stalls`` and ``backpressure`` runs, RTL
   assertion), 24 and 27 (schedule model, model self-tests), 26 (placement

@@ -530,4 +530,6 @@ In the layout the clamp test of CO-2 reads the carry into bit 18 of each
 pixel's sum, which the adder of Rev A already forms, and bits 18 to 20 of the
 signed operand: bits 18 to 20 of the sum follow from them alone, because the
 other operand is below 2^18. A simulation of Rev A's netlist against the RTL's
-sums finds the carry nets (``flow/eco_co2_taps.py``).
+sums finds the carry nets (``flow/eco_co2_taps.py``). The clamp marks are a
+block of their own beside the output queue's registers, whose outputs and the
+sink's ready they read, about 600 um east of the adders.
