@@ -177,6 +177,56 @@ DRC and LVS                          clean      clean
 The whole sign-off run on this layout gave SIGNOFF PASS, and the clock report,
 the placement check and the scan, reset and equivalence checks passed on it.
 
+Worst paths
+-----------
+
+The five worst setup paths at ss in func, from the sign-off run's timing report of run 011, all
+lie in the datapath band and span at most 231 um:
+
+========  ==========================================  ==========================================
+Slack     Start                                       End
+========  ==========================================  ==========================================
++0.475    ``u_select_l0`` lane 2 ``vertical[1][3]``   lane 2 ``expand[11]``
++0.694    ``u_pyramid/u_g2`` ``row_odd[0]``           ``u_pyramid/u_g2`` ``edge_value[11]``
++0.708    ``u_select_l0`` lane 2 ``vertical[1][3]``   lane 2 ``expand[10]``
++0.736    ``u_select_l0/u_gauss`` ``tap[0][1][2]``    lane 1 ``vertical[1][13]``
++0.744    ``u_select_l0`` lane 0 ``vertical[0][4]``   lane 0 ``expand[11]``
+========  ==========================================  ==========================================
+
+``make worst_paths`` times the same layout in the way sign-off does, but without its credit for
+clock reconvergence, so it reads each path about 0.08 ns worse. It finds the same worst path and
+breaks the five down as follows (the first, second, third and fifth of the table above, and
+``u_pyramid/u_g1`` ``row_bottom[2]`` to ``edge_value[11]`` at +0.636 ns in its reading):
+
+* 14 to 27 logic levels, 11.5 to 11.7 ns of cell delay, and at most 3 ps of wire delay. The
+  levels are mostly full adders in ripple (0.75 to 0.95 ns a carry at ss): the L0 expand's
+  vertical-to-horizontal sums in ``u_select_l0`` and the edge arithmetic of the pyramid's G1 and
+  G2 rows.
+* The launching clock arrives 0.22 to 0.36 ns after the capturing one, of which the 5% derate on
+  the two clock paths gives about 0.23 ns.
+* The rest of the period goes to the 0.4 ns setup uncertainty and 0.45 ns of setup time of the
+  scan flops.
+
+Logic depth therefore limits this layout's clock period, not wire or placement: the paths are
+short, and placement or a better clock tree could win back at most the skew, about 0.35 ns. A
+shorter period would need the expand adders split over two stages in the RTL.
+
+The five worst hold paths at ff in func (sign-off, run 011) are back-to-back registers with no
+logic between them, 6 to 43 um apart, where hold repair left the margin it was asked for:
+
+========  ==========================================================================
+Slack     Start and end
+========  ==========================================================================
++0.139    ``u_select_l0`` lane 1 ``write_code[0]`` to ``write_data[14]``
++0.139    ``u_select_l0`` lane 3 ``read_hold[22]`` to ``read_data[22]``
++0.139    ``u_select_l0`` lane 3 ``read_hold[24]`` to ``read_data[24]``
++0.140    ``u_select_l0`` lane 3 ``stored_delay[8][2]`` to ``read_data[13]``
++0.141    ``u_pyramid/u_g1`` ``column_pending[3][1]`` to ``column_pending[10][0]``
+========  ==========================================================================
+
+In each pair the two registers hang on different copies of one clock gate, and the capturing
+register's clock arrives 0.14 to 0.16 ns after the launching one's at ff.
+
 Rev B
 -----
 
@@ -190,7 +240,9 @@ routed incrementally, fillers are put back, and the router, wiring and legality 
 
 * CO-1 puts one copy of the margin block (35 cells) between each stored-energy register and its
   second register, in the four L0 lanes and in select_l12.
-* CO-2 registers each pixel's clamp test beside the collapse's adders. The test reads the carry
+* CO-2 registers each pixel's clamp test beside the collapse's adders, and puts the clamp marks of
+  the output queue in a second core block beside the queue's registers, about 600 um further
+  east, where it reads their outputs and the sink's ready (``eco/co2/eco_co2_output.sv``). The test reads the carry
   into bit 18 of the pixel's sum, which Rev A's adder already forms; ``flow/eco_co2_taps.py`` finds
   those nets by simulating the start netlist with 512 random states and comparing every net with
   the carries that the RTL's sums give. The carries settle near 11.8 ns at ss, so the core block
@@ -205,23 +257,24 @@ routed incrementally, fillers are put back, and the router, wiring and legality 
   toward the core, the synchronizer had lengthened its leaf to 160.55 ps of clock-pin slew at tt,
   against 150. A delay cell would go in front of any new register pin under 0.15 ns of hold at ff;
   with these leaves none is needed.
-* The 14 new registers join the scan chains: the ring node's four the last chain's ring piece,
-  which gives three registers of ``clk`` to other chains, and the core's ten the shortest chains,
-  ahead of their nearest member. The chains then hold 2,167 or 2,168 flops.
+* The 24 new registers join the scan chains: the ring node's four the last chain's ring piece,
+  which gives three registers of ``clk`` to other chains, and the core's twenty the shortest
+  chains, ahead of their nearest member. The chains then hold 2,168 to 2,170 flops.
 
 ================================  ============  ============
 Figure (flow's own timing)        CO-1          CO-2
 ================================  ============  ============
-cells added, of which repair      203, 28       120, 84
+cells added, of which repair      203, 28       212, 146
 start cells moved                 0             0
-setup WNS at ss after the change  +0.440 ns     +0.440 ns
+setup WNS at ss after the change  +0.440 ns     +0.442 ns
 hold WNS at ff after the change   +0.151 ns     +0.151 ns
 margin stage slack at ss          +1.930 ns
 router violations, wiring faults  0, 0          0, 0
 ================================  ============  ============
 
 Most of CO-2's repair buffers drive the scan connections of the core's registers to chains in
-other strips. The sign-off figures of Rev B are in ``runs/``.
+other strips, and the marks block's inputs from the queue's registers. The sign-off figures of
+Rev B are in ``runs/``.
 
 Hand-off views
 --------------
