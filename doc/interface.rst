@@ -199,7 +199,8 @@ bit  name                set when
 
 Bits 7:4 read 0. A stack finishes when its last tile is complete at the input,
 that is when its 256th beat is accepted or, for a cut tile, when the padding
-ends, which is before ``in_ready`` next rises. Its flags reach ``STATUS``
+ends. Where the held beat can start the next stack at once, ``in_ready`` rises
+2 ``clk`` cycles after the padding ends, and otherwise later. Its flags reach ``STATUS``
 together with ``LAST_DEPTH`` at most 16 ``clk`` cycles plus 6 ``ring_clk``
 cycles after it finishes, and a read whose data beat comes later returns them.
 A beat dropped while no stack is open belongs to no stack, so its ``DROPPED``
