@@ -256,7 +256,7 @@ release:
 # from the routed database of the stage before.
 REVB := build/revb
 REVB_RTL_PATCHES := eco/co1/rtl.patch eco/co2/rtl.patch
-REVB_TB_PATCHES := $(wildcard eco/co1/tb.patch eco/co2/tb.patch)
+REVB_TB_PATCHES := $(wildcard eco/co1/tb.patch eco/co2/tb.patch eco/co2/tb_queue.patch)
 REVB_RTL_LIST = $(RTL_LIST) rtl/ffe_stored_margin.sv rtl/ffe_clamp_report.sv rtl/ffe_clamp_queue.sv
 
 $(REVB)/src/inputs.sha: FORCE
