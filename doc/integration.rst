@@ -38,7 +38,9 @@ File                                Use
                                     for the top's GDS, DRC with fill, and LVS
 ==================================  ========================================================
 
-The models are written from the constraints without their driving cells, one corner a session.
+The models are written from the constraints without their driving cells, one corner a session,
+so their clock insertion counts from an ideal edge at the ``clk`` pin (see What the views leave
+out).
 Each model has been read into a one-instance top and compared with the routed block, port by
 port (Mitre-FFE physical design, section Hand-off views). None has been read into an SoC.
 
@@ -251,15 +253,17 @@ What the views leave out
 * SRAM power comes from their Liberty and the specification's 4 mW per macro, so the power,
   rail currents and drop above are estimates.
 * The models carry no arc from ``rst_n`` or ``ring_rst_n`` (see Resets).
-* The models hold no on-chip variation of the block's own clock tree, and before the model check
-  was tightened they read up to 0.191 ns optimistic at ss (Mitre-FFE physical design, section
-  Hand-off views).
-* Read with the ss SPEF that ``make views`` wrote for the layout of run 011, the block's registers
-  see a mean ``clk`` arrival of 1.996 ns and a latest one of 2.239 ns, against 2.386 ns and
-  2.627 ns with the extraction used above and by the clock report. The views' wires are
-  extracted without the timing option of the extractor that these figures use, so the models and
-  SPEF put the block's clock earlier than sign-off does. A top balanced to the models should
-  check its balance against the figures above.
+* The models' setup and hold arcs hold the block's own 5% derates, and their clock-to-output
+  arcs are nominal, so the top must put its 5% early and late cell derate on the block's
+  instance as on every cell. Read so, no port check of a model is more than 10 ps optimistic
+  against the routed block (Mitre-FFE physical design, section Hand-off views).
+* The models and the SPEF are written without a driving cell on the ports, so their clock
+  insertion counts from an ideal edge at the ``clk`` pin. The tables under Clocks, like sign-off
+  and the clock report, put a ``sky130_fd_sc_hd__buf_4`` at the pin, which adds about 0.39 ns at
+  ss: with the views' SPEF and no driver, the registers see a mean ``clk`` arrival of 1.996 ns and
+  a latest one of 2.239 ns, against 2.386 and 2.627 ns. In the top, the SoC's own clock net and
+  driver take the place of that cell, so a top balanced with the models is balanced to the clock
+  that its own tree delivers.
 * No metal density fill (see Layers and keep-out).
 * The open items of the Mitre-FFE README, section Closed and open, hold for these views too.
   Those that touch integration are given above. The others concern the testbench, the number of
