@@ -242,8 +242,9 @@ routed incrementally, fillers are put back, and the router, wiring and legality 
   second register, in the four L0 lanes and in select_l12.
 * CO-2 registers each pixel's clamp test beside the collapse's adders, and puts the clamp marks of
   the output queue in a second core block beside the queue's registers, about 600 um further
-  east, where it reads their outputs and the sink's ready (``eco/co2/eco_co2_output.sv``). The test reads the carry
-  into bit 18 of the pixel's sum, which Rev A's adder already forms; ``flow/eco_co2_taps.py`` finds
+  east, where it reads their outputs and the sink's ready (``eco/co2/eco_co2_output.sv``). The
+  test reads the carry into bit 18 of the pixel's sum, which Rev A's adder already forms;
+  ``flow/eco_co2_taps.py`` finds
   those nets by simulating the start netlist with 512 random states and comparing every net with
   the carries that the RTL's sums give. The carries settle near 11.8 ns at ss, so the core block
   is synthesized against that arrival (``constraints/eco_co2_core.sdc``). The request and its
