@@ -16,16 +16,16 @@ mitre_ffe,timed_endpoints,97154
 mitre_ffe,wire_length_um,3.16794e+06
 mitre_ffe_revb,bench_stack_overhead_cycles,454
 mitre_ffe_revb,bench_tile_interval_cycles,384
-mitre_ffe_revb,cell_area_um2,993678
+mitre_ffe_revb,cell_area_um2,994754
 mitre_ffe_revb,core_area_um2,5.61643e+06
 mitre_ffe_revb,die_area_um2,5.72001e+06
-mitre_ffe_revb,excepted_endpoints,1846
+mitre_ffe_revb,excepted_endpoints,1866
 mitre_ffe_revb,exceptions,11
-mitre_ffe_revb,hold_slack_ns,0.126946
+mitre_ffe_revb,hold_slack_ns,0.138028
 mitre_ffe_revb,max_delays_ns,63.333
 mitre_ffe_revb,period_ns,13.333
-mitre_ffe_revb,power_mw,157.809
-mitre_ffe_revb,setup_slack_ns,0.472503
-mitre_ffe_revb,synth_cells,43050
-mitre_ffe_revb,timed_endpoints,97238
-mitre_ffe_revb,wire_length_um,3.21066e+06
+mitre_ffe_revb,power_mw,157.947
+mitre_ffe_revb,setup_slack_ns,0.473833
+mitre_ffe_revb,synth_cells,43517
+mitre_ffe_revb,timed_endpoints,97298
+mitre_ffe_revb,wire_length_um,3.23899e+06
