@@ -238,7 +238,7 @@ flag set in the cycle of a read's data beat                the read returns the 
                                                            free).
 clamps while a clamp is being sent to the ring             sent together once the transfer ends, and
                                                            the flag is set once (Rev B)
-``CLAMP`` write 1 near a clamp                            a write whose data beat comes 16
+``CLAMP`` write 1 near a clamp                             a write whose data beat comes 16
                                                            ``ring_clk`` cycles or more after the
                                                            clamped quad was first presented on
                                                            ``out_data`` clears the flag, and that quad
