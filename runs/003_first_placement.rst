@@ -26,20 +26,20 @@ now have soft blockages, registers that placement draws beyond the reach are mov
 legalization (four write-data registers of lane 1), and a second repair after legalizing cleared
 the slew misses.
 
-==========================  ===========  ===========
-Figure                      First        Last
-==========================  ===========  ===========
-setup WNS                   -0.419 ns    +0.441 ns
-setup TNS                   -0.463 ns    0
-hold WNS                    +0.433 ns    +0.332 ns
-slew, load, fan-out misses  32           0
-cells (no taps)             60,470       60,919
-taps                        45,944       50,015
-core                        2,998.74 x 1,876.80 um
-utilization, floorplan      44.9%        44.9%
-utilization, placed         48.8%        48.8%
-routing estimate            0% of the die over 100%, tightest 107%
-==========================  ===========  ===========
+==========================  =======================  ===========================
+Figure                      First                    Last
+==========================  =======================  ===========================
+setup WNS                   -0.419 ns                +0.441 ns
+setup TNS                   -0.463 ns                0
+hold WNS                    +0.433 ns                +0.332 ns
+slew, load, fan-out misses  32                       0
+cells (no taps)             60,470                   60,919
+taps                        45,944                   50,015
+core                        2,998.74 x 1,876.80 um   same
+utilization, floorplan      44.9%                    44.9%
+utilization, placed         48.8%                    48.8%
+routing estimate            0% of the die over 100%  0% over 100%, tightest 107%
+==========================  =======================  ===========================
 
 The worst paths of the last layout all meet with about 0.44 ns to spare: ``u_select_l12/u_expand``
 (``tap_b_q`` to ``sum_q``), ``u_collapse`` (``l12_window`` to ``u_point/vertical``) and ``u_input``

@@ -10,20 +10,20 @@ own, with the flow of the four-lane block, and runs the schedule model and the t
 At four lanes the synthesized netlist is the same file as before, byte for byte, so the layout of run
 007 stands for the four-lane block.
 
-=======================================  ==================  ==================
-Figure                                   four lanes          two lanes
-=======================================  ==================  ==================
-cells after synthesis                    43,042              41,677
-registers after synthesis                17,329              17,053
-cells placed, without taps               60,579              58,851
-core                                     2,996.90 x 1,874.08 2,988.16 x 1,868.64
-setup WNS at placement, ss               +0.415 ns           +0.666 ns
-hold WNS at placement                    +0.305 ns           +0.483 ns
-tile interval, model / bench             384 / 384           580 / 580
-stack overhead, model / bench            445 / 454           1,181 / 1,215
-one-frame stacks, first beat to end      827 (limit 896)     1,674 (limit 1,184)
-read-modify-write worst, model / RTL     6 / 6               6 / 6
-=======================================  ==================  ==================
+=======================================  ===================  ===================
+Figure                                   four lanes           two lanes
+=======================================  ===================  ===================
+cells after synthesis                    43,042               41,677
+registers after synthesis                17,329               17,053
+cells placed, without taps               60,579               58,851
+core                                     2,996.90 x 1,874.08  2,988.16 x 1,868.64
+setup WNS at placement, ss               +0.415 ns            +0.666 ns
+hold WNS at placement                    +0.305 ns            +0.483 ns
+tile interval, model / bench             384 / 384            580 / 580
+stack overhead, model / bench            445 / 454            1,181 / 1,215
+one-frame stacks, first beat to end      827 (limit 896)      1,674 (limit 1,184)
+read-modify-write worst, model / RTL     6 / 6                6 / 6
+=======================================  ===================  ===================
 
 The four-lane placement figures are those of the flow of run 007 at detailed placement. The bench
 ran in the simulator through ``tools/two_lanes.sh``. Eleven runs passed, and the workload run printed its

@@ -56,9 +56,9 @@ scripts) passed every check:
 2.630 ns of insertion and 0.582 ns of skew at ss), the placement check, the scan shift through the
 eight chains and the four-state reset check on the changed RTL and its netlist.
 
-==============================  ==================  ==================
-Figure                          Rev A (run 009)     Rev B (run 010)
-==============================  ==================  ==================
+===============================  ==================  ===============================
+Figure                           Rev A (run 009)     Rev B (run 010)
+===============================  ==================  ===============================
 setup slack, ss, func            +0.475 ns           +0.473 ns
 hold slack, ff                   +0.139 ns           +0.127 ns
 static IR drop                   1.08%               1.03%
@@ -68,7 +68,7 @@ cells placed, no taps or fill    66,128              66,454
 cells added and moved            -                   324 and 0
 mutants caught, all and control  26 of 30, 17 of 20  26 of 30, 17 of 20
 tile interval, stack overhead    384, 454            384, 454
-==============================  ==================  ==================
+===============================  ==================  ===============================
 
 Each layout script counts its own cells against the limit of 300 and fails over it: CO-1 added
 203 (28 by repair) and moved none; CO-2 added 120 (84 by repair) and moved none. The flow's own
