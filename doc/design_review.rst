@@ -444,8 +444,8 @@ At the commit that carries this text:
   the four L0 lanes and select_l12).
 * Passed for Rev B: 5, 6, 11, 13, 20 (Rev B's sign-off, runs 010 and 011:
   SIGNOFF PASS with the Rev B testbench, setup +0.473 ns at ss, each change
-  under 300 cells) and 21 (Rev B ``ring`` run; Rev B signed off again with the
-  clamp marks in the release run).
+  under 300 cells) and 21 (Rev B ``ring`` and ``stalls`` runs; Rev B signed off
+  again with the clamp marks in run 013).
 * Second review, fixed in the documents and passed by existing runs: 22, 23 and
   28 (``workload``, ``vectors``, ``stalls`` and ``backpressure`` runs, RTL
   assertion), 24 and 27 (schedule model, model self-tests), 26 (placement

@@ -12,9 +12,10 @@ Both revisions are delivered. Rev B is Rev A with the change orders CO-1 and CO-
 routed database, with the same outline, pins, supply grid and clock tree. Where only one figure
 is given, it is Rev A's.
 
-Every figure below was measured on the layouts of run 011 (``make integration_report`` for Rev A,
+Every figure below was measured on the layouts of run 013, release 1.0 (``make integration_report`` for Rev A,
 ``make integration_report_revb`` for Rev B, which write ``integration/`` in each revision's build
-folder), or comes from the sign-off reports of run 011 where so named.
+folder), or comes from the sign-off reports of run 013 where so named. Rev A's layout there is
+byte for byte that of run 011.
 
 Views
 -----
@@ -66,7 +67,7 @@ clock report and sign-off read them, so the maximum at ss is the insertion that 
 Without the derate every figure is the same divided by 1.05 (the report files hold both). The
 clock report reads the same arrivals in shift mode. Registers include the scan lockup latch.
 
-Rev A (layout of run 011, ``make integration_report``), in ns:
+Rev A (layout of run 013, ``make integration_report``), in ns:
 
 ============  ==========  ============  =================  =================
 Corner        Clock       Sinks         Registers          SRAM clock pins
@@ -80,18 +81,18 @@ tt_025C_1v80  ring_clk    48            0.364 0.462 0.695  none
 ff_n40C_1v95  ring_clk    48            0.249 0.313 0.465  none
 ============  ==========  ============  =================  =================
 
-Rev B (layout of run 011, ``make integration_report_revb``), in ns:
+Rev B (layout of run 013, ``make integration_report_revb``), in ns:
 
 ============  ==========  ============  =================  =================
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,292 + 16   2.048 2.390 2.630  2.233 2.378 2.485
-tt_025C_1v80  clk         17,292 + 16   1.156 1.332 1.477  1.258 1.348 1.420
-ff_n40C_1v95  clk         17,292 + 16   0.790 0.903 1.016  0.859 0.921 0.974
+ss_100C_1v60  clk         17,302 + 16   2.049 2.392 2.631  2.233 2.378 2.483
+tt_025C_1v80  clk         17,302 + 16   1.156 1.333 1.476  1.258 1.348 1.420
+ff_n40C_1v95  clk         17,302 + 16   0.790 0.904 1.017  0.859 0.921 0.974
 ss_100C_1v60  ring_clk    52            0.664 0.838 1.303  none
-tt_025C_1v80  ring_clk    52            0.371 0.461 0.701  none
-ff_n40C_1v95  ring_clk    52            0.253 0.313 0.469  none
+tt_025C_1v80  ring_clk    52            0.370 0.461 0.701  none
+ff_n40C_1v95  ring_clk    52            0.253 0.312 0.469  none
 ============  ==========  ============  =================  =================
 
 The SRAM clock pins sit inside the registers' spread at every corner, and their mean is within
@@ -154,9 +155,9 @@ drop analysis assumes exactly that, with ideal sources at those points, and the 
 only for it. The met4 stubs were not used as sources.
 
 ======================================  ============  ============
-Figure (sign-off reports, run 011)      Rev A         Rev B
+Figure (sign-off reports, run 013)      Rev A         Rev B
 ======================================  ============  ============
-power in the workload, tt               162.9 mW      157.8 mW
+power in the workload, tt               162.9 mW      157.9 mW
 current per rail                        90.5 mA       87.7 mA
 largest current at one strap end        3.17 mA       3.14 mA
 static drop, VPWR                       1.08%         1.03%
@@ -168,7 +169,9 @@ drop left for the SoC, worst rail       1.92%         1.97%
 ======================================  ============  ============
 
 The current per rail is the sum over the 62 sources of sign-off's drop analysis, as
-``make integration_report`` reads it from the reports, and equals the power over 1.8 V. The largest single source is a VGND strap end (2.67 mA on VPWR in Rev A). The workload is the testbench's sustained run of back-to-back stacks at 75 MHz.
+``make integration_report`` reads it from the reports, and equals the power over 1.8 V. The
+largest single source is a VGND strap end (2.67 mA on VPWR in Rev A). The workload is the
+testbench's sustained run of back-to-back stacks at 75 MHz.
 The drop limit of 3% (54 mV) holds per rail from the SoC's supply to any cell, so the block's
 drop and the SoC's drop up to the strap ends add. The SoC's grid must keep its own drop at the
 block's strap ends within what is left.
@@ -177,7 +180,7 @@ Layers and keep-out
 -------------------
 
 Signals and clocks use met1 to met4, and met5 carries only the supply straps. Measured on the
-layout of run 011 (Rev A; Rev B's signal wire is up to 3% longer on each layer):
+layout of run 013 (Rev A; Rev B's signal wire is up to 5% longer on each layer):
 
 =====  ==========  ================  ==========================  =======================
 Layer  Direction   Signal wire       Supply shapes               Abstract obstruction
@@ -218,13 +221,13 @@ ring node's registers at its end, behind a lockup latch.
 =====  ==============  ===============  ===========  ===========  ==================  ==================
 Chain  Scan in         Scan out         Rev A flops  Rev B flops  Clock domains       Lockup latch
 =====  ==============  ===============  ===========  ===========  ==================  ==================
-0      ``scan_in[0]``  ``scan_out[0]``  2,166        2,168        ``clk``             none
-1      ``scan_in[1]``  ``scan_out[1]``  2,166        2,168        ``clk``             none
-2      ``scan_in[2]``  ``scan_out[2]``  2,166        2,168        ``clk``             none
-3      ``scan_in[3]``  ``scan_out[3]``  2,166        2,168        ``clk``             none
-4      ``scan_in[4]``  ``scan_out[4]``  2,166        2,168        ``clk``             none
-5      ``scan_in[5]``  ``scan_out[5]``  2,166        2,168        ``clk``             none
-6      ``scan_in[6]``  ``scan_out[6]``  2,166        2,167        ``clk``             none
+0      ``scan_in[0]``  ``scan_out[0]``  2,166        2,170        ``clk``             none
+1      ``scan_in[1]``  ``scan_out[1]``  2,166        2,170        ``clk``             none
+2      ``scan_in[2]``  ``scan_out[2]``  2,166        2,169        ``clk``             none
+3      ``scan_in[3]``  ``scan_out[3]``  2,166        2,169        ``clk``             none
+4      ``scan_in[4]``  ``scan_out[4]``  2,166        2,169        ``clk``             none
+5      ``scan_in[5]``  ``scan_out[5]``  2,166        2,169        ``clk``             none
+6      ``scan_in[6]``  ``scan_out[6]``  2,166        2,169        ``clk``             none
 7      ``scan_in[7]``  ``scan_out[7]``  2,167        2,168        ``clk``, then       ``scan_lockup_7_0``
                                                                   ``ring_clk``
 =====  ==============  ===============  ===========  ===========  ==================  ==================

@@ -180,8 +180,8 @@ the placement check and the scan, reset and equivalence checks passed on it.
 Worst paths
 -----------
 
-The five worst setup paths at ss in func, from the sign-off run's timing report of run 011, all
-lie in the datapath band and span at most 231 um:
+The five worst setup paths at ss in func, from the sign-off timing report of run 013 (release
+1.0, the same layout and paths as run 011), all lie in the datapath band and span at most 231 um:
 
 ========  ==========================================  ==========================================
 Slack     Start                                       End
@@ -211,7 +211,7 @@ Logic depth therefore limits this layout's clock period, not wire or placement: 
 short, and placement or a better clock tree could win back at most the skew, about 0.35 ns. A
 shorter period would need the expand adders split over two stages in the RTL.
 
-The five worst hold paths at ff in func (sign-off, run 011) are back-to-back registers with no
+The five worst hold paths at ff in func (sign-off, run 013) are back-to-back registers with no
 logic between them, 6 to 43 um apart, where hold repair left the margin it was asked for:
 
 ========  ==========================================================================
@@ -274,8 +274,8 @@ router violations, wiring faults  0, 0          0, 0
 ================================  ============  ============
 
 Most of CO-2's repair buffers drive the scan connections of the core's registers to chains in
-other strips, and the marks block's inputs from the queue's registers. The sign-off figures of
-Rev B are in ``runs/``.
+other strips, and the marks block's inputs from the queue's registers. These figures are the
+layout script's own, in run 013; the sign-off figures of Rev B are in ``runs/``.
 
 Hand-off views
 --------------
