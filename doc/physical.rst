@@ -175,7 +175,9 @@ DRC and LVS                          clean      clean
 ===================================  =========  ==========================
 
 The whole sign-off run on this layout gave SIGNOFF PASS, and the clock report,
-the placement check and the scan, reset and equivalence checks passed on it.
+the placement check and the scan, reset and equivalence checks passed on it. Run 013, release
+1.0, rebuilt the same layout byte for byte from a fresh clone and gave the same figures under the
+sign-off command's release bars.
 
 Worst paths
 -----------
