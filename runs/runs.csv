@@ -13,3 +13,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 011_clean_rebuild,e4c1859 (bench of 7de8a08),route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,make signoff in a fresh clone: layouts of runs 007 and 010 byte for byte; SIGNOFF PASS for Rev A (29 checks) and Rev B (30); lock passed apart; Rev B setup +0.473 hold +0.127
 012_views_optimism,e4c1859 (check of 76a13cf),route,,,,,,,,views check tightened to 10 ps of optimism: failed on the old check's budgets (0.191 ns at ss); with the budgets counted early and late as the constraints count them the models of both revisions read at most 0.001 ns optimistic
 013_release,ee330ab (release 1.0),route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,make release in a fresh clone: SIGNOFF PASS under --release for Rev A (30 checks) and Rev B (31); Rev A layout of runs 007 and 011; Rev B with the clamp marks setup +0.474 hold +0.138; models at most 0.000 ns optimistic; own checks and proofs pass
+014_breakdown,ee330ab (layout of run 013),route,,,,,,,66128,cells and area by origin from the stage databases and power by class from the sign-off workload; 2709 of the 9397 nets that the timing-driven placement buffered broke a slew load or fan-out limit without its repair and 6688 broke none
