@@ -69,3 +69,13 @@ reason = "handshake levels between clk and ring_clk, each through a two-flop ffe
 scheme = "qualified"
 from = ["u_ring_node/cfg_word", "u_ring_bridge/status_word"]
 reason = "held words, loaded only while request and acknowledge are low and taken on the rise of the synchronized request"
+
+# RELEASE 1.1 GOALS
+# Power and cell area recovered on the released outline, each revision on its own.
+[[goal]]
+figure = "power_mw"
+max = 140
+
+[[goal]]
+figure = "cell_area_um2"
+max = 880000

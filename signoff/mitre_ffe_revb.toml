@@ -93,3 +93,13 @@ reason = "held words, loaded only while request and acknowledge are low and take
 scheme = "synchroniser"
 from = ["u_clamp_report/clamp_req", "u_ring_node/clamp_ack", "u_ring_node/registers_live"]
 reason = "handshake and status levels between clk and ring_clk, each through a two-flop ffe_sync"
+
+# RELEASE 1.1 GOALS
+# Power and cell area recovered on the released outline, each revision on its own.
+[[goal]]
+figure = "power_mw"
+max = 140
+
+[[goal]]
+figure = "cell_area_um2"
+max = 880000
