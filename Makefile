@@ -55,7 +55,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/mitre_ffe.v,))
 $(eval $(call layout_stage,macros,$(BUILD)/floorplan/floorplan.odb,))
 $(eval $(call layout_stage,pins,$(BUILD)/macros/macros.odb,))
-$(eval $(call layout_stage,scan_swap,$(BUILD)/pins/pins.odb,))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/pins/pins.odb,flow/enable_gates.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/scan_swap.odb,))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn/pdn.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,detail_place,$(BUILD)/global_place/global_place.odb,))

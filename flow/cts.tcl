@@ -17,13 +17,13 @@ set out [stage_dir cts]
 # clkinv_16 with wide fanout over the band, and one clkbuf_16 at the clk pin for each quarter. An
 # inverter stage costs 0.2 to 0.35 ns at ss where a clkbuf_16 with the same wire costs 0.45 to 0.75.
 # Every path passes four inverters, so every register sees the rising clock.
-set gate_group 8
-set gate_span 60.0
+set gate_group 10
+set gate_span 80.0
 set leaf_size 24
 set leaf_span 120.0
 set level_fanouts {8 4 4 4}
 set level_cell clkinv_16
-set leaf_cell clkbuf_16
+set leaf_cell clkbuf_8
 set macro_leaf_cell clkbuf_4
 set root_cell clkbuf_16
 set db [ord::get_db]
@@ -113,9 +113,11 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # CLOCK GATE COPIES
-# A sdlclkp_4 costs 0.5 ns at ss with 16 registers and 0.8 ns with 48, so each gate's registers are
-# split into groups of at most gate_group within gate_span um. Each group gets a copy of the gate at
-# its centroid, on the gate's clock, enable and test enable, and the copy drives the registers itself.
+# Each gate's registers are split into groups of at most gate_group within gate_span um. Each group
+# gets a copy of the gate at its centroid, on the gate's clock, enable and test enable, and the copy
+# drives the registers itself. A copy's clock input switches in every cycle, so groups are as large
+# as the 150 ps clock pin slew at tt allows: copies of up to ten registers reached 136 ps, and of 12
+# to 16 up to 203 ps (run 015).
 set level {}
 set copies 0
 set gate_report [open $out/clock_gates.rpt w]
@@ -156,7 +158,7 @@ close $gate_report
 puts "CLOCK GATES $copies copies"
 
 # LEAVES
-# The free registers get a clkbuf_16 for each group of at most leaf_size within leaf_span um. Each
+# The free registers get a clkbuf_8 for each group of at most leaf_size within leaf_span um. Each
 # macro clock pin gets a clkbuf_4 of its own beside it, which is slower and keeps the macros, the
 # earliest sinks otherwise, nearer the registers.
 set level [concat $level [drive_groups [bisect $free $leaf_size $leaf_span] $leaf_cell leaf]]
@@ -268,8 +270,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $out/latency_before_repair.rpt
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.15
+# Setup repair changes only the cells of failing paths: sizing the whole netlist for one endpoint
+# 23 ps short resized 14,217 cells (run 014). Hold keeps 0.1 ns in hand for the routes to come.
+repair_timing -setup -setup_margin 0.1 -few_cells
+repair_timing -hold -hold_margin 0.1
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect

@@ -110,7 +110,22 @@ foreach inst [$block getInsts] {
         lappend frozen $inst
     }
 }
+# Nets of the start that no new cell touches are held as well: they met every limit in Rev A, and
+# a repair over the whole design buffered Rev A's nets between 80% and 100% of the slew limit.
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set touched [$iterm getNet] 1 }
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched $net]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
 repair_design -slew_margin 20
+foreach net $held_nets { $net setDoNotTouch 0 }
 foreach inst $frozen { $inst setDoNotTouch 0 }
 set repaired [expr {[llength [$block getInsts]] - $before}]
 set result [follow_edits -detailed -route_args $route_args]

@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 proc input_buffer_net {port} {
     set found ""
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[[$iterm getInst] getMaster] getName]]} {
+        if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)} [[[$iterm getInst] getMaster] getName]]} {
             set found [[[$iterm getInst] findITerm X] getNet]
         }
     }
@@ -351,7 +351,22 @@ foreach inst [$block getInsts] {
         lappend frozen $inst
     }
 }
+# Nets of the start that no new cell touches are held as well: they met every limit in Rev A, and
+# a repair over the whole design buffered Rev A's nets between 80% and 100% of the slew limit.
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set touched [$iterm getNet] 1 }
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched $net]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
 repair_design -slew_margin 20
+foreach net $held_nets { $net setDoNotTouch 0 }
 
 # The new registers sit on other leaves than their neighbours, so the reset's removal and the
 # synchronizers' hold come closer than in the rest of the design. A delay cell in front of each

@@ -2,16 +2,19 @@ source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
 
 # RUN-TIME SRAM VIEWS
-# The Liberty copy carries the SDC's 0.5 ns slew limit on address and mask pins in place of the kit's
-# 0.04 ns, which no cell meets and which stops repair. The LEF copy gives each input pin a gate area,
-# which the kit's LEF lacks, so that antenna repair sees the nets into the macros.
+# The Liberty copy holds every input to 0.4 ns. The kit's 0.04 ns on address and mask pins is met by
+# no cell and stops repair, and sign-off holds these pins to the SDC's 0.5 ns. Sign-off's extraction
+# read a routed wire into a chip select 0.5056 ns where ours had it under 0.5 (run 015), so repairs
+# keep a fifth of the limit in hand on the nets into the macros. The LEF copy gives each input pin a
+# gate area, which the kit's LEF lacks, so that antenna repair sees the nets into the macros.
 file mkdir $view_dir
 foreach master $sram_masters {
     set lib [glob $kit/sky130_sram_macros/lib/${master}_TT_*.lib]
     set text [read [set in [open $lib]]]
     close $in
     set out [open $view_dir/$master.lib w]
-    puts -nonewline $out [string map {"max_transition       : 0.04;" "max_transition       : 0.5;"} $text]
+    puts -nonewline $out [string map {"max_transition       : 0.04;" "max_transition       : 0.4;" \
+        "default_max_transition   : 0.5 ;" "default_max_transition   : 0.4 ;"} $text]
     close $out
 
     set lines {}

@@ -10,7 +10,10 @@ global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -density $place_density
+# Timing weights the nets, but the netlist stays as it is. The placer's own repair buffered 9,397 nets
+# for 13% of the cell area, and 6,688 of them broke no limit (run 014); slew, load and setup are
+# repaired after placement and after the tree instead.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 global_connect
 check_constraints [stage_dir global_place]/check_setup.rpt
 check_supplies

@@ -28,8 +28,8 @@ estimate_parasitics -global_routing
 # TIMING REPAIR ON ROUTES
 # Routes add wire after the last extraction, so slews keep a fifth of the limit in hand.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.15
+repair_timing -setup -setup_margin 0.05 -few_cells
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_connect
 global_route -congestion_report_file $out/congestion.rpt

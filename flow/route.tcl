@@ -19,8 +19,11 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
 # TIMING ON EXTRACTED WIRES
 set_placement_padding -masters $padded_masters -left 1 -right 1
 # Extracted wires differ from the global-route estimate most at the fast corner, where the port hold
-# paths had no slack left. Each round repairs, routes again and keeps only what gained.
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.1 \
+# paths had no slack left. Each round repairs, routes again and keeps only what gained. Our
+# extraction reads hold at ff within 10 ps of sign-off's (runs 013 and 015), so 0.05 ns is kept in
+# hand. It reads slews up to 1% under sign-off's, so the rounds hold slews 6% under the limit.
+set_max_transition 0.47 [current_design]
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 set markers [finish_route]

@@ -4,6 +4,8 @@ load_stage pins
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+source $flow_dir/enable_gates.tcl
+
 # SCAN TWINS
 # Each flip-flop becomes the scan flop of the same function and drive, with its test enable on
 # scan_en. The scan data input stays open until the chains are stitched after placement.
