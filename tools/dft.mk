@@ -33,6 +33,11 @@ dft_bad: $(BUILD)/report/placed.def
 	tools/equiv.sh --invert-gate $(DFT_DB) $(BUILD)/synth/files.f > $(DFT_LOGS)/equiv_bad.log 2>&1; \
 		[ $$? -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(DFT_LOGS)/equiv_bad.log \
 		&& echo "equiv: fails on an inverted gate" || { echo "equiv: did not fail on an inverted gate"; status=1; }; \
+	tools/equiv.sh --move-gate $(DFT_DB) $(BUILD)/synth/files.f > $(DFT_LOGS)/equiv_gate_bad.log 2>&1; \
+		[ $$? -eq 1 ] && grep -q 'EQUIV PATTERN FAIL' $(DFT_LOGS)/equiv_gate_bad.log \
+		&& grep -q 'EQUIV fold proof: NOT-EQUIVALENT' $(DFT_LOGS)/equiv_gate_bad.log \
+		&& grep -q 'Verdict: NOT-EQUIVALENT' $(DFT_LOGS)/equiv_gate_bad.log \
+		&& echo "equiv: fails on a moved enable gate" || { echo "equiv: did not fail on a moved enable gate"; status=1; }; \
 	tools/scan_shift.sh --break-chain $(DFT_DB) $(DFT_CHAINS) > $(DFT_LOGS)/scan_shift_bad.log 2>&1; \
 		[ $$? -eq 1 ] && grep -q 'SCAN SHIFT FAIL: [0-9]* mismatching bits' $(DFT_LOGS)/scan_shift_bad.log \
 		&& echo "scan_shift: fails on a broken chain" || { echo "scan_shift: did not fail on a broken chain"; status=1; }; \
