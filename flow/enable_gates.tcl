@@ -101,4 +101,4 @@ foreach outer [lsort -unique $outer_gates] {
     incr removed
 }
 close $gate_report
-puts "ENABLE GATES $gates gates over $gated flops, [llength [lsort -unique $outer_gates]] of them behind gates of the RTL, $removed of which went; $kept enable flops kept in sets under $enable_gate_min"
+puts "ENABLE GATES $gates gates over $gated flops, [llength $outer_gates] of them on the enables of [llength [lsort -unique $outer_gates]] gates of the RTL, $removed of which went; $kept enable flops kept in sets under $enable_gate_min"
