@@ -13,12 +13,12 @@ set out [stage_dir cts]
 
 # CLOCK TREE BY HAND
 # The builder joins nodes in pairs, which gave 8 to 11 levels of 0.25 to 0.35 ns at ss. This tree is
-# built in six levels: a gate copy or a leaf buffer over each small group of registers, four levels of
-# clkinv_16 with wide fanout over the band, and one clkbuf_16 at the clk pin for each quarter. An
+# built in seven levels: a gate copy or a leaf buffer over each small group of registers, four levels
+# of clkinv_16 with wide fanout over the band, and two clkbuf_16 from the clk pin to each top inverter. An
 # inverter stage costs 0.2 to 0.35 ns at ss where a clkbuf_16 with the same wire costs 0.45 to 0.75.
 # Every path passes four inverters, so every register sees the rising clock.
 set gate_group 10
-set gate_span 80.0
+set gate_span 60.0
 set leaf_size 24
 set leaf_span 120.0
 set level_fanouts {8 4 4 4}
@@ -117,7 +117,7 @@ foreach iterm [$clock_net getITerms] {
 # gets a copy of the gate at its centroid, on the gate's clock, enable and test enable, and the copy
 # drives the registers itself. A copy's clock input switches in every cycle, so groups are as large
 # as the 150 ps clock pin slew at tt allows: copies of up to ten registers reached 136 ps, and of 12
-# to 16 up to 203 ps (run 015).
+# to 16 up to 203 ps (run 015). Spread over 80 um, one copy of eight reached 153 ps (run 016).
 set level {}
 set copies 0
 set gate_report [open $out/clock_gates.rpt w]
@@ -173,24 +173,34 @@ foreach fanout $level_fanouts {
 
 # ROOTS
 # One clkbuf_16 at the clk pin for each top-level inverter, so that no root drives more than one
-# long wire into the band.
+# long wire into the band. A second clkbuf_16 halfway along each of these wires keeps its far end
+# under the 0.5 ns slew limit at ss: a single driver reached 0.5026 ns at the far end of the longest
+# (run 016).
 set pin_box [[$block findBTerm clk] getBBox]
 set m [master $root_cell]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$m getWidth] / 2}]
 set root_y [[$block getCoreArea] yMin]
 set k 0
 foreach i $level {
+    lassign $i top_input x y
     set root [odb::dbInst_create $block $m cts_root_$k]
     $root setLocation $root_x $root_y
     $root setPlacementStatus PLACED
     set net [odb::dbNet_create $block cts_root_net_$k]
     $net setSigType CLOCK
     [out_pin $root] connect $net
-    move_pin [lindex $i 0] $net
     [$root findITerm A] connect $clock_net
+    set repeater [odb::dbInst_create $block $m cts_root_repeater_$k]
+    $repeater setLocation [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set far [odb::dbNet_create $block cts_root_far_net_$k]
+    $far setSigType CLOCK
+    [out_pin $repeater] connect $far
+    move_pin $top_input $far
     incr k
 }
-set_placement_padding -masters $padded_masters -left 1 -right 1
+set_padding
 detailed_placement
 global_connect
 
@@ -208,7 +218,7 @@ foreach iterm [$ring_net getITerms] {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $ring_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -apply_ndr none -max_slew 0.2
-set_placement_padding -masters $padded_masters -left 1 -right 1
+set_padding
 detailed_placement
 global_connect
 
@@ -274,7 +284,7 @@ repair_design -slew_margin 20
 # 23 ps short resized 14,217 cells (run 014). Hold keeps 0.1 ns in hand for the routes to come.
 repair_timing -setup -setup_margin 0.1 -few_cells
 repair_timing -hold -hold_margin 0.1
-set_placement_padding -masters $padded_masters -left 1 -right 1
+set_padding
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -50,7 +50,7 @@ proc pull_into_reach {} {
 }
 
 # LEGALIZE
-set_placement_padding -masters $padded_masters -left 1 -right 1
+set_padding
 pull_into_reach
 detailed_placement
 improve_placement

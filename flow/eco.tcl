@@ -231,3 +231,22 @@ proc eco_trace_chains {count} {
     }
     return $chains
 }
+
+# CHANGED NETS
+# The pins of every signal net before the edits, to find afterwards the nets that an edit rewired.
+proc eco_net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    return $pins
+}
+
+proc eco_changed_nets {before} {
+    set changed {}
+    dict for {name pins} [eco_net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend changed $name }
+    }
+    return $changed
+}

@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
     if {![string match FILLER* [$inst getName]]} { dict set start_places [$inst getName] [$inst getLocation] }
 }
 
+set start_pins [eco_net_pins]
 follow_edits
 set added {}
 foreach {tag launch capture} $lanes {
@@ -110,17 +111,13 @@ foreach inst [$block getInsts] {
         lappend frozen $inst
     }
 }
-# Nets of the start that no new cell touches are held as well: they met every limit in Rev A, and
-# a repair over the whole design buffered Rev A's nets between 80% and 100% of the slew limit.
+# Nets of the start that the change did not rewire are held as well: they met every limit in Rev
+# A, and a repair over the whole design buffered Rev A's nets between 80% and 100% of the slew limit.
 set touched {}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [$iterm getNet] 1 }
-    }
-}
+foreach name [eco_changed_nets $start_pins] { dict set touched $name 1 }
 set held_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched $net]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held_nets $net
 }

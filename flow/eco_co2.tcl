@@ -70,6 +70,7 @@ proc input_buffer_net {port} {
     return $found
 }
 
+set start_pins [eco_net_pins]
 follow_edits
 
 # CORE BLOCK
@@ -226,6 +227,7 @@ foreach inst [$block getInsts] {
     lappend sinks [list $x $y $net [dict get $root_of $net]]
 }
 set taken {}
+set beside_leaf {}
 set radius [expr {round(150 * [$block getDbUnitsPerMicron])}]
 foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
     set register [lindex $unit 0]
@@ -248,17 +250,21 @@ foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
         if {$score < $best_score} { set best $net; set best_score $score }
     }
     if {$best eq ""} { error "no ungated leaf of $root for [$register getName]" }
-    # A ring register also moves beside its leaf's buffer, so that it adds little wire to the leaf;
-    # drawn toward the core it had lengthened a leaf past the clock-pin slew limit.
+    # A ring register, and a synchronizer of clk, also moves beside its leaf's buffer, so that it adds
+    # little wire to the leaf. Drawn toward the core, a ring synchronizer had lengthened a leaf past
+    # the clock-pin slew limit, and so did the clamp request's synchronizer on a clkbuf_8 leaf.
     set beside ""
-    if {$root eq "ring_clk"} {
+    if {$root eq "ring_clk" || [is_first_stage $register]} {
         set beside [[[driver_of $best] getInst] getLocation]
     }
     foreach member $unit {
         set clock_iterm [$member findITerm CLK]
         $clock_iterm disconnect
         $clock_iterm connect $best
-        if {$beside ne ""} { $member setLocation {*}$beside }
+        if {$beside ne ""} {
+            $member setLocation {*}$beside
+            lappend beside_leaf $member
+        }
     }
     dict set taken $best 1
 }
@@ -325,12 +331,12 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# The ring registers are legalized beside their leaf first and held there, since the placement
-# of the changes would draw the synchronizer toward the core and lengthen its clock wire.
+# The registers beside their leaf are legalized there first and held, since the placement of the
+# changes would draw the synchronizers toward the core and lengthen their clock wire.
 remove_fillers
 detailed_placement
 set held {}
-foreach inst $ring_registers {
+foreach inst $beside_leaf {
     $inst setPlacementStatus FIRM
     lappend held $inst
 }
@@ -351,17 +357,13 @@ foreach inst [$block getInsts] {
         lappend frozen $inst
     }
 }
-# Nets of the start that no new cell touches are held as well: they met every limit in Rev A, and
-# a repair over the whole design buffered Rev A's nets between 80% and 100% of the slew limit.
+# Nets of the start that the change did not rewire are held as well: they met every limit in Rev
+# A, and a repair over the whole design buffered Rev A's nets between 80% and 100% of the slew limit.
 set touched {}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [$iterm getNet] 1 }
-    }
-}
+foreach name [eco_changed_nets $start_pins] { dict set touched $name 1 }
 set held_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched $net]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held_nets $net
 }

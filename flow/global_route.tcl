@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.10
 
 # FIRST ROUTE
-set_placement_padding -masters $padded_masters -left 1 -right 1
+set_padding
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 

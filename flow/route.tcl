@@ -17,7 +17,7 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $out/route_drc.rpt -droute_time_limit 3600 -verbose 1
 
 # TIMING ON EXTRACTED WIRES
-set_placement_padding -masters $padded_masters -left 1 -right 1
+set_padding
 # Extracted wires differ from the global-route estimate most at the fast corner, where the port hold
 # paths had no slack left. Each round repairs, routes again and keeps only what gained. Our
 # extraction reads hold at ff within 10 ps of sign-off's (runs 013 and 015), so 0.05 ns is kept in
