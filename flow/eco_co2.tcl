@@ -250,11 +250,13 @@ foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
         if {$score < $best_score} { set best $net; set best_score $score }
     }
     if {$best eq ""} { error "no ungated leaf of $root for [$register getName]" }
-    # A ring register, and a synchronizer of clk, also moves beside its leaf's buffer, so that it adds
-    # little wire to the leaf. Drawn toward the core, a ring synchronizer had lengthened a leaf past
-    # the clock-pin slew limit, and so did the clamp request's synchronizer on a clkbuf_8 leaf.
+    # A ring register, a synchronizer of clk, and a register whose leaf would reach 0.2 ns at ss with
+    # its wire also move beside the leaf's buffer, so that they add little wire to the leaf. Drawn
+    # toward the core, a ring synchronizer had lengthened a leaf past the clock-pin slew limit. Behind
+    # Rev A's enable gates free leaves stand further apart, and a clamp queue register 218 um from its
+    # leaf took that leaf to 170 ps at tt.
     set beside ""
-    if {$root eq "ring_clk" || [is_first_stage $register]} {
+    if {$root eq "ring_clk" || [is_first_stage $register] || $best_score > 0.2} {
         set beside [[[driver_of $best] getInst] getLocation]
     }
     foreach member $unit {
