@@ -12,10 +12,10 @@ Both revisions are delivered. Rev B is Rev A with the change orders CO-1 and CO-
 routed database, with the same outline, pins, supply grid and clock tree. Where only one figure
 is given, it is Rev A's.
 
-Every figure below was measured on the layouts of run 013, release 1.0 (``make integration_report`` for Rev A,
-``make integration_report_revb`` for Rev B, which write ``integration/`` in each revision's build
-folder), or comes from the sign-off reports of run 013 where so named. Rev A's layout there is
-byte for byte that of run 011.
+Every figure below was measured on the layouts of release 1.1 (``make integration_report`` for
+Rev A, ``make integration_report_revb`` for Rev B, which write ``integration/`` in each revision's
+build folder), or comes from the sign-off reports of the same layouts where so named. Run 016 is
+the sign-off of these layouts in the working checkout.
 
 Views
 -----
@@ -42,8 +42,9 @@ File                                Use
 The models are written from the constraints without their driving cells, one corner a session,
 so their clock insertion counts from an ideal edge at the ``clk`` pin (see What the views leave
 out).
-Each model has been read into a one-instance top and compared with the routed block, port by
-port (Mitre-FFE physical design, section Hand-off views). None has been read into an SoC.
+Each model of release 1.0 has been read into a one-instance top and compared with the routed
+block, port by port (Mitre-FFE physical design, section Hand-off views). None has been read into
+an SoC.
 
 For the top's LVS the GDS and ``mitre_ffe.v`` go together. The netlist has no supply ports, so
 the supply pins ``VPWR`` and ``VGND`` are connected at the top by name. The GDS carries its pin
@@ -67,37 +68,42 @@ clock report and sign-off read them, so the maximum at ss is the insertion that 
 Without the derate every figure is the same divided by 1.05 (the report files hold both). The
 clock report reads the same arrivals in shift mode. Registers include the scan lockup latch.
 
-Rev A (layout of run 013, ``make integration_report``), in ns:
+Rev A (layout of run 016, ``make integration_report``), in ns:
 
 ============  ==========  ============  =================  =================
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,282 + 16   2.024 2.386 2.627  2.228 2.374 2.482
-tt_025C_1v80  clk         17,282 + 16   1.142 1.330 1.475  1.255 1.347 1.418
-ff_n40C_1v95  clk         17,282 + 16   0.782 0.902 1.016  0.857 0.920 0.973
-ss_100C_1v60  ring_clk    48            0.654 0.842 1.293  none
-tt_025C_1v80  ring_clk    48            0.364 0.462 0.695  none
-ff_n40C_1v95  ring_clk    48            0.249 0.313 0.465  none
+ss_100C_1v60  clk         17,282 + 16   2.336 2.701 2.949  2.522 2.693 2.857
+tt_025C_1v80  clk         17,282 + 16   1.303 1.488 1.646  1.416 1.516 1.619
+ff_n40C_1v95  clk         17,282 + 16   0.879 1.000 1.104  0.962 1.027 1.095
+ss_100C_1v60  ring_clk    48            0.601 0.793 1.255  none
+tt_025C_1v80  ring_clk    48            0.337 0.437 0.676  none
+ff_n40C_1v95  ring_clk    48            0.231 0.296 0.452  none
 ============  ==========  ============  =================  =================
 
-Rev B (layout of run 013, ``make integration_report_revb``), in ns:
+Rev B (layout of run 016, ``make integration_report_revb``), in ns:
 
 ============  ==========  ============  =================  =================
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,302 + 16   2.049 2.392 2.631  2.233 2.378 2.483
-tt_025C_1v80  clk         17,302 + 16   1.156 1.333 1.476  1.258 1.348 1.420
-ff_n40C_1v95  clk         17,302 + 16   0.790 0.904 1.017  0.859 0.921 0.974
-ss_100C_1v60  ring_clk    52            0.664 0.838 1.303  none
-tt_025C_1v80  ring_clk    52            0.370 0.461 0.701  none
-ff_n40C_1v95  ring_clk    52            0.253 0.312 0.469  none
+ss_100C_1v60  clk         17,302 + 16   2.351 2.715 2.959  2.561 2.709 2.888
+tt_025C_1v80  clk         17,302 + 16   1.307 1.495 1.650  1.436 1.524 1.636
+ff_n40C_1v95  clk         17,302 + 16   0.881 1.004 1.106  0.975 1.032 1.105
+ss_100C_1v60  ring_clk    52            0.607 0.786 1.260  none
+tt_025C_1v80  ring_clk    52            0.342 0.434 0.679  none
+ff_n40C_1v95  ring_clk    52            0.234 0.294 0.454  none
 ============  ==========  ============  =================  =================
 
 The SRAM clock pins sit inside the registers' spread at every corner, and their mean is within
-18 ps of the registers' mean. A neighbour balanced to the registers' mean is therefore balanced to
+29 ps of the registers' mean. A neighbour balanced to the registers' mean is therefore balanced to
 the SRAMs too.
+
+The clock arrives later than in release 1.0, whose registers saw a mean of 2.386 ns and a latest
+arrival of 2.627 ns at ss in Rev A (run 013). The tree of release 1.1 has one more buffer level
+(Mitre-FFE physical design, section Clock tree). A top that was balanced to release 1.0 must
+therefore be balanced again to the figures above.
 
 Resets
 ------
@@ -155,40 +161,50 @@ drop analysis assumes exactly that, with ideal sources at those points, and the 
 only for it. The met4 stubs were not used as sources.
 
 ======================================  ============  ============
-Figure (sign-off reports, run 013)      Rev A         Rev B
+Figure (sign-off reports, run 016)      Rev A         Rev B
 ======================================  ============  ============
-power in the workload, tt               162.9 mW      157.9 mW
-current per rail                        90.5 mA       87.7 mA
-largest current at one strap end        3.17 mA       3.14 mA
-static drop, VPWR                       1.08%         1.03%
-                                        (19.4 mV)     (18.5 mV)
-static drop, VGND                       1.03%         0.98%
-                                        (18.5 mV)     (17.7 mV)
-drop left for the SoC, worst rail       1.92%         1.97%
-                                        (34.6 mV)     (35.5 mV)
+power in the workload, tt               135.1 mW      131.1 mW
+of which the SRAMs                      59.0 mW       58.9 mW
+current per rail                        75.0 mA       72.8 mA
+of which the SRAMs                      32.8 mA       32.7 mA
+largest current at one strap end        3.03 mA       3.00 mA
+static drop, VPWR                       0.84%         0.80%
+                                        (15.2 mV)     (14.5 mV)
+static drop, VGND                       0.82%         0.78%
+                                        (14.7 mV)     (14.0 mV)
+drop left for the SoC, worst rail       2.16%         2.20%
+                                        (38.8 mV)     (39.5 mV)
 ======================================  ============  ============
 
 The current per rail is the sum over the 62 sources of sign-off's drop analysis, as
 ``make integration_report`` reads it from the reports, and equals the power over 1.8 V. The
-largest single source is a VGND strap end (2.67 mA on VPWR in Rev A). The workload is the
+largest single source is a VGND strap end (2.49 mA on VPWR in Rev A). The workload is the
 testbench's sustained run of back-to-back stacks at 75 MHz.
 The drop limit of 3% (54 mV) holds per rail from the SoC's supply to any cell, so the block's
 drop and the SoC's drop up to the strap ends add. The SoC's grid must keep its own drop at the
 block's strap ends within what is left.
 
+The SRAMs' share is an upper estimate. Sign-off counts each SRAM's power from its Liberty view on
+the workload (26.95 mW for the eight in Rev A) and then adds the 4 mW per macro that the
+specification asks us to assume (32 mW), so both are in the power, the current and the drop above.
+The SRAMs thus make up 44% of Rev A's power and current, and the added 32 mW alone 17.8 mA per
+rail. Without that addition the current per rail would be 17.8 mA lower. Release 1.0's 90.5 mA
+per rail in Rev A (run 013) held the same 32.8 mA of the SRAMs, 17.8 mA of it from the added
+4 mW per macro.
+
 Layers and keep-out
 -------------------
 
 Signals and clocks use met1 to met4, and met5 carries only the supply straps. Measured on the
-layout of run 013 (Rev A; Rev B's signal wire is up to 5% longer on each layer):
+layout of run 016 (Rev A; Rev B's signal wire is up to 5% longer on each layer):
 
 =====  ==========  ================  ==========================  =======================
 Layer  Direction   Signal wire       Supply shapes               Abstract obstruction
 =====  ==========  ================  ==========================  =======================
-met1   horizontal  0.93 m            0.48 um rails in every row  whole outline
-met2   vertical    1.23 m            via stack pads              whole outline
-met3   horizontal  0.66 m            via stack pads              whole outline
-met4   vertical    0.34 m            22 VPWR and 23 VGND straps  whole outline
+met1   horizontal  0.88 m            0.48 um rails in every row  whole outline
+met2   vertical    1.05 m            via stack pads              whole outline
+met3   horizontal  0.55 m            via stack pads              whole outline
+met4   vertical    0.39 m            22 VPWR and 23 VGND straps  whole outline
                                      of 1.6 um, 150 um apart
                                      per net, cut by the SRAMs
 met5   horizontal  none              32 VPWR and 31 VGND straps  whole outline
@@ -215,8 +231,16 @@ Scan
 ----
 
 Full scan runs on eight chains, each from ``scan_in[k]`` to ``scan_out[k]``. The chains were
-walked pin to pin in each routed layout (``make integration_report``). The last chain holds the
-ring node's registers at its end, behind a lockup latch.
+walked pin to pin in each routed layout of run 016 (``make integration_report``). The last chain
+holds the ring node's registers at its end, behind a lockup latch.
+
+In both revisions the walk reaches the gate in front of ``scan_out[3]``, ``scan_out[5]`` and
+``scan_out[6]`` but not the port, and ``make integration_report`` and
+``make integration_report_revb`` fail for it.
+The slew repair has put five or six buffers on each of these outputs, and one net of each carries
+an antenna diode or an antenna load, which the walk does not pass. We followed the three in the
+final netlists by hand, each through its buffers to its own port. The flop counts below are the
+walk's, which counts every flop up to the gate.
 
 =====  ==============  ===============  ===========  ===========  ==================  ==================
 Chain  Scan in         Scan out         Rev A flops  Rev B flops  Clock domains       Lockup latch
@@ -253,20 +277,22 @@ What the views leave out
 
 * The SRAMs have typical Liberty views only, so every SRAM path in the models and in the block's
   own timing rests on that view with a 10% derate at every corner. SRAM timing is an estimate.
-* SRAM power comes from their Liberty and the specification's 4 mW per macro, so the power,
-  rail currents and drop above are estimates.
+* SRAM power is their Liberty power with the specification's 4 mW per macro added on top, so the
+  power, rail currents and drop above are upper estimates (see Power).
 * The models carry no arc from ``rst_n`` or ``ring_rst_n`` (see Resets).
 * The models' setup and hold arcs hold the block's own 5% derates, and their clock-to-output
   arcs are nominal, so the top must put its 5% early and late cell derate on the block's
-  instance as on every cell. Read so, no port check of a model is more than 10 ps optimistic
-  against the routed block (Mitre-FFE physical design, section Hand-off views).
+  instance as on every cell. Read so, no port check of a model of release 1.0 was more than
+  10 ps optimistic against the routed block (Mitre-FFE physical design, section Hand-off views).
+  The check has not been recorded for release 1.1's models in these notes.
 * The models and the SPEF are written without a driving cell on the ports, so their clock
   insertion counts from an ideal edge at the ``clk`` pin. The tables under Clocks, like sign-off
-  and the clock report, put a ``sky130_fd_sc_hd__buf_4`` at the pin, which adds about 0.39 ns at
-  ss: with the views' SPEF and no driver, the registers see a mean ``clk`` arrival of 1.996 ns and
-  a latest one of 2.239 ns, against 2.386 and 2.627 ns. In the top, the SoC's own clock net and
-  driver take the place of that cell, so a top balanced with the models is balanced to the clock
-  that its own tree delivers.
+  and the clock report, put a ``sky130_fd_sc_hd__buf_4`` at the pin. In release 1.0 that cell
+  added about 0.39 ns at ss: with the views' SPEF and no driver, the registers saw a mean ``clk``
+  arrival of 1.996 ns and a latest one of 2.239 ns, against 2.386 and 2.627 ns (run 013). This was
+  not measured again on release 1.1. In the top, the SoC's own clock net and driver take the place
+  of that cell, so a top balanced with the models is balanced to the clock that its own tree
+  delivers.
 * No metal density fill (see Layers and keep-out).
 * The open items of the Mitre-FFE README, section Closed and open, hold for these views too.
   Those that touch integration are given above. The others concern the testbench, the number of

@@ -2,15 +2,17 @@ Mitre-FFE physical design
 =========================
 
 Mitre-FFE is laid out as one flat sky130hd block with eight kit SRAMs in two rows and the datapath
-in the band between them, running west to east with the data. This note gives the layout as built:
-outline, pins, macros and channels, power grid, clock tree and routing, with the sizes behind them.
-Each figure names the run in ``runs/`` that made it. The flow's stages are ``flow/*.tcl``, run in
-order by the Makefile (``make place``, ``make route``, ``make gds``).
+in the band between them, running west to east with the data. This note gives the layout of
+release 1.1 as built: outline, pins, macros and channels, power grid, clock tree and routing, with
+the sizes behind them, and where release 1.1 differs from release 1.0. Each figure names the run
+in ``runs/`` that made it. Run 016 is the sign-off of release 1.1's layouts in the working
+checkout. The flow's stages are ``flow/*.tcl``, run in order by the Makefile (``make place``,
+``make route``, ``make gds``).
 
 .. image:: layout.png
    :alt: Routed layout of Mitre-FFE
 
-The picture is the routed layout of run 007 without its supply wiring, drawn by ``flow/picture.tcl``
+The picture is the routed layout of run 016 without its supply wiring, drawn by ``flow/picture.tcl``
 from the final DEF (``make build/flow/final/layout.png``).
 
 Outline
@@ -26,7 +28,8 @@ area left to cells, or 62,521 um2. The core is then
 * height 2,996.9 / 1.6 = 1,873.1 um, rounded up to 689 rows of 2.72 um, or 1,874.08 um.
 
 The die adds 10.12 um on each side and four rows at the top and bottom, for 3,017.14 by
-1,895.84 um. Placement, the tree and repair bring the utilization to 50.9% (run 007).
+1,895.84 um. Placement, the tree and repair bring the utilization to 47.8% in release 1.1
+(run 016), against 50.9% in release 1.0 (run 007).
 
 Pins
 ----
@@ -87,7 +90,8 @@ SoC's connection. The SoC joins the block only at the strap ends on the west and
 feeds the analysis at those 62 points per rail. The drop is then 16.8 mV, 0.94% per rail, on the
 layout of run 005 (``signoff run --only power,ir``), and 19.4 mV, 1.08%, at 162.9 mW on the final
 layout of run 007. The hand figure above, at the measured power
-rather than the plan's, gives 17 mV and agrees.
+rather than the plan's, gives 17 mV and agrees. Release 1.1 draws 135.1 mW and drops 15.2 mV,
+0.84%, on VPWR (run 016).
 
 Clock tree
 ----------
@@ -96,19 +100,36 @@ The clk pin lies at the middle of the south edge. The north corners of the core 
 3,370 um (Manhattan) from it, beyond what the insertion limit reaches, so placement keeps every
 register within 2,600 um of the pin by soft blockages in those corners.
 
-The tree is built by hand in ``flow/cts.tcl``, in six cell levels from the pin to any register
-(runs 006 and 007):
+Enable flops are gated before placement. Synthesis keeps each register with an enable as an enable
+flop, which is clocked in every cycle and holds its value through its own multiplexer. In the
+scan-swap stage, ``flow/enable_gates.tcl`` turns each set of four or more enable flops that share
+an enable net and a clock into plain flops behind one kit clock gate (``sdlclkp_4`` with its test
+enable on ``scan_en``, as the RTL's gates have). In release 1.1 this puts 9,739 flops behind 225
+new gates. 179 of these gates serve flops that stood behind one of 7 RTL gates. Such a gate takes
+the AND of the RTL gate's enable and the flops' own enable and is clocked by clk directly, so that
+no gate stands behind another. The 7 RTL gates keep their other registers, and the 8 enable flops
+left in sets under four keep their enable.
 
-* Each clock gate is copied over groups of at most 8 registers within 60 um, split by halving
-  along the longer side, and each copy stands at its group's centroid and drives the registers
-  itself. Larger groups left the clock pins above the 150 ps that sign-off allows at tt (run 007).
-  The 47 gates of the netlist become about 2,900.
-* Registers on no gate get a ``clkbuf_16`` for each group of at most 24 within 120 um, and each of
-  the 16 macro clock pins a ``clkbuf_4`` beside it, which keeps the macros, otherwise the earliest
-  sinks, near the registers.
-* Four levels of ``clkinv_16`` with fanouts of 8, 4, 4 and 4 join those 1,721 drivers, and a
-  ``clkbuf_16`` at the clk pin drives each of the four top inverters. Every path passes four
-  inverters, so every register sees the rising edge.
+The tree is built by hand in ``flow/cts.tcl``, in seven cell levels from the pin to any register
+(runs 006, 007 and 016):
+
+* Each clock gate on clk, the 46 of the RTL and the 225 enable gates, is copied over groups of at
+  most 10 registers within 60 um, split by halving along the longer side. Each copy stands at its
+  group's centroid and drives the registers itself. A copy's clock input switches in every cycle,
+  so the groups are as large as sign-off's 150 ps of clock pin slew at tt allows. Copies of 12 to
+  16 registers reached 203 ps (run 015), and in a first layout of run 016 a copy of 8 spread over
+  80 um reached 152.6 ps. The 271 gates become 2,863 (release 1.0 had copies of at most 8).
+* Registers on no gate get a ``clkbuf_8`` for each group of at most 24 within 120 um, 174 in all,
+  and each of the 16 macro clock pins a ``clkbuf_4`` beside it, which keeps the macros, otherwise
+  the earliest sinks, near the registers. Release 1.0 had ``clkbuf_16`` leaves. Behind the enable
+  gates few registers are left free, and the smaller buffer keeps their clock pins within the
+  slew limit.
+* Four levels of ``clkinv_16`` with fanouts of 8, 4, 4 and 4 (512, 128, 32 and 8 inverters) join
+  those 3,053 drivers. Every path passes four inverters, so every register sees the rising edge.
+* Each of the eight top inverters is driven by a ``clkbuf_16`` at the clk pin and a second
+  ``clkbuf_16`` halfway along the wire between them. With the buffer at the pin alone, the far end
+  of the longest of these wires reached 0.5026 ns of slew at ss in a first layout of run 016, over
+  the 0.5 ns limit.
 * Inverters whose branch arrives more than 50 ps ahead of the latest register are made smaller
   (``clkinv_8`` at the top two inverter levels, down to ``clkinv_4`` at the third), which brings
   the early branches toward the late.
@@ -120,22 +141,29 @@ The tree builder, which this replaced, joins nodes in pairs and needed 8 to 11 l
 keeps the builder's tree, with ``clkbuf_8`` and ``clkbuf_16`` only.
 
 After the tree, the constraints are read again so that the port budgets count from the mean clock
-arrival, and setup and hold are repaired at ss_100C_1v60 and ff_n40C_1v95 together, with 0.15 ns of
-hold margin. ``flow/clock_report.tcl`` measures every corner and mode on the extracted layout (the
-kit's maximum RC at ss, minimum at ff), macro pins included:
+arrival, and setup and hold are repaired at ss_100C_1v60 and ff_n40C_1v95 together. Setup repair
+here and on the global routes changes only the cells of failing paths, since sizing the whole
+netlist for one endpoint 23 ps short had resized 14,217 cells (run 014). Hold is repaired with
+0.1 ns of margin before routing and 0.05 ns on extracted wires (0.15 and 0.1 ns in release 1.0).
+The margin on extracted wires only has to cover the spread between our extraction and sign-off's,
+which read the hold slack at ff within 1 to 6 ps of each other in runs 015 and 016.
+``flow/clock_report.tcl`` measures every corner and mode on the extracted layout (the kit's maximum
+RC at ss, minimum at ff), macro pins included:
 
 =============  ============  =========  ==================
 Corner         Insertion     Skew       Tree slew (worst)
 =============  ============  =========  ==================
-ss_100C_1v60   2.627 ns      0.603 ns   0.449 ns
-tt_025C_1v80   1.475 ns      0.333 ns   0.281 ns
-ff_n40C_1v95   1.016 ns      0.234 ns   0.207 ns
+ss_100C_1v60   2.949 ns      0.613 ns   0.423 ns
+tt_025C_1v80   1.646 ns      0.343 ns   0.257 ns
+ff_n40C_1v95   1.104 ns      0.225 ns   0.189 ns
 =============  ============  =========  ==================
 
-Both modes read the same (run 007). The ring clock has 1.293 ns of insertion and 0.639 ns of skew at
-ss, between the registers behind its gate and the free ones; its ports count from the ring_clk pin
-with 18 ns on each side. The constraints set no clock-path slew limit, so the clock report only prints the tree slew;
-sign-off's clock pin slew at the typical corner is in the results table.
+Both modes read the same (``make clock_report``, run 016). Release 1.0 had 2.627 ns of insertion
+and 0.603 ns of skew at ss (run 007). The ring clock has 1.255 ns of insertion and 0.653 ns of skew
+at ss, between the registers behind its gate and the free ones. Its ports count from the ring_clk
+pin with 18 ns on each side. The constraints set no clock-path slew limit, so the clock report
+only prints the tree slew. Sign-off's clock pin slew at the typical corner is in the results
+table.
 
 Routing
 -------
@@ -148,86 +176,166 @@ After detailed routing, a repair on extracted wires routes again and keeps only 
 since the fast corner's port hold paths lost their margin between estimate and extraction
 (run 004).
 
-======================================  ==============================================
-Figure (run 007)                        Value
-======================================  ==============================================
-global routing overflow                 none (15 gcell edges over the held-back
-                                        capacity, each with free tracks)
-antenna diodes                          75 after global routing
-router markers, wiring faults           0, 0
-wire length                             3.17 m
-cells (without taps and fillers)        66,128
-======================================  ==============================================
+Two margins keep the routed layout inside sign-off's 0.5 ns slew limit, which it reads on its own
+extraction:
+
+* The repairs on extracted wires hold every slew to 0.47 ns, since our extraction reads slews up
+  to 1% under sign-off's.
+* The flow's copies of the SRAM Liberty views hold every SRAM input to 0.4 ns (the kit's 0.04 ns
+  on address and mask pins is met by no cell). In trial F of run 015, sign-off read a routed chip
+  select at 0.5056 ns where our extraction had it under 0.5 ns.
+
+======================================  ==========================  ==========================
+Figure                                  Release 1.0, run 007        Release 1.1, run 016
+======================================  ==========================  ==========================
+global routing overflow                 none (15 tracks over the    none (9 tracks over the
+                                        held-back capacity)         held-back capacity)
+antenna diodes in the final layout      80                          116
+router markers, wiring faults           0, 0                        0, 0
+wire length                             3.17 m                      2.87 m
+cells (without taps and fillers)        66,128                      57,352
+======================================  ==========================  ==========================
 
 Results
 -------
 
-===================================  =========  ==========================
-Target                               Limit      Run 007
-===================================  =========  ==========================
-setup slack, every mode and corner   met        +0.475 ns (func, ss)
-hold slack, every mode and corner    met        +0.139 ns (ff)
-clock insertion at ss                3.2 ns     2.627 ns
-clock skew                           0.7 ns     0.603 ns (ss)
-static drop per rail                 3%         1.08% (19.4 mV)
-signals above met4                   none       none
-DRC and LVS                          clean      clean
-===================================  =========  ==========================
+==================================  ==============  ==================  ==================
+Target                              Limit or goal   Release 1.0,        Release 1.1,
+                                                    run 013             run 016
+==================================  ==============  ==================  ==================
+setup slack, every mode and corner  met             +0.475 ns           +0.239 ns
+                                                    (func, ss)          (func, ss)
+hold slack, every mode and corner   met             +0.139 ns (ff)      +0.099 ns (ff)
+clock insertion at ss               3.2 ns          2.627 ns            2.949 ns
+clock skew                          0.7 ns          0.603 ns (ss)       0.613 ns (ss)
+clock pin slew at tt                150 ps          123.7 ps            131.4 ps
+static drop per rail                3%              1.08% (19.4 mV)     0.84% (15.2 mV)
+power on the workload               140 mW (goal)   162.9 mW            135.1 mW
+cell area                           880,000 um2     990,807 um2         814,359 um2
+                                    (goal)
+signals above met4                  none            none                none
+DRC and LVS                         clean           clean               clean
+==================================  ==============  ==================  ==================
 
-The whole sign-off run on this layout gave SIGNOFF PASS, and the clock report,
-the placement check and the scan, reset and equivalence checks passed on it. Run 013, release
-1.0, rebuilt the same layout byte for byte from a fresh clone and gave the same figures under the
-sign-off command's release bars.
+Insertion and skew are the clock report's, the other figures sign-off's. The goals on power and
+cell area are release 1.1's, in both revisions' sign-off configurations. Release 1.0 did not meet
+them. Run 016 gave SIGNOFF PASS on Rev A's layout of release 1.1 with 29 checks passed, goals
+included (``signoff run signoff/mitre_ffe.toml --record``, without the release bars), and on Rev
+B's with 30. Rev B reads +0.239 ns of setup, +0.098 ns of hold, 131.1 mW and 818,360 um2. The
+clock report and the check of the CO-1 stage (``make clock_report``, ``make co1_stage``) passed
+on Rev A's layout. The placement check and the scan, reset and equivalence checks of
+``make signoff`` were not run for this note.
+
+Power and area
+--------------
+
+Release 1.1 recovers power and cell area on release 1.0's outline and floorplan. Power is
+sign-off's at the typical corner on the testbench's sustained workload, with the 4 mW per SRAM that
+the limits add. Cell area counts standard cells without taps and fill, and without the SRAMs, as
+sign-off does. We class each instance by its master and name, from sign-off's
+``power/instances.tsv`` and from the cells of the final database as ``flow/breakdown.tcl`` writes
+them. In both releases the classes add up to sign-off's totals. Areas are in um2.
+
+==============================  ========  =========  ========  ========  =========  ========
+Class                           cells     area       power mW  cells     area       power mW
+                                1.0       1.0        1.0       1.1       1.1        1.1
+==============================  ========  =========  ========  ========  =========  ========
+enable flops (``sedfxtp``)         9,752    355,122     33.43        13        472      0.02
+other registers                    7,578    205,102     16.23    17,317    459,615     32.43
+RTL clock gates and copies         2,885     64,975     19.10     1,277     28,760      7.47
+enable gates and copies                                           1,587     35,742      8.48
+enable gates' AND cells                                             179      1,189      0.01
+clock tree buffers, inverters        939     17,730     19.35       891     14,155     14.81
+data buffers and inverters        22,297    141,068     10.72    13,420     82,752      7.81
+other logic                       22,477    206,160      5.09    22,428    190,919      5.06
+diodes and ties                      200        651      0.00       240        756      0.00
+SRAMs, Liberty (8)                                      26.97                           26.95
+SRAMs, 4 mW each                                        32.00                           32.00
+total                             66,128    990,807    162.89    57,352    814,359    135.05
+==============================  ========  =========  ========  ========  =========  ========
+
+The clock network (gates, copies and both trees) fell from 38.45 to 30.77 mW and the registers from
+49.67 to 32.45 mW. The SRAMs draw the same 59 mW in both releases, 44% of release 1.1's power.
+``flow/breakdown.py``, which gave run 014's tables, stops on release 1.1's build, since it expects
+the placement repair's message in the global placement log. The classes above were therefore
+counted from the same two files without it.
+
+Run 015 tried each lever from release 1.0's floorplan, one group at a time, and judged it with
+sign-off's slack, electrical, clocks, power and ir checks. What each gave on those trial layouts:
+
+* The enable gates are the main lever. They clock 9,739 flops only in the cycles where their
+  enable is high, and a plain flop is 10 um2 smaller than an enable flop. With the smaller leaf
+  buffers they took 22.7 mW and 103,900 um2 (runs B and E), and the registers' own power fell from
+  49.9 to 32.4 mW (runs A and E).
+* Leaving out the placement repair took 53,000 um2 and 2.1 mW (run A). Only the buffers that a
+  limit needs come back in the later repairs.
+* Setup repair on failing paths on the global routes too, with gate copies of up to 16, saved
+  11.3 mW and 47,500 um2 over run A (run B), but broke the clock pin slew.
+* Copies of up to 10 and the smaller hold margins together cost 7.3 mW and 22,500 um2 (runs E
+  and F). The margins took the hold buffers from 1,321 to 995.
+* ``clkbuf_8`` leaves saved 2.3 mW and 12,900 um2 over run A (run C).
+* The slew margins mended the slew misses of runs E and F and cost nothing that the figures
+  show.
+
+Release 1.1 adds three changes to the last trial (run G, 134.05 mW and 809,514 um2): free sites
+around the CO-1 stage, the repeaters on the root wires, and gate copies within 60 um in place of
+80 um. Together they give 135.05 mW and 814,359 um2 (run 016).
 
 Worst paths
 -----------
 
-The five worst setup paths at ss in func, from the sign-off timing report of run 013 (release
-1.0, the same layout and paths as run 011), all lie in the datapath band and span at most 231 um:
+The five worst setup paths at ss in func, from the sign-off timing report of run 016, all lie in
+the middle of the datapath band:
 
-========  ==========================================  ==========================================
-Slack     Start                                       End
-========  ==========================================  ==========================================
-+0.475    ``u_select_l0`` lane 2 ``vertical[1][3]``   lane 2 ``expand[11]``
-+0.694    ``u_pyramid/u_g2`` ``row_odd[0]``           ``u_pyramid/u_g2`` ``edge_value[11]``
-+0.708    ``u_select_l0`` lane 2 ``vertical[1][3]``   lane 2 ``expand[10]``
-+0.736    ``u_select_l0/u_gauss`` ``tap[0][1][2]``    lane 1 ``vertical[1][13]``
-+0.744    ``u_select_l0`` lane 0 ``vertical[0][4]``   lane 0 ``expand[11]``
-========  ==========================================  ==========================================
+========  ================================================  ==========================================
+Slack     Start                                             End
+========  ================================================  ==========================================
++0.239    ``u_select_l12/u_expand`` ``add_index_q[1]``      ``u_select_l12/u_expand`` ``v_next_q[0][12]``
++0.288    ``u_select_l0`` lane 1 ``coef[10]``               lane 1 ``part_high[0][14]``
++0.299    ``u_residual`` ``state[2]``                       ``u_residual`` ``sum[11][13]``
++0.311    ``u_select_l0`` lane 1 ``part_sign[0][0]``        lane 1 ``square_q[0][22]``
++0.324    ``u_select_l12/u_expand`` ``add_index_q[1]``      ``u_select_l12/u_expand`` ``v_next_q[0][14]``
+========  ================================================  ==========================================
 
-``make worst_paths`` times the same layout in the way sign-off does, but without its credit for
-clock reconvergence, so it reads each path about 0.08 ns worse. It finds the same worst path and
-breaks the five down as follows (the first, second, third and fifth of the table above, and
-``u_pyramid/u_g1`` ``row_bottom[2]`` to ``edge_value[11]`` at +0.636 ns in its reading):
+In release 1.0 the worst path was the L0 expand in ``u_select_l0`` at +0.475 ns (run 013).
+``make worst_paths`` times the layout with its own extraction and the same derates and finds the
+same worst path. It reads each of these paths 0.17 to 0.23 ns worse than sign-off, all of it in
+the data path, where our extraction puts more capacitance on the nets. The cause of the difference
+was not examined further. Its five are the first, third, fourth and fifth of the table above, and
+``add_index_q[1]`` to ``v_next_q[0][13]`` at +0.134 ns in its reading. They break down as follows
+(run 016):
 
-* 14 to 27 logic levels, 11.5 to 11.7 ns of cell delay, and at most 3 ps of wire delay. The
-  levels are mostly full adders in ripple (0.75 to 0.95 ns a carry at ss): the L0 expand's
-  vertical-to-horizontal sums in ``u_select_l0`` and the edge arithmetic of the pyramid's G1 and
-  G2 rows.
-* The launching clock arrives 0.22 to 0.36 ns after the capturing one, of which the 5% derate on
-  the two clock paths gives about 0.23 ns.
-* The rest of the period goes to the 0.4 ns setup uncertainty and 0.45 ns of setup time of the
-  scan flops.
+* 21 to 29 logic levels, 12.2 to 12.5 ns of cell delay, at most 23 ps of wire delay, and 45 to
+  103 um from start to end. The levels are mostly full adders in ripple (0.8 to 1.0 ns a carry at
+  ss): the L1 and L2 expand in ``u_select_l12``, the squares of an L0 lane, and the residual's
+  sums.
+* On the worst path, ``add_index_q[1]`` selects the adder's operands through four buffers that the
+  slew repair inserted, which take 1.5 ns before the first of seven carries. Without the
+  timing-driven placement's repair, such nets are buffered for their slew alone.
+* The launching clock arrives 0.09 to 0.29 ns after the capturing one, less 0.13 to 0.16 ns of
+  credit for the clock paths they share.
+* The rest of the period goes to the 0.4 ns setup uncertainty and 0.41 to 0.46 ns of setup time of
+  the scan flops.
 
-Logic depth therefore limits this layout's clock period, not wire or placement: the paths are
-short, and placement or a better clock tree could win back at most the skew, about 0.35 ns. A
-shorter period would need the expand adders split over two stages in the RTL.
+Logic depth therefore still limits the clock period, not wire or placement. A shorter period would
+need these adders split over two stages in the RTL.
 
-The five worst hold paths at ff in func (sign-off, run 013) are back-to-back registers with no
-logic between them, 6 to 43 um apart, where hold repair left the margin it was asked for:
+The five worst hold paths at ff in func (sign-off, run 016) are back-to-back registers with no
+logic between them, where hold repair left about the 0.1 ns it keeps before routing:
 
-========  ==========================================================================
+========  ==============================================================================
 Slack     Start and end
-========  ==========================================================================
-+0.139    ``u_select_l0`` lane 1 ``write_code[0]`` to ``write_data[14]``
-+0.139    ``u_select_l0`` lane 3 ``read_hold[22]`` to ``read_data[22]``
-+0.139    ``u_select_l0`` lane 3 ``read_hold[24]`` to ``read_data[24]``
-+0.140    ``u_select_l0`` lane 3 ``stored_delay[8][2]`` to ``read_data[13]``
-+0.141    ``u_pyramid/u_g1`` ``column_pending[3][1]`` to ``column_pending[10][0]``
-========  ==========================================================================
+========  ==============================================================================
++0.099    ``u_select_l0`` lane 3 ``stored_coef[2][11]`` to ``stored_coef[3][11]``
++0.099    ``u_pyramid/u_g1`` ``column_early[11][3]`` to ``column_early[10][3]``
++0.100    ``u_select_l0`` lane 2 ``stored_delay[10][9]`` to ``stored_delay[11][9]``
++0.102    ``u_select_l0`` lane 0 ``stored_coef[14][11]`` to ``stored_coef[15][11]``
++0.103    ``u_select_l12/u_energy`` ``coef_q[7][12]`` to ``coef_q[8][12]``
+========  ==============================================================================
 
-In each pair the two registers hang on different copies of one clock gate, and the capturing
-register's clock arrives 0.14 to 0.16 ns after the launching one's at ff.
+In each pair the two registers hang on different copies of one clock gate, an enable gate in four
+of the pairs and an RTL gate in ``u_pyramid/u_g1``. In the reading of ``make worst_paths`` the
+capturing register's clock arrives 0.15 to 0.16 ns after the launching one's at ff.
 
 Rev B
 -----
@@ -237,8 +345,17 @@ and then ``flow/eco_co2.tcl`` (``make revb``). Each script copies the cells of a
 synthesis builds alone (``eco/co2/`` holds the blocks of CO-2; the margin block of CO-1 is the
 patched RTL's ``ffe_stored_margin``), connects its ports to the nets of existing registers, and
 places each new cell at the centre of the cells it connects to. The start's cells are locked and
-held from repair, so only new cells are legalized, sized and buffered. The changes are placed and
-routed incrementally, fillers are put back, and the router, wiring and legality checks run again.
+held from repair, so only new cells are legalized, sized and buffered. The start's nets are held
+too, except those that a change rewired (scan chain splices included), since they met every limit
+in Rev A and a repair over the whole design had buffered Rev A's nets between 80% and 100% of the
+slew limit (run 015). The changes are placed and routed incrementally, fillers are put back, and
+the router, wiring and legality checks run again.
+
+Rev A keeps room for CO-1. The capturing registers of the stage that CO-1 fills keep three free
+sites on each side (``set_padding`` in ``flow/settings.tcl``), which keeps the cells around them
+under the 60% that the stage needs. Without the padding, lane 0's registers were packed to 62.1%
+in a first layout of run 016. With it, ``make co1_stage`` reads 43.8% to 57.7% in the five lanes
+and at least 11.48 ns of setup slack at ss in that stage (run 016).
 
 * CO-1 puts one copy of the margin block (35 cells) between each stored-energy register and its
   second register, in the four L0 lanes and in select_l12.
@@ -251,14 +368,20 @@ routed incrementally, fillers are put back, and the router, wiring and legality 
   the carries that the RTL's sums give. The carries settle near 11.8 ns at ss, so the core block
   is synthesized against that arrival (``constraints/eco_co2_core.sdc``). The request and its
   synchronizers sit in the core and the flag with its synchronizer in the ring node. The flag's
-  read goes into bit 0 of the forwarded data ahead of its register.
+  read goes into bit 0 of the forwarded data ahead of its register. The script finds the net of
+  ``ring_in_data[0]`` behind its port buffer, and takes a ``clkdlybuf`` delay buffer there as
+  well, which the last trial layout of run 015 had in that place.
 * Each new register, or synchronizer pair, takes an ungated leaf of its clock near it, the one
   whose clock pins see the least slew, one unit a leaf. A leaf counts as ungated only when buffers
   and inverters alone lead from it to the clock port; a leaf below the ring node's register gate
   once passed for ungated and clocked the acknowledge with the gate, which sign-off's equivalence
-  check caught. The ring registers are legalized beside their leaf's buffer and held there: drawn
-  toward the core, the synchronizer had lengthened its leaf to 160.55 ps of clock-pin slew at tt,
-  against 150. A delay cell would go in front of any new register pin under 0.15 ns of hold at ff;
+  check caught. The ring registers, the first stages of the synchronizers of clk, and every
+  register whose wire would take its leaf to 0.2 ns of slew at ss are legalized beside their
+  leaf's buffer and held there. Drawn toward the core, a ring synchronizer had lengthened its leaf
+  to 160.55 ps of clock-pin slew at tt. In first layouts of run 016 the clamp request's
+  synchronizer took a ``clkbuf_8`` leaf to 182 ps, and a register of the clamp queue took its leaf
+  to 170 ps, against 150. Behind the enable gates the free leaves stand further apart than in
+  release 1.0. A delay cell would go in front of any new register pin under 0.15 ns of hold at ff;
   with these leaves none is needed.
 * The 24 new registers join the scan chains: the ring node's four the last chain's ring piece,
   which gives three registers of ``clk`` to other chains, and the core's twenty the shortest
@@ -267,17 +390,17 @@ routed incrementally, fillers are put back, and the router, wiring and legality 
 ================================  ============  ============
 Figure (flow's own timing)        CO-1          CO-2
 ================================  ============  ============
-cells added, of which repair      203, 28       212, 146
+cells added, of which repair      186, 11       228, 162
 start cells moved                 0             0
-setup WNS at ss after the change  +0.440 ns     +0.442 ns
-hold WNS at ff after the change   +0.151 ns     +0.151 ns
-margin stage slack at ss          +1.930 ns
+setup WNS at ss after the change  +0.151 ns     +0.151 ns
+hold WNS at ff after the change   +0.103 ns     +0.103 ns
+margin stage slack at ss          +2.626 ns
 router violations, wiring faults  0, 0          0, 0
 ================================  ============  ============
 
-Most of CO-2's repair buffers drive the scan connections of the core's registers to chains in
-other strips, and the marks block's inputs from the queue's registers. These figures are the
-layout script's own, in run 013; the sign-off figures of Rev B are in ``runs/``.
+CO-2's repair buffers mostly drive the scan enable and scan data pins of the new registers and of
+the spliced chains, and the inputs of the new blocks. These figures are the layout script's own,
+in run 016 (release 1.0: 203 and 212 cells). The sign-off figures of Rev B are in ``runs/``.
 
 Hand-off views
 --------------
@@ -287,7 +410,8 @@ those of Rev B from the last change's: the GDS, an abstract LEF, the netlist, th
 and for each corner a SPEF and a Liberty timing model. Each corner is written in a session of its
 own, since with several corners loaded the fast model would take slow clock-to-output delays, and
 the models are written from the SDC without its driving cells, which the model would otherwise
-count into every arc.
+count into every arc. The figures of this section were measured on release 1.0's layouts (runs 011
+and 012) and have not been measured again on release 1.1's for this note.
 
 The writing session holds the block's 5% early and late derates, and the model writer folds them
 into some arcs only. We checked each arc type by writing the ss and ff models once more without
