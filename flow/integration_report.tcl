@@ -350,8 +350,17 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         set inst [[lindex $found 0] getInst]
         if {[string match scan_out_gate_* [$inst getName]]} {
             set net [[$inst findITerm X] getNet]
+            # Antenna diodes, and antenna loads whose output drives nothing, hang on the path to the port.
             for {set depth 0} {$depth < 8 && ![llength [$net getBTerms]]} {incr depth} {
-                set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [$iterm getInst]}}]
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[string match *diode* [[$load getMaster] getName]]} continue
+                    set load_output [output_of $load]
+                    if {$load_output eq "NULL" || [$load_output getNet] eq "NULL"} continue
+                    lappend loads $load
+                }
                 if {[llength $loads] != 1 || ![passes_through [lindex $loads 0]]} break
                 set net [[output_of [lindex $loads 0]] getNet]
             }
