@@ -107,12 +107,33 @@ def messages(log, code, pattern, required=True):
     return found
 
 
+def placement_without_repair(place):
+    """What the log says of a timing-driven placement that kept no repair, or None where it says nothing."""
+    text = place.read_text()
+    iterations = re.findall(r"\[INFO GPL-0100\] Timing-driven iteration at \d+, virtual: (\w+)\.", text)
+    if len(iterations) != text.count("[INFO GPL-0100]"):
+        raise Failure(f"{place.name}: unparsed GPL-0100 line")
+    if not iterations or set(iterations) != {"true"}:
+        return None
+    # The delta area of the pass that ran the timing-driven iterations, not of the first placement.
+    delta = re.search(r"\[INFO GPL-1013\] Total timing-driven delta area: ([\d.]+)", text[text.index("[INFO GPL-0100]"):])
+    if not delta or float(delta.group(1)) != 0.0:
+        return None
+    return f"{len(iterations)} timing-driven iterations, all virtual, with a timing-driven delta area of {delta.group(1)}"
+
+
 def log_figures(logs):
     figures = {}
     place = logs / "global_place.log"
     figures["td_area"] = [float(value) for value in re.findall(r"GPL-0107\] Timing-driven: repair_design delta area: ([\d.]+)", place.read_text())]
+    figures["td_absent"] = None
     if not figures["td_area"]:
-        raise Failure("global_place.log: no GPL-0107 message")
+        figures["td_absent"] = placement_without_repair(place)
+        if figures["td_absent"] is None:
+            raise Failure("global_place.log: no GPL-0107 message, and no timing-driven pass that kept the netlist")
+    swap = logs / "scan_swap.log"
+    figures["enable_gates"] = messages(swap, "@ENABLE GATES", r"ENABLE GATES (\d+) gates over (\d+) flops, (\d+) of them on the enables "
+                                       r"of (\d+) gates of the RTL, (\d+) of which went; (\d+) enable flops kept", required=False)
     figures["lockups"] = messages(place, "@SCAN", r"with (\d+) lockup latches")[0][0]
     detail = logs / "detail_place.log"
     figures["inputs"] = messages(detail, "RSZ-0027", r"Inserted (\d+) ")[0][0]
@@ -125,14 +146,16 @@ def log_figures(logs):
     figures["ring_buffers"] = sum(value for value, in messages(cts, "CTS-0018", r"Created (\d+) clock buffers"))
     figures["cts_design"] = messages(cts, "RSZ-0038", r"Inserted (\d+) buffers in (\d+) nets")[0][0]
     figures["cts_design_resized"] = messages(cts, "RSZ-0039", r"Resized (\d+) instances")[0][0]
-    figures["cts_setup_buffers"] = messages(cts, "RSZ-0040", r"Inserted (\d+) buffers")[0][0]
+    # The setup repair reports no insertion where it only resized.
+    figures["cts_setup_buffers"] = sum(value for value, in messages(cts, "RSZ-0040", r"Inserted (\d+) buffers", required=False))
     figures["cts_setup_resized"] = messages(cts, "RSZ-0051", r"Resized (\d+) instances: (\d+) up, (\d+) up match, (\d+) down")[0]
     figures["cts_hold"] = [value for value, in messages(cts, "RSZ-0032", r"Inserted (\d+) hold buffers")]
     figures["cts_hold_resized"] = [value for value, in messages(cts, "RSZ-0132", r"Resized (\d+) instances")]
     route = logs / "global_route.log"
     figures["gr_design"] = messages(route, "RSZ-0038", r"Inserted (\d+) buffers in (\d+) nets")[0][0]
     figures["gr_design_resized"] = messages(route, "RSZ-0039", r"Resized (\d+) instances")[0][0]
-    figures["gr_setup_resized"] = messages(route, "RSZ-0051", r"Resized (\d+) instances: (\d+) up, (\d+) up match, (\d+) down")[0]
+    setup = messages(route, "RSZ-0051", r"Resized (\d+) instances: (\d+) up, (\d+) up match, (\d+) down", required=False)
+    figures["gr_setup_resized"] = setup[0] if setup else None
     figures["gr_hold"] = [value for value, in messages(route, "RSZ-0032", r"Inserted (\d+) hold buffers")]
     figures["gr_hold_resized"] = [value for value, in messages(route, "RSZ-0132", r"Resized (\d+) instances")]
     figures["gr_diodes"] = messages(route, "GRT-0015", r"Inserted (\d+) diodes")[0][0]
@@ -149,6 +172,21 @@ def log_figures(logs):
 def numbered(name):
     found = re.fullmatch(r"([a-z_]+?)(\d+)", name)
     return (found.group(1), int(found.group(2))) if found else (None, None)
+
+
+ENABLE_GATE = r"(.*/)?enable_gate_(\d+)"
+ENABLE_AND = r"(.*/)?enable_and_(\d+)"
+
+
+def outputs(cell):
+    return dict(plain(pair).split("=", 1) for pair in cell["outputs"].split())
+
+
+def check_output(name, cell, pin, net):
+    """Stops where a new cell of a step does not drive the net that the step names after it."""
+    found = outputs(cell).get(pin)
+    if found != net:
+        raise Failure(f"{plain(name)} ({cell['master']}) drives {found} on {pin}, not {net}")
 
 
 def steps_of_stage(stage, new, cells, figures):
@@ -172,6 +210,15 @@ def steps_of_stage(stage, new, cells, figures):
         step = None
         if stage == "pdn" and cell["type"] == "CORE_WELLTAP":
             step = "taps"
+        elif stage == "scan_swap":
+            gate = re.fullmatch(ENABLE_GATE, plain(name))
+            both = re.fullmatch(ENABLE_AND, plain(name))
+            if gate and kind == "sdlclkp":
+                check_output(name, cell, "GCLK", f"{gate.group(1) or ''}enable_gclk_{gate.group(2)}")
+                step = "scan swap, enable gates"
+            elif both and kind == "and2":
+                check_output(name, cell, "X", f"{both.group(1) or ''}enable_both_{both.group(2)}")
+                step = "scan swap, AND cells of enable gates"
         elif stage == "global_place":
             if name.startswith("scan_lockup_") or name.startswith("scan_out_gate_"):
                 step = "scan stitching"
@@ -186,7 +233,12 @@ def steps_of_stage(stage, new, cells, figures):
                 rank = [entry[1] for entry in repairs].index(name)
                 step = "repair_design, first round" if rank < first_round else "repair_design, second round"
         elif stage == "cts_tree":
-            if kind == "sdlclkp" and re.search(r"_copy\d+$", name):
+            copy = re.fullmatch(r"(.+)_copy(\d+)", plain(name))
+            gate = re.fullmatch(ENABLE_GATE, copy.group(1)) if copy else None
+            if kind == "sdlclkp" and gate:
+                check_output(name, cell, "GCLK", f"{gate.group(1) or ''}enable_gclk_{gate.group(2)}_copy{copy.group(2)}")
+                step = "clock tree, enable gate copies"
+            elif kind == "sdlclkp" and copy:
                 step = "clock tree, gate copies"
             elif name.startswith("cts_leaf_"):
                 step = "clock tree, leaf buffers"
@@ -194,12 +246,17 @@ def steps_of_stage(stage, new, cells, figures):
                 step = "clock tree, macro leaf buffers"
             elif re.match(r"cts_l\d+_", name):
                 step = "clock tree, inverter levels"
+            elif prefix == "cts_root_repeater_":
+                check_output(name, cell, "X", f"cts_root_far_net_{number}")
+                if f"cts_root_{number}" not in cells:
+                    raise Failure(f"{name} repeats no root cts_root_{number}")
+                step = "clock tree, root repeaters"
             elif name.startswith("cts_root_"):
                 step = "clock tree, roots"
-            elif kind in {"clkbuf", "clkinv"}:
+            elif kind in {"clkbuf", "clkinv"} and re.match(r"clkbuf_(leaf_)?\d+_", name):
                 step = "ring clock tree"
         elif stage == "cts":
-            if prefix == "load_slew" and (first_remap is None or number < first_remap):
+            if prefix in {"load_slew", "max_cap"} and (first_remap is None or number < first_remap):
                 step = "clock tree stage, repair_design"
             elif prefix in {"remap", "load_slew", "rebuffer", "split"}:
                 step = "clock tree stage, setup repair"
@@ -223,6 +280,8 @@ def steps_of_stage(stage, new, cells, figures):
                 step = "route, antenna diodes"
             elif prefix == "antload":
                 step = "route, antenna loads"
+            elif prefix == "antbuf":
+                step = "route, antenna repeaters"
             elif prefix == "hold":
                 step = "route, hold repair"
             elif prefix == "load_slew":
@@ -318,6 +377,15 @@ def cells_by_origin(folder, figures, report):
             "area": sum(cell["area"] for cell in after.values() if counted(cell)),
         })
 
+    # A placement that kept no repair has a zero row, and only scan stitching's cells are new there.
+    if figures["td_absent"]:
+        place = next(entry for entry in flow if entry["stage"] == "global_place")
+        others = [name for name in stages["global_place"] if name not in stages["pdn"] and origin[name][1] != "scan stitching"]
+        if others or place["removed"] or place["up"] + place["down"] + place["level"]:
+            raise Failure(f"global_place.log shows no placement repair, but global_place added {len(others)} cells besides "
+                          f"scan stitching, removed {place['removed']} and resized {place['up'] + place['down'] + place['level']}")
+        added["timing-driven placement, repair"] += 0
+
     # Final cells by the step that made them.
     survivors = Counter()
     survivor_area = Counter()
@@ -359,12 +427,13 @@ def cells_by_origin(folder, figures, report):
 
 
 STEP_ORDER = [
-    "synthesis", "scan stitching", "timing-driven placement", "port buffers", "tie cells", "repair_design, first",
-    "repair_design, second", "clock tree, gate", "clock tree, leaf", "clock tree, macro", "clock tree, inverter",
-    "clock tree, roots", "ring clock", "clock tree stage, repair_design", "clock tree stage, setup",
-    "clock tree stage, hold", "global route, repair_design", "global route, setup", "global route, hold",
-    "global route, antenna diodes", "global route, antenna repeaters", "route, repair_design", "route, hold",
-    "route, tie", "route, buffers", "route, antenna diodes", "route, antenna loads", "taps", "fill",
+    "synthesis", "scan swap, enable gates", "scan swap, AND", "scan stitching", "timing-driven placement", "port buffers",
+    "tie cells", "repair_design, first", "repair_design, second", "clock tree, gate", "clock tree, enable gate",
+    "clock tree, leaf", "clock tree, macro", "clock tree, inverter", "clock tree, roots", "clock tree, root repeaters",
+    "ring clock", "clock tree stage, repair_design", "clock tree stage, setup", "clock tree stage, hold",
+    "global route, repair_design", "global route, setup", "global route, hold", "global route, antenna diodes",
+    "global route, antenna repeaters", "route, repair_design", "route, hold", "route, tie", "route, buffers",
+    "route, antenna diodes", "route, antenna repeaters", "route, antenna loads", "taps", "fill",
 ]
 
 
@@ -375,10 +444,34 @@ def step_rank(step):
     return len(STEP_ORDER)
 
 
+def gated_flops(stages):
+    """Enable flops of synthesis that the scan swap put behind an enable gate, as plain flops."""
+    swapped = stages["scan_swap"]
+    return [name for name, cell in stages["floorplan"].items() if family(cell["master"]) == "edfxtp"
+            and name in swapped and family(swapped[name]["master"]) not in {"edfxtp", "sedfxtp"}]
+
+
 def cross_check(stages, origin, flow, added, figures):
     by_stage = {entry["stage"]: entry for entry in flow}
     resized = {entry["stage"]: entry["up"] + entry["down"] + entry["level"] for entry in flow}
-    rows = [
+    rows = []
+    if figures["enable_gates"] or added["scan swap, enable gates"]:
+        if not figures["enable_gates"]:
+            raise Failure("scan_swap.log: no ENABLE GATES line, but the scan swap added enable gates")
+        gates, flops, behind, outer, went, _ = figures["enable_gates"][0]
+        rows += [
+            ["enable gates (scan swap)", gates, added["scan swap, enable gates"]],
+            ["AND cells of enable gates", behind, added["scan swap, AND cells of enable gates"]],
+            ["flops behind enable gates", flops, len(gated_flops(stages))],
+            ["RTL clock gates removed (scan swap)", went, by_stage["scan_swap"]["removed_by"]["synthesis, clock gates"]],
+        ]
+    copies = added["clock tree, gate copies"]
+    if added["clock tree, enable gate copies"]:
+        enable_copies = added["clock tree, enable gate copies"]
+        copies = f"{copies + enable_copies} ({copies} of RTL gates, {enable_copies} of enable gates)"
+    setup = figures["gr_setup_resized"]
+    gr_setup = f"{setup[0]} ({setup[1]} up, {setup[3]} down)" if setup else "none"
+    rows += [
         ["lockup latches (scan stitching)", figures["lockups"], count_prefix(stages, "global_place", "scan_lockup_")],
         ["placement repair, area um2", f"{sum(figures['td_area']):,.1f}", f"{placement_area(stages, origin):,.1f}"],
         ["port buffers", figures["inputs"] + figures["outputs"], added["port buffers"]],
@@ -386,7 +479,7 @@ def cross_check(stages, origin, flow, added, figures):
         ["repair_design buffers, first round", figures["dp_buffers"][0], added["repair_design, first round"]],
         ["repair_design buffers, second round", figures["dp_buffers"][1], added["repair_design, second round"]],
         ["detail_place resized (both rounds)", sum(figures["dp_resized"]), resized["detail_place"]],
-        ["clock gate copies", figures["gate_copies"], added["clock tree, gate copies"]],
+        ["clock gate copies", figures["gate_copies"], copies],
         ["ring clock tree buffers", figures["ring_buffers"], added["ring clock tree"]],
         ["clock tree stage, repair_design buffers", figures["cts_design"], added["clock tree stage, repair_design"]],
         ["clock tree stage, setup repair buffers", figures["cts_setup_buffers"],
@@ -400,8 +493,7 @@ def cross_check(stages, origin, flow, added, figures):
         ["global route, repair_design buffers", figures["gr_design"], added["global route, repair_design"]],
         ["global route, hold buffers", " + ".join(map(str, figures["gr_hold"])), added["global route, hold repair"]],
         ["global route resized (setup: up, down)",
-         f"{figures['gr_design_resized']} + {figures['gr_setup_resized'][0]} ({figures['gr_setup_resized'][1]} up, "
-         f"{figures['gr_setup_resized'][3]} down) + {' + '.join(map(str, figures['gr_hold_resized']))}",
+         f"{figures['gr_design_resized']} + {gr_setup} + {' + '.join(map(str, figures['gr_hold_resized']))}",
          f"{resized['global_route']} ({by_stage['global_route']['up']} up, {by_stage['global_route']['down']} down, "
          f"{by_stage['global_route']['level']} same)"],
         ["global route, antenna diodes", figures["gr_diodes"], added["global route, antenna diodes"]],
@@ -453,7 +545,13 @@ def power_classes(build, report):
         elif kind in REGISTERS:
             group = f"registers, {kind}"
         elif kind == "sdlclkp":
-            group = "clock gates, copies" if re.search(r"_copy\d+$", name) else "clock gates, RTL"
+            copy = re.fullmatch(r"(.+)_copy\d+", name)
+            if re.fullmatch(ENABLE_GATE, copy.group(1) if copy else name):
+                group = "enable gate copies" if copy else "enable gates"
+            else:
+                group = "clock gates, copies" if copy else "clock gates, RTL"
+        elif kind == "and2" and re.fullmatch(ENABLE_AND, name):
+            group = "enable gates' AND cells"
         elif name.startswith("cts_"):
             group = "clock tree buffers and inverters"
         elif re.match(r"clkbuf_(leaf_)?\d+_", name) and kind == "clkbuf":
@@ -475,7 +573,8 @@ def power_classes(build, report):
     power["SRAMs, added by sign-off"] = macro_extra / 1000.0
     count["SRAMs, added by sign-off"] = macros
     groups = ["registers, sedfxtp", "registers, sdfxtp", "registers, sdfrtp", "registers, sdfstp", "registers, dlxtn",
-              "clock gates, RTL", "clock gates, copies", "clock tree buffers and inverters", "ring clock tree buffers",
+              "clock gates, RTL", "clock gates, copies", "enable gates", "enable gate copies", "enable gates' AND cells",
+              "clock tree buffers and inverters", "ring clock tree buffers",
               "data buffers and inverters", "of these, clkbuf, clkinv and clkdlybuf masters", "of these, delay cells",
               "other logic", "taps, fill, diodes and ties", "SRAMs, Liberty", "SRAMs, added by sign-off"]
     unknown = set(power) - set(groups)
@@ -488,14 +587,17 @@ def power_classes(build, report):
           "Power by class on the workload")
     if abs(1000 * total - report["power_mw"]) > 0.01:
         raise Failure(f"classes add to {1000 * total:.3f} mW, sign-off's power_mw is {report['power_mw']:.3f}")
-    clock = power["clock gates, RTL"] + power["clock gates, copies"] + power["clock tree buffers and inverters"] + power["ring clock tree buffers"]
+    clock = power["clock gates, RTL"] + power["clock gates, copies"] + power["enable gates"] + power["enable gate copies"] \
+        + power["clock tree buffers and inverters"] + power["ring clock tree buffers"]
+    combinational = power["data buffers and inverters"] + power["other logic"] + power["taps, fill, diodes and ties"] \
+        + power["enable gates' AND cells"]
+    combinational_classes = "buffers, logic, AND cells, taps" if count["enable gates' AND cells"] else "buffers, logic, taps"
     sequential = sum(value for group, value in power.items() if group.startswith("registers"))
     table(["sign-off figure", "report mW", "classes here", "mW"], [
         ["power_mw", f"{report['power_mw']:.2f}", "all", f"{1000 * total:.2f}"],
         ["clock_power_mw", f"{report['clock_power_mw']:.2f}", "gates and trees", f"{1000 * clock:.2f}"],
         ["sequential_power_mw", f"{report['sequential_power_mw']:.2f}", "registers", f"{1000 * sequential:.2f}"],
-        ["combinational_power_mw", f"{report['combinational_power_mw']:.2f}", "buffers, logic, taps",
-         f"{1000 * (power['data buffers and inverters'] + power['other logic'] + power['taps, fill, diodes and ties']):.2f}"],
+        ["combinational_power_mw", f"{report['combinational_power_mw']:.2f}", combinational_classes, f"{1000 * combinational:.2f}"],
         ["macro_power_mw", f"{report['macro_power_mw']:.2f}", "SRAMs", f"{1000 * (power['SRAMs, Liberty'] + power['SRAMs, added by sign-off']):.2f}"],
     ], "Sign-off's power figures against the classes")
     return {row["instance"]: (row["cell"], float(row["total_w"])) for row in rows}
@@ -582,9 +684,35 @@ def net_module(tree, nets, pins_of):
     return "unnamed logic"
 
 
-def placement_repair(folder, stages):
+def placement_repair(folder, stages, figures):
     before, after = stages["pdn"], stages["global_place"]
     buffers = [name for name in after if name not in before and name.startswith("rebuffer")]
+    if figures["td_absent"]:
+        # The placement kept the netlist, which cells_by_origin has confirmed on the databases.
+        nets = read_nets(folder, "unrepaired")
+        net_of_pin = {pin_key(pin): net["net"] for net in nets.values() for pin in net["drivers"] + net["loads"]}
+
+        def nets_over(report):
+            found = {}
+            for kind, pins in read_limits(folder / report).items():
+                if any(pin not in net_of_pin for pin in pins):
+                    raise Failure(f"{report}: a pin over a {kind} limit is on no net")
+                found[kind] = {net_of_pin[pin] for pin in pins}
+            return found
+
+        broken = nets_over("unrepaired_limits.rpt")
+        near = nets_over("unrepaired_slew_margin.rpt")["slew"] - set().union(*broken.values())
+        print("Buffered nets of the placement repair, limits broken before the repair")
+        print()
+        print("none")
+        print()
+        print(f"global_place.log has no GPL-0107 message and shows {figures['td_absent']}; "
+              f"global_place.odb adds only the {len(after) - len(before)} cells of scan stitching.")
+        print(f"nets over a limit in the placement without the repair: slew {len(broken['slew'])}, "
+              f"load {len(broken['capacitance'])}, fanout {len(broken['fanout'])}, "
+              f"any {len(set().union(*broken.values()))} of {len(nets)}, slew near the limit {len(near)}")
+        print()
+        return
     placed = read_nets(folder, "global_place")
     driver_of = {}
     input_of = {}
@@ -756,6 +884,78 @@ def enable_flops(build, folder, power):
           "Enable registers (sedfxtp) by module, duty and clock share weighted by power")
 
 
+# PART 5: FLOPS BEHIND ENABLE GATES
+def read_enable_gates(path):
+    """Flop count and RTL gate of each enable gate, in the order of their numbers, and the RTL gates removed."""
+    lines = path.read_text().splitlines()
+    if not lines or not re.fullmatch(r"enable\s+flops", lines[0].strip()):
+        raise Failure(f"{path.name}: no header")
+    gates = []
+    removed = []
+    for number, line in enumerate(lines[1:], 2):
+        gone = re.fullmatch(r"removed (\S+)", line.strip())
+        found = re.fullmatch(r"(\S+)\s+(\d+)(?: (\S+))?", line.rstrip())
+        if gone:
+            removed.append(gone.group(1))
+        elif found:
+            gates.append((found.group(1), int(found.group(2)), found.group(3) or ""))
+        else:
+            raise Failure(f"{path.name}:{number}: unparsed line: {line}")
+    return gates, removed
+
+
+def gated_flops_by_module(build, stages, power):
+    gates, removed = read_enable_gates(build / "flow" / "scan_swap" / "enable_gates.rpt")
+    swapped, final = stages["scan_swap"], stages["route"]
+    new = [plain(name) for name in swapped if name not in stages["floorplan"]]
+    numbers = {int(found.group(2)) for found in (re.fullmatch(ENABLE_GATE, name) for name in new) if found}
+    ands = {int(found.group(2)) for found in (re.fullmatch(ENABLE_AND, name) for name in new) if found}
+    flops = gated_flops(stages)
+
+    # The report lists the gates in the order of their numbers, and a gate behind an RTL gate has an AND cell.
+    if sorted(numbers) != list(range(len(gates))):
+        raise Failure(f"enable_gates.rpt lists {len(gates)} gates, the scan swap numbered {len(numbers)}")
+    if ands != {k for k, (_, _, outer) in enumerate(gates) if outer}:
+        raise Failure("enable_gates.rpt: the gates behind RTL gates are not those with an AND cell")
+    if sum(count for _, count, _ in gates) != len(flops):
+        raise Failure(f"enable_gates.rpt counts {sum(count for _, count, _ in gates)} flops, the databases {len(flops)}")
+    if len(removed) != sum(1 for name in stages["floorplan"] if name not in swapped):
+        raise Failure(f"enable_gates.rpt removes {len(removed)} RTL gates, the databases another number")
+
+    groups = defaultdict(lambda: {"gates": 0, "copies": 0, "ands": 0, "flops": 0, "flop_power": 0.0, "gate_power": 0.0})
+
+    def watts(name):
+        if name not in power:
+            raise Failure(f"instances.tsv has no {name}")
+        return power[name][1]
+
+    for name in flops:
+        for module in (module_of(name), "all"):
+            groups[module]["flops"] += 1
+            groups[module]["flop_power"] += watts(plain(name))
+    for name in map(plain, final):
+        copy = re.fullmatch(r"(.+)_copy\d+", name)
+        if re.fullmatch(ENABLE_GATE, name):
+            kind = "gates"
+        elif copy and re.fullmatch(ENABLE_GATE, copy.group(1)):
+            kind = "copies"
+        elif re.fullmatch(ENABLE_AND, name):
+            kind = "ands"
+        else:
+            continue
+        for module in (module_of(name), "all"):
+            groups[module][kind] += 1
+            groups[module]["gate_power"] += watts(name)
+    rows = []
+    for module in sorted((m for m in groups if m != "all"), key=lambda m: -groups[m]["flop_power"]) + ["all"]:
+        group = groups[module]
+        each = f"{1e6 * group['flop_power'] / group['flops']:.2f}" if group["flops"] else ""
+        rows.append([module, number(group["gates"]), number(group["copies"]), number(group["flops"]),
+                     f"{1000 * group['flop_power']:.2f}", each, f"{1000 * group['gate_power']:.2f}"])
+    table(["module", "enable gates", "gate copies", "flops", "flops mW", "uW each", "gates, copies, ANDs mW"], rows,
+          "Flops behind enable gates by module, with the power of their gates")
+
+
 def main():
     build, folder = folders()
     report = json.loads((build / "signoff" / "full" / "report.json").read_text())["figures"]
@@ -763,8 +963,11 @@ def main():
     stages, origin, flow, added = cells_by_origin(folder, figures, report)
     cross_check(stages, origin, flow, added, figures)
     power = power_classes(build, report)
-    placement_repair(folder, stages)
-    enable_flops(build, folder, power)
+    placement_repair(folder, stages, figures)
+    if any(family(cell) == "sedfxtp" for cell, _ in power.values()):
+        enable_flops(build, folder, power)
+    if added["scan swap, enable gates"]:
+        gated_flops_by_module(build, stages, power)
 
 
 if __name__ == "__main__":
