@@ -156,6 +156,19 @@ worst_paths: $(BUILD)/route/route.odb
 	done
 	python3 flow/worst_paths.py $(BUILD)/paths/max_ss_100C_1v60.rpt $(BUILD)/paths/min_ff_n40C_1v95.rpt | tee $(BUILD)/paths/summary.txt
 
+# CELLS AND POWER BY ORIGIN AND CLASS
+# Read from a build folder with its stage databases and whole sign-off run (this checkout's unless
+# BREAKDOWN_INPUT names another); the tables go to build/breakdown/tables.txt.
+BREAKDOWN_INPUT ?= build
+.PHONY: breakdown
+breakdown:
+	@mkdir -p build/breakdown
+	BREAKDOWN_INPUT=$(abspath $(BREAKDOWN_INPUT)) BREAKDOWN_OUTPUT=$(CURDIR)/build/breakdown THREADS=2 \
+		$(PNR_RUN) flow/breakdown.tcl > build/breakdown/breakdown.log 2>&1 || { tail -20 build/breakdown/breakdown.log; exit 1; }
+	python3 flow/breakdown.py $(abspath $(BREAKDOWN_INPUT)) $(CURDIR)/build/breakdown > build/breakdown/tables.txt \
+		|| { tail -5 build/breakdown/tables.txt; exit 1; }
+	@head -3 build/breakdown/tables.txt
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, constraints of both modes, and a Liberty model and SPEF for each corner,
 # each corner in a session of its own.

@@ -256,9 +256,8 @@ total                             66,128    990,807    162.89    57,352    814,3
 
 The clock network (gates, copies and both trees) fell from 38.45 to 30.77 mW and the registers from
 49.67 to 32.45 mW. The SRAMs draw the same 59 mW in both releases, 44% of release 1.1's power.
-``flow/breakdown.py``, which gave run 014's tables, stops on release 1.1's build, since it expects
-the placement repair's message in the global placement log. The classes above were therefore
-counted from the same two files without it.
+``flow/breakdown.py`` gives these classes, and the cells of each release by origin, from either
+release's build (runs 014 and 017).
 
 Run 015 tried each lever from release 1.0's floorplan, one group at a time, and judged it with
 sign-off's slack, electrical, clocks, power and ir checks. What each gave on those trial layouts:
