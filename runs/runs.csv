@@ -16,3 +16,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 014_breakdown,ee330ab (layout of run 013),route,,,,,,,66128,cells and area by origin from the stage databases and power by class from the sign-off workload; 2709 of the 9397 nets that the timing-driven placement buffered broke a slew load or fan-out limit without its repair and 6688 broke none
 015_power_area,231f0d9 (flow of 963e7de for G),route,0.298,0.000,0.097,,,5616430,57030,levers one group at a time judged by sign-off's slack electrical clocks power and ir checks: enable gates no placement repair few-cell setup repair gate copies of 10 and clkbuf_8 leaves take run G to 134.05 mW and 809514 um2 from 162.89 mW and 990807 um2
 016_release_layout,90fdefc,route,0.239,0.000,0.099,0 (9 edges over the adjusted capacity with free tracks),0,5616430,57352,both revisions SIGNOFF PASS with --record (Rev A 29 checks; Rev B 30): 135.05 and 131.12 mW; 814359 and 818360 um2; six misses after run 015 mended (CO-1 stage room; root wire repeaters; copies within 60 um; change orders repair rewired nets and put far registers beside their leaf)
+017_release,301ecc4 (release 1.1),route,0.239,0.000,0.099,0 (9 edges over the adjusted capacity with free tracks),0,5616430,57352,make release in a fresh clone: SIGNOFF PASS under --release for Rev A (30 checks) and Rev B (31) with the goals of 140 mW and 880000 um2: 135.05 and 131.12 mW; 814359 and 818360 um2; layouts of run 016 byte for byte; own checks views and proofs pass
