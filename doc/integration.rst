@@ -42,9 +42,9 @@ File                                Use
 The models are written from the constraints without their driving cells, one corner a session,
 so their clock insertion counts from an ideal edge at the ``clk`` pin (see What the views leave
 out).
-Each model of release 1.0 has been read into a one-instance top and compared with the routed
-block, port by port (Mitre-FFE physical design, section Hand-off views). None has been read into
-an SoC.
+Each model of both releases has been read into a one-instance top and compared with the routed
+block, port by port (Mitre-FFE physical design, section Hand-off views; run 017 for release 1.1).
+None has been read into an SoC.
 
 For the top's LVS the GDS and ``mitre_ffe.v`` go together. The netlist has no supply ports, so
 the supply pins ``VPWR`` and ``VGND`` are connected at the top by name. The GDS carries its pin
@@ -282,15 +282,16 @@ What the views leave out
 * The models carry no arc from ``rst_n`` or ``ring_rst_n`` (see Resets).
 * The models' setup and hold arcs hold the block's own 5% derates, and their clock-to-output
   arcs are nominal, so the top must put its 5% early and late cell derate on the block's
-  instance as on every cell. Read so, no port check of a model of release 1.0 was more than
-  10 ps optimistic against the routed block (Mitre-FFE physical design, section Hand-off views).
-  The check has not been recorded for release 1.1's models in these notes.
+  instance as on every cell. Read so, no port check of a model of either release was more than
+  10 ps optimistic against the routed block, and in release 1.1 none more than 2 ps (Mitre-FFE
+  physical design, section Hand-off views; run 017).
 * The models and the SPEF are written without a driving cell on the ports, so their clock
   insertion counts from an ideal edge at the ``clk`` pin. The tables under Clocks, like sign-off
   and the clock report, put a ``sky130_fd_sc_hd__buf_4`` at the pin. In release 1.0 that cell
   added about 0.39 ns at ss: with the views' SPEF and no driver, the registers saw a mean ``clk``
-  arrival of 1.996 ns and a latest one of 2.239 ns, against 2.386 and 2.627 ns (run 013). This was
-  not measured again on release 1.1. In the top, the SoC's own clock net and driver take the place
+  arrival of 1.996 ns and a latest one of 2.239 ns, against 2.386 and 2.627 ns (run 013). In
+  release 1.1 the views check reads a mean arrival of 2.196 ns at ss without the driver, against
+  the table's 2.701 ns, 0.51 ns apart (run 017). In the top, the SoC's own clock net and driver take the place
   of that cell, so a top balanced with the models is balanced to the clock that its own tree
   delivers.
 * No metal density fill (see Layers and keep-out).

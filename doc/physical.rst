@@ -409,8 +409,8 @@ those of Rev B from the last change's: the GDS, an abstract LEF, the netlist, th
 and for each corner a SPEF and a Liberty timing model. Each corner is written in a session of its
 own, since with several corners loaded the fast model would take slow clock-to-output delays, and
 the models are written from the SDC without its driving cells, which the model would otherwise
-count into every arc. The figures of this section were measured on release 1.0's layouts (runs 011
-and 012) and have not been measured again on release 1.1's for this note.
+count into every arc. The figures of this section were measured on release 1.1's layouts in run
+017; the description of the arcs comes from release 1.0's (runs 011 and 012).
 
 The writing session holds the block's 5% early and late derates, and the model writer folds them
 into some arcs only. We checked each arc type by writing the ss and ff models once more without
@@ -429,8 +429,8 @@ with its SPEF, its derates and propagated clocks. The top gives the ports their 
 ideal clock delayed by the block's mean arrival. The block's constraints take that arrival from a
 reference register, so it is derated like any clock path, late where the budget launches data
 (input setup, output hold) and early where it captures (input hold, output setup). The top uses
-both values, for Rev A 1.996 and 1.806 ns at ss, 1.114 and 1.008 ns at tt, and 0.757 and 0.685 ns
-at ff.
+both values, for Rev A 2.196 and 1.986 ns at ss, 1.214 and 1.098 ns at tt, and 0.824 and 0.745 ns
+at ff (release 1.0: 1.996 and 1.806 ns at ss).
 
 The optimism of a check is the model's slack less the block's, for setup and hold alike. The check
 fails where:
@@ -447,21 +447,23 @@ derates failed with 0.316 ns of optimism at ``in_valid`` setup at ss.
 =============  =================================  ================================
 Corner         Largest optimism                   Largest pessimism
 =============  =================================  ================================
-Rev A, ss      0.000 ns, none optimistic          0.140 ns, ``in_ready`` hold
-Rev A, tt      0.000 ns, none optimistic          0.002 ns, ``out_data[39]`` setup
-Rev A, ff      0.000 ns, none optimistic          0.002 ns, ``out_data[22]`` setup
-Rev B, ss      0.000 ns, none optimistic          0.003 ns, ``out_data[0]`` setup
-Rev B, tt      0.000 ns, none optimistic          0.068 ns, ``in_ready`` hold
-Rev B, ff      0.001 ns, ``in_data[24]`` hold     0.002 ns, ``out_data[4]`` setup
+Rev A, ss      0.000 ns, none optimistic          0.103 ns, ``out_data[47]`` hold
+Rev A, tt      0.000 ns, none optimistic          0.058 ns, ``out_data[14]`` hold
+Rev A, ff      0.000 ns, none optimistic          0.002 ns, ``out_data[31]`` setup
+Rev B, ss      0.002 ns, ``out_data[13]`` setup   0.004 ns, ``out_data[19]`` hold
+Rev B, tt      0.000 ns, none optimistic          0.002 ns, ``out_data[32]`` hold
+Rev B, ff      0.001 ns, ``in_data[24]`` hold     0.040 ns, ``out_data[0]`` setup
 =============  =================================  ================================
 
-The figures come from ``make views_check`` and ``make views_check_revb`` on the layouts of run 011,
-over 242 port checks at each corner. The two large pessimisms are clock reconvergence credit. The
+The figures come from ``make views_check`` and ``make views_check_revb`` in run 017, over 242 port
+checks at each corner; Rev B's ss model read three checks optimistic, by 2 ps at most. In release
+1.0 the largest pessimism, 0.140 ns at ss on ``in_ready`` hold, was clock reconvergence credit: the
 reference register of the budgets shares the first stages of the tree with the register that
-drives ``in_ready``, and the flat hold check of that port takes back the derate on the common
-stages (0.140 ns at ss in Rev A, 0.067 ns at tt in Rev B). The neighbour of a top shares no stage
-inside the block, so the model's figure is the one a top sees. Which register is the reference
-depends on the layout, so the figure moves between corners and revisions.
+drives the port, and the flat hold check takes back the derate on the common stages. The neighbour
+of a top shares no stage inside the block, so the model's figure is the one a top sees. Which
+register is the reference depends on the layout, so the figure moves between corners and
+revisions. We did not trace the cause of release 1.1's larger pessimisms (0.103 ns at ss, 0.058 ns
+at tt).
 
 Before the check counted the budgets from both arrivals, it used the late one throughout. The
 models then read input hold and output setup optimistic by exactly the difference of the two
