@@ -1,28 +1,56 @@
-source [file dirname [info script]]/settings.tcl
-source $flow_dir/checks.tcl
+set script [file normalize [info script]]
+source [file dirname $script]/settings.tcl
 set corner $::env(PATHS_CORNER)
 set out [expr {[info exists ::env(PATHS_OUT)] ? $::env(PATHS_OUT) : [stage_dir paths]}]
+set rc [dict get {ss max tt nom ff min} [string range $corner 0 1]]
+set def $out/$corner.def
+set spef $out/$corner.spef
+
+# EXTRACTION
+# This part runs in OpenROAD itself, started below with PATHS_EXTRACT set. Sign-off extracts with
+# OpenROAD's extractor, and the place-and-route tool's own extraction of the same wires with the same
+# rules gave 10% more capacitance (up to a third more on short nets), which read the worst setup
+# paths at ss 0.17 to 0.22 ns worse. The contact resistances are the kit's, which its technology LEF
+# leaves out.
+if {[info exists ::env(PATHS_EXTRACT)]} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach master $sram_masters { read_lef $view_dir/$master.lef }
+    read_def $def
+    foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 $rc
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    write_spef $spef
+    exit
+}
+
+source $flow_dir/checks.tcl
 file mkdir $out
 read_db [expr {[info exists ::env(PATHS_DB)] ? $::env(PATHS_DB) : "$build/route/route.odb"}]
 set_thread_count $threads
 
+# PARASITICS
+# The kit's rules at the corner's own extreme: maximum RC at ss, minimum at ff.
+file delete $spef
+write_def $def
+set ::env(PATHS_EXTRACT) 1
+exec openroad -no_splash -no_init -threads $threads -exit $script >& $out/extract_$corner.log
+unset ::env(PATHS_EXTRACT)
+file delete $def
+
 # TIMING OF ONE CORNER
-# As the sign-off timing reads it: extracted afresh, propagated clocks, 5% derates early and late,
-# and 10% on the SRAMs, which have only a typical view.
+# As the sign-off timing reads it: propagated clocks, and the SDC's derates, 5% early and late and
+# 10% on the SRAMs, which have only a typical view. The parasitics are read ahead of the SDC, so that
+# its port budgets take their reference register from the extracted clock arrivals.
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters { read_liberty $view_dir/$master.lib }
+read_spef $spef
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-set rc [dict get {ss max tt nom ff min} [string range $corner 0 1]]
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-foreach master $sram_masters {
-    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
-    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
-}
 
 # PATHS
 # Five worst of clk: setup at the slow corner, hold at the fast one.
@@ -40,7 +68,6 @@ foreach line [split [read [open $report]] \n] {
     dict set seen $name 1
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "no instance $name on the paths" }
-    lassign [[$inst getBBox] xMin] x
     set box [$inst getBBox]
     set units [$block getDbUnitsPerMicron]
     puts $places [format "%s %.1f %.1f" $name [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
