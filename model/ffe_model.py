@@ -113,28 +113,49 @@ def energy_codes(coef):
     return np.vectorize(energy_code, otypes=[np.int64])(energies(coef))
 
 
-# CO-1 MARGIN
+# CHANGE-ORDER MARGINS
+# A stored code is compared through its margin, a fraction of the stored energy added at mantissa
+# precision: an eighth in change order CO-1 (Rev B) and a quarter in CO-3 (Rev C). Callers name the
+# fraction, and True stands for CO-1's eighth.
+MARGIN_SHIFTS = {"eighth": 3, "quarter": 2}
+REVISION_MARGINS = {"A": None, "B": "eighth", "C": "quarter"}
 
-def margin_code(code):
+
+def margin_shift(margin):
+    if margin is True:
+        margin = "eighth"
+    if margin not in MARGIN_SHIFTS:
+        raise ValueError("unknown margin: %r" % (margin,))
+    return MARGIN_SHIFTS[margin]
+
+
+def margin_code(code, margin="eighth"):
+    shift = margin_shift(margin)
     code = int(code)
     if code < 0 or code > LARGEST_CODE:
         raise ValueError("code out of range: %d" % code)
 
-    # Codes up to 1023 equal their energy, so a sum of up to 574 is already its own code.
+    # Codes up to 1023 equal their energy, so a sum of up to 638 is already its own code.
     if code < 512:
-        return code + (code >> 3)
+        return code + (code >> shift)
 
     exponent = code >> 9
     mantissa = 512 | (code & 511)
-    total = mantissa + (mantissa >> 3)
+    total = mantissa + (mantissa >> shift)
     if total >= 1024:
         total >>= 1
         exponent += 1
     return (exponent << 9) | (total & 511)
 
 
-def margin_codes(codes):
-    return np.vectorize(margin_code, otypes=[np.int64])(np.asarray(codes, dtype=np.int64))
+def margin_codes(codes, margin="eighth"):
+    codes = np.asarray(codes, dtype=np.int64)
+
+    # The eighth calls margin_code with the code alone, so that a one-argument rule put in its place
+    # (tests/cases/gen_cases.py) still reaches every comparison.
+    if margin_shift(margin) == MARGIN_SHIFTS["eighth"]:
+        return np.vectorize(margin_code, otypes=[np.int64])(codes)
+    return np.vectorize(lambda code: margin_code(code, margin), otypes=[np.int64])(codes)
 
 
 # SELECTION
@@ -178,7 +199,7 @@ def select(fused, coef, codes, frame, margin=False):
         result.code = np.array(codes, dtype=np.int64)
         result.frame[:, :] = 0
         return result, np.ones(coef.shape, dtype=bool)
-    stored = margin_codes(fused.code) if margin else fused.code
+    stored = margin_codes(fused.code, margin) if margin else fused.code
     replace = votes(codes, stored) >= 5
     result = fused.copy()
     result.coef[replace] = coef[replace]
@@ -212,7 +233,8 @@ def collapse(fused_coefs, residual):
 def fuse_stack(frames, margin=False):
     """Fuses 1 to 16 tiles. Returns the output tile and a dict of the fused state.
 
-    With margin set, a stored code is compared through margin_code (change order CO-1).
+    With margin set ("eighth" or True for CO-1, "quarter" for CO-3), a stored code is compared
+    through margin_code.
     """
     if not 1 <= len(frames) <= MAX_FRAMES:
         raise ValueError("a stack holds 1 to 16 frames")

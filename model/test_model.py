@@ -192,8 +192,81 @@ def check_margin_vote_example():
     return failures
 
 
+# Margin of CO-3 worked by hand in the same way, with a quarter: codes below 4 keep their value,
+# 410 is the first exact code whose sum carries into exponent 1, and from a mantissa of 820 on
+# (codes 820, 1844) the sum carries out of the mantissa.
+QUARTER_EXAMPLES = [
+    (0, 0), (3, 3), (4, 5), (100, 125), (409, 511),
+    (410, 512), (511, 638),
+    (512, 640), (819, 1023), (820, 1024), (1023, 1151),
+    (1843, 2047), (1844, 2048), (3071, 3199),
+    (9728, 9856), (9791, 9934), (10239, 10367),
+]
+
+
+def check_quarter_code():
+    failures = []
+    for code, expected in QUARTER_EXAMPLES:
+        got = model.margin_code(code, "quarter")
+        if got != expected:
+            failures.append("quarter margin(%d) = %d, expected %d" % (code, got, expected))
+
+    # The same rule on energies, over every code that an energy reaches
+    for code in range(model.energy_code(9 * 4095 ** 2) + 1):
+        if code < 512:
+            energy = code + (code >> 2)
+        else:
+            exponent = code >> 9
+            mantissa = 512 | (code & 511)
+            energy = (mantissa + (mantissa >> 2)) << (exponent - 1)
+        if model.margin_code(code, "quarter") != model.energy_code(energy):
+            failures.append("quarter margin(%d) = %d, code of %d is %d" % (code, model.margin_code(code, "quarter"), energy, model.energy_code(energy)))
+            break
+
+    # Each revision's margin by name, and True as CO-1's eighth
+    for code, expected in MARGIN_EXAMPLES:
+        if model.margin_code(code, True) != expected or model.margin_code(code, model.REVISION_MARGINS["B"]) != expected:
+            failures.append("Rev B margin(%d) is not the eighth" % code)
+            break
+    for code, expected in QUARTER_EXAMPLES:
+        if model.margin_code(code, model.REVISION_MARGINS["C"]) != expected:
+            failures.append("Rev C margin(%d) is not the quarter" % code)
+            break
+    if model.REVISION_MARGINS["A"] is not None:
+        failures.append("Rev A has a margin")
+    return failures
+
+
+def check_quarter_vote_example():
+    # Stored codes are all 1844, whose quarter margin is 2048 and eighth margin 1946. With the
+    # quarter, new codes of 2049 count and 2048 does not, so the votes are those of the plain
+    # example. With the eighth every position would be replaced.
+    failures = []
+    stored = np.full((3, 3), 1844)
+    new = np.array([[2049, 2049, 2048], [2049, 2048, 2048], [2048, 2048, 2048]])
+    fused = model.FusedLevel(3)
+    fused.coef[:, :] = -7
+    fused.code[:, :] = stored
+    fused.frame[:, :] = 2
+    coef = np.arange(9).reshape(3, 3) + 100
+    expected_replace = np.array([[8, 5, 2], [5, 3, 1], [2, 1, 0]]) >= 5
+    result, replace = model.select(fused, coef, new, 3, margin="quarter")
+    if not np.array_equal(replace, expected_replace):
+        failures.append("with quarter replaced %s, expected %s" % (replace.tolist(), expected_replace.tolist()))
+    if not np.array_equal(result.code, np.where(expected_replace, new, 1844)):
+        failures.append("with quarter fused codes wrong")
+    _, replace = model.select(fused, coef, new, 3, margin="eighth")
+    if not replace.all():
+        failures.append("with eighth %d positions kept" % np.count_nonzero(~replace))
+    return failures
+
+
 # Digest of Rev A's results on two stacks, taken from the model before CO-1 was added
 REV_A_DIGEST = "51f2ae06fd92e398e513c4f54d7d9dea3b57e9dd67526894d3d1ed419c1fece7"
+
+
+# Digest of Rev B's results on the same stacks, taken from the model before CO-3 was added
+REV_B_DIGEST = "301a41008f8ecd0ec677c1d3308984bcc892ba1a7e2f2b9137fed7b24cf55bd4"
 
 
 def digest_stacks():
@@ -223,6 +296,16 @@ def check_margin_off_is_rev_a():
         failures.append("results with the margin off differ from Rev A")
     if stack_digest(margin=True) == REV_A_DIGEST:
         failures.append("results with the margin on equal Rev A")
+    return failures
+
+
+def check_margins_by_revision():
+    failures = []
+    if stack_digest(margin=True) != REV_B_DIGEST or stack_digest(margin="eighth") != REV_B_DIGEST:
+        failures.append("results with the eighth differ from Rev B")
+    quarter = stack_digest(margin="quarter")
+    if quarter in (REV_A_DIGEST, REV_B_DIGEST):
+        failures.append("results with the quarter equal Rev A or Rev B")
     return failures
 
 
@@ -270,6 +353,17 @@ def select_margin_always(fused, coef, codes, frame, margin=False):
     return MARGIN_SELECT(fused, coef, codes, frame, True)
 
 
+MARGIN_CODE = model.margin_code
+
+
+def margin_code_eighth_always(code, margin="eighth"):
+    return MARGIN_CODE(code)
+
+
+def margin_code_quarter_always(code, margin="eighth"):
+    return MARGIN_CODE(code, "quarter")
+
+
 STRICT_VOTES = model.votes
 
 
@@ -296,6 +390,9 @@ CHECKS = [
     ("CO-1 margin on hand-worked codes", check_margin_code, "margin_code", margin_code_shifted_below_512),
     ("CO-1 hand-worked 3x3 vote at the margin", check_margin_vote_example, "margin_code", margin_code_none),
     ("CO-1 off reproduces Rev A", check_margin_off_is_rev_a, "select", select_margin_always),
+    ("CO-3 quarter margin on hand-worked codes", check_quarter_code, "margin_code", margin_code_eighth_always),
+    ("CO-3 hand-worked 3x3 vote at the quarter", check_quarter_vote_example, "margin_code", margin_code_eighth_always),
+    ("Margins by revision: eighth reproduces Rev B", check_margins_by_revision, "margin_code", margin_code_quarter_always),
 ]
 
 
