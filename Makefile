@@ -402,6 +402,50 @@ signoff_revb: revb
 	$(MAKE) --no-print-directory revb_checks || status=1; \
 	exit $$status
 
+# REV C
+# Change order CO-3 on Rev B: the margin of CO-1 becomes a quarter and IDENT reads 0xF3. Its RTL and
+# bench patches are applied after Rev B's, to copies of rtl/ and tb/ in build/revc/src, and the bench
+# reads its vectors from eco/co3/cases.
+REVC := build/revc
+REVC_RTL_PATCHES := $(REVB_RTL_PATCHES) eco/co3/rtl.patch
+REVC_TB_PATCHES := $(REVB_TB_PATCHES) eco/co3/tb.patch
+REVC_RTL_LIST = $(REVB_RTL_LIST)
+
+$(REVC)/src/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD:rtl HEAD:tb HEAD:design.json; cat $(REVC_RTL_PATCHES) $(REVC_TB_PATCHES); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(REVC)/src/design.json: $(REVC)/src/inputs.sha
+	@rm -rf $(REVC)/src/rtl $(REVC)/src/tb && git archive HEAD rtl tb | tar -x -C $(REVC)/src
+	@for patch in $(REVC_RTL_PATCHES) $(REVC_TB_PATCHES); do \
+		patch -d $(REVC)/src -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = ["$(REVC)/src/" + f for f in sys.argv[1:]]; \
+		d["bench"]["files"] = ["$(REVC)/src/" + f for f in d["bench"]["files"]]; \
+		d["bench"]["data"] = d["bench"]["data"] + ["eco/co3/cases"]; \
+		json.dump(d, open("$@", "w"), indent=2)' $(REVC_RTL_LIST)
+
+# The patched RTL's content alone, so that a change of the bench leaves the layout as it is.
+$(REVC)/src/rtl.sha: $(REVC)/src/design.json
+	@cat $(addprefix $(REVC)/src/,$(REVC_RTL_LIST)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# Synthesis of the changed RTL, which the sign-off command's equivalence check reads.
+$(REVC)/synth/mitre_ffe.v: $(REVC)/src/rtl.sha tools/synth.tcl $(SDC)
+	@mkdir -p $(REVC)/synth $(REVC)/logs
+	@printf '%s\n' $(addprefix $(REVC)/src/,$(REVC_RTL_LIST)) > $(REVC)/synth/files.f
+	SYNTH_FILE_LIST=$(REVC)/synth/files.f SYNTH_DIR=$(REVC)/synth $(SYNTH_RUN) > $(REVC)/logs/synth.log 2>&1 \
+		|| { tail -20 $(REVC)/logs/synth.log; exit 1; }
+
+# The Rev C bench on broken copies of the Rev C RTL, each of which it must fail: a quarter margin
+# left at an eighth in one lane (each L0 lane and select_l12 in turn), and IDENT with bit 1 wrong.
+.PHONY: revc_bench_bad
+revc_bench_bad: $(REVC)/src/design.json
+	tools/revc_bench_bad.sh $(REVC)/src/design.json $(REVC)/bench_bad
+
+# REV C LAYOUT
+
 # MUTANT PROOFS
 # The proofs that four surviving mutants of the sign-off draw change no behaviour, and the broken
 # copies on which each proof must fail.
@@ -443,7 +487,7 @@ include tools/dft.mk
 # LANDING CHECKS
 # What every landing runs: the models, the bench and mutants under sign-off, the flow through
 # placement with its checks, equivalence, scan shift, the four-state reset check, early sign-off, the
-# two-lane trial and Rev B's testbench on its patched copies.
+# two-lane trial and the testbenches of Rev B and Rev C on their patched copies.
 .PHONY: ci
 ci:
 	python3 model/test_model.py
@@ -456,3 +500,5 @@ ci:
 	$(MAKE) two_lanes_bad
 	$(MAKE) $(REVB)/src/design.json
 	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) --only design,bench --out build/signoff/ci_revb -j 8
+	$(MAKE) $(REVC)/src/design.json
+	$(SIGNOFF) run signoff/mitre_ffe_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench --out build/signoff/ci_revc -j 8
