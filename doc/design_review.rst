@@ -15,8 +15,10 @@ come from an independent review of the specification as built, with the two
 passes, both ``LANES`` values and the change orders, by readers who had no part
 in it and had only the statement of work, the specification and the interface
 document. Each hunted one kind of fault: ordinary operation, limits and errors
-and mode changes, and the budgets. A row stays open until its test or run has
-landed and passed.
+and mode changes, and the budgets. Row 41 gathers the hazards of change order
+CO-3 (Rev C), which we worked through while writing its patches, bench and
+model. No independent review of CO-3 was made. A row stays open until its test
+or run has landed and passed.
 
 Findings
 --------
@@ -426,6 +428,33 @@ Findings
      - Rev B ``resets`` run: six ring resets, each with a clamped quad presented
        just after the blackout, read the flag set. A blackout 10 ``clk`` cycles
        too long was caught and one 6 cycles too long was not.
+   * - 41
+     - CO-3 hazards: a quarter margin in five places, built from spares, told
+       apart by ``IDENT`` alone (Rev C)
+     - high
+     - A bench, vector set or model left at the eighth fails the Rev C RTL
+       or, worse, passes a copy that keeps the eighth in one lane. Run with the
+       quarter, Rev B's seven vector stacks settle no decision on the margin
+       with a stored mantissa carry in any L0 lane or in L1, and none at all in
+       L0 lane 2. The metal-only build has only spare cells for the margin
+       logic (34 cells a lane, against 35 for the eighth, in a scratch
+       synthesis of the block alone), so its setup slack depends on where they
+       lie. Software that does not read ``IDENT`` cannot tell Rev C from Rev B,
+       whose fused tiles differ. A stored code at the top exponent that carries
+       would raise the exponent past its field.
+     - The margin is a named parameter of the model (eighth for Rev B, quarter
+       for Rev C). The bench's model follows the same rule, and its ``vectors``
+       run compares it with the Python model's outputs, to which eight
+       two-frame stacks that put new codes on the quarter margin are added.
+       ``IDENT`` reads 0xF3. Codes reach exponent 19, whose quarter margin stays
+       within exponent 20, so no code wraps. The margin logic keeps CO-1's
+       module, ports and register stage, so the layout change can swap its
+       cells.
+     - Model self-tests; Rev C ``vectors`` run, which counts the decisions that
+       the margin settles in every L0 lane, L1 and L2 and fails without them;
+       ``make revc_bench_bad`` (an eighth in each lane in turn, ``IDENT`` with
+       bit 1 wrong). Setup slack of the rebuilt stage: Rev C sign-off, open
+       until its layout exists.
 
 Status
 ------
@@ -457,6 +486,9 @@ At the commit that carries this text:
 * Second review, fixed in the documents only: 25, 33, 34 and 36 state outcomes
   that are order free or rules for the neighbours, with nothing more for the
   testbench to check.
+* Passed for Rev C, in its sources: 41 (model self-tests, the Rev C bench under
+  sign-off and ``make revc_bench_bad``). Its layout part stays open until Rev C
+  is signed off.
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0

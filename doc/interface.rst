@@ -173,7 +173,8 @@ Registers
 =======  ==============  ======  =======  =================================================
 address  name            access  reset    function
 =======  ==============  ======  =======  =================================================
-0        ``IDENT``       R       0xF1     block identity
+0        ``IDENT``       R       0xF1     block identity, 0xF3 in Rev C (section
+                                          Revisions)
 1        ``CTRL``        RW      0x01     bit 0 ``ENABLE``: new stacks may start
 2        ``DEPTH``       RW      0x0F     bits 3:0 programmed stack depth minus 1
 3        ``STATUS``      RW1C    0x00     sticky flags, write 1 to clear
@@ -286,6 +287,29 @@ core reset in Rev B                                        the clamp flag keeps 
                                                            the block does not.
 both resets                                                as after power-up
 =========================================================  ============================================
+
+Revisions
+---------
+
+Three revisions of the block are delivered, and they differ at the ports only
+in the fused tile, in ``IDENT`` and in ``CLAMP``. In Rev B and Rev C a stored
+entry is replaced only where the new frame's energy code exceeds the stored code
+raised by a margin, in at least five of the nine comparisons (Mitre-FFE
+specification, section Change orders). The same tiles therefore fuse to
+different outputs in each revision.
+
+========  ==================  ==========  ===================================
+revision  replacement margin  ``IDENT``   ``CLAMP``
+========  ==================  ==========  ===================================
+Rev A     none                0xF1        reserved, reads 0
+Rev B     an eighth           0xF1        sticky clamp flag
+Rev C     a quarter           0xF3        sticky clamp flag, as in Rev B
+========  ==================  ==========  ===================================
+
+``IDENT`` is the only register that tells Rev C from Rev B, so software reads it
+to learn which margin the block applies. What this document gives for Rev B
+holds for Rev C as well, and every other port, register, rate and rule holds for
+all three revisions.
 
 Resets
 ------

@@ -479,10 +479,20 @@ are in the interface document, section Port timing.
 Change orders
 -------------
 
-Both change orders are scripts on Rev A's routed database and make up Rev B.
+CO-1 and CO-2 are scripts on Rev A's routed database and make up Rev B.
 Their rules were fixed here before Rev A's freeze, so that Rev A left room for
-them. The RTL and testbench changes are patches in ``eco/``, and ``make revb``
-applies them to copies before it runs the two layout scripts.
+them. CO-3 changes CO-1's margin on Rev B and makes up Rev C. The RTL and
+testbench changes are patches in ``eco/``, which make applies to copies, Rev C's
+after Rev B's. The three revisions differ as follows, and Rev A and Rev B stay
+as released.
+
+========  =============  ==================  ==========
+revision  change orders  replacement margin  ``IDENT``
+========  =============  ==================  ==========
+Rev A     none           none                0xF1
+Rev B     CO-1, CO-2     an eighth           0xF1
+Rev C     CO-1 to CO-3   a quarter           0xF3
+========  =============  ==================  ==========
 
 CO-1 replaces an entry only where the new energy exceeds the stored one by an
 eighth. The comparison becomes ``new code > margin(stored code)``, where
@@ -533,3 +543,25 @@ other operand is below 2^18. A simulation of Rev A's netlist against the RTL's
 sums finds the carry nets (``flow/eco_co2_taps.py``). The clamp marks are a
 block of their own beside the output queue's registers, whose outputs and the
 sink's ready they read, about 600 um east of the adders.
+
+CO-3 raises the margin of CO-1 to a quarter. ``margin`` forms ``m + (m >> 2)``
+instead of ``m + (m >> 3)``, and a code below 512 takes ``c + (c >> 2)``. The
+carry and exponent rules stay as CO-1 gives them. A code below 512 gives a sum of
+at most 638, so from code 410 on the sum is already the code of exponent 1. A
+mantissa carries from 820 on (code 820 at exponent 1, 1332 at exponent 2, and so
+on). The largest code that an energy reaches, 9791, has the margin 9934, and the
+format's largest, 10239, has 10367, whose exponent 20 still fits the five
+exponent bits, so the exponent never wraps. Both shifts round down, so the
+margin is at most a quarter of the energy. The margin stays where CO-1 put it,
+on the stored codes of the four L0 lanes and of select_l12 in the second
+register stage, in the same module with the same ports, so the
+read-modify-write keeps five cycles and the bound of 6.
+
+CO-3 also sets ``IDENT`` to 0xF3. Software has no other way to tell Rev C from
+Rev B, and the fused tiles of the two differ, so firmware reads ``IDENT`` before
+it relies on either margin.
+
+Rev C is built on Rev B's routed database as a metal-only change. Its placement,
+base layers, clock tree and pins are those of Rev B (``signoff/mitre_ffe_revc.toml``,
+table ``frozen``), so the new margin logic and the identity bit can only be built
+from spare cells already placed in that layout.
