@@ -444,6 +444,24 @@ $(REVC)/synth/mitre_ffe.v: $(REVC)/src/rtl.sha tools/synth.tcl $(SDC)
 revc_bench_bad: $(REVC)/src/design.json
 	tools/revc_bench_bad.sh $(REVC)/src/design.json $(REVC)/bench_bad
 
+# The registers whose next state CO-3 changes, from Rev C's RTL against Rev B's netlist, compared with
+# eco/co3/changed_registers.txt. With Rev B's own RTL as the reference nothing differs, so the
+# comparison must fail, once on the whole design and once unit by unit.
+.PHONY: co3_diff co3_diff_bad
+co3_diff: $(REVC)/synth/mitre_ffe.v $(REVB)/synth/mitre_ffe.v
+	tools/co3_diff.sh $(REVC)/synth/files.f $(REVB)/synth/mitre_ffe.v
+
+co3_diff_bad: $(REVC)/synth/mitre_ffe.v $(REVB)/synth/mitre_ffe.v
+	@mkdir -p $(REVC)/co3
+	@status=0; for units in "" --units; do \
+		log=$(REVC)/co3/diff_bad$${units:+_units}.log; \
+		way=$${units:+unit by unit}; \
+		tools/co3_diff.sh --rev-b-reference $$units $(REVC)/synth/files.f $(REVB)/synth/mitre_ffe.v > $$log 2>&1; \
+		if [ $$? -eq 1 ] && grep -q '^CO3 DIFF FAIL: the found set differs' $$log; then \
+			echo "co3_diff: fails with Rev B's own RTL, $${way:-whole design}"; \
+		else tail -5 $$log; echo "co3_diff: did not fail with Rev B's own RTL, $${way:-whole design}"; status=1; fi; \
+	done; exit $$status
+
 # REV C LAYOUT
 
 # MUTANT PROOFS
