@@ -57,11 +57,11 @@ $(eval $(call layout_stage,macros,$(BUILD)/floorplan/floorplan.odb,))
 $(eval $(call layout_stage,pins,$(BUILD)/macros/macros.odb,))
 $(eval $(call layout_stage,scan_swap,$(BUILD)/pins/pins.odb,flow/enable_gates.tcl))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/scan_swap.odb,))
-$(eval $(call layout_stage,global_place,$(BUILD)/pdn/pdn.odb,flow/scan_stitch.tcl))
+$(eval $(call layout_stage,global_place,$(BUILD)/pdn/pdn.odb,flow/scan_stitch.tcl flow/spares.tcl))
 $(eval $(call layout_stage,detail_place,$(BUILD)/global_place/global_place.odb,))
 $(eval $(call layout_stage,cts,$(BUILD)/detail_place/detail_place.odb,))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts/cts.odb,))
-$(eval $(call layout_stage,route,$(BUILD)/global_route/global_route.odb,))
+$(eval $(call layout_stage,route,$(BUILD)/global_route/global_route.odb,flow/spares.tcl))
 
 floorplan: $(BUILD)/pins/pins.odb
 

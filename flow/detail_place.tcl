@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 buffer_ports
 # Registers kept with a constant input share one tie cell per value, whose net then spans the band.
-# Each load gets a tie cell of its own beside it.
+# Each load gets a tie cell of its own beside it; the spare modules keep theirs.
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_design
@@ -29,7 +29,7 @@ proc pull_into_reach {} {
     set limit [expr {round(($::clock_reach - 25.0) * $dbu)}]
     set pulled 0
     foreach inst [$block getInsts] {
-        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {[$inst findITerm SCD] eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
         set box [$inst getBBox]
         set dx [expr {max(abs([$box xMin] - $root_x), abs([$box xMax] - $root_x))}]
         set over [expr {$dx + [$box yMax] - $root_y - $limit}]

@@ -60,7 +60,7 @@ foreach {tag launch capture} $lanes {
         set d [$target findITerm D]
         set code_net [$d getNet]
         if {[driver_of $code_net] ne [[dict get $register_of "$launch $bit"] findITerm Q]
-            && ![string match *buf* [[[[driver_of $code_net] getInst] getMaster] getName]]} {
+            && ![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[[[driver_of $code_net] getInst] getMaster] getName]]} {
             error "$capture\[$bit\] is not fed by $launch\[$bit\]"
         }
         dict set ports "code\[$k\]" $code_net

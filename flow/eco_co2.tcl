@@ -308,7 +308,7 @@ foreach unit [concat [units_of $core_registers] $moved] {
     set best ""
     set best_distance 1e18
     foreach member [lindex $chains $shortest] {
-        if {[string match *dlxtn* [[$member getMaster] getName]] || [second_stage $member]} continue
+        if {[string match *dlxtn* [[$member getMaster] getName]] || [second_stage $member] || [string match spare_* [$member getName]]} continue
         lassign [$member getLocation] mx my
         set distance [expr {abs($mx - $ux) + abs($my - $uy)}]
         if {$distance < $best_distance} { set best $member; set best_distance $distance }
@@ -441,4 +441,6 @@ puts [read [open $eco_build/summary.rpt]]
 write_db $eco_build/co2.odb
 write_def $eco_build/mitre_ffe.def
 write_verilog $eco_build/mitre_ffe.v
+source $flow_dir/spares.tcl
+write_spare_report $eco_build/spares.rpt
 if {$open_wires > 0} { error "the edits left $open_wires wiring faults" }

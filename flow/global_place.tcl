@@ -5,9 +5,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
 # FIRST PLACEMENT
-# A quick placement by wire length gives the flops the places by which the chains are stitched.
+# A quick placement by wire length gives the flops the places by which the chains are stitched, and
+# the spare modules the places of the logic they stand beside. The spares are fixed from here on.
 global_placement -density $place_density
+source $flow_dir/spares.tcl
+strengthen_stage_launch
+place_spares
 source $flow_dir/scan_stitch.tcl
+hold_spare_flops
 
 # TIMING-DRIVEN PLACEMENT
 # Timing weights the nets, but the netlist stays as it is. The placer's own repair buffered 9,397 nets

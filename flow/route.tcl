@@ -46,6 +46,8 @@ save_stage route
 set final [stage_dir final]
 write_def $final/mitre_ffe.def
 write_verilog $final/mitre_ffe.v
+source $flow_dir/spares.tcl
+write_spare_report $final/spares.rpt
 set summary [open $out/summary.rpt w]
 puts $summary "router_markers $markers"
 puts $summary "wiring_faults $open_wires"
