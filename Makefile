@@ -233,8 +233,8 @@ integration_report_bad: $(BUILD)/route/route.odb
 		|| { echo "integration_report: did not fail with another layout's sign-off"; exit 1; }
 
 # SIGN-OFF
-# Rebuilds every result to GDS, then runs the sign-off command and the project's own checks for both
-# revisions, and writes the hand-off views and the figures of the documents. It fails unless sign-off
+# Rebuilds every result to GDS, then runs the sign-off command and the project's own checks for the
+# three revisions, and writes the hand-off views and the figures of the documents. It fails unless sign-off
 # passes whole and every check passes; the pending list only lets the command's verdict be OPEN,
 # which still fails here.
 SIGNOFF_OUT := build/signoff/full
@@ -250,6 +250,7 @@ signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	$(MAKE) --no-print-directory co1_stage || status=1; \
 	$(MAKE) --no-print-directory dft || status=1; \
 	$(MAKE) --no-print-directory signoff_revb || status=1; \
+	$(MAKE) --no-print-directory signoff_revc || status=1; \
 	$(MAKE) --no-print-directory views_check views_check_bad views_check_revb || status=1; \
 	$(MAKE) --no-print-directory worst_paths || status=1; \
 	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_bad || status=1; \
@@ -463,6 +464,85 @@ co3_diff_bad: $(REVC)/synth/mitre_ffe.v $(REVB)/synth/mitre_ffe.v
 	done; exit $$status
 
 # REV C LAYOUT
+# CO-3 in metal alone on Rev B's routed database: the patches are synthesized onto the spare cells'
+# types and wired into the nearest free spares; no cell is added, removed, moved or resized.
+SPARE_CELLS := fa_1 xor2_1 xnor2_1 nand2_1 nor2_1 a21oi_1 o21ai_1 a22oi_1 o22ai_1 mux2_1 inv_2 inv_4 buf_2 buf_4
+$(REVC)/co3/ffe_stored_margin.v: $(REVC)/src/rtl.sha tools/synth_block.tcl
+	@mkdir -p $(REVC)/co3/margin $(REVC)/logs
+	SYNTH_TOP=ffe_stored_margin SYNTH_DIR=$(REVC)/co3/margin SYNTH_FILES=$(REVC)/src/rtl/ffe_stored_margin.sv SYNTH_CELLS="$(SPARE_CELLS)" \
+		$(SYNTH_BLOCK_RUN) > $(REVC)/logs/co3_margin_synth.log 2>&1 || { tail -20 $(REVC)/logs/co3_margin_synth.log; exit 1; }
+	cp $(REVC)/co3/margin/ffe_stored_margin.v $@
+
+$(REVC)/co3/eco_co3_ident.v: tools/synth_block.tcl eco/co3/eco_co3_ident.sv
+	@mkdir -p $(REVC)/co3/ident $(REVC)/logs
+	SYNTH_TOP=eco_co3_ident SYNTH_DIR=$(REVC)/co3/ident SYNTH_FILES=eco/co3/eco_co3_ident.sv SYNTH_CELLS="$(SPARE_CELLS)" \
+		$(SYNTH_BLOCK_RUN) > $(REVC)/logs/co3_ident_synth.log 2>&1 || { tail -20 $(REVC)/logs/co3_ident_synth.log; exit 1; }
+	cp $(REVC)/co3/ident/eco_co3_ident.v $@
+
+# The registers whose next state differs, from Rev C's RTL against Rev B's netlist; the layout script
+# re-drives exactly these.
+$(REVC)/co3/changed_registers.txt: $(REVC)/synth/mitre_ffe.v $(REVB)/synth/mitre_ffe.v tools/co3_diff.sh eco/co3/changed_registers.txt
+	@mkdir -p $(REVC)/co3 $(REVC)/logs
+	DIFF_OUT=$(CURDIR)/$@ tools/co3_diff.sh $(REVC)/synth/files.f $(REVB)/synth/mitre_ffe.v > $(REVC)/logs/co3_diff.log 2>&1 \
+		|| { tail -20 $(REVC)/logs/co3_diff.log; exit 1; }
+	@tail -1 $(REVC)/logs/co3_diff.log
+
+$(REVC)/co3/co3.odb: $(REVB)/co2/co2.odb $(REVB)/co1/ffe_stored_margin.v $(REVC)/co3/ffe_stored_margin.v $(REVC)/co3/eco_co3_ident.v \
+		$(REVC)/co3/changed_registers.txt flow/eco_co3.tcl flow/eco.tcl flow/spares.tcl $(FLOW_COMMON)
+	ECO_BUILD=$(CURDIR)/$(REVC)/co3 ECO_DB=$(REVB)/co2/co2.odb ECO_OLD_MARGIN_NETLIST=$(REVB)/co1/ffe_stored_margin.v \
+		ECO_CHANGED=$(REVC)/co3/changed_registers.txt \
+		ECO_MARGIN_NETLIST=$(REVC)/co3/ffe_stored_margin.v ECO_IDENT_NETLIST=$(REVC)/co3/eco_co3_ident.v \
+		$(PNR_RUN) flow/eco_co3.tcl > $(REVC)/logs/co3.log 2>&1 || { tail -20 $(REVC)/logs/co3.log; exit 1; }
+	@cat $(REVC)/co3/summary.rpt
+
+# Final views of Rev C, and the masks that differ from Rev B's, layer by layer.
+$(REVC)/final/mitre_ffe.gds: $(REVC)/co3/co3.odb flow/gds.py
+	@mkdir -p $(REVC)/final
+	cp $(REVC)/co3/mitre_ffe.def $(REVC)/co3/mitre_ffe.v $(REVC)/co3/spares.rpt $(REVC)/final/
+	klayout -zz -r flow/gds.py -rd def=$(REVC)/final/mitre_ffe.def -rd gds=$@ -rd "lefs=$(CELL_LEFS)" \
+		-rd "cells=$(CELL_GDS)" -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(REVC)/logs/gds.log 2>&1 \
+		|| { tail -20 $(REVC)/logs/gds.log; exit 1; }
+	@tail -1 $(REVC)/logs/gds.log
+
+$(REVC)/final/masks.rpt: $(REVC)/final/mitre_ffe.gds $(REVB)/final/mitre_ffe.gds flow/mask_diff.py
+	klayout -zz -r flow/mask_diff.py -rd before=$(REVB)/final/mitre_ffe.gds -rd after=$(REVC)/final/mitre_ffe.gds -rd report=$@ \
+		> $(REVC)/logs/masks.log 2>&1 || { tail -5 $(REVC)/logs/masks.log; exit 1; }
+	@tail -1 $(REVC)/logs/masks.log
+
+# The layout with the spare modules marked, those in use in another colour.
+$(REVC)/final/spares.png: $(REVC)/final/mitre_ffe.gds flow/spare_picture.py
+	klayout -zz -r flow/spare_picture.py -rd gds=$< -rd spares=$(REVC)/final/spares.rpt -rd png=$@ > $(REVC)/logs/spare_picture.log 2>&1 \
+		|| { tail -5 $(REVC)/logs/spare_picture.log; exit 1; }
+	@tail -1 $(REVC)/logs/spare_picture.log
+
+.PHONY: revc revc_checks signoff_revc masks spare_picture
+revc: $(REVC)/final/mitre_ffe.gds $(REVC)/synth/mitre_ffe.v
+masks: $(REVC)/final/masks.rpt
+spare_picture: $(REVC)/final/spares.png
+
+# The project's own checks on Rev C, as on Rev B.
+revc_checks: revc
+	@status=0; for corner in $(CORNERS); do for mode in $(MODES); do \
+		CLOCK_DEF=$(REVC)/final/mitre_ffe.def CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_OUT=$(REVC)/clock_report \
+			$(PNR_RUN) flow/clock_report.tcl > $(REVC)/logs/clock_$${corner}_$$mode.log 2>&1 || status=1; \
+		grep '^CLOCK' $(REVC)/logs/clock_$${corner}_$$mode.log; \
+	done; done; \
+	CHECK_DEF=$(REVC)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(REVC)/logs/check_final.log 2>&1 || status=1; \
+	grep -A40 '^CHECK' $(REVC)/logs/check_final.log; \
+	DFT_WORK=$(REVC)/dft tools/scan_shift.sh $(REVC)/co3/co3.odb $(REVB)/co2/scan_chains.rpt || status=1; \
+	DFT_WORK=$(REVC)/dft tools/reset_x.sh $(REVC)/synth/files.f $(REVC)/synth/mitre_ffe.v || status=1; \
+	$(MAKE) --no-print-directory masks spare_picture || status=1; \
+	exit $$status
+
+REVC_SIGNOFF_OUT := build/signoff/revc
+signoff_revc: revc
+	@status=0; \
+	$(SIGNOFF) run signoff/mitre_ffe_revc.toml -D revc=$(REVC) -D revb=$(REVB) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(REVC_SIGNOFF_OUT) \
+		> $(REVC)/logs/signoff.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(REVC)/logs/signoff.log; \
+	tail -1 $(REVC)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory revc_checks || status=1; \
+	exit $$status
 
 # MUTANT PROOFS
 # The proofs that four surviving mutants of the sign-off draw change no behaviour, and the broken

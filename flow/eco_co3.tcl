@@ -1,0 +1,403 @@
+# Change order CO-3 on Rev B's routed database, in metal alone: the margin blocks of CO-1 are rebuilt
+# from spare cells with the quarter margin, and bit 1 of the identity read is set by spare gates in
+# front of the ring node's output register. No cell is added, removed, moved or resized; spares are
+# taken from their tie nets and wired, and the old margin logic stays in place without loads.
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/eco.tcl
+source $flow_dir/spares.tcl
+set eco_build $::env(ECO_BUILD)
+file mkdir $eco_build
+read_db $::env(ECO_DB)
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_thread_count $threads
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# START
+# Masters and places of every cell, to prove afterwards that the base layers are untouched.
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_pins [eco_net_pins]
+follow_edits
+
+# SPARES
+# Free spares by cell, nearest first to a place; each one taken is wired by its pins.
+proc free_spares {cell x y} {
+    set found {}
+    foreach inst [spare_insts] {
+        if {[string map {sky130_fd_sc_hd__ ""} [[$inst getMaster] getName]] ne $cell} continue
+        if {[spare_used $inst] || [dict exists $::taken [$inst getName]]} continue
+        lassign [$inst getLocation] sx sy
+        lappend found [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
+    }
+    return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+set taken {}
+
+proc connect_held {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $held
+    }
+    if {$net ne "NULL"} { $iterm connect $net }
+}
+
+# Sets a synthesized patch onto the nearest free spares of (x, y). Ports map to nets through
+# port_nets; other nets are created under the prefix. Gives the spares used.
+proc spare_splice {cells prefix port_nets x y} {
+    set net_of $port_nets
+    set used {}
+    # Full adders and multiplexers first: they are the fewest
+    set order {}
+    foreach cell $cells {
+        lassign $cell master
+        set rank [expr {[string match *fa_* $master] ? 0 : [string match *mux2* $master] ? 1 : 2}]
+        lappend order [list $rank $cell]
+    }
+    # Each cell takes the free spare nearest the middle of those taken so far, so that the patch
+    # grows as one cluster from the spare nearest (x, y).
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item [lsort -integer -index 0 $order] {
+        lassign [lindex $item 1] master name pins
+        set cell [string map {sky130_fd_sc_hd__ ""} $master]
+        if {[llength $used]} {
+            set x [expr {round($sum_x / [llength $used])}]
+            set y [expr {round($sum_y / [llength $used])}]
+        }
+        set spare [lindex [free_spares $cell $x $y] 0]
+        if {$spare eq ""} { error "no free spare $cell is left for $prefix$name" }
+        dict set ::taken [$spare getName] 1
+        lassign [$spare getLocation] sx sy
+        set sum_x [expr {$sum_x + $sx}]
+        set sum_y [expr {$sum_y + $sy}]
+        $spare setDoNotTouch 0
+        foreach {pin net_name} $pins {
+            if {![dict exists $net_of $net_name]} {
+                if {[string match "1'b*" $net_name]} { error "$name ties $pin to a constant" }
+                set net [odb::dbNet_create [ord::get_db_block] "${prefix}n[string trim [regsub -all {[^A-Za-z0-9_]} $net_name _] _]"]
+                dict set net_of $net_name $net
+            }
+            set iterm [$spare findITerm $pin]
+            if {$iterm eq "NULL"} { error "$master has no pin $pin" }
+            connect_held $iterm [dict get $net_of $net_name]
+        }
+        $spare setDoNotTouch 1
+        lappend used $spare
+    }
+    return $used
+}
+
+# The net that a register's data pin reads, back through buffers, and the cell that drives it.
+proc logic_net {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { error "[$net getName] has no driver" }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|clkbuf|dlygate)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} { return [list $net $driver] }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "no logic behind [[$iterm getInst] getName]"
+}
+
+# MARGIN BLOCKS
+# Each lane's new block reads the codes that CO-1's block reads and takes over the nets that its
+# outputs drive. The old block's output pins are left open.
+set margin_cells [eco_read_block $::env(ECO_MARGIN_NETLIST)]
+set old_cells [eco_read_block $::env(ECO_OLD_MARGIN_NETLIST)]
+set lanes {
+    l0_0 {u_select_l0/g_lane[0].read_hold}
+    l0_1 {u_select_l0/g_lane[1].read_hold}
+    l0_2 {u_select_l0/g_lane[2].read_hold}
+    l0_3 {u_select_l0/g_lane[3].read_hold}
+    l12  {u_select_l12/u_vote/stored_near_q}
+}
+set register_of {}
+foreach inst [$block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {[regexp {^(.*)\[(\d+)\]\$_[A-Z0-9_]+$} $plain -> group bit]} {
+        dict set register_of "$group $bit" $inst
+    }
+}
+# SCOPE
+# The registers whose data the patch re-drives are those that the comparison of Rev C's RTL with Rev
+# B's netlist found changed, no more and no fewer.
+set redriven {u_ring_node/ring_out_data[1]}
+foreach {tag capture} $lanes {
+    for {set bit 14} {$bit < 28} {incr bit} { lappend redriven "$capture\[$bit\]" }
+}
+set found [split [string trim [read [open $::env(ECO_CHANGED)]]] \n]
+if {[lsort $redriven] ne [lsort $found]} {
+    error "the patch re-drives [llength $redriven] registers, the comparison found [llength $found] changed"
+}
+puts "ECO CO-3 scope: [llength $found] registers changed, as the comparison found"
+
+set used {}
+set opened 0
+foreach {tag capture} $lanes {
+    set ports {}
+    set code_pins {}
+
+    # Codes, as the old block's cells read them
+    foreach cell $old_cells {
+        lassign $cell master name pins
+        set inst [eco_one "eco_co1_${tag}_[string trim [regsub -all {[^A-Za-z0-9_]} $name _] _]"]
+        foreach {pin net_name} $pins {
+            if {![regexp {^code\[(\d+)\]$} $net_name]} continue
+            dict lappend code_pins $net_name [$inst findITerm $pin]
+        }
+    }
+    # The new block reads each code at its register, ahead of the buffers that repair put in front of
+    # the old cells for slew or hold: their weak drivers would not reach the spares.
+    dict for {net_name iterms} $code_pins {
+        set sources [lsort -unique [lmap iterm $iterms {lindex [logic_net $iterm] 0}]]
+        if {[llength $sources] != 1} { error "$tag: $net_name goes back to [llength $sources] nets" }
+        dict set ports $net_name [lindex $sources 0]
+    }
+
+    # Outputs, taken from the old block's drivers
+    set xs {}
+    set ys {}
+    for {set k 0} {$k < 14} {incr k} {
+        set target [dict get $register_of "$capture [expr {14 + $k}]"]
+        lassign [logic_net [$target findITerm D]] net driver
+        if {![string match "eco_co1_${tag}_*" [[$driver getInst] getName]]} {
+            error "$capture\[[expr {14 + $k}]\] is not driven by CO-1's block but by [[$driver getInst] getName]"
+        }
+        dict set ports "margined\[$k\]" $net
+        lassign [[$driver getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach name [dict keys $ports margined*] {
+        set driver [driver_of [dict get $ports $name]]
+        if {$driver ne ""} {
+            $driver disconnect
+            incr opened
+        }
+    }
+    if {[llength [dict keys $ports code*]] != 14} { error "$tag: the old block reads [llength [dict keys $ports code*]] of 14 code bits" }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set lane_used [spare_splice $margin_cells "eco_co3_${tag}_" $ports $x $y]
+    lappend used {*}$lane_used
+    puts "ECO CO-3 $tag: [llength $lane_used] spares"
+}
+
+# IDENTITY
+# The output register of bit 1 reads the patch, which reads what the register read before.
+set ident_cells [eco_read_block $::env(ECO_IDENT_NETLIST)]
+set output_register [eco_register u_ring_node/ring_out_data\[1\]]
+set data [$output_register findITerm D]
+set before [$data getNet]
+set after [odb::dbNet_create $block eco_co3_ident_data_after]
+set ports [dict create data_before $before data_after $after \
+    ring_in_valid [eco_register_net u_ring_node/ring_out_valid D] \
+    data_beat [eco_register_net u_ring_node/data_beat Q] \
+    execute_here [eco_register_net u_ring_node/execute_here Q] \
+    execute_write [eco_register_net u_ring_node/execute_write Q]]
+for {set k 0} {$k < 4} {incr k} {
+    dict set ports "execute_address\[$k\]" [eco_register_net "u_ring_node/execute_address\[$k\]" Q]
+}
+set held [$output_register isDoNotTouch]
+$output_register setDoNotTouch 0
+connect_held $data $after
+$output_register setDoNotTouch $held
+lassign [$output_register getLocation] x y
+set ident_used [spare_splice $ident_cells eco_co3_ident_ $ports $x $y]
+lappend used {*}$ident_used
+puts "ECO CO-3 identity: [llength $ident_used] spares"
+puts "ECO CO-3 used [llength $used] spares, opened $opened old outputs"
+
+# ROUTE
+# Only the rewired nets are routed, on met1 to met3 where they can be, so that met4 changes as little
+# as the router allows. Antennas are cured by layer changes, which add no cell.
+set changed [eco_changed_nets $start_pins]
+set changed_nets [lmap name $changed {$block findNet $name}]
+set_net_routing -layers met1-met3 $changed_nets
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas]
+set result [follow_edits -detailed -route_args $route_args]
+puts "ECO CO-3 routed [llength $changed] nets: $result"
+
+# SLEW
+# A spare gate that drives a long wire to the registers, or a register whose net now reaches spares,
+# can miss the slew limit. The nearest free spare buffer to the driver takes the net's loads (of a
+# spare's net) or only the spares that the patch added (of another net), and the nets are routed
+# again.
+proc slew_violators {file} {
+    set nets {}
+    report_check_types -max_slew -violators > $file
+    set lines [split [read [open $file]] \n]
+    if {[llength [lsearch -all $lines *VIOLATED*]] > 0 && [llength [lsearch -all -regexp $lines {^\S+/\w+\s}]] == 0} {
+        error "the slew report $file lists violations in a form not read here"
+    }
+    foreach line $lines {
+        if {![regexp {^(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin]} continue
+        set inst [[ord::get_db_block] findInst [string map {/ \\/ [ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} { error "no instance $inst_name in the slew report" }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+    return [dict values $nets]
+}
+
+# Within 80 um of the driver; a buffer further away would only move the long wire.
+proc nearest_buffer {x y} {
+    set best ""
+    set best_distance [expr {80.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach cell {buf_4 buf_2} {
+        set spare [lindex [free_spares $cell $x $y] 0]
+        if {$spare eq ""} continue
+        lassign [$spare getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best_distance} { set best $spare; set best_distance $distance }
+    }
+    return $best
+}
+set buffered 0
+for {set round 0} {$round < 3} {incr round} {
+    set nets [slew_violators $eco_build/slew_$round.rpt]
+    if {[llength $nets] == 0} break
+    foreach net $nets {
+        if {[lsearch -exact $changed [$net getName]] < 0} {
+            puts "ECO CO-3 note: [$net getName] misses the slew limit here but was not rewired"
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} { error "[$net getName] has no driver" }
+        set driver_inst [$driver getInst]
+        lassign [$driver_inst getLocation] x y
+        set buffer [nearest_buffer $x $y]
+        if {$buffer eq ""} { error "no free spare buffer is left within 80 um of the driver of [$net getName]" }
+        dict set taken [$buffer getName] 1
+        set inner [odb::dbNet_create $block "eco_co3_drive_$buffered"]
+        $buffer setDoNotTouch 0
+        if {[string match spare_* [$driver_inst getName]]} {
+            # The buffer drives the loads; the spare drives the buffer
+            $driver_inst setDoNotTouch 0
+            $driver disconnect
+            $driver connect $inner
+            $driver_inst setDoNotTouch 1
+            connect_held [$buffer findITerm A] $inner
+            [$buffer findITerm X] connect $net
+        } else {
+            # The spares of the patch move behind the buffer
+            connect_held [$buffer findITerm A] $net
+            [$buffer findITerm X] connect $inner
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isOutputSignal] || $load eq $buffer || ![string match spare_* [$load getName]]} continue
+                $load setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $inner
+                $load setDoNotTouch 1
+            }
+        }
+        $buffer setDoNotTouch 1
+        lappend used $buffer
+        incr buffered
+        puts "ECO CO-3 buffer [$buffer getName] on [$net getName]"
+    }
+    set changed [eco_changed_nets $start_pins]
+    set_net_routing -layers met1-met3 [lmap name $changed {$block findNet $name}]
+    set result [follow_edits -detailed -route_args $route_args]
+    puts "ECO CO-3 slew round $round: $result"
+}
+
+# ANTENNAS
+# A net that still breaks the ratio gets the nearest free spare diode beside its gate, and is routed
+# again.
+for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas -report_file $eco_build/antenna_$round.rpt]
+    if {$violations == 0} break
+    set nets {}
+    foreach line [split [read [open $eco_build/antenna_$round.rpt]] \n] {
+        if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} { lappend nets $name }
+    }
+    if {[llength $nets] == 0} { error "check_antennas found $violations violations, but the report names no net" }
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        set load ""
+        foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { set load $iterm; break } }
+        lassign [[$load getInst] getLocation] x y
+        set diode [lindex [free_spares diode_2 $x $y] 0]
+        if {$diode eq ""} { error "no free spare diode is left for $name" }
+        dict set taken [$diode getName] 1
+        $diode setDoNotTouch 0
+        [$diode findITerm DIODE] connect $net
+        $diode setDoNotTouch 1
+        lappend used $diode
+        puts "ECO CO-3 diode [$diode getName] on $name"
+    }
+    set result [follow_edits -detailed -route_args $route_args]
+    puts "ECO CO-3 antenna round $round: $result"
+}
+global_route -end_incremental
+if {[dict get $result violations] > 0} { error "the router left [dict get $result violations] violations" }
+
+# BASE LAYERS
+# Every cell of the start stands as it stood, of the same size, and there is no other.
+set faults 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} { puts "ECO CO-3 FAULT added $name"; incr faults; continue }
+    if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        puts "ECO CO-3 FAULT changed $name"
+        incr faults
+    }
+}
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+    puts "ECO CO-3 FAULT [dict size $start_cells] cells before, [llength [$block getInsts]] after"
+    incr faults
+}
+if {$faults} { error "the change touched $faults cells of the base layers" }
+
+# CHECKS AND TIMING
+set open_wires [check_wiring]
+drt::check_drc -output_file $eco_build/drc.rpt
+set antenna_left [check_antennas -report_file $eco_build/antenna.rpt]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set summary [open $eco_build/summary.rpt w]
+puts $summary "cells_changed 0"
+puts $summary "spares_used [llength $used]"
+puts $summary "spare_buffers $buffered"
+puts $summary "nets_changed [llength $changed]"
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -digits 3 > $eco_build/setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 > $eco_build/hold_$corner.rpt
+    puts $summary [format "%s wns_ns %.3f tns_ns %.3f hold_ns %.3f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+set stage_pins {}
+foreach {tag capture} $lanes {
+    for {set bit 14} {$bit < 28} {incr bit} {
+        lappend stage_pins [string map {\\ ""} [[dict get $register_of "$capture $bit"] getName]]/D
+    }
+}
+set stage_paths [find_timing_paths -to [get_pins $stage_pins] -path_delay max -group_path_count 1 -corner slow]
+puts $summary [format "margin_stage_slack_ns %.3f" [get_property [lindex $stage_paths 0] slack]]
+report_checks -to [get_pins $stage_pins] -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $eco_build/margin_stage.rpt
+puts $summary "antenna_violations $antenna_left"
+puts $summary "wiring_faults $open_wires"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/electrical.rpt
+close $summary
+puts [read [open $eco_build/summary.rpt]]
+write_db $eco_build/co3.odb
+write_def $eco_build/mitre_ffe.def
+write_verilog $eco_build/mitre_ffe.v
+write_spare_report $eco_build/spares.rpt
+if {$open_wires > 0} { error "the edits left $open_wires wiring faults" }
+if {$antenna_left > 0} { error "$antenna_left antenna violations are left" }
