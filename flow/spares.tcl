@@ -45,8 +45,24 @@ proc strengthen_stage_launch {} {
         $inst swapMaster $master
         incr swapped
     }
-    if {$swapped != 5 * ($high - $low + 1)} { error "found $swapped launching registers of the CO-1 stages" }
+    set expected [expr {[dict size [present_stages]] * ($high - $low + 1)}]
+    if {$swapped != $expected} { error "found $swapped launching registers of the CO-1 stages, not $expected" }
     puts "SPARE stage launch registers swapped to [$master getName]: $swapped"
+}
+
+# The stages that the design has: all five, or fewer in the two-lane sizing trial.
+proc present_stages {} {
+    set present {}
+    dict for {stage pattern} $::spare_stages {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match $pattern [spare_name $inst]]} {
+                dict set present $stage $pattern
+                break
+            }
+        }
+    }
+    if {[dict size $present] == 0} { error "the design has none of the CO-1 stages" }
+    return $present
 }
 
 proc spare_master {cell} {
@@ -132,10 +148,10 @@ proc place_spares {} {
     # Beside each CO-1 stage, side by side, so that a patch there stays within a few tens of um. The
     # side away from the nearest SRAM is tried first.
     set ::spare_stage_boxes {}
-    dict for {stage pattern} $::spare_stages {
+    dict for {stage pattern} [present_stages] {
         lappend ::spare_stage_boxes [spare_group_box $pattern]
     }
-    dict for {stage pattern} $::spare_stages {
+    dict for {stage pattern} [present_stages] {
         lassign [spare_group_box $pattern] x0 y0 x1 y1
         set cx [expr {($x0 + $x1) / 2}]
         set cy [expr {($y0 + $y1) / 2}]
