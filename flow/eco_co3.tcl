@@ -267,6 +267,9 @@ proc nearest_buffer {x y} {
     }
     return $best
 }
+# As in the route stage, slews are held to 0.47 ns, since sign-off reads them up to 2% over ours: a
+# patch output at 0.49 ns here read 0.508 ns there.
+set_max_transition 0.47 [current_design]
 set buffered 0
 for {set round 0} {$round < 3} {incr round} {
     set nets [slew_violators $eco_build/slew_$round.rpt]
