@@ -267,11 +267,12 @@ proc nearest_buffer {x y} {
     }
     return $best
 }
-# As in the route stage, slews are held to 0.47 ns, since sign-off reads them up to 2% over ours: a
-# patch output at 0.49 ns here read 0.508 ns there.
-set_max_transition 0.47 [current_design]
+# Slews are held to 0.46 ns, read on a whole extraction each round: sign-off read a patch output at
+# 0.508 ns that a whole extraction here put at 0.48 ns and the selective one of the route under 0.47.
+set_max_transition 0.46 [current_design]
 set buffered 0
 for {set round 0} {$round < 3} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set nets [slew_violators $eco_build/slew_$round.rpt]
     if {[llength $nets] == 0} break
     foreach net $nets {
