@@ -8,14 +8,18 @@ note gives what the engineer who places the block in the SoC needs: the views, t
 balance to, the resets, the supply, the layers, scan, and what the views leave out. Ports and
 their budgets are in the Mitre-FFE interface, section Ports.
 
-Both revisions are delivered. Rev B is Rev A with the change orders CO-1 and CO-2 applied on the
-routed database, with the same outline, pins, supply grid and clock tree. Where only one figure
-is given, it is Rev A's.
+Three revisions are delivered. Rev B is Rev A with the change orders CO-1 and CO-2 applied on
+the routed database, with the same outline, pins, supply grid and clock tree. Rev C is Rev B with
+change order CO-3, made in metal alone from spare cells that release 1.2 puts into Rev A's base
+layers (section Rev C). Where only one figure is given, it is Rev A's.
 
-Every figure below was measured on the layouts of release 1.1 (``make integration_report`` for
-Rev A, ``make integration_report_revb`` for Rev B, which write ``integration/`` in each revision's
-build folder), or comes from the sign-off reports of the same layouts where so named. Run 016 is
-the sign-off of these layouts in the working checkout.
+Every figure outside section Rev C was measured on the layouts of release 1.1 (``make
+integration_report`` for Rev A, ``make integration_report_revb`` for Rev B, which write
+``integration/`` in each revision's build folder), or comes from the sign-off reports of the same
+layouts where so named. Run 016 is the sign-off of these layouts in the working checkout. Release
+1.2 adds the spare cells to the layouts of Rev A and Rev B. The integration report has not been
+run on them, and the figures that sign-off gives for the three revisions of release 1.2 (run 018)
+are in section Rev C.
 
 Views
 -----
@@ -256,6 +260,11 @@ Chain  Scan in         Scan out         Rev A flops  Rev B flops  Clock domains 
                                                                   ``ring_clk``
 =====  ==============  ===============  ===========  ===========  ==================  ==================
 
+In release 1.2 the 40 spare flops join the chains when they are stitched. The stitching then
+gives 2,171 flops to each chain and 2,172 to chain 7 in Rev A, and CO-2's chain report 2,173 to
+2,175 in Rev B (layouts of run 018). The walk has not been run on these layouts. Rev C changes no
+scan connection, so its chains are Rev B's.
+
 The lockup latch is a ``sky130_fd_sc_hd__dlxtn_1``, open while ``clk`` is low, between the last
 ``clk`` flop and the first ``ring_clk`` flop of chain 7. ``scan_in`` and ``scan_out[6:0]`` belong
 to ``clk`` and ``scan_out[7]`` to ``ring_clk``.
@@ -272,9 +281,66 @@ shift (Mitre-FFE interface, section Port timing).
 * In functional mode both are low. Each is static within a mode, and sign-off times only the
   functional and shift modes.
 
+Rev C
+-----
+
+Rev C raises the replacement margin of CO-1 to a quarter and reads 0xF3 at ``IDENT``, which is the
+only register that tells it from Rev B (Mitre-FFE interface, section Revisions). It is built on
+Rev B's routed database without adding, removing, moving or resizing a cell. Sign-off's frozen
+check compared Rev C's layout with Rev B's and found the ports, placement, base layers, clock
+tree, pins, pin order and outline unchanged, and met5 and via4 as well (run 018). Rev C therefore
+has Rev B's outline, pins and pin order, supply grid and clock tree, and it is timed with the same
+constraints in both modes.
+
+The Makefile writes Rev C's DEF, netlist, GDS and spare report into ``build/revc/final``
+(``make revc``), but no LEF, Liberty model, SPEF or SDC of its own. With the same outline and pins,
+Rev B's abstract LEF describes Rev C as well, since it closes every layer over the whole outline.
+Rev B's Liberty models and SPEF do not describe Rev C exactly. The identity bit puts spare gates
+on the path from ``ring_in_valid`` to the register of ``ring_out_data[1]``, so that input's setup
+and hold arcs can differ, and the rewired nets change the parasitics inside the block. Views of
+Rev C have not been written or checked in this release.
+
+Sign-off's figures of release 1.2 (run 018), the clock arrival counted as in section Clocks:
+
+===========================================  ===========  ===========  ===========
+Figure (sign-off, run 018)                   Rev A        Rev B        Rev C
+===========================================  ===========  ===========  ===========
+mean ``clk`` arrival at ss, tt, ff (ns)      2.527,       2.537,       2.540,
+                                             1.417,       1.423,       1.425,
+                                             0.960        0.964        0.965
+clock skew (ns)                              0.597        0.598        0.598
+``clk`` port register skew at ss (ns)        0.178        0.179        0.182
+``ring_clk`` port register skew at ss (ns)   0.422        0.435        0.434
+worst clock pin slew at tt (ps)              135.3        135.3        135.3
+power in the workload, tt (mW)               135.8        131.8        132.0
+static drop, worst rail                      0.85%        0.81%        0.81%
+                                             (15.3 mV)    (14.5 mV)    (14.5 mV)
+===========================================  ===========  ===========  ===========
+
+Rev C's clock arrives within 3 ps of Rev B's at every corner, and its power and drop are Rev B's
+within 0.2 mW and 0.1 mV. Sign-off gave SIGNOFF PASS on Rev C with 30 checks passed, the frozen
+check included (run 018). These figures are sign-off's, with its ``buf_4`` at the ``clk`` pin as in
+section Clocks. The integration report, which gives the tables of sections Clocks and Power, has
+not been run on release 1.2.
+
+Every revision's last layout step writes a spare report, one line a spare cell:
+``build/flow/final/spares.rpt`` (Rev A), ``build/revb/co2/spares.rpt`` (Rev B) and
+``build/revc/final/spares.rpt`` (Rev C). Its columns are the instance, the cell without the
+library prefix, the lower left corner in um (x and y), the status (``fixed`` for every spare)
+and the use, ``used`` once an input leaves the module's tie net (a diode once its pin has a net)
+and ``free`` otherwise. Of the 1,084 spares, none is used in Rev A and Rev B and 261 in Rev C.
+The spares are ordinary cells in the netlist and the GDS, so the top's LVS and DRC see them as
+such. The 40 spare flops sit in the scan chains (section Scan).
+
+A Rev C stepping from Rev B's wafers takes nine new masks, li1, mcon, met1, via, met2, via2,
+met3, via3 and met4 (``make masks``, run 018). Every front-end mask, via4 and met5 stay those of
+Rev B. li1 and mcon change only where the router's vias onto cell pins changed, since each such
+via carries an li1 and an mcon square of the same size.
+
 What the views leave out
 ------------------------
 
+* Rev C has no views of its own (see Rev C).
 * The SRAMs have typical Liberty views only, so every SRAM path in the models and in the block's
   own timing rests on that view with a 10% derate at every corner. SRAM timing is an estimate.
 * SRAM power is their Liberty power with the specification's 4 mW per macro added on top, so the

@@ -2,12 +2,14 @@ Mitre-FFE physical design
 =========================
 
 Mitre-FFE is laid out as one flat sky130hd block with eight kit SRAMs in two rows and the datapath
-in the band between them, running west to east with the data. This note gives the layout of
-release 1.1 as built: outline, pins, macros and channels, power grid, clock tree and routing, with
-the sizes behind them, and where release 1.1 differs from release 1.0. Each figure names the run
-in ``runs/`` that made it. Run 016 is the sign-off of release 1.1's layouts in the working
-checkout. The flow's stages are ``flow/*.tcl``, run in order by the Makefile (``make place``,
-``make route``, ``make gds``).
+in the band between them, running west to east with the data. This note gives the layout as
+built: outline, pins, macros and channels, power grid, clock tree and routing, with the sizes
+behind them, and where each release differs from the one before. Release 1.2 keeps release 1.1's
+floorplan, grid, clock tree and routing, adds spare cells to the base layers (section Spare
+cells) and a third revision, Rev C, built in metal alone (section Rev C). Each figure names the
+run in ``runs/`` that made it. Run 016 is the sign-off of release 1.1's layouts in the working
+checkout, and run 018 that of release 1.2's. The flow's stages are ``flow/*.tcl``, run in order by
+the Makefile (``make place``, ``make route``, ``make gds``).
 
 .. image:: layout.png
    :alt: Routed layout of Mitre-FFE
@@ -199,32 +201,45 @@ cells (without taps and fillers)        66,128                      57,352
 Results
 -------
 
-==================================  ==============  ==================  ==================
-Target                              Limit or goal   Release 1.0,        Release 1.1,
-                                                    run 013             run 016
-==================================  ==============  ==================  ==================
-setup slack, every mode and corner  met             +0.475 ns           +0.239 ns
-                                                    (func, ss)          (func, ss)
-hold slack, every mode and corner   met             +0.139 ns (ff)      +0.099 ns (ff)
-clock insertion at ss               3.2 ns          2.627 ns            2.949 ns
-clock skew                          0.7 ns          0.603 ns (ss)       0.613 ns (ss)
-clock pin slew at tt                150 ps          123.7 ps            131.4 ps
-static drop per rail                3%              1.08% (19.4 mV)     0.84% (15.2 mV)
-power on the workload               140 mW (goal)   162.9 mW            135.1 mW
-cell area                           880,000 um2     990,807 um2         814,359 um2
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
+Target                              Limit or     1.0,         1.1,         1.2 Rev A,   1.2 Rev B,   1.2 Rev C,
+                                    goal         run 013      run 016      run 018      run 018      run 018
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
+setup slack, every mode and corner  met          +0.475 ns    +0.239 ns    +0.274 ns    +0.185 ns    +0.185 ns
+                                                 (func, ss)   (func, ss)   (func, ss)   (func, ss)   (func, ss)
+hold slack, every mode and corner   met          +0.139 ns    +0.099 ns    +0.101 ns    +0.101 ns    +0.101 ns
+                                                 (ff)         (ff)         (ff)         (ff)         (ff)
+clock insertion at ss               3.2 ns       2.627 ns     2.949 ns     not run      not run      not run
+mean clock arrival at ss                         2.289 ns     2.571 ns     2.527 ns     2.537 ns     2.540 ns
+clock skew                          0.7 ns       0.603 ns     0.613 ns     0.597 ns     0.598 ns     0.598 ns
+clock pin slew at tt                150 ps       123.7 ps     131.4 ps     135.3 ps     135.3 ps     135.3 ps
+signal slew                         0.5 ns       met          met          met          met          met
+static drop per rail                3%           1.08%        0.84%        0.85%        0.81%        0.81%
+                                                 (19.4 mV)    (15.2 mV)    (15.3 mV)    (14.5 mV)    (14.5 mV)
+power on the workload               140 mW       162.9 mW     135.1 mW     135.8 mW     131.8 mW     132.0 mW
                                     (goal)
-signals above met4                  none            none                none
-DRC and LVS                         clean           clean               clean
-==================================  ==============  ==================  ==================
+cell area (um2)                     880,000      990,807      814,359      823,728      827,826      827,826
+                                    (goal)
+signals above met4                  none         none         none         none         none         none
+DRC and LVS                         clean        clean        clean        clean        clean        clean
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
 
-Insertion and skew are the clock report's, the other figures sign-off's. The goals on power and
-cell area are release 1.1's, in both revisions' sign-off configurations. Release 1.0 did not meet
-them. Run 016 gave SIGNOFF PASS on Rev A's layout of release 1.1 with 29 checks passed, goals
-included (``signoff run signoff/mitre_ffe.toml --record``, without the release bars), and on Rev
-B's with 30. Rev B reads +0.239 ns of setup, +0.098 ns of hold, 131.1 mW and 818,360 um2. The
-clock report and the check of the CO-1 stage (``make clock_report``, ``make co1_stage``) passed
-on Rev A's layout. The placement check and the scan, reset and equivalence checks of
-``make signoff`` were not run for this note.
+Insertion is the clock report's, and so is the skew of releases 1.0 and 1.1. Run 018 did not run
+the clock report, so release 1.2's skew is sign-off's, which read 0.612 ns on release 1.1's Rev A
+where the clock report read 0.613 ns (runs 016 and 017). The mean clock arrival and the other
+figures are sign-off's. The goals on power and cell area are release 1.1's, in every revision's
+sign-off configuration. Release 1.0 did not meet them. Run 016 gave SIGNOFF PASS on Rev A's layout
+of release 1.1 with 29 checks passed, goals included (``signoff run signoff/mitre_ffe.toml
+--record``, without the release bars), and on Rev B's with 30. Rev B reads +0.239 ns of setup,
++0.098 ns of hold, 131.1 mW and 818,360 um2. The clock report and the check of the CO-1 stage
+(``make clock_report``, ``make co1_stage``) passed on Rev A's layout. The placement check and the
+scan, reset and equivalence checks of ``make signoff`` were not run for this note.
+
+Run 018 signed off release 1.2's layouts in the working checkout in the same way, each with
+``--record`` and without the release bars. Rev A gave SIGNOFF PASS with 29 checks passed and Rev B
+with 30. Rev C gave SIGNOFF PASS with 30 checks passed, the frozen check included, in its third
+run. The first two failed on one slew, and the record of run 018 gives the cause and the mend.
+The release run of 1.2 is run 019.
 
 Power and area
 --------------
@@ -297,12 +312,11 @@ Slack     Start                                             End
 ========  ================================================  ==========================================
 
 In release 1.0 the worst path was the L0 expand in ``u_select_l0`` at +0.475 ns (run 013).
-``make worst_paths`` times the layout with its own extraction and the same derates and finds the
-same worst path. It reads each of these paths 0.17 to 0.23 ns worse than sign-off, all of it in
-the data path, where our extraction puts more capacitance on the nets. The cause of the difference
-was not examined further. Its five are the first, third, fourth and fifth of the table above, and
-``add_index_q[1]`` to ``v_next_q[0][13]`` at +0.134 ns in its reading. They break down as follows
-(run 016):
+In run 016 ``make worst_paths`` timed the layout with the place-and-route tool's own extraction
+and the same derates, and found the same worst path. It read each of these paths 0.17 to 0.23 ns
+worse than sign-off, all of it in the data path. Its five were the first, third, fourth and fifth
+of the table above, and ``add_index_q[1]`` to ``v_next_q[0][13]`` at +0.134 ns in its reading.
+They break down as follows (run 016):
 
 * 21 to 29 logic levels, 12.2 to 12.5 ns of cell delay, at most 23 ps of wire delay, and 45 to
   103 um from start to end. The levels are mostly full adders in ripple (0.8 to 1.0 ns a carry at
@@ -318,6 +332,19 @@ was not examined further. Its five are the first, third, fourth and fifth of the
 
 Logic depth therefore still limits the clock period, not wire or placement. A shorter period would
 need these adders split over two stages in the RTL.
+
+In release 1.2 we found the cause of the difference in the extraction. The place-and-route tool's
+own extractor put 10% more capacitance on the same wires, with the same rules, than OpenROAD's
+extractor, which sign-off uses (533 against 483 pF in total, and up to a third more on short
+nets). With sign-off's parasitics read into the same session, the worst path read +0.237 ns
+against sign-off's +0.239 ns. Setting the contact resistances, or extracting from the final DEF,
+changed nothing. ``make worst_paths`` now extracts with OpenROAD's extractor and so reads the same
+parasitics as sign-off. On release 1.1's layouts (run 017) it reads +0.237 ns of setup at ss and
++0.098 ns of hold at ff in both revisions, where sign-off read +0.239 and +0.099 ns in Rev A and
++0.239 and +0.098 ns in Rev B. Port paths, none of them among the five, still read about 0.26 ns
+worse than in sign-off. The flow's other reports (the clock report, ``make co1_stage``, the change
+orders' summaries and the final summary) keep the tool's own extraction, so their setup figures
+read about 0.2 ns pessimistic.
 
 The five worst hold paths at ff in func (sign-off, run 016) are back-to-back registers with no
 logic between them, where hold repair left about the 0.1 ns it keeps before routing:
@@ -336,6 +363,134 @@ In each pair the two registers hang on different copies of one clock gate, an en
 of the pairs and an RTL gate in ``u_pyramid/u_g1``. In the reading of ``make worst_paths`` the
 capturing register's clock arrives 0.15 to 0.16 ns after the launching one's at ff.
 
+Spare cells
+-----------
+
+A change made after the base layers can only use cells that are already in them. From release
+1.2, Rev A's base layers therefore hold 1,084 spare cells in 40 modules, and Rev B and Rev C keep
+them where they stand. Rev C is the first change built from them (section Rev C).
+
+Each module is a small group of cells with a tie cell of its own. The mixes follow what a late
+change here would need: full adders, XOR gates and multiplexers for the datapath, NAND, NOR and
+AND-OR-invert gates for control, buffers for long wires, a delay cell for hold, diodes for
+antennas and a scan flop for a new register. The stored-energy margin block, built from these
+cell types alone, needs seven full adders (section Rev C), so a datapath module has three of them,
+and five buffers for the wires from a patch to the registers it feeds.
+
+===================  ===============  ===============
+Cell                 Datapath module  Control module
+===================  ===============  ===============
+``fa_1``             3                1
+``xor2_1``           2                1
+``xnor2_1``          1                1
+``nand2_1``          3                3
+``nor2_1``           3                3
+``a21oi_1``          1                1
+``o21ai_1``          1                1
+``a22oi_1``                           1
+``o22ai_1``                           1
+``mux2_1``           2                2
+``inv_2``            3                2
+``inv_4``                             1
+``buf_2``            3                1
+``buf_4``            2                1
+``dlygate4sd3_1``    1                1
+``diode_2``          2                2
+``sdfxtp_1``         1                1
+``conb_1`` (tie)     1                1
+cells in a module    29               25
+modules              21               19
+===================  ===============  ===============
+
+The modules stand where a change is most likely, and ``flow/spares.tcl`` finds each place by
+query:
+
+* Three datapath modules, side by side and 15 um apart, stand 70 um from the capturing registers
+  of each stage that CO-1 filled (the four L0 lanes and ``select_l12``), on the side away from the
+  nearest SRAM. A patch of a stage then stays one cluster beside its registers, and the room kept
+  around the stage (section Rev B) stays free.
+* Four datapath modules stand in the band between the fused L0 banks, at a third and two thirds of
+  its height, under the centres of the north banks.
+* Two datapath modules stand 15 um either side of the ring node's registers at the south edge,
+  where the ring ports need drivers as much as logic.
+* Nineteen control modules lie on a grid of 360 by 300 um, at every grid point that is 30 um clear
+  of the SRAMs, 70 um clear of the CO-1 stages, 80 um from other modules and inside the clock
+  reach.
+
+The modules are placed after the first global placement, which places by wire length alone and
+so gives the stages and the ring node their places. Each module's cells start at its target, are
+legalized with the rest, and are then fixed (``FIRM``) and marked dont_touch, so that no later
+step moves, sizes or removes them. Every input is tied to the low output of the module's own tie
+cell. That net is dont_touch as well, so ``repair_tie_fanout``, which gives every other tie load a
+tie cell of its own, leaves it whole. The diodes stay unconnected.
+
+Each spare flop takes ``CLK`` from ``clk`` at a free leaf of the hand-built tree and ``SCE`` from
+``scan_en``, and has its data input tied. The flops join the eight scan chains when they are
+stitched and are held from then on. The chains then hold 2,171 flops each and 2,172 in chain 7 in
+Rev A.
+
+=====================================  ==========================================
+Figure (Rev A, run 018)                Spare cells
+=====================================  ==========================================
+cells                                  1,084 of 58,297 placed cells (1.9%)
+area (the kit's Liberty areas)         8,158 um2, 1.0% of the cell area
+power on the workload                  0.120 mW of 135.78 mW
+=====================================  ==========================================
+
+The power is sign-off's, summed over the ``spare_*`` instances. All of it is drawn by the 40 spare
+flops, whose clock pins switch in every cycle. Rev B's spares draw the same 0.120 mW.
+
+Release 1.2 also changes two things around the CO-1 stages, both for the spares:
+
+* The registers that launch the stored codes into the stages (``read_data[27:14]`` of the four L0
+  lanes and ``stored_q[27:14]`` of ``select_l12``, 70 flops) are ``sdfxtp_4`` in place of
+  ``sdfxtp_1``. A patch built from the spares beside a stage reads these codes over up to 200 um
+  of wire, and in trials with drive 1 those nets missed the 0.5 ns slew limit. The 70 stronger
+  flops take 263 um2 more (Liberty areas).
+* The capturing registers of the stages keep six free sites on each side, where release 1.1 kept
+  three. With the spare modules, the stronger launching registers and their hold buffers beside
+  the stages, trials with three and four sites put 60.5 to 60.7% of the area around lane 0 and
+  ``select_l12`` under cells, over the 60% that the stage needs. With six sites ``make co1_stage``
+  reads the figures below on release 1.2's Rev A layout (run 018).
+
+=============  ===============  =================
+CO-1 stage     Setup at ss      Cell area around
+                                its registers
+=============  ===============  =================
+L0 lane 0      +11.501 ns       53.8%
+L0 lane 1      +11.653 ns       40.9%
+L0 lane 2      +11.552 ns       44.6%
+L0 lane 3      +11.598 ns       51.5%
+select_l12     +11.651 ns       57.3%
+=============  ===============  =================
+
+These trials ran on scratch builds while release 1.2 was prepared, and their layouts were not
+kept. The trials that set the places are in the record of run 018.
+
+.. image:: spares.png
+   :alt: Spare modules of Rev C, with the spares in use
+
+The picture shows Rev C's layout with each spare module as a red box and each spare in use as a
+blue one. ``make spare_picture`` writes it (``flow/spare_picture.py``) from Rev C's final GDS and
+spare report, and ``doc/spares.png`` is a copy of that file.
+
+The last layout step of each revision writes a spare report, one line a spare:
+``build/flow/final/spares.rpt`` for Rev A, ``build/revb/co2/spares.rpt`` for Rev B and
+``build/revc/final/spares.rpt`` for Rev C.
+
+==========  ===========================================================================
+Column      Meaning
+==========  ===========================================================================
+instance    instance name, ``spare_m<module>_<cell>_<n>``, or ``spare_m<module>_tie``
+cell        cell name without the library prefix
+x_um, y_um  lower left corner in um
+status      ``fixed`` for every spare
+use         ``used`` once an input leaves the tie net (a diode once its pin has a net),
+            else ``free``
+==========  ===========================================================================
+
+In Rev A and Rev B every one of the 1,084 spares reads ``free``.
+
 Rev B
 -----
 
@@ -350,11 +505,12 @@ in Rev A and a repair over the whole design had buffered Rev A's nets between 80
 slew limit (run 015). The changes are placed and routed incrementally, fillers are put back, and
 the router, wiring and legality checks run again.
 
-Rev A keeps room for CO-1. The capturing registers of the stage that CO-1 fills keep three free
-sites on each side (``set_padding`` in ``flow/settings.tcl``), which keeps the cells around them
-under the 60% that the stage needs. Without the padding, lane 0's registers were packed to 62.1%
-in a first layout of run 016. With it, ``make co1_stage`` reads 43.8% to 57.7% in the five lanes
-and at least 11.48 ns of setup slack at ss in that stage (run 016).
+Rev A keeps room for CO-1. The capturing registers of the stage that CO-1 fills keep free sites
+on each side (``set_padding`` in ``flow/settings.tcl``), which keeps the cells around them under
+the 60% that the stage needs. Without the padding, lane 0's registers were packed to 62.1% in a
+first layout of run 016. With three sites on each side, ``make co1_stage`` read 43.8% to 57.7% in
+the five lanes and at least 11.48 ns of setup slack at ss in that stage (run 016). Release 1.2
+keeps six sites, for the spare cells beside the stage (section Spare cells).
 
 * CO-1 puts one copy of the margin block (35 cells) between each stored-energy register and its
   second register, in the four L0 lanes and in select_l12.
@@ -401,12 +557,144 @@ CO-2's repair buffers mostly drive the scan enable and scan data pins of the new
 the spliced chains, and the inputs of the new blocks. These figures are the layout script's own,
 in run 016 (release 1.0: 203 and 212 cells). The sign-off figures of Rev B are in ``runs/``.
 
+In release 1.2 both changes do what they did, on the layout with the spare cells. Two mends to
+the scripts came with the spares. CO-1 accepts a delay or clock buffer, besides a plain buffer,
+between a launching register and its stage register. CO-2 splices no new register into a chain
+ahead of a spare flop, since the spare flops are held. On the layout of run 018, CO-1 added 183
+cells and CO-2 240, none of the start moved, the margin stage read +2.817 ns at ss in the flow's
+timing, and the chains held 2,173 to 2,175 flops. Sign-off's frozen check counted 424 cells added
+and none removed, moved or resized (run 018).
+
+Rev C
+-----
+
+Rev C is Rev B with change order CO-3, which raises the margin of CO-1 to a quarter and sets
+``IDENT`` to 0xF3 (Mitre-FFE specification, section Change orders). It is built on Rev B's routed
+database in metal alone: no cell is added, removed, moved, resized or turned, and the new logic is
+made of spare cells (section Spare cells). This is the way a later change is made too, and the
+steps below are those of ``make revc``.
+
+#. The RTL and bench changes are patches in ``eco/co3``, which make applies to copies after Rev
+   B's patches. Logic that the RTL has no module for, such as the identity bit here
+   (``eco/co3/eco_co3_ident.sv``), is written as a small module of its own.
+#. The whole changed RTL is synthesized (``build/revc/synth``). Sign-off's equivalence and RTL
+   checks read this netlist.
+#. ``make co3_diff`` compares Rev C's RTL with Rev B's netlist and lists the registers whose next
+   state differs. For CO-3 these are 71 registers: ``read_hold[27:14]`` of the four L0 lanes,
+   ``stored_near_q[27:14]`` of ``select_l12`` and ``ring_out_data[1]``. The list must equal
+   ``eco/co3/changed_registers.txt``, and ``make co3_diff_bad``, which compares Rev B's own RTL,
+   must fail.
+#. Each patch is synthesized alone onto the logic types of the spare modules (``SPARE_CELLS`` in
+   the Makefile), so that each of its cells can be a spare. The margin block, from Rev C's RTL,
+   takes 40 cells (7 ``fa_1``, 8 ``nand2_1``, 6 ``nor2_1``, 6 ``mux2_1``, 5 ``inv_2``, 3
+   ``xor2_1``, 2 ``o21ai_1``, 2 ``a21oi_1`` and 1 ``xnor2_1``), and the identity bit 8 (3
+   ``nand2_1``, 3 ``nor2_1``, 1 ``o21ai_1`` and 1 ``inv_2``).
+#. ``flow/eco_co3.tcl`` makes the change on Rev B's database. It records the cell, place and
+   orientation of every instance, and checks that the registers it will re-drive are exactly
+   those of the comparison.
+#. For each lane it follows the code inputs of CO-1's margin block back through the buffers that
+   repair put ahead of them to their register, and takes over the nets that the old block's outputs
+   drove. The old outputs are left open, and the old cells stay in place without loads. The patch
+   is then wired into the nearest free spares, full adders and multiplexers first, each cell
+   taking the free spare nearest the cells already taken, so that the patch grows as one cluster
+   from the spare nearest the old block.
+#. The identity patch goes in front of the data input of ``ring_out_data[1]``'s register.
+#. Only the changed nets are routed. The router is asked to keep them on met1 to met3, and
+   antenna violations are cured by layer changes, which add no cell.
+#. Each rewired net that misses the slew limit gets the nearest free spare buffer within 80 um of
+   its driver. Where a spare drives the net, the buffer takes the loads. Where another cell does,
+   the buffer takes only the patch's spares. The nets are routed again, three rounds at most. Each
+   round reads the slews on a whole extraction and holds them to 0.46 ns, since sign-off read a
+   patch output at 0.508 ns that a whole extraction here put at 0.48 ns, and the router's own
+   timing of the edits under 0.47 ns (run 018).
+#. A net that still breaks an antenna ratio gets the nearest free spare diode.
+#. The script then proves that every cell stands as it stood, with the same master and
+   orientation, and that there is no other, and writes the DEF, the netlist and the spare report.
+#. ``make revc`` writes the GDS, and ``make masks`` compares Rev B's GDS with Rev C's layer by
+   layer (``flow/mask_diff.py``). It fails if a placement of a library cell differs.
+#. Sign-off runs with ``signoff/mitre_ffe_revc.toml``. Its ``frozen`` table compares the layout
+   with Rev B's final DEF and keeps the ports, placement, base layers, clock tree, pins, pin order
+   and outline, and the met5 and via4 layers.
+
+The layout of run 018 (``make revc`` at commit aa57f9b) uses 261 spares:
+
+==================  ==============  ==============  ==============  ==============
+Cell                In the layout   Margin blocks   Identity bit    Buffers
+==================  ==============  ==============  ==============  ==============
+``fa_1``            82              35
+``nand2_1``         120             40              3
+``nor2_1``          120             30              3
+``mux2_1``          80              30
+``inv_2``           101             25              1
+``xor2_1``          61              15
+``o21ai_1``         40              10              1
+``a21oi_1``         40              10
+``xnor2_1``         40              5
+``buf_2``           82                                              30
+``buf_4``           61                                              23
+other types         297
+total               1,084           200             8               53
+==================  ==============  ==============  ==============  ==============
+
+Each lane's patch takes 49 to 54 spares, its 40 cells and 9 to 14 buffers, within a box of at
+most 50 by 16 um. 38 of the buffers drive the nets from a patch to the stage's registers, and the
+other 15 drive nets inside a patch. No diode was needed. Beside each CO-1 stage Rev C leaves two
+full adders, one NAND gate and no multiplexer, so a further change of the margin would draw on the
+band modules and the grid.
+
+==========================================  =============================================
+Figure                                      Rev C
+==========================================  =============================================
+spares used, of which buffers               261, 53
+nets rewired by the script                  391
+nets rerouted (sign-off)                    404
+cells added, removed, moved, resized        0, 0, 0, 0 (sign-off)
+margin stage slack at ss                    +1.414 ns (flow's timing; Rev B +2.817 ns)
+setup at ss, hold at ff (sign-off)          +0.185 ns, +0.101 ns
+==========================================  =============================================
+
+The flow's figures are from ``build/revc/co3/summary.rpt`` and read about 0.2 ns pessimistic
+(section Worst paths). The script's own last report lists no slew over 0.46 ns.
+
+The base layers are those of Rev B, and nine masks change, li1 to met4 (``make masks``, run 018):
+
+=======  ================
+Mask     XOR area (um2)
+=======  ================
+li1      21.480
+mcon     21.480
+met1     962.901
+via      36.502
+met2     2,541.454
+via2     36.600
+met3     2,677.272
+via3     1.280
+met4     85.643
+=======  ================
+
+Every other layer of the GDS is the same, the front-end masks (nwell, diff, tap, poly, licon1,
+nsdm, psdm), via4 and met5 among them, and so are the 484,131 placements of library cells. li1
+and mcon change with equal areas because the router reaches each cell pin through an
+``L1M1_PR`` via, whose li1 and mcon squares are the same size, and every rewired pin gets a new
+one. A Rev C stepping from Rev B's wafers therefore takes nine new masks, in the order of the
+stack: li1, mcon, met1, via, met2, via2, met3, via3 and met4.
+
+We compared the final DEFs of Rev B and Rev C net by net (run 018). 404 nets differ in wiring.
+391 are the rewired nets, and the router rerouted 13 more whose pins did not change, among them
+three clock nets (``cts_l3_net_57``, ``cts_leaf_net_114`` and ``cts_leaf_net_117``). No clock or
+scan pin changed its net. met4 differs on 13 nets, 293 um of met4 wire in Rev B against 107 um in
+Rev C, and via3 on the same 13. Five are rewired nets whose met4 was taken away, since no rewired
+net uses met4 in Rev C, and eight are rerouted nets. Keeping met4 and via3 as they are would save
+two masks. It would need every net but the changed ones held as fixed wiring, for instance written
+as special nets in a scratch session from the DEF, the changed nets routed on met1 to met3 alone,
+and their wiring spliced back into the database. We have not tried it in this release.
+
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of Rev A from its routed database, and ``make views_revb``
 those of Rev B from the last change's: the GDS, an abstract LEF, the netlist, the SDC of each mode,
-and for each corner a SPEF and a Liberty timing model. Each corner is written in a session of its
+and for each corner a SPEF and a Liberty timing model. No target writes views of Rev C. Each corner is written in a session of its
 own, since with several corners loaded the fast model would take slow clock-to-output delays, and
 the models are written from the SDC without its driving cells, which the model would otherwise
 count into every arc. The figures of this section were measured on release 1.1's layouts in run

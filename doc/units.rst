@@ -190,7 +190,8 @@ Rev B
 
 The patches of ``eco/`` add two modules and change four. ``ffe_stored_margin`` raises a stored
 code by an eighth; one instance sits in the second register stage of each L0 lane and of
-select_l12's vote. ``ffe_clamp_report`` holds the core side of the clamp flag on ungated ``clk``.
+select_l12's vote. In Rev C the patch of ``eco/co3`` makes it raise the code by a quarter, with the
+same ports. ``ffe_clamp_report`` holds the core side of the clamp flag on ungated ``clk``.
 
 =================  ===  =====  ====================================================
 signal             dir  width  meaning
