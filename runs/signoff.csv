@@ -39,8 +39,8 @@ mitre_ffe_revc,exceptions,11
 mitre_ffe_revc,hold_slack_ns,0.100682
 mitre_ffe_revc,max_delays_ns,63.333
 mitre_ffe_revc,period_ns,13.333
-mitre_ffe_revc,power_mw,132.003
+mitre_ffe_revc,power_mw,132.004
 mitre_ffe_revc,setup_slack_ns,0.184738
 mitre_ffe_revc,synth_cells,42788
 mitre_ffe_revc,timed_endpoints,77914
-mitre_ffe_revc,wire_length_um,2.9892e+06
+mitre_ffe_revc,wire_length_um,2.98922e+06
