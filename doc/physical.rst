@@ -209,7 +209,7 @@ setup slack, every mode and corner  met          +0.475 ns    +0.239 ns    +0.27
                                                  (func, ss)   (func, ss)   (func, ss)   (func, ss)   (func, ss)
 hold slack, every mode and corner   met          +0.139 ns    +0.099 ns    +0.101 ns    +0.101 ns    +0.101 ns
                                                  (ff)         (ff)         (ff)         (ff)         (ff)
-clock insertion at ss               3.2 ns       2.627 ns     2.949 ns     not run      not run      not run
+clock insertion at ss               3.2 ns       2.627 ns     2.949 ns     2.879 ns     2.882 ns     2.884 ns
 mean clock arrival at ss                         2.289 ns     2.571 ns     2.527 ns     2.537 ns     2.540 ns
 clock skew                          0.7 ns       0.603 ns     0.613 ns     0.597 ns     0.598 ns     0.598 ns
 clock pin slew at tt                150 ps       123.7 ps     131.4 ps     135.3 ps     135.3 ps     135.3 ps
@@ -224,9 +224,10 @@ signals above met4                  none         none         none         none 
 DRC and LVS                         clean        clean        clean        clean        clean        clean
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 
-Insertion is the clock report's, and so is the skew of releases 1.0 and 1.1. Run 018 did not run
-the clock report, so release 1.2's skew is sign-off's, which read 0.612 ns on release 1.1's Rev A
-where the clock report read 0.613 ns (runs 016 and 017). The mean clock arrival and the other
+Insertion is the clock report's, and so is the skew of releases 1.0 and 1.1. Release 1.2's
+insertion comes from the clock report on the layouts of run 018 (``make clock_report``,
+``revb_checks`` and ``revc_checks`` in the working checkout; run 019 read the same for Rev A and
+Rev B), and its skew is sign-off's; the clock report read 0.596, 0.592 and 0.593 ns. The mean clock arrival and the other
 figures are sign-off's. The goals on power and cell area are release 1.1's, in every revision's
 sign-off configuration. Release 1.0 did not meet them. Run 016 gave SIGNOFF PASS on Rev A's layout
 of release 1.1 with 29 checks passed, goals included (``signoff run signoff/mitre_ffe.toml
@@ -476,7 +477,8 @@ spare report, and ``doc/spares.png`` is a copy of that file.
 
 The last layout step of each revision writes a spare report, one line a spare:
 ``build/flow/final/spares.rpt`` for Rev A, ``build/revb/co2/spares.rpt`` for Rev B and
-``build/revc/final/spares.rpt`` for Rev C.
+``build/revc/final/spares.rpt`` for Rev C. ``make spare_reports`` copies the three into
+``doc/spares/``, where the reports of release 1.2 are kept.
 
 ==========  ===========================================================================
 Column      Meaning

@@ -215,6 +215,9 @@ added, removed, moved or resized.
 Not run
 -------
 
-The clock report, the placement check, the scan, reset and equivalence checks of ``make
-signoff``, the hand-off views and their check, the worst paths and the integration figures were
-not run on these layouts. The Makefile has no target for Rev C's views or integration figures.
+The hand-off views and their check and the integration figures were not run on these layouts in
+this run. After the sign-off runs, the clock report (``make clock_report``: insertion at ss 2.879
+ns, skew 0.596 ns), ``make worst_paths`` (+0.273 ns setup at ss, +0.101 ns hold at ff, against
+sign-off's +0.274 and +0.101 ns), ``make revb_checks`` (2.882 ns) and ``make revc_checks``
+(2.884 ns, placement check, scan shift and reset check passing) ran on them in the working
+checkout. Run 019 ran every check of ``make signoff`` on the same layouts. The Makefile has no target for Rev C's views or integration figures.
