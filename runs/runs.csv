@@ -18,3 +18,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 016_release_layout,90fdefc,route,0.239,0.000,0.099,0 (9 edges over the adjusted capacity with free tracks),0,5616430,57352,both revisions SIGNOFF PASS with --record (Rev A 29 checks; Rev B 30): 135.05 and 131.12 mW; 814359 and 818360 um2; six misses after run 015 mended (CO-1 stage room; root wire repeaters; copies within 60 um; change orders repair rewired nets and put far registers beside their leaf)
 017_release,301ecc4 (release 1.1),route,0.239,0.000,0.099,0 (9 edges over the adjusted capacity with free tracks),0,5616430,57352,make release in a fresh clone: SIGNOFF PASS under --release for Rev A (30 checks) and Rev B (31) with the goals of 140 mW and 880000 um2: 135.05 and 131.12 mW; 814359 and 818360 um2; layouts of run 016 byte for byte; own checks views and proofs pass
 018_spares_revc,85c4243 (Rev C of aa57f9b),route,0.274,0.000,0.101,,0,5616430,58297,1084 spare cells in 40 modules in Rev A's base layers; Rev A and Rev B SIGNOFF PASS with --record (29 and 30 checks): 135.78 and 131.84 mW; 823728 and 827826 um2; Rev C is CO-3 in metal alone from 261 spares (no cell changed; 404 nets rerouted; 9 masks li1 to met4) and gave SIGNOFF PASS with 30 checks on its third run after two runs that read 0.508 ns of slew on a patch output
+019_release,7f21064 (release 1.2),route,0.274,0.000,0.101,,0,5616430,58297,make release in a fresh clone: SIGNOFF PASS under --release for Rev A (30 checks) Rev B (31) and Rev C (31) with the goals of 140 mW and 880000 um2: 135.78 131.84 and 132.00 mW; 823728 827826 and 827826 um2; Rev C frozen 0 cells changed 404 nets rerouted; layouts of run 018 byte for byte; own checks views and proofs pass
