@@ -3,7 +3,10 @@ include tools/tools.mk
 BUILD := build/flow
 # LANES overrides the top's parameter of that name; empty keeps the RTL's value.
 LANES ?=
-export THREADS LANES
+# CLK_PERIOD is the func period in ns that synthesis and layout aim at: the 100 MHz grade, whose
+# layouts the 75 MHz grade signs off too.
+CLK_PERIOD ?= 10.0
+export THREADS LANES CLK_PERIOD
 
 # The flow synthesizes the committed RTL. HEAD's rtl/ is exported into the build folder, so that edits
 # in progress in the working tree stay out of the layout. RTL_FILES given on the command line wins.
@@ -23,7 +26,7 @@ all: place
 # is rewritten only when the hash differs, so make sees a new date only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(LANES) $(RTL_FILES)"; cat $(1); } | sha256sum > $@.new
+	@{ echo "$(LANES) $(CLK_PERIOD) $(RTL_FILES)"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -232,6 +235,19 @@ integration_report_bad: $(BUILD)/route/route.odb
 		&& echo "integration_report: fails with another layout's sign-off" \
 		|| { echo "integration_report: did not fail with another layout's sign-off"; exit 1; }
 
+# SPEED GRADE
+# The 100 MHz configurations read a design file whose core clock is 10.0 ns, so that the bench runs and
+# the workload's power are those of that clock. Each is written from the revision's own design.json.
+GRADE100_JSON = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["clocks"][0]["period_ns"] = 10.0; d["clocks"][0]["target_ns"] = 10.0; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $(2)
+.PHONY: grade100
+grade100: build/grade100/design.json
+
+build/grade100/design.json: design.json
+	@mkdir -p $(@D)
+	@$(call GRADE100_JSON,$<,$@)
+
 # SIGN-OFF
 # Rebuilds every result to GDS, then runs the sign-off command and the project's own checks for the
 # three revisions, and writes the hand-off views and the figures of the documents. It fails unless sign-off
@@ -411,6 +427,12 @@ REVC := build/revc
 REVC_RTL_PATCHES := $(REVB_RTL_PATCHES) eco/co3/rtl.patch
 REVC_TB_PATCHES := $(REVB_TB_PATCHES) eco/co3/tb.patch
 REVC_RTL_LIST = $(REVB_RTL_LIST)
+
+$(REVB)/src/design_100.json: $(REVB)/src/design.json
+	@$(call GRADE100_JSON,$<,$@)
+
+$(REVC)/src/design_100.json: $(REVC)/src/design.json
+	@$(call GRADE100_JSON,$<,$@)
 
 $(REVC)/src/inputs.sha: FORCE
 	@mkdir -p $(@D)

@@ -10,10 +10,18 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # CLOCKS
+# CLK_PERIOD picks the speed grade's func period (13.333 ns at 75 MHz, 10.0 ns at 100 MHz).
+if {[info exists ::CLK_PERIOD]} {
+    set func_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set func_period $::env(CLK_PERIOD)
+} else {
+    set func_period 13.333
+}
 if {$mode eq "shift"} {
     set clk_period 40.0
 } else {
-    set clk_period 13.333
+    set clk_period $func_period
 }
 set ring_period 40.0
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -74,3 +74,9 @@ foreach line [split [read [open $report]] \n] {
 }
 close $places
 puts "PATHS $corner $delay [format %.3f [worst_slack -max]] [format %.3f [worst_slack -min]]"
+
+# FAILING ENDPOINTS
+# Every setup endpoint of clk under zero slack, one line each, for the count by unit and class.
+if {$delay eq "max"} {
+    report_checks -path_delay max -path_group clk -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end -digits 3 > $out/failing_$corner.rpt
+}
