@@ -77,6 +77,11 @@ puts "PATHS $corner $delay [format %.3f [worst_slack -max]] [format %.3f [worst_
 
 # FAILING ENDPOINTS
 # Every setup endpoint of clk under zero slack, one line each, for the count by unit and class.
+# Those from the ports, to the ports and from the SRAMs' read data are listed again on their own.
 if {$delay eq "max"} {
-    report_checks -path_delay max -path_group clk -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end -digits 3 > $out/failing_$corner.rpt
+    set failing {-path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end -digits 3}
+    report_checks {*}$failing -path_group clk > $out/failing_$corner.rpt
+    report_checks {*}$failing -from [all_inputs] > $out/failing_from_ports_$corner.rpt
+    report_checks {*}$failing -to [all_outputs] > $out/failing_to_ports_$corner.rpt
+    report_checks {*}$failing -from [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] > $out/failing_from_srams_$corner.rpt
 }
