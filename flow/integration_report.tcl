@@ -147,6 +147,25 @@ set signed_def $signoff_dir/layout/final.def
 if {![file exists $signed_def] || [lindex [exec sha256sum $signed_def] 0] ne [lindex [exec sha256sum $layout_def] 0]} {
     lappend faults "sign-off in $signoff_dir did not analyse $layout_def as it is now"
 }
+
+# Sign-off runs the workload at its own design file's clock, so its power and currents belong to one
+# speed grade. They must be those of the func period in force.
+if {[info exists ::CLK_PERIOD]} {
+    set period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set period $::env(CLK_PERIOD)
+} else {
+    set period 13.333
+}
+if {[regexp {"period_clk_ns": ([0-9.]+)} $text - signed_period]} {
+    puts $report "period_clk_ns $signed_period"
+    puts "INTEGRATION current sign-off clk period $signed_period ns in $signoff_dir"
+    if {abs($signed_period - $period) > 1e-6} {
+        lappend faults "sign-off in $signoff_dir ran clk at $signed_period ns, not at $period ns"
+    }
+} else {
+    lappend faults "no clk period in $signoff_dir/report.json"
+}
 if {[regexp {"power_mw": \{\s*"value": ([0-9.]+)} $text - power]} {
     puts $report [format "power_mw %.1f" $power]
 } else {

@@ -19,6 +19,7 @@ if {$corner eq ""} {
     read_constraints $sdc
     set_propagated_clock [all_clocks]
     write_sdc $out/mitre_ffe_$mode.sdc
+    puts "VIEWS $mode: clk period [get_property [get_clocks clk] period] ns"
     if {$mode eq "func"} {
         write_abstract_lef -bloat_occupied_layers $out/mitre_ffe.lef
         write_verilog $out/mitre_ffe.v
@@ -53,3 +54,7 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/r
 write_spef $out/mitre_ffe_$corner.spef
 read_spef $out/mitre_ffe_$corner.spef
 write_timing_model -library_name mitre_ffe_$corner $out/mitre_ffe_$corner.lib
+
+# The log names every library that the session held, so that a view of two corners shows.
+puts "VIEWS $corner: clk period [get_property [get_clocks clk] period] ns"
+puts "VIEWS $corner: libraries [lsort [lmap library [get_libs *] { get_name $library }]]"

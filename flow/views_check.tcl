@@ -14,6 +14,15 @@ set optimism_limit 0.010
 set pessimism_limit 0.25
 set_thread_count $threads
 
+# The func period of the speed grade, as the constraints take it.
+if {[info exists ::CLK_PERIOD]} {
+    set period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set period $::env(CLK_PERIOD)
+} else {
+    set period 13.333
+}
+
 # Worst slack of every timed port, as {port max_slack min_slack}. A port with no path gives "none".
 proc port_slacks {} {
     set found {}
@@ -78,9 +87,11 @@ if {$part eq "flat"} {
     close $top
 
     set out [open $flat_file w]
+    puts $out "period [get_property [get_clocks clk] period]"
     puts $out "latency $late $early"
     foreach line [port_slacks] { puts $out $line }
     close $out
+    puts "VIEWS $corner flat: clk period [get_property [get_clocks clk] period] ns"
     puts "VIEWS $corner flat: mean clock arrival [format %.3f $late] ns late, [format %.3f $early] ns early at [get_full_name $reference]"
     exit
 }
@@ -96,12 +107,15 @@ read_liberty $model_lib
 read_verilog $views/check_top.v
 link_design mitre_ffe_top
 
-# A flat table without both arrivals, or with a line of another shape, fails the check.
+# A flat table without its period and both arrivals, or with a line of another shape, fails the
+# check. A table timed at another period than the top's belongs to the other speed grade.
 set in [open $flat_file]
 set flat {}
 set faults {}
 foreach line [split [string trim [read $in]] \n] {
-    if {[lindex $line 0] eq "latency" && [llength $line] == 3} {
+    if {[lindex $line 0] eq "period" && [llength $line] == 2} {
+        set flat_period [lindex $line 1]
+    } elseif {[lindex $line 0] eq "latency" && [llength $line] == 3} {
         lassign $line - late early
     } elseif {[llength $line] == 3} {
         dict set flat [lindex $line 0] [lrange $line 1 2]
@@ -110,12 +124,15 @@ foreach line [split [string trim [read $in]] \n] {
     }
 }
 close $in
-if {![info exists early]} {
-    puts "VIEWS $corner FAIL: no mean clock arrival in $flat_file"
+if {![info exists early] || ![info exists flat_period]} {
+    puts "VIEWS $corner FAIL: no clk period or mean clock arrival in $flat_file"
     exit 1
 }
+if {abs($flat_period - $period) > 1e-6} {
+    lappend faults "the flat block was timed with clk at $flat_period ns, the top at $period ns"
+}
 
-create_clock -name clk -period 13.333 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.4 [all_clocks]
@@ -145,8 +162,10 @@ set_output_delay -clock ring_clk -min 0.0 $ring_out
 # Every port that the flat block times must be timed by the model, within both limits, and meet its
 # budget. Each check goes to a table beside the logs.
 puts "VIEWS $corner sign: optimism = model slack - flat slack, setup and hold alike, at most $optimism_limit ns"
+puts "VIEWS $corner top: clk period $period ns"
 set compared 0
 set optimistic 0
+set missed {}
 set optimism {-1e9 none}
 set pessimism {-1e9 none}
 set table_file $views/check_compare_$corner.txt
@@ -183,7 +202,10 @@ foreach line [port_slacks] {
         if {-$gap > $pessimism_limit} {
             lappend faults "$port $kind: pessimistic by [format %.3f [expr {-$gap}]], flat $reference, model $model"
         }
-        if {$model < 0} { lappend faults "$port $kind: model slack $model" }
+        if {$model < 0} {
+            lappend faults "$port $kind: model slack $model"
+            lappend missed [list $model "$port $kind"]
+        }
     }
 }
 close $table
@@ -194,6 +216,12 @@ if {$compared == 0} {
     puts "VIEWS $corner model: $compared port checks, $optimistic of them optimistic"
     puts "VIEWS $corner largest optimism [format %.3f [lindex $optimism 0]] ns at [lindex $optimism 1]"
     puts "VIEWS $corner largest pessimism [format %.3f [lindex $pessimism 0]] ns at [lindex $pessimism 1]"
+    if {[llength $missed]} {
+        set worst [lindex [lsort -real -index 0 $missed] 0]
+        puts "VIEWS $corner budget: [llength $missed] port checks miss, worst model slack [lindex $worst 0] ns at [lindex $worst 1]"
+    } else {
+        puts "VIEWS $corner budget: every port check meets"
+    }
 }
 foreach fault [lrange $faults 0 400] { puts "VIEWS $corner FAULT $fault" }
 if {[llength $faults]} {
