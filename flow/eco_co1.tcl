@@ -97,14 +97,54 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 set result [follow_edits -detailed -route_args $route_args]
 puts "ECO CO-1 placed and routed: $result"
 
+# SIZING
+# The block is synthesized for short wires, but in place its nets run tens of um, where its weakest
+# cells miss the slew limit. Each new cell that drives a net over the limit less repair's margin takes
+# the next drive of its kind first, which adds no cell.
+proc stronger_master {master} {
+    if {![regexp {^(.*)_(\d+)$} [$master getName] -> kind drive]} { return "" }
+    foreach next {1 2 4} {
+        if {$next <= $drive} continue
+        set candidate [[ord::get_db] findMaster ${kind}_$next]
+        if {$candidate ne "NULL"} { return $candidate }
+    }
+    return ""
+}
+set is_added {}
+foreach inst $added { dict set is_added $inst 1 }
+set_max_transition 0.4 [current_design]
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+    report_check_types -max_slew -violators > $eco_build/slew_$round.rpt
+    set drivers {}
+    foreach line [split [read [open $eco_build/slew_$round.rpt]] \n] {
+        if {![regexp {^(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin]} continue
+        set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} { error "no instance $inst_name in the slew report" }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver ne "" && [dict exists $is_added [$driver getInst]]} { dict set drivers [$driver getInst] 1 }
+    }
+    set grown 0
+    foreach inst [dict keys $drivers] {
+        set master [stronger_master [$inst getMaster]]
+        if {$master eq ""} continue
+        $inst swapMaster $master
+        incr grown
+    }
+    incr resized $grown
+    if {$grown == 0} break
+}
+set_max_transition 0.5 [current_design]
+puts "ECO CO-1 sized $resized new cells up"
+
 # REPAIR
 # Each copy's outputs run to registers up to 400 um apart, further than its small cells can drive
 # within the slew limit. The cells of the start are held, so that repair sizes only new cells and
 # buffers the nets that miss.
 set before [llength [$block getInsts]]
 set frozen {}
-set is_added {}
-foreach inst $added { dict set is_added $inst 1 }
 foreach inst [$block getInsts] {
     if {![dict exists $is_added $inst] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1

@@ -99,7 +99,7 @@ diff -ruN a/rtl/ffe_select_l0.sv b/rtl/ffe_select_l0.sv
 diff -ruN a/rtl/ffe_stored_margin.sv b/rtl/ffe_stored_margin.sv
 --- a/rtl/ffe_stored_margin.sv
 +++ b/rtl/ffe_stored_margin.sv
-@@ -0,0 +1,29 @@
+@@ -0,0 +1,55 @@
 +// Stored energy code raised by an eighth, for the comparison of change order CO-1.
 +module ffe_stored_margin (
 +  input  logic [13:0] code,
@@ -107,22 +107,48 @@ diff -ruN a/rtl/ffe_stored_margin.sv b/rtl/ffe_stored_margin.sv
 +);
 +
 +  logic [4:0]  exponent;
-+  logic [9:0]  mantissa;
++  logic [10:0] mantissa;
++  logic [10:0] addend;
++  logic [9:0]  bit_generate;
++  logic [10:0] bit_propagate;
++  logic [9:0]  group_generate;          // carry out of bits 0 to i
++  logic [9:0]  group_propagate;
 +  logic [10:0] raised;
++  logic [4:0]  exponent_next;
 +
 +  // Exponent 0 holds the energy itself; above it the leading one is restored
 +  assign exponent = code[13:9];
-+  assign mantissa = (exponent == 5'd0) ? {1'b0, code[8:0]} : {1'b1, code[8:0]};
-+  assign raised = 11'(mantissa) + 11'(mantissa >> 3);
++  assign mantissa = (exponent == 5'd0) ? {2'd0, code[8:0]} : {2'd1, code[8:0]};
++  assign addend = 11'(mantissa >> 3);
 +
-+  // A carry out of the mantissa shifts it right and raises the exponent
++  // Carries by a prefix tree, four levels for ten bits
++  assign bit_generate = mantissa[9:0] & addend[9:0];
++  assign bit_propagate = mantissa ^ addend;
++
 +  always_comb begin
-+    if (exponent == 5'd0 && !raised[9]) begin
-+      margined = {5'd0, raised[8:0]};
-+    end else if (exponent == 5'd0) begin
-+      margined = {5'd1, raised[8:0]};
++    group_generate = bit_generate;
++    group_propagate = bit_propagate[9:0];
++    for (int level = 0; level < 4; level++) begin
++      for (int i = 0; i < 10; i++) begin
++        if (i[level]) begin
++          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[((i >> level) << level) - 1]);
++          group_propagate[i] = group_propagate[i] & group_propagate[((i >> level) << level) - 1];
++        end
++      end
++    end
++  end
++
++  assign raised = bit_propagate ^ {group_generate, 1'b0};
++
++  // A carry out of the mantissa shifts it right and raises the exponent. The raised exponent is formed
++  // beside the adder, so that the carry only selects.
++  assign exponent_next = exponent + 5'd1;
++
++  always_comb begin
++    if (exponent == 5'd0) begin
++      margined = {4'd0, raised[9:0]};
 +    end else if (raised[10]) begin
-+      margined = {exponent + 5'd1, raised[9:1]};
++      margined = {exponent_next, raised[9:1]};
 +    end else begin
 +      margined = {exponent, raised[8:0]};
 +    end

@@ -52,12 +52,12 @@ diff -ruN a/rtl/ffe_stored_margin.sv b/rtl/ffe_stored_margin.sv
  module ffe_stored_margin (
    input  logic [13:0] code,
    output logic [13:0] margined
-@@ -11,7 +11,7 @@
+@@ -17,7 +17,7 @@
    // Exponent 0 holds the energy itself; above it the leading one is restored
    assign exponent = code[13:9];
-   assign mantissa = (exponent == 5'd0) ? {1'b0, code[8:0]} : {1'b1, code[8:0]};
--  assign raised = 11'(mantissa) + 11'(mantissa >> 3);
-+  assign raised = 11'(mantissa) + 11'(mantissa >> 2);
+   assign mantissa = (exponent == 5'd0) ? {2'd0, code[8:0]} : {2'd1, code[8:0]};
+-  assign addend = 11'(mantissa >> 3);
++  assign addend = 11'(mantissa >> 2);
  
-   // A carry out of the mantissa shifts it right and raises the exponent
-   always_comb begin
+   // Carries by a prefix tree, four levels for ten bits
+   assign bit_generate = mantissa[9:0] & addend[9:0];
