@@ -1,9 +1,12 @@
 # Setup slack and cell density of the stage that change order CO-1 fills: the second register on the
 # stored energies, in each level-0 lane and in select_l12. Rev A keeps that stage free of logic, with
-# at least 11 ns of slack at ss and under 60% of cell area around it.
+# room for the margin block of CO-1 or CO-3 and under 60% of cell area around it.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
-set slack_limit 11.0
+
+# The slack that the slowest margin block takes in place at ss, CO-1's in select_l12 at 10 ns (5.4 ns,
+# Rev A slack less Rev B slack), and 1 ns that the changed stage keeps.
+set slack_limit 6.4
 set density_limit 0.60
 set margin 10.0
 set out [stage_dir co1_stage]
