@@ -59,12 +59,15 @@ proc connect_held {iterm net} {
 proc spare_splice {cells prefix port_nets x y} {
     set net_of $port_nets
     set used {}
-    # Full adders and multiplexers first: they are the fewest
+    # The scarcest types first, so that they take the spares nearest the anchor
+    set free_count {}
+    foreach inst [spare_insts] {
+        if {![spare_used $inst] && ![dict exists $::taken [$inst getName]]} { dict incr free_count [[$inst getMaster] getName] }
+    }
     set order {}
     foreach cell $cells {
         lassign $cell master
-        set rank [expr {[string match *fa_* $master] ? 0 : [string match *mux2* $master] ? 1 : 2}]
-        lappend order [list $rank $cell]
+        lappend order [list [expr {[dict exists $free_count $master] ? [dict get $free_count $master] : 0}] $cell]
     }
     # Each cell takes the free spare nearest the middle of those taken so far, so that the patch
     # grows as one cluster from the spare nearest (x, y).

@@ -1,12 +1,13 @@
 # SPARE MODULES
 # A change after the base layers can use only cells that are already there. The mixes follow what a
-# late change here would need: full adders, XOR and multiplexers for the datapath, NAND, NOR and
-# AND-OR-invert gates for control, drivers, a delay cell for hold, diodes for antennas and a scan
-# flop. A datapath module has three full adders, since the margin block of CO-1 alone holds seven,
-# and five buffers for the long wires from a patch to the registers it feeds.
+# late change here would need: the AND-OR-invert gates, XOR gates and inverters of a prefix adder for
+# the datapath, NAND, NOR and XOR gates for control, drivers, a delay cell for hold, diodes for
+# antennas and a scan flop. The datapath gates have drive 2, since a patch from spares spreads over
+# three modules and its nets run tens of um. Three datapath modules hold the 79 gates of CO-3's
+# quarter margin at 10 ns with eleven to spare, and fifteen buffers for the wires to the registers.
 set spare_mixes {
-    datapath {fa_1 3 xor2_1 2 xnor2_1 1 nand2_1 3 nor2_1 3 a21oi_1 1 o21ai_1 1 mux2_1 2 inv_2 3 buf_2 3 buf_4 2 dlygate4sd3_1 1 diode_2 2 sdfxtp_1 1}
-    control {fa_1 1 xor2_1 1 xnor2_1 1 nand2_1 3 nor2_1 3 a21oi_1 1 o21ai_1 1 a22oi_1 1 o22ai_1 1 mux2_1 2 inv_2 2 inv_4 1 buf_2 1 buf_4 1 dlygate4sd3_1 1 diode_2 2 sdfxtp_1 1}
+    datapath {a21oi_2 2 o21ai_2 10 nand2_2 8 nor2_2 4 xor2_2 1 xnor2_2 1 inv_2 4 buf_2 2 buf_4 3 dlygate4sd3_1 1 diode_2 2 sdfxtp_1 1}
+    control {xor2_1 1 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 inv_2 1 buf_4 1 diode_2 1 sdfxtp_1 1}
 }
 
 # Three datapath modules side by side beside each stage that CO-1 filled, outside the room kept
