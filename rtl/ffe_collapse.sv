@@ -29,7 +29,7 @@ module ffe_collapse (
   output logic         out_tile_start
 );
 
-  localparam int CREDITS = 5;          // quads between the L0 accept and the output port
+  localparam int CREDITS = 5;          // quads between the L0 accept and the skid register
   localparam int L12_ENTRIES = 320;
   localparam int L2_ENTRIES = 64;
 
@@ -45,6 +45,7 @@ module ffe_collapse (
   logic        l0_s1_valid;
   logic        l0_s2_valid;
   logic        l0_s3_valid;
+  logic        l0_s4_valid;
   logic [2:0]  credit_used;
   logic [4:0]  rows_formed;            // complete G1' rows of the stack in formed_parity
   logic        formed_parity;
@@ -59,7 +60,7 @@ module ffe_collapse (
   logic gated_clk;
 
   assign gate_enable = l12_final_valid | l0_final_valid | l12_s0_valid | l12_s1_valid | l12_s2_valid | l12_s3_valid
-                     | l0_s1_valid | l0_s2_valid | l0_s3_valid | (credit_used != 3'd0);
+                     | l0_s1_valid | l0_s2_valid | l0_s3_valid | l0_s4_valid | (credit_used != 3'd0);
 
   ffe_clock_gate u_gate (
     .clk         (clk),
@@ -75,7 +76,7 @@ module ffe_collapse (
   logic       l0_accept;
   logic [7:0] l0_count_next;
   logic       l0_parity_next;
-  logic       output_pop;
+  logic       queue_pop;
   logic       row_done;
   logic [4:0] rows_formed_next;
   logic       formed_parity_next;
@@ -87,8 +88,6 @@ module ffe_collapse (
   assign l0_accept = l0_final_valid & l0_final_ready;
   assign l0_count_next = l0_count + 8'(l0_accept);
   assign l0_parity_next = l0_parity ^ (l0_accept & (l0_count == 8'd255));
-
-  assign output_pop = out_valid & out_ready;
 
   // L12 READY
   // L1 position (r, x) goes to the slot of row r - 4, whose column x is read for
@@ -117,7 +116,8 @@ module ffe_collapse (
 
   // L0 READY
   // Quad row R reads G1' rows up to R + 1, and an accept needs a free place in
-  // the output queue, counting the beat that leaves in this cycle.
+  // the output queue, counting the quad that leaves it in this cycle. The queue
+  // hands its quads on from registers, so out_ready stays out of this count.
   logic [3:0] l0_row_next;
   logic [4:0] rows_needed;
   logic       l0_ready_next;
@@ -125,7 +125,7 @@ module ffe_collapse (
   assign l0_row_next = l0_count_next[7:4];
   assign rows_needed = (l0_row_next == 4'd15) ? 5'd16 : 5'(l0_row_next) + 5'd2;
   assign l0_ready_next = (formed_parity_next == l0_parity_next) & (rows_formed_next >= rows_needed)
-                       & (credit_used + 3'(l0_accept) - 3'(output_pop) < 3'(CREDITS));
+                       & (credit_used + 3'(l0_accept) - 3'(queue_pop) < 3'(CREDITS));
 
   // CONTROL REGISTERS
   logic [9:0] l12_s3_tag;
@@ -150,6 +150,7 @@ module ffe_collapse (
       l0_s1_valid <= 1'b0;
       l0_s2_valid <= 1'b0;
       l0_s3_valid <= 1'b0;
+      l0_s4_valid <= 1'b0;
       credit_used <= 3'd0;
       rows_formed <= 5'd0;
       formed_parity <= 1'b0;
@@ -168,7 +169,8 @@ module ffe_collapse (
       l0_s1_valid <= l0_accept;
       l0_s2_valid <= l0_s1_valid;
       l0_s3_valid <= l0_s2_valid;
-      credit_used <= credit_used + 3'(l0_accept) - 3'(output_pop);
+      l0_s4_valid <= l0_s3_valid;
+      credit_used <= credit_used + 3'(l0_accept) - 3'(queue_pop);
       rows_formed <= rows_formed_next;
       formed_parity <= formed_parity_next;
     end
@@ -338,6 +340,7 @@ module ffe_collapse (
   logic        l0_s1_first;
   logic        l0_s2_first;
   logic        l0_s3_first;
+  logic        l0_s4_first;
 
   assign l0_row = l0_count[7:4];
   assign l0_column = l0_count[3:0];
@@ -375,6 +378,7 @@ module ffe_collapse (
     end
     l0_s2_first <= l0_s1_first;
     l0_s3_first <= l0_s2_first;
+    l0_s4_first <= l0_s3_first;
   end
 
   // L0 EXPAND
@@ -399,8 +403,9 @@ module ffe_collapse (
     .clk            (clk),
     .gated_clk      (gated_clk),
     .rst_n          (rst_n),
-    .write_valid    (l0_s3_valid),
-    .write_data     ({l0_s3_first, l0_pixels}),
+    .write_valid    (l0_s4_valid),
+    .write_data     ({l0_s4_first, l0_pixels}),
+    .queue_pop      (queue_pop),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_data       (out_data),

@@ -1,66 +1,97 @@
-// Output queue of the collapse, with the head beat in the port register.
+// Output queue of the collapse, with a skid register ahead of the port register.
 module ffe_collapse_output (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        write_valid,
   input  logic [48:0] write_data,     // tile start over the quad
+  output logic        queue_pop,      // a quad leaves the queue for the skid or port register
   output logic        out_valid,
   input  logic        out_ready,
   output logic [47:0] out_data,
   output logic        out_tile_start
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [48:0]             memory [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [2:0]              count;
-  logic                    pop;
-  logic                    head_free;
-  logic                    load_write;
-  logic                    load_memory;
-  logic                    write_memory;
+  logic                    skid_valid;
+  logic [47:0]             skid_data;
+  logic                    skid_tile_start;
 
-  assign pop = out_valid & out_ready;
-  assign head_free = ~out_valid | pop;
-  assign load_write = write_valid & head_free & (count == 3'd0);
-  assign load_memory = head_free & (count != 3'd0);
-  assign write_memory = write_valid & ~load_write;
+  logic                    head_valid;
+  logic [48:0]             head_data;
+  logic                    bypass;
+  logic                    write_memory;
+  logic                    read_memory;
+  logic                    port_free;
+  logic                    port_load;
+
+  // QUEUE SIDE
+  // The queue hands its head on whenever the skid register is empty, so that its moves depend on
+  // registers alone. A write into an empty queue goes straight on.
+  assign head_valid = write_valid | (count != 3'd0);
+  assign head_data = (count == 3'd0) ? write_data : memory[read_pointer];
+  assign queue_pop = head_valid & ~skid_valid;
+  assign bypass = write_valid & (count == 3'd0) & ~skid_valid;
+  assign write_memory = write_valid & ~bypass;
+  assign read_memory = queue_pop & (count != 3'd0);
+
+  // PORT SIDE
+  // out_ready reaches only the port register's load and skid_valid.
+  assign port_free = ~out_valid | out_ready;
+  assign port_load = port_free & (skid_valid | queue_pop);
 
   // POINTERS AND COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       read_pointer <= '0;
       write_pointer <= '0;
       count <= 3'd0;
     end else begin
-      out_valid <= load_write | load_memory | (out_valid & ~pop);
-      if (load_memory) begin
+      if (read_memory) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       if (write_memory) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      count <= count + 3'(write_memory) - 3'(load_memory);
+      count <= count + 3'(write_memory) - 3'(read_memory);
     end
   end
 
-  // HEAD REGISTER
+  // VALIDS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid <= ~port_free | skid_valid | queue_pop;
+      skid_valid <= (skid_valid | queue_pop) & ~port_free;
+    end
+  end
+
+  // SKID REGISTER
+  // It takes every quad that leaves the queue and is read only while skid_valid is set.
+  always_ff @(posedge gated_clk) begin
+    if (queue_pop) begin
+      skid_data <= head_data[47:0];
+      skid_tile_start <= head_data[48];
+    end
+  end
+
+  // PORT REGISTER
   // The port register carries a reset, so it stays on the free-running clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= 48'd0;
       out_tile_start <= 1'b0;
-    end else if (load_write) begin
-      out_data <= write_data[47:0];
-      out_tile_start <= write_data[48];
-    end else if (load_memory) begin
-      out_data <= memory[read_pointer][47:0];
-      out_tile_start <= memory[read_pointer][48];
+    end else if (port_load) begin
+      out_data <= skid_valid ? skid_data : head_data[47:0];
+      out_tile_start <= skid_valid ? skid_tile_start : head_data[48];
     end
   end
 

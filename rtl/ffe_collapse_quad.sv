@@ -69,11 +69,16 @@ module ffe_collapse_quad (
   end
 
   // SUMS AND CLAMP
+  // Each sum is registered before its clamp, so that the clamp and the queue write have a cycle
+  // of their own.
   for (genvar q = 0; q < 4; q++) begin : g_clamp
-    logic signed [20:0] sum;
+    logic signed [20:0] sum_q;
 
-    assign sum = $signed({3'b000, outer[q]}) + inner[q];
-    assign pixels[12*q +: 12] = sum[20] ? 12'd0 : (sum[19:18] != 2'b00) ? 12'd4095 : sum[17:6];
+    always_ff @(posedge clk) begin
+      sum_q <= $signed({3'b000, outer[q]}) + inner[q];
+    end
+
+    assign pixels[12*q +: 12] = sum_q[20] ? 12'd0 : (sum_q[19:18] != 2'b00) ? 12'd4095 : sum_q[17:6];
   end
 
 endmodule
