@@ -51,13 +51,29 @@ module ffe_input (
   logic        port_issue;
   logic        pad_issue;
   logic        held_issue;
+  logic        own_issue;     // a padding or held quad, never in a cycle with an accept
   logic        issue;
   logic [7:0]  issue_index;
   logic        issue_set;
-  logic        issue_last;
+  logic        issue_first;
+  logic        issue_final;
   logic [47:0] issue_data;
   logic        next_row_ok;   // the row of quad_count may be written
   logic        new_tile_ok;   // row 0 of the next set may be written
+  logic        ready_open;
+  logic        ready_closed;
+
+  logic        open_if_issue;
+  logic [7:0]  count_if_issue;
+  logic [8:0]  address_if_issue;
+  logic        open_if_idle;
+  logic [7:0]  count_if_idle;
+  logic        set_if_idle;
+  logic        flush_if_idle;
+  logic [8:0]  address_if_idle;
+  logic [8:0]  address_next;
+  logic [1:0]  enable_if_issue;
+  logic [1:0]  enable_if_idle;
 
   logic        tile_open_next;
   logic [7:0]  quad_count_next;
@@ -74,11 +90,14 @@ module ffe_input (
   logic        held_clk;
 
   // PORT DECISIONS
+  // The beat's own inputs only steer a last AND or mux, with the ready terms taken from registers.
   assign in_ready = ready_q && (tile_open || stack_open || stack_accept);
+  assign ready_open = in_ready && tile_open;
+  assign ready_closed = in_ready && !tile_open;
   assign accept = in_valid && in_ready;
-  assign cut = accept && tile_open && in_tile_start;
-  assign drop = accept && !tile_open && !in_tile_start;
-  assign port_issue = accept && (tile_open != in_tile_start);
+  assign cut = in_valid && ready_open && in_tile_start;
+  assign drop = in_valid && ready_closed && !in_tile_start;
+  assign port_issue = in_valid && (in_tile_start ? ready_closed : ready_open);
 
   // PADDING AND HELD BEAT
   assign next_row_ok = {1'b0, quad_count[7:4]} < row_limit[tile_set];
@@ -87,10 +106,12 @@ module ffe_input (
   assign held_issue = held_valid && !padding && !flush_pending && new_tile_ok && (stack_open || stack_accept);
 
   // ISSUED QUAD
-  assign issue = port_issue || pad_issue || held_issue;
+  assign own_issue = pad_issue || held_issue;
+  assign issue = port_issue || own_issue;
   assign issue_index = tile_open ? quad_count : 8'd0;
   assign issue_set = tile_open ? tile_set : !tile_set;
-  assign issue_last = held_issue ? held_last : in_last_frame;
+  assign issue_first = !tile_open;
+  assign issue_final = tile_open && quad_count == 8'd255;
 
   always_comb begin
     if (pad_issue) begin
@@ -103,18 +124,36 @@ module ffe_input (
   end
 
   // NEXT STATE
+  // Every register that an issue moves has its value for an issue and for no port issue formed
+  // from registers, and the port issue picks one of the two.
+  assign open_if_issue = !issue_final;
+  assign count_if_issue = issue_index + 8'd1;
+  assign address_if_issue = issue_first ? 9'd0 : ib_wr_addr + 9'd1;
+  assign enable_if_issue = issue_set ? 2'b10 : 2'b01;
+
+  assign open_if_idle = own_issue ? open_if_issue : tile_open;
+  assign count_if_idle = own_issue ? count_if_issue : quad_count;
+  assign set_if_idle = own_issue ? issue_set : tile_set;
+  assign flush_if_idle = own_issue && issue_index[0];
+
   always_comb begin
-    tile_open_next = tile_open;
-    quad_count_next = quad_count;
-    tile_set_next = tile_set;
-    if (issue) begin
-      tile_open_next = issue_index != 8'd255;
-      quad_count_next = issue_index + 8'd1;
-      tile_set_next = issue_set;
+    if (own_issue) begin
+      address_if_idle = address_if_issue;
+      enable_if_idle = enable_if_issue;
+    end else if (flush_pending) begin
+      address_if_idle = ib_wr_addr + 9'd1;
+      enable_if_idle = ib_wr_en;
+    end else begin
+      address_if_idle = ib_wr_addr;
+      enable_if_idle = 2'b00;
     end
   end
 
-  assign flush_next = issue && issue_index[0];
+  assign tile_open_next = port_issue ? open_if_issue : open_if_idle;
+  assign quad_count_next = port_issue ? count_if_issue : count_if_idle;
+  assign tile_set_next = port_issue ? issue_set : set_if_idle;
+  assign flush_next = port_issue ? issue_index[0] : flush_if_idle;
+  assign address_next = port_issue ? address_if_issue : address_if_idle;
   assign padding_next = cut || (padding && !(pad_issue && quad_count == 8'd255));
   assign held_next = cut || (held_valid && !held_issue);
 
@@ -179,6 +218,7 @@ module ffe_input (
   end
 
   // EVENTS AND QUAD STREAM
+  // A quad index is 0 exactly when no tile is open, so the first-quad events need no compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quad_valid <= 1'b0;
@@ -191,10 +231,10 @@ module ffe_input (
       beat_dropped <= 1'b0;
     end else begin
       quad_valid <= issue;
-      tile_begin <= issue && issue_index == 8'd0;
-      tile_last <= issue && issue_index == 8'd0 && issue_last;
-      tile_done <= issue && issue_index == 8'd255;
-      tile_truncated <= pad_issue && issue_index == 8'd255;
+      tile_begin <= issue && issue_first;
+      tile_last <= port_issue ? issue_first && in_last_frame : held_issue && held_last;
+      tile_done <= issue && issue_final;
+      tile_truncated <= pad_issue && issue_final;
       beat_dropped <= drop && synced;
       if (issue) begin
         quad_index <= issue_index;
@@ -209,16 +249,8 @@ module ffe_input (
       ib_wr_en <= 2'b00;
       ib_wr_addr <= 9'd0;
     end else begin
-      if (issue) begin
-        ib_wr_en <= issue_set ? 2'b10 : 2'b01;
-      end else if (!flush_pending) begin
-        ib_wr_en <= 2'b00;
-      end
-      if (issue && issue_index == 8'd0) begin
-        ib_wr_addr <= 9'd0;
-      end else if (issue || flush_pending) begin
-        ib_wr_addr <= ib_wr_addr + 9'd1;
-      end
+      ib_wr_en <= port_issue ? enable_if_issue : enable_if_idle;
+      ib_wr_addr <= address_next;
     end
   end
 
