@@ -23,9 +23,9 @@ set_propagated_clock [all_clocks]
 set_thread_count $threads
 
 # PARASITICS
-# The kit's extraction rules at the corner's own extreme: maximum RC at ss, minimum at ff.
-set rc [dict get {ss max tt nom ff min} [string range $corner 0 1]]
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+# As sign-off extracts them, at the corner's own extreme: maximum RC at ss, minimum at ff.
+set rc [corner_rc $corner]
+read_extracted_parasitics $::env(CLOCK_DEF) $out/parasitics_${corner}_$mode [list {} $rc]
 set parasitics "$rc RC"
 
 # CLOCK NETWORK

@@ -12,9 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # TIMING
-# Wires are extracted with the platform's rules, one nominal corner; sign-off extracts again at the
-# minimum and maximum of the kit's rules, so these figures only foretell it.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Wires are extracted as sign-off extracts them, maximum RC at ss and minimum at ff.
+write_def $out/parasitics.def
+read_extracted_parasitics $out/parasitics.def $out/parasitics {slow max fast min}
+file delete $out/parasitics.def
 set summary [open $out/summary.rpt w]
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/setup_$corner.rpt

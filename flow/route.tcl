@@ -19,12 +19,14 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
 # TIMING ON EXTRACTED WIRES
 set_padding
 # Extracted wires differ from the global-route estimate most at the fast corner, where the port hold
-# paths had no slack left. Each round repairs, routes again and keeps only what gained. Our
-# extraction reads hold at ff within 10 ps of sign-off's (runs 013 and 015), so 0.05 ns is kept in
-# hand. It reads slews up to 1% under sign-off's, so the rounds hold slews 6% under the limit.
+# paths had no slack left. Each round repairs, routes again and keeps only what gained. The rounds
+# read OpenROAD's extraction at maximum RC for ss and minimum for ff, as sign-off does. Hold keeps
+# 0.05 ns in hand, and slews are held 6% under the limit for the wires that fill and the last
+# repairs add after the last extraction.
+follow_openroad_extraction $out/parasitics {slow max fast min}
 set_max_transition 0.47 [current_design]
 repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -extract_args [list -ext_model_file [rc_rules max]] \
     -route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 set markers [finish_route]
 puts "ROUTE $markers markers left"

@@ -67,6 +67,54 @@ set repair_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_
 # SCAN
 set scan_chains 8
 
+# PARASITICS
+# Timing on routed wires reads OpenROAD's extraction, as sign-off does, with the kit's rules at each
+# corner's own extreme and the kit's contact resistances, which its technology LEF leaves out. The
+# router's own extractor gave 10% more capacitance on the same wires with the same rules (533
+# against 483 pF), most of it on the metal around vias, and read setup at ss 0.19 ns pessimistic.
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set contact_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc rc_rules {rc} {
+    return $::rc_rules_dir/rules.openrcx.sky130A.$rc.calibre
+}
+proc corner_rc {corner} {
+    return [dict get {ss max tt nom ff min slow max typical nom fast min} [regsub {_.*} $corner ""]]
+}
+
+# Extracts the layout of DEF with OpenROAD and reads the SPEF into the session, for each pair of
+# a timing corner of the session and the kit's RC corner (min, nom or max). An empty timing corner
+# takes the file for all corners.
+proc read_extracted_parasitics {def dir corners} {
+    file mkdir $dir
+    set jobs {}
+    set threads [expr {max(1, $::threads / ([llength $corners] / 2))}]
+    foreach {corner rc} $corners {
+        set spef $dir/$rc.spef
+        file delete $spef
+        set ::env(EXTRACT_DEF) $def
+        set ::env(EXTRACT_RC) $rc
+        set ::env(EXTRACT_SPEF) $spef
+        lappend jobs [open "|openroad -no_splash -no_init -threads $threads -exit $::flow_dir/extract.tcl >& $dir/extract_$rc.log" w]
+    }
+    foreach job $jobs { close $job }
+    foreach {corner rc} $corners {
+        if {$corner eq ""} { read_spef $dir/$rc.spef } else { read_spef -corner $corner $dir/$rc.spef }
+    }
+}
+
+# Has every later extract_parasitics of the session, those of the repair on routed wires included,
+# read OpenROAD's extraction over the router's. The router's own run stays, since the repair takes
+# the nets it judges from it, but timing and repair then read OpenROAD's parasitics.
+proc follow_openroad_extraction {dir corners} {
+    rename ::extract_parasitics ::router_extract_parasitics
+    proc ::extract_parasitics {args} [string map [list DIR $dir CORNERS $corners] {
+        ::router_extract_parasitics {*}$args
+        file mkdir DIR
+        write_def DIR/layout.def
+        read_extracted_parasitics DIR/layout.def DIR {CORNERS}
+    }]
+}
+
 proc stage_dir {name} {
     set dir $::build/$name
     file mkdir $dir
