@@ -59,8 +59,12 @@ for {set i 0} {$i < 20} {incr i} {
     set tap_area [expr {$tap_share * ($core_area - $macro_area)}]
     set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
 }
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set sized_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set sized_height [expr {ceil($sized_width / $aspect / $row_height) * $row_height}]
+puts [format "FLOORPLAN at %.0f%% this netlist would take a core of %.2f x %.2f um" [expr {100 * $utilization}] $sized_width $sized_height]
+
+# The outline was fixed at the RTL freeze, so every netlist gets the same core.
+lassign $core_size core_width core_height
 set core_y_margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_y_margin}]

@@ -31,6 +31,9 @@ set pin_layer_horizontal met3
 # FLOORPLAN
 set utilization 0.45
 set aspect 1.6
+# Fixed at the RTL freeze from the measured cell area at 45%: the core and die of every revision
+# and both speed grades.
+set core_size {2996.90 1874.08}
 set core_margin 10.12
 
 # MACROS
