@@ -23,28 +23,40 @@ module ffe_collapse_output (
   logic [47:0]             skid_data;
   logic                    skid_tile_start;
 
+  logic [48:0]             memory_head;
   logic                    head_valid;
   logic [48:0]             head_data;
+  logic [48:0]             port_data;
   logic                    bypass;
   logic                    write_memory;
   logic                    read_memory;
   logic                    port_free;
-  logic                    port_load;
 
   // QUEUE SIDE
   // The queue hands its head on whenever the skid register is empty, so that its moves depend on
   // registers alone. A write into an empty queue goes straight on.
+  always_comb begin
+    memory_head = memory[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        memory_head = memory[i];
+      end
+    end
+  end
+
   assign head_valid = write_valid | (count != 3'd0);
-  assign head_data = (count == 3'd0) ? write_data : memory[read_pointer];
+  assign head_data = (count == 3'd0) ? write_data : memory_head;
   assign queue_pop = head_valid & ~skid_valid;
   assign bypass = write_valid & (count == 3'd0) & ~skid_valid;
   assign write_memory = write_valid & ~bypass;
   assign read_memory = queue_pop & (count != 3'd0);
 
   // PORT SIDE
-  // out_ready reaches only the port register's load and skid_valid.
+  // out_ready reaches only the port register's load and skid_valid. A free port register loads in
+  // every cycle, also when nothing is valid, so that its load is out_ready alone beside out_valid.
+  // out_tile_start is kept low then.
   assign port_free = ~out_valid | out_ready;
-  assign port_load = port_free & (skid_valid | queue_pop);
+  assign port_data = skid_valid ? {skid_tile_start, skid_data} : head_data;
 
   // POINTERS AND COUNT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,14 +96,12 @@ module ffe_collapse_output (
   end
 
   // PORT REGISTER
-  // The port register carries a reset, so it stays on the free-running clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_data <= 48'd0;
-      out_tile_start <= 1'b0;
-    end else if (port_load) begin
-      out_data <= skid_valid ? skid_data : head_data[47:0];
-      out_tile_start <= skid_valid ? skid_tile_start : head_data[48];
+  // No reset, so that the load is the register's own enable. out_valid is low in a core reset, so
+  // the register loads at every edge of it and out_tile_start reads 0 from the first one on.
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      out_data <= port_data[47:0];
+      out_tile_start <= port_data[48] & (skid_valid | queue_pop);
     end
   end
 

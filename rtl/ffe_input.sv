@@ -36,7 +36,8 @@ module ffe_input (
   logic        ready_q;       // rate, padding and row limit
   logic        synced;        // a tile start was seen since reset
   logic        tile_open;
-  logic [7:0]  quad_count;    // next quad of the open tile
+  logic [7:0]  count_base;    // quad_count of the cycle before
+  logic        count_step;    // a quad was issued in the cycle before
   logic        tile_set;      // set of the open or last tile
   logic        flush_pending; // last issue was an odd quad
   logic        accept_q;
@@ -63,11 +64,10 @@ module ffe_input (
   logic        ready_open;
   logic        ready_closed;
 
+  logic [7:0]  quad_count;    // next quad of the open tile, 0 while none is open
   logic        open_if_issue;
-  logic [7:0]  count_if_issue;
   logic [8:0]  address_if_issue;
   logic        open_if_idle;
-  logic [7:0]  count_if_idle;
   logic        set_if_idle;
   logic        flush_if_idle;
   logic [8:0]  address_if_idle;
@@ -76,7 +76,6 @@ module ffe_input (
   logic [1:0]  enable_if_idle;
 
   logic        tile_open_next;
-  logic [7:0]  quad_count_next;
   logic        tile_set_next;
   logic        flush_next;
   logic        padding_next;
@@ -108,7 +107,7 @@ module ffe_input (
   // ISSUED QUAD
   assign own_issue = pad_issue || held_issue;
   assign issue = port_issue || own_issue;
-  assign issue_index = tile_open ? quad_count : 8'd0;
+  assign issue_index = quad_count;
   assign issue_set = tile_open ? tile_set : !tile_set;
   assign issue_first = !tile_open;
   assign issue_final = tile_open && quad_count == 8'd255;
@@ -125,14 +124,17 @@ module ffe_input (
 
   // NEXT STATE
   // Every register that an issue moves has its value for an issue and for no port issue formed
-  // from registers, and the port issue picks one of the two.
+  // from registers, and the port issue picks one of the two. The quad count is kept as the count
+  // of the cycle before and a step, so that the port reaches only the step and the increment is
+  // formed from registers. The count wraps to 0 as a tile closes.
+  assign quad_count = count_base + 8'(count_step);
+
+  // An even quad starts a group of three words and an odd quad takes the middle one.
   assign open_if_issue = !issue_final;
-  assign count_if_issue = issue_index + 8'd1;
-  assign address_if_issue = issue_first ? 9'd0 : ib_wr_addr + 9'd1;
+  assign address_if_issue = 9'({issue_index[7:1], 1'b0}) + 9'(issue_index[7:1]) + 9'(issue_index[0]);
   assign enable_if_issue = issue_set ? 2'b10 : 2'b01;
 
   assign open_if_idle = own_issue ? open_if_issue : tile_open;
-  assign count_if_idle = own_issue ? count_if_issue : quad_count;
   assign set_if_idle = own_issue ? issue_set : tile_set;
   assign flush_if_idle = own_issue && issue_index[0];
 
@@ -150,7 +152,6 @@ module ffe_input (
   end
 
   assign tile_open_next = port_issue ? open_if_issue : open_if_idle;
-  assign quad_count_next = port_issue ? count_if_issue : count_if_idle;
   assign tile_set_next = port_issue ? issue_set : set_if_idle;
   assign flush_next = port_issue ? issue_index[0] : flush_if_idle;
   assign address_next = port_issue ? address_if_issue : address_if_idle;
@@ -194,7 +195,8 @@ module ffe_input (
       ready_q <= 1'b0;
       synced <= 1'b0;
       tile_open <= 1'b0;
-      quad_count <= 8'd0;
+      count_base <= 8'd0;
+      count_step <= 1'b0;
       tile_set <= 1'b1;
       flush_pending <= 1'b0;
       accept_q <= 1'b0;
@@ -205,7 +207,8 @@ module ffe_input (
       ready_q <= ready_next;
       synced <= synced || (accept && in_tile_start);
       tile_open <= tile_open_next;
-      quad_count <= quad_count_next;
+      count_base <= quad_count;
+      count_step <= issue;
       tile_set <= tile_set_next;
       flush_pending <= flush_next;
       accept_q <= accept;
