@@ -210,7 +210,7 @@ flag is sent at once and leaves ``LAST_DEPTH`` unchanged.
 In Rev B, ``CLAMP`` bit 0 is set when an output quad with a pixel clamped to 0
 or 4095, that is with a sum before the clamp outside 0 to 4095, is first
 presented on ``out_data``. A clamped quad that still waits in the output queue,
-up to 5 quads behind the port while the sink stalls, has not set the flag. The
+up to 6 quads behind the port while the sink stalls, has not set the flag. The
 flag is set at most 16 ``ring_clk`` cycles after the quad is first presented,
 and not before. Bits 7:1 read 0. Firmware reads and clears ``CLAMP`` no earlier
 than 16 ``ring_clk`` cycles after a stack's last quad has been taken.

@@ -211,6 +211,13 @@ soon as its last contribution is in, then reduces G1 to G2 and G2 to G3 the same
 way into the flop banks. Pass 1 ends, and the pyramid reports it, when G3 of the
 tile is complete, at most 24 cycles after the tile's last beat.
 
+The pixel ports reach only shallow logic in the input unit. Its next state is
+formed from registers for both outcomes of the handshake, and ``in_valid`` and
+``in_tile_start`` only choose between the two. The quad count is held as the
+count of the cycle before and a step, and the write address is formed from the
+issued quad's index, so that no increment follows the ports. The step is the
+one register this adds.
+
 Pass 2 windows
 ~~~~~~~~~~~~~~
 
@@ -328,13 +335,54 @@ cycles. The collapse also takes at least six final L0 quads ahead of its
 output (the five-cycle pipeline and one more), or select_l0 stalls in every
 row.
 
+An L0 quad takes five cycles from its accept to the port register: the
+window, the vertical taps, the horizontal parts, the sum register and then the
+clamp with the queue write. Each pixel's 21-bit sum is registered before its
+clamp (``sum_q``), so that the clamp and the queue write have a cycle of their
+own and change order CO-2 tests a register rather than a net inside an adder.
+The L1 and L2 expand (``ffe_collapse_point``) keeps its sum and clamp in one
+stage.
+
+The clamped quads pass an output queue of five places and a skid register on
+their way to the port register.
+
+* The queue hands its head to the skid register and the port register whenever
+  the skid register is empty. A quad written into an empty queue goes on in the
+  same cycle.
+* The port register loads whenever it is free (``out_valid`` low or
+  ``out_ready`` high), from the skid register if that holds a quad and from the
+  queue's head otherwise.
+* The skid register keeps the quad that the queue handed on in a cycle where
+  the port register was full and not taken.
+
+``out_ready`` therefore reaches only the port register's load and the skid
+register's valid, and the queue's pointers and the collapse's credits depend
+on registers alone. The collapse accepts an L0 quad only against one of five
+credits, and a credit returns when its quad leaves the queue. A credit comes
+back five cycles after its accept, so one quad a cycle passes with the sink
+always ready, and the queue never holds more than five quads, which an
+assertion checks. Behind a stalled sink the block holds up to seven quads past
+the L0 accept: five in the pipeline and queue, one in the skid register and one
+at the port.
+
+The port register has no reset, so that its load is its own enable. Since
+``out_valid`` is low in a core reset, the register loads at every edge of the
+reset, and ``out_tile_start``, which is kept low whenever nothing valid is
+loaded, reads 0 from the first edge on. The sum registers, the skid register
+and the fifth queue place were added for the 10.0 ns clock. They add 163
+registers after synthesis (62 in the L0 pipeline, where the sums' six low bits
+are unused, and 101 in the output stage) and one cycle to the latency from the
+last input beat to the last output beat.
+
 Schedule and rates
 ~~~~~~~~~~~~~~~~~~
 
 Times count cycles from ``T``, the cycle of the last beat of a frame, with the
 source always valid and the sink always ready. The first column is the schedule
 model (``model/ffe_schedule.py``) with the latencies of the built units (pass 1
-in 9 cycles, the mean in 19), the second the testbench's measurement on the RTL.
+in 9 cycles, the mean in 19), the second the testbench's measurement on the RTL,
+from its workload run under sign-off, which gives the same figures at 13.333 ns
+and at 10.0 ns.
 
 ==========================  =======================  ==============  ===============
 event                       model                    RTL bench       limit
@@ -343,7 +391,7 @@ pass 1 ends, G3 ready       T + 9                                    T + 24
 select_l12 starts           T + 30
 L1 row ``r`` decided        T + 166 + 16r
 L0 quad row ``R`` decided   after L1 row ``R + 1``
-last output beat            T + 445                  T + 454         T + 512
+last output beat            T + 446                  T + 455         T + 512
 tile interval               384                      384             384
 ==========================  =======================  ==============  ===============
 
@@ -380,8 +428,8 @@ cells after synthesis                  43,042           41,677
 registers after synthesis              17,329           17,053
 cells placed, without taps             60,579           58,851
 tile interval, model and bench         384, 384         580, 580
-stack overhead, model and bench        445, 454         1,181, 1,215
-one-frame stacks, first beat to end    827 (896)        1,674 (1,184)
+stack overhead, model and bench        446, 455         1,182, 1,216
+one-frame stacks, first beat to end    828 (896)        1,675 (1,184)
 read-modify-write, worst               6                6
 =====================================  ===============  ===============
 
@@ -399,7 +447,7 @@ synthesis and 61,000 placed, and no logic is added or removed to reach another.
 Two lanes come nearer 36,000 by 1,728 placed cells, but we keep four. The rate
 of 580 cycles a tile is within the 672 that the statement of work allows for two
 lanes, but stacks of one to five frames miss the two-lane span of 672N + 512
-cycles (3,951 cycles against 3,872 at five frames, and 4,521 against 4,544 at
+cycles (3,952 cycles against 3,872 at five frames, and 4,522 against 4,544 at
 six, ``model/ffe_schedule.py --lanes 2 --frames 5,6``), because with two passes
 each stack waits for the previous stack's L0 pass. Four lanes meet their span
 for every stack length, and the sign-off limits of 384 cycles a tile and 512

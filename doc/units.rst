@@ -36,6 +36,11 @@ The input unit accepts a beat of quad row ``r`` of set ``s`` only when
 ``r < row_limit[s]``. ``quad_valid`` comes with the accept (or with each
 padding quad), at most two quads in three cycles.
 
+The input unit's next state is formed from registers for both outcomes of the
+handshake, and ``in_valid`` and ``in_tile_start`` only choose between them. Its
+quad count is held as the count of the cycle before and a step, so that no
+increment follows the port.
+
 Pyramid
 -------
 
@@ -174,7 +179,9 @@ Collapse
 The collapse takes the ``final_*`` streams of both select units, the residual's
 ``mean_*`` and drives ``out_valid``, ``out_data``, ``out_tile_start`` and
 takes ``out_ready``. It raises ``mean_take`` when it copies the mean, with the
-first L2 entry of a stack.
+first L2 entry of a stack. The output ports leave registers, and ``out_ready``
+reaches only the load of the port register and the valid of the skid register
+ahead of it (``ffe_collapse_output``).
 
 Ring bridge and ring node
 -------------------------

@@ -20,7 +20,7 @@ class Settings:
     row_limits: bool = True         # off only to see the overwrite checks fire
     l0_buffer: int = 6              # final L0 quads the collapse can take, pipeline plus one
     g1_form_cycles: int = 1         # final L1 value to G1' entry
-    output_cycles: int = 2          # L0 quad and G1' to the output register
+    output_cycles: int = 3          # L0 quad and G1' to the output register, through the sum register
     lanes: int = 4                  # level 0 lanes, 2 or 4
 
 
