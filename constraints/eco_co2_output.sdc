@@ -1,10 +1,12 @@
 # CLOCK
-create_clock -name clk -period 13.333 [get_ports clk]
+create_clock -name clk -period 10.0 [get_ports clk]
+set_clock_uncertainty -setup 0.4 [get_clocks clk]
 
 # INPUTS
-# The queue's inputs are register outputs, the clamp comes from the test beside the adders, and the
-# sink's ready has the port's budget.
-set_input_delay 1.5 -clock clk [get_ports {write_valid out_valid count[*] read_pointer[*] write_pointer[*]}]
+# The queue's inputs are outputs of its registers beside the marks, and the clamp comes from the
+# test beside the sum registers. The sink's ready has 6.7 ns outside and passes the port's input
+# buffer, and it reached the marks at 7.0 ns in the layout.
+set_input_delay 1.0 -clock clk [get_ports {write_valid out_valid count[*] read_pointer[*] write_pointer[*] skid_valid}]
 set_input_delay 3.0 -clock clk [get_ports clamp]
-set_input_delay 6.7 -clock clk [get_ports out_ready]
+set_input_delay 7.1 -clock clk [get_ports out_ready]
 set_false_path -from [get_ports rst_n]

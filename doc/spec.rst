@@ -560,10 +560,8 @@ cells around the second registers take 43 to 55% of the area
 
 CO-2 adds a sticky clamp flag at ring address 5 (``CLAMP`` bit 0), read and
 cleared through the ring, set when a quad of ``G0'`` with a clamped pixel is
-first presented on ``out_data``. Each place of the output queue, and its head,
-carries a clamp mark beside the quad. The clamp test comes a cycle after its
-quad is written, so the place written in the cycle before takes the test's
-result directly. A clamped quad's first cycle at the port sets a
+first presented on ``out_data``, that is in its first cycle in the port register
+with ``out_valid`` high. A clamped quad's first cycle at the port sets a
 request level in the core on an ungated ``clk`` leaf, and the request holds
 until a synchronized acknowledge returns from the ring domain. A clamp that comes
 during the handshake is remembered and sent with the next request. The ring
@@ -571,26 +569,72 @@ domain sets the flag from the request on an ungated ``ring_clk`` leaf, and a set
 wins over a clear in the same cycle. No clear crosses to the core, and a reset of
 either side clears request and acknowledge without setting the flag.
 
+The clamp test reads bits 20 to 18 of each pixel's registered sum (``sum_q``).
+The pixel is clamped exactly when one of them is set, since bit 20 is the sign
+and bits 19 and 18 stand for 4096 and more after the shift by 6. The sums are
+registered at the end of stage 3 of the L0 pipeline, and the quad is written
+into the output stage at the end of stage 4 (``l0_s4_valid``). The four tests
+are registered (``clamp_pixels``) at that same edge, so the test has a whole
+cycle from registers to registers for an OR of three bits and the valid. Their
+OR, ``clamp``, tells in cycle t + 1 whether the quad written in cycle t
+clamped, so the place written in the cycle before takes the test's result
+directly.
+
+Each place of the output stage carries a clamp mark beside its quad: the five
+places of the queue, the skid register and the port register. The marks follow
+the quads by these rules.
+
+* A place written with a quad from the collapse in cycle t takes ``clamp`` as
+  its mark in cycle t + 1. A written flag beside the mark tells that cycle.
+  The skid and port registers are written this way when a quad goes through an
+  empty queue in the cycle of its write.
+* A quad that moves takes its source's mark as it stands in that cycle, that is
+  ``clamp`` where the source was written in the cycle before.
+* ``port_first`` is set in the cycle after the port register loads, the quad's
+  first cycle on ``out_data`` with ``out_valid`` high. In that cycle the port
+  register's mark as it stands is the clamp that goes to the request.
+* The marks form the queue's moves again from its registers and ``out_ready``.
+  As in the queue, ``out_ready`` reaches only the port register's mark, its
+  written flag and ``port_first``.
+
 The core learns of a ring reset from the ring node's ``registers_live`` level,
 which falls with ``ring_rst_n`` and rises at the third ``ring_clk`` edge after
 ``ring_rst_n`` rises, one edge after the node's reset synchronizer releases it.
 Through a two-flop synchronizer it holds the request low, and drops remembered
 clamps, from about 3 ``clk`` cycles after the ring reset starts until 3
 ``ring_clk`` cycles and 3 ``clk`` cycles after ``ring_rst_n`` rises.
-The minimum reset of 4 ``ring_clk`` cycles (12 ``clk`` cycles) is longer, so the
+The minimum reset of 4 ``ring_clk`` cycles (12 ``clk`` cycles at 75 MHz and 16
+at 100 MHz) is longer, so the
 ring sees the request low when it leaves reset and no request from before the
 reset can set the flag after it. A core reset drops the request, and the ring's
 acknowledge falls within three ``ring_clk`` edges. The core sends nothing while
 its synchronized acknowledge is high, and the collapse gives no quad for far
 longer than that after a core reset.
 
-In the layout the clamp test of CO-2 reads the carry into bit 18 of each
-pixel's sum, which the adder of Rev A already forms, and bits 18 to 20 of the
-signed operand: bits 18 to 20 of the sum follow from them alone, because the
-other operand is below 2^18. A simulation of Rev A's netlist against the RTL's
-sums finds the carry nets (``flow/eco_co2_taps.py``). The clamp marks are a
-block of their own beside the output queue's registers, whose outputs and the
-sink's ready they read, about 600 um east of the adders.
+In the layout the clamp test is a block of its own beside the sum registers,
+which the layout script finds by name, with the request logic. The clamp marks
+are a block beside the output stage's registers, whose outputs and the sink's
+ready they read. Both blocks are synthesized against the 10.0 ns clock, with
+input delays taken from their tap points in the layout. The marks that
+``out_ready`` reaches sit beside the port register on its own clock leaf, so
+that they meet the port's budget as its load does.
+
+A trial layout of Rev B at 10.0 ns, on a Rev A built from the RTL with the sum
+registers and the skid register, gave these figures for CO-2 (``make revb``,
+flow's timing at ss after the change). The 75 MHz grade gains at least 3.3 ns
+on each.
+
+======================================  ================================
+item                                    figure
+======================================  ================================
+cells added                             274 (83 of the blocks, 191 buffers
+                                        of the repair)
+cells of the start moved                0
+setup slack into the test registers     6.31 ns
+setup slack into the marks              0.06 ns, from ``out_ready``
+setup slack into the request            8.06 ns
+setup slack in the ring node            7.15 ns
+======================================  ================================
 
 CO-3 raises the margin of CO-1 to a quarter. ``margin`` forms ``m + (m >> 2)``
 instead of ``m + (m >> 3)``, and a code below 512 takes ``c + (c >> 2)``. The

@@ -39,19 +39,6 @@ proc names_for {cells prefix} {
     return $names
 }
 
-# TAPS
-# Nets of the carry into bit 18 of each pixel's sum, found by simulating the netlist of the start.
-set carry {}
-foreach line [split [read [open $::env(ECO_TAPS)]] \n] {
-    if {[regexp {^TAP carry18_(\d) true (\S+)$} $line -> q net_name]} {
-        if {[dict exists $carry $q]} continue
-        set net [$block findNet [string trimleft $net_name \\]]
-        if {$net eq "NULL"} { error "no net $net_name" }
-        dict set carry $q $net
-    }
-}
-if {[dict size $carry] != 4} { error "carry nets found for [dict size $carry] of 4 pixels" }
-
 # Places of the start's cells, to count those that the change moves
 set start_places {}
 foreach inst [$block getInsts] {
@@ -74,23 +61,14 @@ set start_pins [eco_net_pins]
 follow_edits
 
 # CORE BLOCK
-# Bits 18 to 20 of each pixel's signed operand: the even pixels' registers, and for the odd pixels
-# the sign-extended coefficient, whose bits 12 and 13 stand at 18 and 19 and bit 13 again at 20.
-set anchor [eco_register u_collapse/l0_s3_valid]
+# The test reads bits 18 to 20 of each pixel's sum register and the valid of the same stage.
+set anchor [eco_register u_collapse/l0_s4_valid]
 set ports [dict create clk [[$anchor findITerm CLK] getNet] rst_n [[$anchor findITerm RESET_B] getNet] \
     valid [[$anchor findITerm Q] getNet] \
     ring_live [eco_register_net u_ring_node/registers_live Q]]
 foreach q {0 1 2 3} {
-    dict set ports "carry\[$q\]" [dict get $carry $q]
-    if {$q % 2 == 0} {
-        foreach bit {18 19 20} {
-            dict set ports "high$bit\[$q\]" [eco_register_net "u_collapse/u_quad/inner\[$q\]\[$bit\]" Q]
-        }
-    } else {
-        set held "u_collapse/u_quad/g_phase\[$q\].g_odd_column.held_coef"
-        dict set ports "high18\[$q\]" [eco_register_net "$held\[12\]" Q]
-        dict set ports "high19\[$q\]" [eco_register_net "$held\[13\]" Q]
-        dict set ports "high20\[$q\]" [eco_register_net "$held\[13\]" Q]
+    foreach bit {18 19 20} {
+        dict set ports "sum$bit\[$q\]" [eco_register_net "u_collapse/u_quad/g_clamp\[$q\].sum_q\[$bit\]" Q]
     }
 }
 set clamp_req [odb::dbNet_create $block eco_co2_clamp_req]
@@ -104,12 +82,11 @@ dict set ports clamp_presented $clamp_presented
 set clock_driver [[driver_of [dict get $ports clk]] getInst]
 if {[string match *clkp* [[$clock_driver getMaster] getName]]} { error "the core leaf [$clock_driver getName] is gated" }
 set core_cells [eco_read_block $::env(ECO_CORE_NETLIST)]
-lassign [$anchor getLocation] x y
+lassign [[eco_register "u_collapse/u_quad/g_clamp\[0\].sum_q\[20\]"] getLocation] x y
 lassign [eco_splice $core_cells eco_co2_core_ $ports [names_for $core_cells ""] $x $y] core_added core_registers
 
 # OUTPUT BLOCK
-# The clamp marks sit beside the queue's registers, six hundred um east of the adders, and read
-# them and the sink's ready.
+# The clamp marks sit beside the output stage's registers and read them and the sink's ready.
 set queue [eco_register u_collapse/u_output/out_valid]
 set ports [dict create clk [[$queue findITerm CLK] getNet] rst_n [[$queue findITerm RESET_B] getNet] \
     write_valid [[$anchor findITerm Q] getNet] out_valid [[$queue findITerm Q] getNet] \
@@ -117,10 +94,11 @@ set ports [dict create clk [[$queue findITerm CLK] getNet] rst_n [[$queue findIT
 foreach bit {0 1 2} {
     dict set ports "count\[$bit\]" [eco_register_net "u_collapse/u_output/count\[$bit\]" Q]
 }
-foreach bit {0 1} {
+foreach bit {0 1 2} {
     dict set ports "read_pointer\[$bit\]" [eco_register_net "u_collapse/u_output/read_pointer\[$bit\]" Q]
     dict set ports "write_pointer\[$bit\]" [eco_register_net "u_collapse/u_output/write_pointer\[$bit\]" Q]
 }
+dict set ports skid_valid [eco_register_net u_collapse/u_output/skid_valid Q]
 set clock_driver [[driver_of [dict get $ports clk]] getInst]
 if {[string match *clkp* [[$clock_driver getMaster] getName]]} { error "the queue's leaf [$clock_driver getName] is gated" }
 set output_cells [eco_read_block $::env(ECO_OUTPUT_NETLIST)]
@@ -229,8 +207,20 @@ foreach inst [$block getInsts] {
 set taken {}
 set beside_leaf {}
 set radius [expr {round(150 * [$block getDbUnitsPerMicron])}]
+set port_register [eco_register u_collapse/u_output/out_valid]
 foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
     set register [lindex $unit 0]
+    # The marks that out_ready reaches sit beside the port register, on its own leaf, and so meet the
+    # same budget as its load. On a leaf 0.44 ns earlier than the clock's mean arrival, the port's
+    # written flag missed setup by 0.14 ns at ss.
+    if {[string match {*u_clamp_queue/port_*} [string map {\\ ""} [$register getName]]]} {
+        set clock_iterm [$register findITerm CLK]
+        $clock_iterm disconnect
+        $clock_iterm connect [[$port_register findITerm CLK] getNet]
+        $register setLocation {*}[$port_register getLocation]
+        lappend beside_leaf $register
+        continue
+    }
     set root [clock_root [[$register findITerm CLK] getNet]]
     lassign [$register getLocation] rx ry
     set near {}
@@ -407,6 +397,7 @@ foreach inst [$block getInsts] {
 set changed [expr {[llength $added] + $repaired + $moved}]
 puts "ECO CO-2 changed $changed cells: [llength $added] added, $repaired added by repair, $moved moved"
 if {$changed > 300} { error "the change adds or moves $changed cells, over 300" }
+if {$moved > 0} { error "the change moved $moved cells of the start" }
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -428,6 +419,31 @@ foreach corner {slow fast} {
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 puts $summary "wiring_faults $open_wires"
+
+# CO-2 STAGES
+# Setup slack at ss of the paths into and out of each group of the change's registers, with the
+# register of ring_out_data[0] in the ring's group, since its input now passes the flag's read.
+set stages [dict create test {u_collapse/clamp_pixels*} marks {u_collapse/u_output/u_clamp_queue/*} \
+    request {u_clamp_report/*} ring {u_ring_node/clamp_* u_ring_node/u_clamp_sync/*}]
+foreach {stage patterns} $stages {
+    set registers {}
+    foreach inst [concat $core_registers $ring_registers $data_register] {
+        set name [string map {\\ ""} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name] || ($stage eq "ring" && $inst eq $data_register)} { lappend registers $name }
+        }
+    }
+    set registers [lsort -unique $registers]
+    if {[llength $registers] == 0} { error "no register of CO-2 in the $stage group" }
+    set into [find_timing_paths -to [get_pins [lmap name $registers {string cat $name /D}]] -path_delay max -group_path_count 1 -corner slow]
+    set from [find_timing_paths -from [get_cells $registers] -path_delay max -group_path_count 1 -corner slow]
+    puts $summary [format "stage_%s registers %d into_ns %.3f from_ns %.3f" $stage [llength $registers] \
+        [get_property [lindex $into 0] slack] [get_property [lindex $from 0] slack]]
+    report_checks -to [get_pins [lmap name $registers {string cat $name /D}]] -path_delay max -corner slow -digits 3 \
+        -fields {slew cap fanout} > $eco_build/stage_${stage}_into.rpt
+    report_checks -from [get_cells $registers] -path_delay max -corner slow -digits 3 \
+        -fields {slew cap fanout} > $eco_build/stage_${stage}_from.rpt
+}
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/electrical.rpt
 set chains [open $eco_build/scan_chains.rpt w]

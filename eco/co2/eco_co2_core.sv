@@ -1,12 +1,11 @@
-// Layout change of CO-2 in the core: the clamp test beside the collapse's adders, and the request.
+// Layout change of CO-2 in the core: the clamp test beside the collapse's sum registers, and the request.
 module eco_co2_core (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       valid,               // u_collapse/l0_s3_valid
-  input  logic [3:0] carry,               // carry into bit 18 of each pixel's sum
-  input  logic [3:0] high18,              // bits 18 to 20 of each sum's signed operand
-  input  logic [3:0] high19,
-  input  logic [3:0] high20,
+  input  logic       valid,               // u_collapse/l0_s4_valid
+  input  logic [3:0] sum18,               // bits 18 to 20 of each pixel's registered sum
+  input  logic [3:0] sum19,
+  input  logic [3:0] sum20,
   output logic       clamp_formed,        // to the clamp marks of the output queue
   input  logic       clamp_presented,
   input  logic       ring_live,
@@ -19,10 +18,9 @@ module eco_co2_core (
     .clk    (clk),
     .rst_n  (rst_n),
     .valid  (valid),
-    .carry  (carry),
-    .high18 (high18),
-    .high19 (high19),
-    .high20 (high20),
+    .sum18  (sum18),
+    .sum19  (sum19),
+    .sum20  (sum20),
     .clamp  (clamp_formed)
   );
 

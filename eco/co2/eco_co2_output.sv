@@ -6,8 +6,9 @@ module eco_co2_output (
   input  logic       out_valid,
   input  logic       out_ready,
   input  logic [2:0] count,
-  input  logic [1:0] read_pointer,
-  input  logic [1:0] write_pointer,
+  input  logic [2:0] read_pointer,
+  input  logic [2:0] write_pointer,
+  input  logic       skid_valid,
   input  logic       clamp,
   output logic       clamp_presented
 );
@@ -21,6 +22,7 @@ module eco_co2_output (
     .count           (count),
     .read_pointer    (read_pointer),
     .write_pointer   (write_pointer),
+    .skid_valid      (skid_valid),
     .clamp           (clamp),
     .clamp_presented (clamp_presented)
   );

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
 --- a/rtl/ffe_clamp_queue.sv
 +++ b/rtl/ffe_clamp_queue.sv
-@@ -0,0 +1,68 @@
+@@ -0,0 +1,86 @@
 +// Clamp marks of the quads in the output queue, so that a clamp counts when its quad reaches the port.
 +module ffe_clamp_queue (
 +  input  logic       clk,
@@ -10,62 +10,80 @@ diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
 +  input  logic       out_valid,
 +  input  logic       out_ready,
 +  input  logic [2:0] count,
-+  input  logic [1:0] read_pointer,
-+  input  logic [1:0] write_pointer,
++  input  logic [2:0] read_pointer,
++  input  logic [2:0] write_pointer,
++  input  logic       skid_valid,
 +  input  logic       clamp,             // the quad written in the cycle before clamped
 +  output logic       clamp_presented    // a clamped quad is on out_data for its first cycle
 +);
 +
-+  localparam int DEPTH = 4;
++  localparam int DEPTH = 5;
 +
-+  logic             pop;
-+  logic             head_free;
-+  logic             load_write;
-+  logic             load_memory;
++  logic             queued;
++  logic             queue_pop;
++  logic             bypass;
 +  logic             write_memory;
++  logic             port_load_any;    // a quad for the port register from the skid register or the queue
 +  logic [DEPTH-1:0] entry_marks;
 +  logic [DEPTH-1:0] entry_now;
-+  logic             head_mark;
-+  logic             head_now;
-+  logic             head_written;
 +  logic             entry_written;
-+  logic [1:0]       written_pointer;
-+  logic             head_loaded;
++  logic [2:0]       written_pointer;
++  logic             head_now;
++  logic             skid_mark;
++  logic             skid_now;
++  logic             skid_written;
++  logic             port_next;
++  logic             port_held;
++  logic             port_mark;
++  logic             port_now;
++  logic             port_written;
++  logic             port_first;
 +
 +  // QUEUE MOVES
 +  // The same terms as the queue's own, from its registers.
-+  assign pop = out_valid & out_ready;
-+  assign head_free = ~out_valid | pop;
-+  assign load_write = write_valid & head_free & (count == 3'd0);
-+  assign load_memory = head_free & (count != 3'd0);
-+  assign write_memory = write_valid & ~load_write;
++  assign queued = count != 3'd0;
++  assign queue_pop = (write_valid | queued) & ~skid_valid;
++  assign bypass = write_valid & ~queued & ~skid_valid;
++  assign write_memory = write_valid & ~bypass;
++  assign port_load_any = skid_valid | queue_pop;
 +
 +  // MARKS AS THEY STAND
 +  // The clamp test is a cycle behind its quad, so the place written in the cycle before takes the
-+  // test's result directly.
++  // test's result directly. A quad written into an empty queue goes on to the skid and port
++  // registers in the same cycle, so they take it directly too.
 +  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-+    assign entry_now[i] = (entry_written && written_pointer == 2'(i)) ? clamp : entry_marks[i];
++    assign entry_now[i] = (entry_written && written_pointer == 3'(i)) ? clamp : entry_marks[i];
 +  end
 +
-+  assign head_now = head_written ? clamp : head_mark;
-+  assign clamp_presented = head_loaded & head_now;
++  assign head_now = queued & entry_now[read_pointer];
++  assign skid_now = skid_written ? clamp : skid_mark;
++  assign port_now = port_written ? clamp : port_mark;
++  assign port_next = skid_valid ? skid_now : head_now;
++  assign port_held = out_valid ? port_now : port_next;
++  assign clamp_presented = port_first & port_now;
 +
 +  // MARK REGISTERS
++  // Only the port register's mark and its first cycle see out_ready, as the port register does. The
++  // sink's ready arrives late in the cycle, so it only picks between terms formed from registers.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      entry_marks <= '0;
-+      head_mark <= 1'b0;
-+      head_written <= 1'b0;
 +      entry_written <= 1'b0;
-+      written_pointer <= 2'd0;
-+      head_loaded <= 1'b0;
++      written_pointer <= 3'd0;
++      skid_mark <= 1'b0;
++      skid_written <= 1'b0;
++      port_mark <= 1'b0;
++      port_written <= 1'b0;
++      port_first <= 1'b0;
 +    end else begin
 +      entry_marks <= entry_now;
-+      head_mark <= load_memory ? entry_now[read_pointer] : head_now;
-+      head_written <= load_write;
 +      entry_written <= write_memory;
 +      written_pointer <= write_pointer;
-+      head_loaded <= load_write | load_memory;
++      skid_mark <= queue_pop ? head_now : skid_now;
++      skid_written <= bypass;
++      port_mark <= out_ready ? port_next : port_held;
++      port_written <= out_ready ? bypass : ~out_valid & bypass;
++      port_first <= out_ready ? port_load_any : ~out_valid & port_load_any;
 +    end
 +  end
 +
@@ -133,34 +151,32 @@ diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
 +  output logic         clamp
  );
  
-   localparam int CREDITS = 5;          // quads between the L0 accept and the output port
-@@ -380,6 +383,9 @@
+   localparam int CREDITS = 5;          // quads between the L0 accept and the skid register
+@@ -384,6 +387,9 @@
    // L0 EXPAND
    logic [107:0] l0_window_bits;
    logic [47:0]  l0_pixels;
 +  logic [3:0]   l0_out_of_range;
-+  logic [3:0]   clamp_pixels;           // pixels of the last quad that clamped
++  logic [3:0]   clamp_pixels;           // pixels of the last quad written that clamped
 +  logic         clamp_formed;
  
    for (genvar i = 0; i < 3; i++) begin : g_l0_pack_row
      for (genvar j = 0; j < 3; j++) begin : g_l0_pack_column
-@@ -390,21 +396,35 @@
-   ffe_collapse_quad u_quad (
+@@ -395,21 +401,35 @@
      .clk    (gated_clk),
      .window (l0_window_bits),
--    .coef   (l0_s1_coef),
+     .coef   (l0_s1_coef),
 -    .pixels (l0_pixels)
-+    .coef         (l0_s1_coef),
 +    .pixels       (l0_pixels),
 +    .out_of_range (l0_out_of_range)
    );
  
-+  // The sums settle late in their cycle, so each pixel's test is registered before the four meet.
++  // Each pixel's test is registered, so that the four meet a cycle after their quad is written.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      clamp_pixels <= 4'd0;
 +    end else begin
-+      clamp_pixels <= l0_s3_valid ? l0_out_of_range : 4'd0;
++      clamp_pixels <= l0_s4_valid ? l0_out_of_range : 4'd0;
 +    end
 +  end
 +
@@ -171,8 +187,9 @@ diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
 -    .clk            (clk),
 -    .gated_clk      (gated_clk),
 -    .rst_n          (rst_n),
--    .write_valid    (l0_s3_valid),
--    .write_data     ({l0_s3_first, l0_pixels}),
+-    .write_valid    (l0_s4_valid),
+-    .write_data     ({l0_s4_first, l0_pixels}),
+-    .queue_pop      (queue_pop),
 -    .out_valid      (out_valid),
 -    .out_ready      (out_ready),
 -    .out_data       (out_data),
@@ -180,8 +197,9 @@ diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
 +    .clk             (clk),
 +    .gated_clk       (gated_clk),
 +    .rst_n           (rst_n),
-+    .write_valid     (l0_s3_valid),
-+    .write_data      ({l0_s3_first, l0_pixels}),
++    .write_valid     (l0_s4_valid),
++    .write_data      ({l0_s4_first, l0_pixels}),
++    .queue_pop       (queue_pop),
 +    .out_valid       (out_valid),
 +    .out_ready       (out_ready),
 +    .out_data        (out_data),
@@ -194,7 +212,7 @@ diff -ruN a/rtl/ffe_collapse.sv b/rtl/ffe_collapse.sv
 diff -ruN a/rtl/ffe_collapse_output.sv b/rtl/ffe_collapse_output.sv
 --- a/rtl/ffe_collapse_output.sv
 +++ b/rtl/ffe_collapse_output.sv
-@@ -8,7 +8,9 @@
+@@ -9,7 +9,9 @@
    output logic        out_valid,
    input  logic        out_ready,
    output logic [47:0] out_data,
@@ -204,11 +222,11 @@ diff -ruN a/rtl/ffe_collapse_output.sv b/rtl/ffe_collapse_output.sv
 +  output logic        clamp_presented
  );
  
-   localparam int DEPTH = 4;
-@@ -71,6 +73,20 @@
-     end
+   localparam int DEPTH = 5;
+@@ -103,6 +105,21 @@
    end
  
+   // The collapse issues a quad only against a free place, so the queue never overflows.
 +  // CLAMP MARKS
 +  ffe_clamp_queue u_clamp_queue (
 +    .clk             (clk),
@@ -219,13 +237,14 @@ diff -ruN a/rtl/ffe_collapse_output.sv b/rtl/ffe_collapse_output.sv
 +    .count           (count),
 +    .read_pointer    (read_pointer),
 +    .write_pointer   (write_pointer),
++    .skid_valid      (skid_valid),
 +    .clamp           (clamp),
 +    .clamp_presented (clamp_presented)
 +  );
 +
-   // The collapse issues a quad only against a free place, so the queue never overflows.
    always_ff @(posedge clk) begin
      if (write_memory) begin
+       assert (count < 3'(DEPTH));
 diff -ruN a/rtl/ffe_collapse_quad.sv b/rtl/ffe_collapse_quad.sv
 --- a/rtl/ffe_collapse_quad.sv
 +++ b/rtl/ffe_collapse_quad.sv
@@ -235,15 +254,15 @@ diff -ruN a/rtl/ffe_collapse_quad.sv b/rtl/ffe_collapse_quad.sv
    input  logic [55:0]  coef,
 -  output logic [47:0]  pixels
 +  output logic [47:0]  pixels,
-+  output logic [3:0]   out_of_range     // pixels whose sum lies outside 0 to 4095
++  output logic [3:0]   out_of_range     // pixels whose registered sum lies outside 0 to 4095
  );
  
    // VERTICAL TAPS
-@@ -74,6 +75,7 @@
+@@ -79,6 +80,7 @@
+     end
  
-     assign sum = $signed({3'b000, outer[q]}) + inner[q];
-     assign pixels[12*q +: 12] = sum[20] ? 12'd0 : (sum[19:18] != 2'b00) ? 12'd4095 : sum[17:6];
-+    assign out_of_range[q] = sum[20] | sum[19] | sum[18];
+     assign pixels[12*q +: 12] = sum_q[20] ? 12'd0 : (sum_q[19:18] != 2'b00) ? 12'd4095 : sum_q[17:6];
++    assign out_of_range[q] = sum_q[20] | sum_q[19] | sum_q[18];
    end
  
  endmodule
