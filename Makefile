@@ -6,6 +6,9 @@ LANES ?=
 # CLK_PERIOD is the func period in ns that synthesis and layout aim at: the 100 MHz grade, whose
 # layouts the 75 MHz grade signs off too.
 CLK_PERIOD ?= 10.0
+# Synthesis aims 1 ns under it: the clock tree's skew and the routed wires took 0.3 to 0.45 ns from
+# register paths that synthesis at 10.0 ns had met.
+SYNTH_PERIOD ?= 9.0
 export THREADS LANES CLK_PERIOD
 
 # The flow synthesizes the committed RTL. HEAD's rtl/ is exported into the build folder, so that edits
@@ -26,7 +29,7 @@ all: place
 # is rewritten only when the hash differs, so make sees a new date only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(LANES) $(CLK_PERIOD) $(RTL_FILES)"; cat $(1); } | sha256sum > $@.new
+	@{ echo "$(LANES) $(CLK_PERIOD) $(SYNTH_PERIOD) $(RTL_FILES)"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -38,7 +41,7 @@ $(BUILD)/synth/inputs.sha: FORCE
 $(BUILD)/synth/mitre_ffe.v: $(BUILD)/synth/inputs.sha
 	@mkdir -p $(BUILD)/logs
 	@printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.f
-	SYNTH_FILE_LIST=$(BUILD)/synth/files.f SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 \
+	SYNTH_FILE_LIST=$(BUILD)/synth/files.f SYNTH_DIR=$(BUILD)/synth CLK_PERIOD=$(SYNTH_PERIOD) $(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@awk '$$3 == "cells" {print "cells " $$1; exit}' $(BUILD)/synth/cells.rpt
 
@@ -158,6 +161,7 @@ worst_paths: $(BUILD)/route/route.odb
 			|| { tail -20 $(BUILD)/logs/paths_$$corner.log; exit 1; }; \
 	done
 	python3 flow/worst_paths.py $(BUILD)/paths/max_ss_100C_1v60.rpt $(BUILD)/paths/min_ff_n40C_1v95.rpt | tee $(BUILD)/paths/summary.txt
+	python3 flow/census.py $(BUILD)/paths ss_100C_1v60 | tee $(BUILD)/paths/census.txt
 
 # CELLS AND POWER BY ORIGIN AND CLASS
 # Read from a build folder with its stage databases and whole sign-off run (this checkout's unless
@@ -175,22 +179,27 @@ breakdown:
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, constraints of both modes, and a Liberty model and SPEF for each corner,
 # each corner in a session of its own.
+# The arguments are the routed database, the views' folder and the logs' folder.
+VIEWS = mkdir -p $(2) $(3); for mode in $(MODES); do \
+		VIEW_DB=$(1) VIEW_OUT=$(CURDIR)/$(2) VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(3)/views_$$mode.log 2>&1 \
+			|| { tail -20 $(3)/views_$$mode.log; exit 1; }; \
+		grep '^VIEWS' $(3)/views_$$mode.log; \
+	done; \
+	for corner in $(CORNERS); do \
+		VIEW_DB=$(1) VIEW_OUT=$(CURDIR)/$(2) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(3)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(3)/views_$$corner.log; exit 1; }; \
+		grep '^VIEWS' $(3)/views_$$corner.log; \
+	done
 HANDOFF := $(BUILD)/handoff
 views: $(BUILD)/final/mitre_ffe.gds
-	@mkdir -p $(HANDOFF)
-	@for mode in $(MODES); do \
-		VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$mode.log 2>&1 \
-			|| { tail -20 $(BUILD)/logs/views_$$mode.log; exit 1; }; \
-	done
-	@for corner in $(CORNERS); do \
-		VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
-			|| { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
-	done
+	@$(call VIEWS,$(BUILD)/route/route.odb,$(HANDOFF),$(BUILD)/logs)
 	cp $(BUILD)/final/mitre_ffe.gds $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # Each corner's Liberty model read into a one-instance top, its port slacks held to those of the
-# routed block with its own parasitics. The bad case reads the slow model as the fast one.
+# routed block with its own parasitics. The bad case of each revision reads its slow model as the
+# fast one, after timing the block flat at the fast corner itself, and must fail on the gap between
+# model and block.
 VIEWS_CHECK = status=0; for corner in $(CORNERS); do \
 		for part in flat model; do \
 			VIEW_DB=$(1) VIEW_OUT=$(CURDIR)/$(2) VIEW_CORNER=$$corner VIEW_PART=$$part $(PNR_RUN) flow/views_check.tcl \
@@ -198,16 +207,20 @@ VIEWS_CHECK = status=0; for corner in $(CORNERS); do \
 			grep '^VIEWS' $(2)/check_$${part}_$$corner.log | grep -v FAULT; \
 		done; \
 	done; exit $$status
-.PHONY: views_check views_check_bad
+VIEWS_CHECK_BAD = VIEW_DB=$(1) VIEW_OUT=$(CURDIR)/$(2) VIEW_CORNER=ff_n40C_1v95 VIEW_PART=flat $(PNR_RUN) flow/views_check.tcl \
+		> $(2)/check_bad_flat.log 2>&1 || { tail -5 $(2)/check_bad_flat.log; exit 1; }; \
+	VIEW_OUT=$(CURDIR)/$(2) VIEW_CORNER=ff_n40C_1v95 VIEW_PART=model VIEW_LIB=$(CURDIR)/$(2)/mitre_ffe_ss_100C_1v60.lib \
+		$(PNR_RUN) flow/views_check.tcl > $(2)/check_bad.log 2>&1; \
+	[ $$? -eq 1 ] && grep -Eq '^VIEWS ff_n40C_1v95 FAULT .* (optimistic|pessimistic) by' $(2)/check_bad.log \
+		&& grep -q '^VIEWS ff_n40C_1v95 FAIL' $(2)/check_bad.log \
+		&& echo "$(3): fails with the slow model read as the fast one" \
+		|| { echo "$(3): did not fail with the slow model read as the fast one"; exit 1; }
+.PHONY: views_check views_check_bad views_check_bad_revb views_check_bad_revc
 views_check: views
 	@$(call VIEWS_CHECK,$(BUILD)/route/route.odb,$(HANDOFF))
 
 views_check_bad: views
-	@VIEW_OUT=$(CURDIR)/$(HANDOFF) VIEW_CORNER=ff_n40C_1v95 VIEW_PART=model VIEW_LIB=$(HANDOFF)/mitre_ffe_ss_100C_1v60.lib \
-		$(PNR_RUN) flow/views_check.tcl > $(HANDOFF)/check_bad.log 2>&1; \
-		[ $$? -eq 1 ] && grep -q '^VIEWS ff_n40C_1v95 FAIL' $(HANDOFF)/check_bad.log \
-		&& echo "views_check: fails with the slow model read as the fast one" \
-		|| { echo "views_check: did not fail with the slow model read as the fast one"; exit 1; }
+	@$(call VIEWS_CHECK_BAD,$(BUILD)/route/route.odb,$(HANDOFF),views_check)
 
 # INTEGRATION FIGURES
 # The figures of the integration notes from each revision's final layout: clock insertion at every
@@ -218,18 +231,26 @@ INTEGRATION_REPORT = mkdir -p $(2); status=0; for corner in $(CORNERS) layout; d
 			$(PNR_RUN) flow/integration_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
 		grep '^INTEGRATION' $(2)/$$corner.log; \
 	done; exit $$status
-.PHONY: integration_report integration_report_revb
+# The rail currents are read from a whole sign-off run of the same layout at the func period in
+# force. Each revision's sign-off folder can be given on the command line.
+INTEGRATION_SIGNOFF ?= $(SIGNOFF_100_OUT)
+INTEGRATION_SIGNOFF_REVB ?= $(REVB_SIGNOFF_100_OUT)
+INTEGRATION_SIGNOFF_REVC ?= $(REVC_SIGNOFF_100_OUT)
+.PHONY: integration_report integration_report_revb integration_report_revc
 integration_report: $(BUILD)/route/route.odb
-	@$(call INTEGRATION_REPORT,$(BUILD)/final/mitre_ffe.def,$(BUILD)/integration,$(SIGNOFF_OUT))
+	@$(call INTEGRATION_REPORT,$(BUILD)/final/mitre_ffe.def,$(BUILD)/integration,$(INTEGRATION_SIGNOFF))
 
 integration_report_revb: revb
-	@$(call INTEGRATION_REPORT,$(REVB)/final/mitre_ffe.def,$(REVB)/integration,$(REVB_SIGNOFF_OUT))
+	@$(call INTEGRATION_REPORT,$(REVB)/final/mitre_ffe.def,$(REVB)/integration,$(INTEGRATION_SIGNOFF_REVB))
+
+integration_report_revc: revc
+	@$(call INTEGRATION_REPORT,$(REVC)/final/mitre_ffe.def,$(REVC)/integration,$(INTEGRATION_SIGNOFF_REVC))
 
 # The bad case takes the rail currents of Rev B's sign-off for Rev A's layout.
 .PHONY: integration_report_bad
 integration_report_bad: $(BUILD)/route/route.odb
 	@mkdir -p $(BUILD)/integration/bad; INTEGRATION_DEF=$(BUILD)/final/mitre_ffe.def INTEGRATION_OUT=$(CURDIR)/$(BUILD)/integration/bad \
-		INTEGRATION_SIGNOFF=$(REVB_SIGNOFF_OUT) INTEGRATION_CORNER=layout $(PNR_RUN) flow/integration_report.tcl \
+		INTEGRATION_SIGNOFF=$(INTEGRATION_SIGNOFF_REVB) INTEGRATION_CORNER=layout $(PNR_RUN) flow/integration_report.tcl \
 		> $(BUILD)/integration/bad/layout.log 2>&1; \
 		[ $$? -eq 1 ] && grep -q '^INTEGRATION FAULT layout: sign-off in .* did not analyse' $(BUILD)/integration/bad/layout.log \
 		&& echo "integration_report: fails with another layout's sign-off" \
@@ -249,28 +270,59 @@ build/grade100/design.json: design.json
 	@$(call GRADE100_JSON,$<,$@)
 
 # SIGN-OFF
-# Rebuilds every result to GDS, then runs the sign-off command and the project's own checks for the
-# three revisions, and writes the hand-off views and the figures of the documents. It fails unless sign-off
-# passes whole and every check passes; the pending list only lets the command's verdict be OPEN,
-# which still fails here.
+# Rebuilds every result to GDS, then runs the sign-off command on the three revisions in both speed
+# grades (the same layouts at 13.333 and 10.0 ns) and the project's own checks, and writes the hand-off
+# views and the figures of the documents. It fails unless every sign-off run passes whole and every
+# check passes; the pending list only lets the command's verdict be OPEN, which still fails here.
+# SIGNOFF_JOBS runs of the command go side by side, each with SIGNOFF_THREADS threads.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= 5
 SIGNOFF_OUT := build/signoff/full
-# RELEASE=1 holds both revisions to the command's release bars, under which nothing may be open.
+SIGNOFF_100_OUT := build/signoff/full_100
+# RELEASE=1 holds every run to the command's release bars, under which nothing may be open; with
+# RELEASE_100=0 the 100 MHz runs are made without them.
+RELEASE_100 ?= 1
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
-signoff: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
+SIGNOFF_100_FLAGS := $(if $(filter 1,$(RELEASE)),$(if $(filter 1,$(RELEASE_100)),--release))
+
+# One run of the command: configuration, its -D options, output folder, log and flags. The verdict is
+# read from the log afterwards, so that the other runs go on.
+SIGNOFF_RUN = mkdir -p $(dir $(4)); $(SIGNOFF) run $(1) $(2) $(5) -j $(SIGNOFF_THREADS) --out $(3) > $(4) 2>&1; \
+	echo "== $(1) $(5)"; grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(4); true
+SIGNOFF_LOGS = $(BUILD)/logs/signoff.log $(BUILD)/logs/signoff_100.log $(REVB)/logs/signoff.log $(REVB)/logs/signoff_100.log \
+	$(REVC)/logs/signoff.log $(REVC)/logs/signoff_100.log
+.PHONY: signoff signoff_commands signoff_a75 signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 own_checks
+signoff:
+	@rm -f $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_commands
+	@status=0; for log in $(SIGNOFF_LOGS); do \
+		tail -1 $$log 2>/dev/null | grep -q '^SIGNOFF PASS' || { echo "not signed off: $$log"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
+
+signoff_commands: signoff_a75 signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100
+
+# The project's own checks of the three layouts, the hand-off views with their checks, the worst paths
+# and the integration figures, whose rail currents come from the 100 MHz runs.
+own_checks:
 	@status=0; \
-	$(SIGNOFF) run signoff/mitre_ffe.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(BUILD)/logs/signoff.log; \
-	tail -1 $(BUILD)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory co1_stage || status=1; \
 	$(MAKE) --no-print-directory dft || status=1; \
-	$(MAKE) --no-print-directory signoff_revb || status=1; \
-	$(MAKE) --no-print-directory signoff_revc || status=1; \
-	$(MAKE) --no-print-directory views_check views_check_bad views_check_revb || status=1; \
+	$(MAKE) --no-print-directory revb_checks || status=1; \
+	$(MAKE) --no-print-directory revc_checks || status=1; \
+	$(MAKE) --no-print-directory views_check views_check_bad views_check_revb views_check_bad_revb views_check_revc views_check_bad_revc || status=1; \
 	$(MAKE) --no-print-directory worst_paths || status=1; \
-	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_bad || status=1; \
+	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_revc integration_report_bad || status=1; \
 	exit $$status
+
+signoff_a75: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
+	@$(call SIGNOFF_RUN,signoff/mitre_ffe.toml,,$(SIGNOFF_OUT),$(BUILD)/logs/signoff.log,$(SIGNOFF_FLAGS))
+
+signoff_a100: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt build/grade100/design.json
+	@$(call SIGNOFF_RUN,signoff/mitre_ffe_100.toml,,$(SIGNOFF_100_OUT),$(BUILD)/logs/signoff_100.log,$(SIGNOFF_100_FLAGS))
 
 # The release: every result rebuilt and signed off under the release bars, with the mutant proofs.
 .PHONY: release
@@ -312,13 +364,13 @@ $(REVB)/src/rtl.sha: $(REVB)/src/design.json
 $(REVB)/synth/mitre_ffe.v: $(REVB)/src/rtl.sha tools/synth.tcl $(SDC)
 	@mkdir -p $(REVB)/synth $(REVB)/logs
 	@printf '%s\n' $(addprefix $(REVB)/src/,$(REVB_RTL_LIST)) > $(REVB)/synth/files.f
-	SYNTH_FILE_LIST=$(REVB)/synth/files.f SYNTH_DIR=$(REVB)/synth $(SYNTH_RUN) > $(REVB)/logs/synth.log 2>&1 \
+	SYNTH_FILE_LIST=$(REVB)/synth/files.f SYNTH_DIR=$(REVB)/synth CLK_PERIOD=$(SYNTH_PERIOD) $(SYNTH_RUN) > $(REVB)/logs/synth.log 2>&1 \
 		|| { tail -20 $(REVB)/logs/synth.log; exit 1; }
 
 # CO-1: the margin block, synthesized alone and set into each lane.
-$(REVB)/co1/ffe_stored_margin.v: $(REVB)/src/rtl.sha tools/synth_block.tcl
+$(REVB)/co1/ffe_stored_margin.v: $(REVB)/src/rtl.sha tools/synth_block.tcl constraints/eco_co1_margin.sdc
 	@mkdir -p $(REVB)/co1 $(REVB)/logs
-	SYNTH_TOP=ffe_stored_margin SYNTH_DIR=$(REVB)/co1 SYNTH_FILES=$(REVB)/src/rtl/ffe_stored_margin.sv \
+	SYNTH_TOP=ffe_stored_margin SYNTH_DIR=$(REVB)/co1 SYNTH_FILES=$(REVB)/src/rtl/ffe_stored_margin.sv SYNTH_SDC=constraints/eco_co1_margin.sdc \
 		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co1_synth.log 2>&1 || { tail -20 $(REVB)/logs/co1_synth.log; exit 1; }
 
 $(REVB)/co1/co1.odb: $(BUILD)/route/route.odb $(REVB)/co1/ffe_stored_margin.v flow/eco_co1.tcl $(FLOW_COMMON)
@@ -327,8 +379,8 @@ $(REVB)/co1/co1.odb: $(BUILD)/route/route.odb $(REVB)/co1/ffe_stored_margin.v fl
 	@cat $(REVB)/co1/summary.rpt
 
 # CO-2: the clamp test and request in the core, the clamp marks at the output queue and the flag in
-# the ring node, each block synthesized alone. The test taps the carries of the collapse's adders,
-# found by simulating the netlist of CO-1.
+# the ring node, each block synthesized alone. The test reads the collapse's sum registers, which the
+# layout script finds by name.
 CO2_CORE_FILES = $(REVB)/src/rtl/ffe_sync.sv $(REVB)/src/rtl/ffe_clamp_report.sv eco/co2/eco_co2_clamp_test.sv eco/co2/eco_co2_core.sv
 CO2_OUTPUT_FILES = $(REVB)/src/rtl/ffe_clamp_queue.sv eco/co2/eco_co2_output.sv
 CO2_RING_FILES = $(REVB)/src/rtl/ffe_sync.sv eco/co2/eco_co2_ring.sv
@@ -351,16 +403,11 @@ $(REVB)/co2/eco_co2_ring.v: $(REVB)/src/rtl.sha tools/synth_block.tcl eco/co2/ec
 		$(SYNTH_BLOCK_RUN) > $(REVB)/logs/co2_ring_synth.log 2>&1 || { tail -20 $(REVB)/logs/co2_ring_synth.log; exit 1; }
 	cp $(REVB)/co2/ring/eco_co2_ring.v $@
 
-$(REVB)/co2/taps.txt: $(REVB)/co1/co1.odb flow/eco_co2_taps.py
-	@mkdir -p $(REVB)/co2
-	python3 flow/eco_co2_taps.py $(REVB)/co1/mitre_ffe.v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib > $@
-	@grep -E '^TAP carry18|^TAPS' $@
-
 $(REVB)/co2/co2.odb: $(REVB)/co1/co1.odb $(REVB)/co2/eco_co2_core.v $(REVB)/co2/eco_co2_output.v $(REVB)/co2/eco_co2_ring.v \
-		$(REVB)/co2/taps.txt $(REVB)/synth/mitre_ffe.v flow/eco_co2.tcl flow/eco.tcl $(FLOW_COMMON)
+		$(REVB)/synth/mitre_ffe.v flow/eco_co2.tcl flow/eco.tcl $(FLOW_COMMON)
 	ECO_BUILD=$(CURDIR)/$(REVB)/co2 ECO_DB=$(REVB)/co1/co1.odb ECO_CORE_NETLIST=$(REVB)/co2/eco_co2_core.v \
 		ECO_OUTPUT_NETLIST=$(REVB)/co2/eco_co2_output.v ECO_RING_NETLIST=$(REVB)/co2/eco_co2_ring.v \
-		ECO_TAPS=$(REVB)/co2/taps.txt ECO_SYNTH=$(REVB)/synth/mitre_ffe.v \
+		ECO_SYNTH=$(REVB)/synth/mitre_ffe.v \
 		$(PNR_RUN) flow/eco_co2.tcl > $(REVB)/logs/co2.log 2>&1 || { tail -20 $(REVB)/logs/co2.log; exit 1; }
 	@cat $(REVB)/co2/summary.rpt
 
@@ -373,27 +420,22 @@ $(REVB)/final/mitre_ffe.gds: $(REVB)/co2/co2.odb flow/gds.py
 		|| { tail -20 $(REVB)/logs/gds.log; exit 1; }
 	@tail -1 $(REVB)/logs/gds.log
 
-.PHONY: revb revb_checks signoff_revb views_revb
+.PHONY: revb revb_checks views_revb
 revb: $(REVB)/final/mitre_ffe.gds $(REVB)/synth/mitre_ffe.v
 
 # Rev B's hand-off views, written as Rev A's from the last change's database.
 REVB_HANDOFF := $(REVB)/handoff
 views_revb: revb
-	@mkdir -p $(REVB_HANDOFF) $(REVB)/logs
-	@for mode in $(MODES); do \
-		VIEW_DB=$(REVB)/co2/co2.odb VIEW_OUT=$(CURDIR)/$(REVB_HANDOFF) VIEW_MODE=$$mode $(PNR_RUN) flow/views.tcl \
-			> $(REVB)/logs/views_$$mode.log 2>&1 || { tail -20 $(REVB)/logs/views_$$mode.log; exit 1; }; \
-	done
-	@for corner in $(CORNERS); do \
-		VIEW_DB=$(REVB)/co2/co2.odb VIEW_OUT=$(CURDIR)/$(REVB_HANDOFF) VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl \
-			> $(REVB)/logs/views_$$corner.log 2>&1 || { tail -20 $(REVB)/logs/views_$$corner.log; exit 1; }; \
-	done
+	@$(call VIEWS,$(REVB)/co2/co2.odb,$(REVB_HANDOFF),$(REVB)/logs)
 	cp $(REVB)/final/mitre_ffe.gds $(REVB_HANDOFF)/
 	@ls $(REVB_HANDOFF)
 
 .PHONY: views_check_revb
 views_check_revb: views_revb
 	@$(call VIEWS_CHECK,$(REVB)/co2/co2.odb,$(REVB_HANDOFF))
+
+views_check_bad_revb: views_revb
+	@$(call VIEWS_CHECK_BAD,$(REVB)/co2/co2.odb,$(REVB_HANDOFF),views_check_revb)
 
 # The project's own checks on Rev B: the clock report at every corner and mode, the placement check,
 # the scan shift through the lengthened chains and the four-state reset check.
@@ -410,14 +452,12 @@ revb_checks: revb
 	exit $$status
 
 REVB_SIGNOFF_OUT := build/signoff/revb
-signoff_revb: revb
-	@status=0; \
-	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(REVB_SIGNOFF_OUT) \
-		> $(REVB)/logs/signoff.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(REVB)/logs/signoff.log; \
-	tail -1 $(REVB)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) --no-print-directory revb_checks || status=1; \
-	exit $$status
+REVB_SIGNOFF_100_OUT := build/signoff/revb_100
+signoff_b75: revb
+	@$(call SIGNOFF_RUN,signoff/mitre_ffe_revb.toml,-D revb=$(REVB),$(REVB_SIGNOFF_OUT),$(REVB)/logs/signoff.log,$(SIGNOFF_FLAGS))
+
+signoff_b100: revb $(REVB)/src/design_100.json
+	@$(call SIGNOFF_RUN,signoff/mitre_ffe_100_revb.toml,-D revb=$(REVB),$(REVB_SIGNOFF_100_OUT),$(REVB)/logs/signoff_100.log,$(SIGNOFF_100_FLAGS))
 
 # REV C
 # Change order CO-3 on Rev B: the margin of CO-1 becomes a quarter and IDENT reads 0xF3. Its RTL and
@@ -458,7 +498,7 @@ $(REVC)/src/rtl.sha: $(REVC)/src/design.json
 $(REVC)/synth/mitre_ffe.v: $(REVC)/src/rtl.sha tools/synth.tcl $(SDC)
 	@mkdir -p $(REVC)/synth $(REVC)/logs
 	@printf '%s\n' $(addprefix $(REVC)/src/,$(REVC_RTL_LIST)) > $(REVC)/synth/files.f
-	SYNTH_FILE_LIST=$(REVC)/synth/files.f SYNTH_DIR=$(REVC)/synth $(SYNTH_RUN) > $(REVC)/logs/synth.log 2>&1 \
+	SYNTH_FILE_LIST=$(REVC)/synth/files.f SYNTH_DIR=$(REVC)/synth CLK_PERIOD=$(SYNTH_PERIOD) $(SYNTH_RUN) > $(REVC)/logs/synth.log 2>&1 \
 		|| { tail -20 $(REVC)/logs/synth.log; exit 1; }
 
 # The Rev C bench on broken copies of the Rev C RTL, each of which it must fail: a quarter margin
@@ -488,11 +528,11 @@ co3_diff_bad: $(REVC)/synth/mitre_ffe.v $(REVB)/synth/mitre_ffe.v
 # REV C LAYOUT
 # CO-3 in metal alone on Rev B's routed database: the patches are synthesized onto the spare cells'
 # types and wired into the nearest free spares; no cell is added, removed, moved or resized.
-SPARE_CELLS := fa_1 xor2_1 xnor2_1 nand2_1 nor2_1 a21oi_1 o21ai_1 a22oi_1 o22ai_1 mux2_1 inv_2 inv_4 buf_2 buf_4
-$(REVC)/co3/ffe_stored_margin.v: $(REVC)/src/rtl.sha tools/synth_block.tcl
+SPARE_CELLS := a21oi_2 o21ai_2 nand2_2 nor2_2 xor2_2 xnor2_2 inv_2 buf_2 buf_4
+$(REVC)/co3/ffe_stored_margin.v: $(REVC)/src/rtl.sha tools/synth_block.tcl constraints/eco_co1_margin.sdc
 	@mkdir -p $(REVC)/co3/margin $(REVC)/logs
 	SYNTH_TOP=ffe_stored_margin SYNTH_DIR=$(REVC)/co3/margin SYNTH_FILES=$(REVC)/src/rtl/ffe_stored_margin.sv SYNTH_CELLS="$(SPARE_CELLS)" \
-		$(SYNTH_BLOCK_RUN) > $(REVC)/logs/co3_margin_synth.log 2>&1 || { tail -20 $(REVC)/logs/co3_margin_synth.log; exit 1; }
+		SYNTH_SDC=constraints/eco_co1_margin.sdc $(SYNTH_BLOCK_RUN) > $(REVC)/logs/co3_margin_synth.log 2>&1 || { tail -20 $(REVC)/logs/co3_margin_synth.log; exit 1; }
 	cp $(REVC)/co3/margin/ffe_stored_margin.v $@
 
 $(REVC)/co3/eco_co3_ident.v: tools/synth_block.tcl eco/co3/eco_co3_ident.sv
@@ -548,10 +588,24 @@ spare_reports: revc
 	done
 	@wc -l doc/spares/*.rpt
 
-.PHONY: revc revc_checks signoff_revc masks spare_picture
+.PHONY: revc revc_checks masks spare_picture
 revc: $(REVC)/final/mitre_ffe.gds $(REVC)/synth/mitre_ffe.v
 masks: $(REVC)/final/masks.rpt
 spare_picture: $(REVC)/final/spares.png
+
+# Rev C's hand-off views, written as Rev A's from CO-3's database.
+REVC_HANDOFF := $(REVC)/handoff
+.PHONY: views_revc views_check_revc
+views_revc: revc
+	@$(call VIEWS,$(REVC)/co3/co3.odb,$(REVC_HANDOFF),$(REVC)/logs)
+	cp $(REVC)/final/mitre_ffe.gds $(REVC_HANDOFF)/
+	@ls $(REVC_HANDOFF)
+
+views_check_revc: views_revc
+	@$(call VIEWS_CHECK,$(REVC)/co3/co3.odb,$(REVC_HANDOFF))
+
+views_check_bad_revc: views_revc
+	@$(call VIEWS_CHECK_BAD,$(REVC)/co3/co3.odb,$(REVC_HANDOFF),views_check_revc)
 
 # The project's own checks on Rev C, as on Rev B.
 revc_checks: revc
@@ -568,14 +622,12 @@ revc_checks: revc
 	exit $$status
 
 REVC_SIGNOFF_OUT := build/signoff/revc
-signoff_revc: revc
-	@status=0; \
-	$(SIGNOFF) run signoff/mitre_ffe_revc.toml -D revc=$(REVC) -D revb=$(REVB) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(REVC_SIGNOFF_OUT) \
-		> $(REVC)/logs/signoff.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(REVC)/logs/signoff.log; \
-	tail -1 $(REVC)/logs/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) --no-print-directory revc_checks || status=1; \
-	exit $$status
+REVC_SIGNOFF_100_OUT := build/signoff/revc_100
+signoff_c75: revc
+	@$(call SIGNOFF_RUN,signoff/mitre_ffe_revc.toml,-D revc=$(REVC) -D revb=$(REVB),$(REVC_SIGNOFF_OUT),$(REVC)/logs/signoff.log,$(SIGNOFF_FLAGS))
+
+signoff_c100: revc $(REVC)/src/design_100.json
+	@$(call SIGNOFF_RUN,signoff/mitre_ffe_100_revc.toml,-D revc=$(REVC) -D revb=$(REVB),$(REVC_SIGNOFF_100_OUT),$(REVC)/logs/signoff_100.log,$(SIGNOFF_100_FLAGS))
 
 # MUTANT PROOFS
 # The proofs that four surviving mutants of the sign-off draw change no behaviour, and the broken
@@ -633,3 +685,7 @@ ci:
 	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) --only design,bench --out build/signoff/ci_revb -j 8
 	$(MAKE) $(REVC)/src/design.json
 	$(SIGNOFF) run signoff/mitre_ffe_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench --out build/signoff/ci_revc -j 8
+	$(MAKE) grade100 $(REVB)/src/design_100.json $(REVC)/src/design_100.json
+	$(SIGNOFF) run signoff/mitre_ffe_100.toml --only design,bench --out build/signoff/ci_100 -j 8
+	$(SIGNOFF) run signoff/mitre_ffe_100_revb.toml -D revb=$(REVB) --only design,bench --out build/signoff/ci_100_revb -j 8
+	$(SIGNOFF) run signoff/mitre_ffe_100_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench --out build/signoff/ci_100_revc -j 8
