@@ -4,9 +4,12 @@
 # the datapath, NAND, NOR and XOR gates for control, drivers, a delay cell for hold, diodes for
 # antennas and a scan flop. The datapath gates have drive 2, since a patch from spares spreads over
 # three modules and its nets run tens of um. Three datapath modules hold the 79 gates of CO-3's
-# quarter margin at 10 ns with eleven to spare, and fifteen buffers for the wires to the registers.
+# quarter margin at 10 ns with eight to spare, and 27 buffers for its wires to the registers, which
+# run up to 250 um. The two modules at the ring node hold the gates of a register bit twice over and
+# twelve buffers for the ring's registers and ports.
 set spare_mixes {
-    datapath {a21oi_2 2 o21ai_2 10 nand2_2 8 nor2_2 4 xor2_2 1 xnor2_2 1 inv_2 4 buf_2 2 buf_4 3 dlygate4sd3_1 1 diode_2 2 sdfxtp_1 1}
+    datapath {a21oi_2 2 o21ai_2 9 nand2_2 8 nor2_2 4 xor2_2 1 xnor2_2 1 inv_2 4 buf_2 2 buf_4 7 dlygate4sd3_1 1 diode_2 2 sdfxtp_1 1}
+    ring {o21ai_2 1 nand2_2 3 nor2_2 3 inv_2 1 buf_2 2 buf_4 4 dlygate4sd3_1 1 diode_2 2 sdfxtp_1 1}
     control {xor2_1 1 nand2_1 2 nor2_1 2 a21oi_1 1 o21ai_1 1 inv_2 1 buf_4 1 diode_2 1 sdfxtp_1 1}
 }
 
@@ -178,7 +181,7 @@ proc place_spares {} {
         if {!$placed} { error "the spare modules of $stage fit on neither side of its registers" }
     }
 
-    # Ring node: on both sides of its registers, with the datapath mix for its buffers
+    # Ring node: on both sides of its registers
     lassign [spare_group_box u_ring_node/*] x0 y0 x1 y1
     set cx [expr {($x0 + $x1) / 2}]
     set cy [expr {($y0 + $y1) / 2}]
@@ -188,7 +191,7 @@ proc place_spares {} {
         if {$placed == 2} break
         lassign $candidate x y
         if {![spare_target_ok $x $y $targets 20.0]} continue
-        lappend targets [list datapath ring $x $y]
+        lappend targets [list ring ring $x $y]
         incr placed
     }
     if {$placed < 2} { error "only $placed spare modules fit beside the ring node" }
