@@ -257,7 +257,8 @@ proc slew_violators {file} {
     return [dict values $nets]
 }
 
-# Within 80 um of the driver; a buffer further away would only move the long wire.
+# Within 80 um of the driver, or of the patch's loads on a register's net; a buffer further away
+# would only move the long wire.
 proc nearest_buffer {x y} {
     set best ""
     set best_distance [expr {80.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -274,7 +275,7 @@ proc nearest_buffer {x y} {
 # 0.508 ns that a whole extraction here put at 0.48 ns and the selective one of the route under 0.47.
 set_max_transition 0.46 [current_design]
 set buffered 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set nets [slew_violators $eco_build/slew_$round.rpt]
     if {[llength $nets] == 0} break
@@ -288,7 +289,24 @@ for {set round 0} {$round < 3} {incr round} {
         set driver_inst [$driver getInst]
         lassign [$driver_inst getLocation] x y
         set buffer [nearest_buffer $x $y]
-        if {$buffer eq ""} { error "no free spare buffer is left within 80 um of the driver of [$net getName]" }
+        # A register of the start with no free buffer near it reaches the patch over a long wire,
+        # which it drives within the limit alone; the buffer then goes beside the patch's spares.
+        if {$buffer eq "" && ![string match spare_* [$driver_inst getName]]} {
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || ![string match spare_* [[$iterm getInst] getName]]} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                lappend xs $load_x
+                lappend ys $load_y
+            }
+            if {[llength $xs]} {
+                set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+                set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+                set buffer [nearest_buffer $x $y]
+            }
+        }
+        if {$buffer eq ""} { error "no free spare buffer is left within 80 um of [$net getName]'s driver or patch" }
         dict set taken [$buffer getName] 1
         set inner [odb::dbNet_create $block "eco_co3_drive_$buffered"]
         $buffer setDoNotTouch 0
@@ -400,6 +418,7 @@ report_checks -to [get_pins $stage_pins] -path_delay max -corner slow -digits 3 
 puts $summary "antenna_violations $antenna_left"
 puts $summary "wiring_faults $open_wires"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/electrical.rpt
+puts $summary "electrical_violations [llength [lsearch -all [split [read [open $eco_build/electrical.rpt]] \n] *VIOLATED*]]"
 close $summary
 puts [read [open $eco_build/summary.rpt]]
 write_db $eco_build/co3.odb
