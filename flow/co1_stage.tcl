@@ -4,9 +4,10 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
 
-# The slack that the slowest margin block takes in place at ss, CO-1's in select_l12 at 10 ns (5.4 ns,
-# Rev A slack less Rev B slack), and 1 ns that the changed stage keeps.
-set slack_limit 6.4
+# The slack that the slowest margin block takes in place at ss, and 0.5 ns for the spread between
+# layouts. In the 10 ns trial layouts CO-3's block from spares took 7.0 ns in L0 lane 3 (Rev A's slack
+# less Rev C's) and CO-1's 5.4 ns at most.
+set slack_limit 7.5
 set density_limit 0.60
 set margin 10.0
 set out [stage_dir co1_stage]
