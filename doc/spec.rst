@@ -581,21 +581,23 @@ clamped, so the place written in the cycle before takes the test's result
 directly.
 
 Each place of the output stage carries a clamp mark beside its quad: the five
-places of the queue, the skid register and the port register. The marks follow
-the quads by these rules.
+places of the queue and the skid register, and the port register through the
+mark of the quad offered to it. The marks follow the quads by these rules.
 
 * A place written with a quad from the collapse in cycle t takes ``clamp`` as
   its mark in cycle t + 1. A written flag beside the mark tells that cycle.
-  The skid and port registers are written this way when a quad goes through an
-  empty queue in the cycle of its write.
+  The skid register and the port's offer are written this way when a quad goes
+  through an empty queue in the cycle of its write.
 * A quad that moves takes its source's mark as it stands in that cycle, that is
   ``clamp`` where the source was written in the cycle before.
-* ``port_first`` is set in the cycle after the port register loads, the quad's
-  first cycle on ``out_data`` with ``out_valid`` high. In that cycle the port
-  register's mark as it stands is the clamp that goes to the request.
-* The marks form the queue's moves again from its registers and ``out_ready``.
-  As in the queue, ``out_ready`` reaches only the port register's mark, its
-  written flag and ``port_first``.
+* Every cycle the marks keep the mark of the quad offered to the port register
+  (from the skid register if it holds one, else from the queue's head) and
+  whether a quad was offered. An offered quad that is not in the skid register
+  in the next cycle was taken by the port register, and that cycle is its first
+  on ``out_data`` with ``out_valid`` high. The offered mark is then the port's
+  mark, and it goes to the request. No later cycle of the quad needs it.
+* The marks form the queue's moves again from its registers. They never read
+  ``out_ready``, whose load stays that of Rev A's port register.
 
 The core learns of a ring reset from the ring node's ``registers_live`` level,
 which falls with ``ring_rst_n`` and rises at the third ``ring_clk`` edge after
@@ -613,28 +615,31 @@ longer than that after a core reset.
 
 In the layout the clamp test is a block of its own beside the sum registers,
 which the layout script finds by name, with the request logic. The clamp marks
-are a block beside the output stage's registers, whose outputs and the sink's
-ready they read. Both blocks are synthesized against the 10.0 ns clock, with
-input delays taken from their tap points in the layout. The marks that
-``out_ready`` reaches sit beside the port register on its own clock leaf, so
-that they meet the port's budget as its load does.
+are a block beside the output stage's registers, whose outputs they read. Both
+blocks are synthesized against the 10.0 ns clock, with input delays taken from
+their tap points in the layout. A first version of the marks read ``out_ready``
+for the port's mark, and its extra load on the port's input buffer took the
+port register's own enable 0.13 ns past its setup at ss, so the marks now
+follow the port from the valids alone.
 
 A trial layout of Rev B at 10.0 ns, on a Rev A built from the RTL with the sum
-registers and the skid register, gave these figures for CO-2 (``make revb``,
-flow's timing at ss after the change). The 75 MHz grade gains at least 3.3 ns
-on each.
+registers and the skid register, gave these figures for CO-2 (the Rev B steps
+of ``make revb`` on a CO-1 database whose own limit was lifted for the trial,
+since CO-1 added 310 cells there, and the flow's timing at ss after the change).
+The worst setup slack of the whole layout stayed at +0.216 ns, that of CO-1
+alone. The 75 MHz grade gains 3.333 ns on each stage.
 
-======================================  ================================
+======================================  =================================
 item                                    figure
-======================================  ================================
-cells added                             274 (83 of the blocks, 191 buffers
+======================================  =================================
+cells added                             284 (80 of the blocks, 204 buffers
                                         of the repair)
 cells of the start moved                0
-setup slack into the test registers     6.31 ns
-setup slack into the marks              0.06 ns, from ``out_ready``
-setup slack into the request            8.06 ns
-setup slack in the ring node            7.15 ns
-======================================  ================================
+setup slack into the test registers     6.458 ns
+setup slack into the marks              1.527 ns
+setup slack into the request            7.081 ns
+setup slack in the ring node            7.081 to 7.488 ns
+======================================  =================================
 
 CO-3 raises the margin of CO-1 to a quarter. ``margin`` forms ``m + (m >> 2)``
 instead of ``m + (m >> 3)``, and a code below 512 takes ``c + (c >> 2)``. The

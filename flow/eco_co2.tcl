@@ -86,11 +86,11 @@ lassign [[eco_register "u_collapse/u_quad/g_clamp\[0\].sum_q\[20\]"] getLocation
 lassign [eco_splice $core_cells eco_co2_core_ $ports [names_for $core_cells ""] $x $y] core_added core_registers
 
 # OUTPUT BLOCK
-# The clamp marks sit beside the output stage's registers and read them and the sink's ready.
+# The clamp marks sit beside the output stage's registers and read them alone. A load on out_ready
+# slowed the port register's own enable past its budget.
 set queue [eco_register u_collapse/u_output/out_valid]
 set ports [dict create clk [[$queue findITerm CLK] getNet] rst_n [[$queue findITerm RESET_B] getNet] \
-    write_valid [[$anchor findITerm Q] getNet] out_valid [[$queue findITerm Q] getNet] \
-    out_ready [input_buffer_net out_ready] clamp $clamp_formed clamp_presented $clamp_presented]
+    write_valid [[$anchor findITerm Q] getNet] clamp $clamp_formed clamp_presented $clamp_presented]
 foreach bit {0 1 2} {
     dict set ports "count\[$bit\]" [eco_register_net "u_collapse/u_output/count\[$bit\]" Q]
 }
@@ -207,20 +207,8 @@ foreach inst [$block getInsts] {
 set taken {}
 set beside_leaf {}
 set radius [expr {round(150 * [$block getDbUnitsPerMicron])}]
-set port_register [eco_register u_collapse/u_output/out_valid]
 foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
     set register [lindex $unit 0]
-    # The marks that out_ready reaches sit beside the port register, on its own leaf, and so meet the
-    # same budget as its load. On a leaf 0.44 ns earlier than the clock's mean arrival, the port's
-    # written flag missed setup by 0.14 ns at ss.
-    if {[string match {*u_clamp_queue/port_*} [string map {\\ ""} [$register getName]]]} {
-        set clock_iterm [$register findITerm CLK]
-        $clock_iterm disconnect
-        $clock_iterm connect [[$port_register findITerm CLK] getNet]
-        $register setLocation {*}[$port_register getLocation]
-        lappend beside_leaf $register
-        continue
-    }
     set root [clock_root [[$register findITerm CLK] getNet]]
     lassign [$register getLocation] rx ry
     set near {}
@@ -263,8 +251,10 @@ foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
 
 # SCAN
 # The ring registers join the ring piece of the last chain. That chain gives three registers of clk
-# to the others, and the core's new registers spread over chains 0 to 6, each unit to the shortest
-# chain, ahead of that chain's nearest member, so that the chains stay within two of each other. A
+# to the others, and the core's new registers spread over chains 0 to 6, each unit ahead of the
+# nearest member of a chain at most one longer than the shortest, so that the chains stay within two
+# of each other. Sent to the shortest chain alone, a unit could be wired to a member across the
+# core. A
 # synchronizer's first stage keeps its second right behind it, and no unit goes between them.
 proc second_stage {inst} {
     set source [driver_of [[$inst findITerm D] getNet]]
@@ -293,18 +283,22 @@ if {[llength $moved] != 3} { error "found [llength $moved] registers of clk to m
 set lengths {}
 for {set k 0} {$k < $scan_chains - 1} {incr k} { lappend lengths [llength [lindex $chains $k]] }
 foreach unit [concat [units_of $core_registers] $moved] {
-    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    set shortest [tcl::mathfunc::min {*}$lengths]
     lassign [[lindex $unit 0] getLocation] ux uy
     set best ""
+    set best_chain -1
     set best_distance 1e18
-    foreach member [lindex $chains $shortest] {
-        if {[string match *dlxtn* [[$member getMaster] getName]] || [second_stage $member] || [string match spare_* [$member getName]]} continue
-        lassign [$member getLocation] mx my
-        set distance [expr {abs($mx - $ux) + abs($my - $uy)}]
-        if {$distance < $best_distance} { set best $member; set best_distance $distance }
+    for {set k 0} {$k < [llength $lengths]} {incr k} {
+        if {[lindex $lengths $k] > $shortest + 1} continue
+        foreach member [lindex $chains $k] {
+            if {[string match *dlxtn* [[$member getMaster] getName]] || [second_stage $member] || [string match spare_* [$member getName]]} continue
+            lassign [$member getLocation] mx my
+            set distance [expr {abs($mx - $ux) + abs($my - $uy)}]
+            if {$distance < $best_distance} { set best $member; set best_chain $k; set best_distance $distance }
+        }
     }
     eco_scan_insert $unit $best
-    lset lengths $shortest [expr {[lindex $lengths $shortest] + [llength $unit]}]
+    lset lengths $best_chain [expr {[lindex $lengths $best_chain] + [llength $unit]}]
 }
 global_connect
 set added [concat $core_added $ring_added]

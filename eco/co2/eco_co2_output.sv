@@ -3,8 +3,6 @@ module eco_co2_output (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       write_valid,
-  input  logic       out_valid,
-  input  logic       out_ready,
   input  logic [2:0] count,
   input  logic [2:0] read_pointer,
   input  logic [2:0] write_pointer,
@@ -17,8 +15,6 @@ module eco_co2_output (
     .clk             (clk),
     .rst_n           (rst_n),
     .write_valid     (write_valid),
-    .out_valid       (out_valid),
-    .out_ready       (out_ready),
     .count           (count),
     .read_pointer    (read_pointer),
     .write_pointer   (write_pointer),

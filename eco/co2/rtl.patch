@@ -1,14 +1,12 @@
 diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
 --- a/rtl/ffe_clamp_queue.sv
 +++ b/rtl/ffe_clamp_queue.sv
-@@ -0,0 +1,86 @@
+@@ -0,0 +1,83 @@
 +// Clamp marks of the quads in the output queue, so that a clamp counts when its quad reaches the port.
 +module ffe_clamp_queue (
 +  input  logic       clk,
 +  input  logic       rst_n,
 +  input  logic       write_valid,
-+  input  logic       out_valid,
-+  input  logic       out_ready,
 +  input  logic [2:0] count,
 +  input  logic [2:0] read_pointer,
 +  input  logic [2:0] write_pointer,
@@ -23,7 +21,6 @@ diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
 +  logic             queue_pop;
 +  logic             bypass;
 +  logic             write_memory;
-+  logic             port_load_any;    // a quad for the port register from the skid register or the queue
 +  logic [DEPTH-1:0] entry_marks;
 +  logic [DEPTH-1:0] entry_now;
 +  logic             entry_written;
@@ -32,12 +29,11 @@ diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
 +  logic             skid_mark;
 +  logic             skid_now;
 +  logic             skid_written;
-+  logic             port_next;
-+  logic             port_held;
-+  logic             port_mark;
-+  logic             port_now;
-+  logic             port_written;
++  logic             offer_mark;        // mark of the quad offered to the port register in the cycle before
++  logic             offer_written;
++  logic             offer_any;         // a quad was offered to the port register in the cycle before
 +  logic             port_first;
++  logic             port_now;
 +
 +  // QUEUE MOVES
 +  // The same terms as the queue's own, from its registers.
@@ -45,26 +41,27 @@ diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
 +  assign queue_pop = (write_valid | queued) & ~skid_valid;
 +  assign bypass = write_valid & ~queued & ~skid_valid;
 +  assign write_memory = write_valid & ~bypass;
-+  assign port_load_any = skid_valid | queue_pop;
 +
 +  // MARKS AS THEY STAND
 +  // The clamp test is a cycle behind its quad, so the place written in the cycle before takes the
-+  // test's result directly. A quad written into an empty queue goes on to the skid and port
-+  // registers in the same cycle, so they take it directly too.
++  // test's result directly. A quad written into an empty queue goes on to the skid register and
++  // the port in the same cycle, so the skid's mark and the port's offer take it directly too.
 +  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
 +    assign entry_now[i] = (entry_written && written_pointer == 3'(i)) ? clamp : entry_marks[i];
 +  end
 +
 +  assign head_now = queued & entry_now[read_pointer];
 +  assign skid_now = skid_written ? clamp : skid_mark;
-+  assign port_now = port_written ? clamp : port_mark;
-+  assign port_next = skid_valid ? skid_now : head_now;
-+  assign port_held = out_valid ? port_now : port_next;
++
++  // PORT MARK
++  // The marks never see out_ready, which arrives late in the cycle. A quad offered to the port
++  // register that is not in the skid register now was taken by the port, and this is its first
++  // cycle there. Only that cycle needs the port's mark, so the offered mark serves as it.
++  assign port_first = offer_any & ~skid_valid;
++  assign port_now = offer_written ? clamp : offer_mark;
 +  assign clamp_presented = port_first & port_now;
 +
 +  // MARK REGISTERS
-+  // Only the port register's mark and its first cycle see out_ready, as the port register does. The
-+  // sink's ready arrives late in the cycle, so it only picks between terms formed from registers.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      entry_marks <= '0;
@@ -72,18 +69,18 @@ diff -ruN a/rtl/ffe_clamp_queue.sv b/rtl/ffe_clamp_queue.sv
 +      written_pointer <= 3'd0;
 +      skid_mark <= 1'b0;
 +      skid_written <= 1'b0;
-+      port_mark <= 1'b0;
-+      port_written <= 1'b0;
-+      port_first <= 1'b0;
++      offer_mark <= 1'b0;
++      offer_written <= 1'b0;
++      offer_any <= 1'b0;
 +    end else begin
 +      entry_marks <= entry_now;
 +      entry_written <= write_memory;
 +      written_pointer <= write_pointer;
 +      skid_mark <= queue_pop ? head_now : skid_now;
 +      skid_written <= bypass;
-+      port_mark <= out_ready ? port_next : port_held;
-+      port_written <= out_ready ? bypass : ~out_valid & bypass;
-+      port_first <= out_ready ? port_load_any : ~out_valid & port_load_any;
++      offer_mark <= skid_valid ? skid_now : head_now;
++      offer_written <= ~skid_valid & bypass;
++      offer_any <= skid_valid | queue_pop;
 +    end
 +  end
 +
@@ -223,7 +220,7 @@ diff -ruN a/rtl/ffe_collapse_output.sv b/rtl/ffe_collapse_output.sv
  );
  
    localparam int DEPTH = 5;
-@@ -103,6 +105,21 @@
+@@ -113,6 +115,19 @@
    end
  
    // The collapse issues a quad only against a free place, so the queue never overflows.
@@ -232,8 +229,6 @@ diff -ruN a/rtl/ffe_collapse_output.sv b/rtl/ffe_collapse_output.sv
 +    .clk             (clk),
 +    .rst_n           (rst_n),
 +    .write_valid     (write_valid),
-+    .out_valid       (out_valid),
-+    .out_ready       (out_ready),
 +    .count           (count),
 +    .read_pointer    (read_pointer),
 +    .write_pointer   (write_pointer),
