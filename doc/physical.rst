@@ -8,8 +8,10 @@ behind them, and where each release differs from the one before. Release 1.2 kee
 floorplan, grid, clock tree and routing, adds spare cells to the base layers (section Spare
 cells) and a third revision, Rev C, built in metal alone (section Rev C). Each figure names the
 run in ``runs/`` that made it. Run 016 is the sign-off of release 1.1's layouts in the working
-checkout, and run 018 that of release 1.2's. The flow's stages are ``flow/*.tcl``, run in order by
-the Makefile (``make place``, ``make route``, ``make gds``).
+checkout, and run 018 that of release 1.2's. Release 2.0 changes the spare mix and the margin
+blocks of the change orders for 10 ns. Their figures come from the trial layouts of section Change
+orders at 10 ns, which have no record in ``runs/``. The flow's stages are ``flow/*.tcl``, run in
+order by the Makefile (``make place``, ``make route``, ``make gds``).
 
 .. image:: layout.png
    :alt: Routed layout of Mitre-FFE
@@ -368,40 +370,51 @@ Spare cells
 -----------
 
 A change made after the base layers can only use cells that are already in them. From release
-1.2, Rev A's base layers therefore hold 1,084 spare cells in 40 modules, and Rev B and Rev C keep
-them where they stand. Rev C is the first change built from them (section Rev C).
+1.2, Rev A's base layers therefore hold spare cells in 40 modules, and Rev B and Rev C keep them
+where they stand. Rev C is the first change built from them (section Rev C).
 
 Each module is a small group of cells with a tie cell of its own. The mixes follow what a late
-change here would need: full adders, XOR gates and multiplexers for the datapath, NAND, NOR and
-AND-OR-invert gates for control, buffers for long wires, a delay cell for hold, diodes for
-antennas and a scan flop for a new register. The stored-energy margin block, built from these
-cell types alone, needs seven full adders (section Rev C), so a datapath module has three of them,
-and five buffers for the wires from a patch to the registers it feeds.
+change here would need: the gates of a fast adder for the datapath, NAND, NOR and AND-OR-invert
+gates for control, buffers for long wires, a delay cell for hold, diodes for antennas and a scan
+flop for a new register.
 
-===================  ===============  ===============
-Cell                 Datapath module  Control module
-===================  ===============  ===============
-``fa_1``             3                1
-``xor2_1``           2                1
-``xnor2_1``          1                1
-``nand2_1``          3                3
-``nor2_1``           3                3
-``a21oi_1``          1                1
-``o21ai_1``          1                1
-``a22oi_1``                           1
-``o22ai_1``                           1
-``mux2_1``           2                2
-``inv_2``            3                2
-``inv_4``                             1
-``buf_2``            3                1
-``buf_4``            2                1
+Release 1.2 gave each datapath module three full adders, since the quarter margin of CO-3 built
+from its cell types was seven full adders in ripple. At 10 ns that ripple would miss its stage by
+about 1.9 ns. Release 2.0 therefore gives the datapath modules the AND-OR-invert, NAND, NOR and XOR
+gates and inverters of a prefix adder instead, all of drive 2, since a patch spreads over three
+modules and its nets run tens of um. The quarter margin then takes 79 gates (section Rev C), which
+the three modules beside a stage hold with eight to spare, and their 27 buffers take the long nets
+from the patch to the registers. The two modules at the ring node hold the gates of a register bit
+twice over and twelve buffers. The control modules were cut to twelve cells, so that the spares
+stay within release 1.2's count, area and flops.
+
+===================  ===============  ===========  ===============
+Cell                 Datapath module  Ring module  Control module
+===================  ===============  ===========  ===============
+``a21oi_2``          2
+``o21ai_2``          9                1
+``nand2_2``          8                3
+``nor2_2``           4                3
+``xor2_2``           1
+``xnor2_2``          1
+``inv_2``            4                1            1
+``xor2_1``                                         1
+``nand2_1``                                        2
+``nor2_1``                                         2
+``a21oi_1``                                        1
+``o21ai_1``                                        1
+``buf_2``            2                2
+``buf_4``            7                4            1
 ``dlygate4sd3_1``    1                1
-``diode_2``          2                2
-``sdfxtp_1``         1                1
-``conb_1`` (tie)     1                1
-cells in a module    29               25
-modules              21               19
-===================  ===============  ===============
+``diode_2``          2                2            1
+``sdfxtp_1``         1                1            1
+``conb_1`` (tie)     1                1            1
+cells in a module    43               19           12
+modules              19               2            19
+===================  ===============  ===========  ===============
+
+In release 1.2 a datapath module held 29 cells (three ``fa_1``) and a control module 25, and the
+two modules at the ring node were datapath modules.
 
 The modules stand where a change is most likely, and ``flow/spares.tcl`` finds each place by
 query:
@@ -412,7 +425,7 @@ query:
   around the stage (section Rev B) stays free.
 * Four datapath modules stand in the band between the fused L0 banks, at a third and two thirds of
   its height, under the centres of the north banks.
-* Two datapath modules stand 15 um either side of the ring node's registers at the south edge,
+* The two ring modules stand 15 um either side of the ring node's registers at the south edge,
   where the ring ports need drivers as much as logic.
 * Nineteen control modules lie on a grid of 360 by 300 um, at every grid point that is 30 um clear
   of the SRAMs, 70 um clear of the CO-1 stages, 80 um from other modules and inside the clock
@@ -430,16 +443,19 @@ Each spare flop takes ``CLK`` from ``clk`` at a free leaf of the hand-built tree
 stitched and are held from then on. The chains then hold 2,171 flops each and 2,172 in chain 7 in
 Rev A.
 
-=====================================  ==========================================
-Figure (Rev A, run 018)                Spare cells
-=====================================  ==========================================
-cells                                  1,084 of 58,297 placed cells (1.9%)
-area (the kit's Liberty areas)         8,158 um2, 1.0% of the cell area
-power on the workload                  0.120 mW of 135.78 mW
-=====================================  ==========================================
+=====================================  ===================================  ===================================
+Figure                                 Release 1.2 (Rev A, run 018)         Release 2.0 (Rev A, 10 ns trial)
+=====================================  ===================================  ===================================
+cells                                  1,084 of 58,297 placed cells (1.9%)  1,083 of 61,880 placed cells (1.8%)
+area (the kit's Liberty areas)         8,158 um2, 1.0% of the cell area     7,949 um2
+spare flops                            40                                   40
+power on the workload                  0.120 mW of 135.78 mW                not measured
+=====================================  ===================================  ===================================
 
 The power is sign-off's, summed over the ``spare_*`` instances. All of it is drawn by the 40 spare
-flops, whose clock pins switch in every cycle. Rev B's spares draw the same 0.120 mW.
+flops, whose clock pins switch in every cycle. Rev B's spares draw the same 0.120 mW. Release 2.0
+keeps the 40 flops and adds no switching spare, so we expect the same power, but no sign-off run
+has measured it. The 10 ns trial layout is described in section Change orders at 10 ns.
 
 Release 1.2 also changes two things around the CO-1 stages, both for the spares:
 
@@ -467,6 +483,26 @@ select_l12     +11.651 ns       57.3%
 
 These trials ran on scratch builds while release 1.2 was prepared, and their layouts were not
 kept. The trials that set the places are in the record of run 018.
+
+At 10 ns the stage keeps the slack that the slowest margin block takes in place, and 0.5 ns for
+the spread between layouts. In the trial layouts of section Change orders at 10 ns, CO-3's block
+from spares took 6.0 to 7.0 ns of the five stages' slack and CO-1's block 4.6 to 5.4 ns (Rev A's
+slack less Rev C's or Rev B's, read by ``make co1_stage``'s script on each layout), so the check
+asks 7.5 ns. Its bad case, lane 0's comparison stage, reads 4.610 ns there and fails.
+
+=============  ============  ============  ============  =================
+CO-1 stage     Rev A at ss   Rev B at ss   Rev C at ss   Cell area around
+               (10 ns)       (10 ns)       (10 ns)       its registers
+=============  ============  ============  ============  =================
+L0 lane 0      +7.683 ns     +2.321 ns     +1.645 ns     36.2%
+L0 lane 1      +8.308 ns     +3.102 ns     +1.383 ns     38.1%
+L0 lane 2      +8.067 ns     +3.422 ns     +1.338 ns     45.4%
+L0 lane 3      +8.246 ns     +3.607 ns     +1.230 ns     52.7%
+select_l12     +8.192 ns     +3.311 ns     +1.601 ns     56.5%
+=============  ============  ============  ============  =================
+
+The cell area is Rev A's. These figures are the flow's own timing, which reads about 0.2 ns
+pessimistic (section Worst paths).
 
 .. image:: spares.png
    :alt: Spare modules of Rev C, with the spares in use
@@ -514,8 +550,8 @@ first layout of run 016. With three sites on each side, ``make co1_stage`` read 
 the five lanes and at least 11.48 ns of setup slack at ss in that stage (run 016). Release 1.2
 keeps six sites, for the spare cells beside the stage (section Spare cells).
 
-* CO-1 puts one copy of the margin block (35 cells) between each stored-energy register and its
-  second register, in the four L0 lanes and in select_l12.
+* CO-1 puts one copy of the margin block (54 cells from release 2.0, 35 before) between each
+  stored-energy register and its second register, in the four L0 lanes and in select_l12.
 * CO-2 registers each pixel's clamp test beside the collapse's adders, and puts the clamp marks of
   the output queue in a second core block beside the queue's registers, about 600 um further
   east, where it reads their outputs and the sink's ready (``eco/co2/eco_co2_output.sv``). The
@@ -567,6 +603,17 @@ cells and CO-2 240, none of the start moved, the margin stage read +2.817 ns at 
 timing, and the chains held 2,173 to 2,175 flops. Sign-off's frozen check counted 424 cells added
 and none removed, moved or resized (run 018).
 
+Release 2.0 builds CO-1's block as a prefix adder against 5 ns of the 10 ns stage (Mitre-FFE
+specification, section Change orders), 54 cells a lane. Synthesized alone, its cells are sized
+for short wires, but in place its nets run tens of um. In a first trial on release 1.2's Rev A at
+10 ns, repair found 93 slew violations against the limit less its margin, added 79 buffers and
+took the change to 364 cells. The script now gives each new cell that drives a net over 0.4 ns
+the next drive of its kind before repair, which adds no cell. On the same layout 109 cells grew,
+repair added 3 buffers, the change came to 273 cells and the margin stage read +3.063 ns at ss in
+the flow's timing, where the ripple adder reads about -0.5 ns at 10 ns. On the trial layout of
+section Change orders at 10 ns, CO-1 added 273 cells (270 and 3 by repair), moved none and read
++2.429 ns.
+
 Rev C
 -----
 
@@ -587,17 +634,18 @@ steps below are those of ``make revc``.
    ``eco/co3/changed_registers.txt``, and ``make co3_diff_bad``, which compares Rev B's own RTL,
    must fail.
 #. Each patch is synthesized alone onto the logic types of the spare modules (``SPARE_CELLS`` in
-   the Makefile), so that each of its cells can be a spare. The margin block, from Rev C's RTL,
-   takes 40 cells (7 ``fa_1``, 8 ``nand2_1``, 6 ``nor2_1``, 6 ``mux2_1``, 5 ``inv_2``, 3
-   ``xor2_1``, 2 ``o21ai_1``, 2 ``a21oi_1`` and 1 ``xnor2_1``), and the identity bit 8 (3
-   ``nand2_1``, 3 ``nor2_1``, 1 ``o21ai_1`` and 1 ``inv_2``).
+   the Makefile), so that each of its cells can be a spare. In release 2.0 the margin block, from
+   Rev C's RTL and against the same 5 ns of the stage as CO-1's, takes 79 cells (26 ``o21ai_2``,
+   22 ``nand2_2``, 11 ``nor2_2``, 11 ``inv_2``, 5 ``a21oi_2``, 3 ``xor2_2`` and 1 ``xnor2_2``),
+   and the identity bit 8 (3 ``nand2_2``, 3 ``nor2_2``, 1 ``o21ai_2`` and 1 ``inv_2``). In
+   release 1.2 the margin block took 40 cells with 7 ``fa_1`` in ripple.
 #. ``flow/eco_co3.tcl`` makes the change on Rev B's database. It records the cell, place and
    orientation of every instance, and checks that the registers it will re-drive are exactly
    those of the comparison.
 #. For each lane it follows the code inputs of CO-1's margin block back through the buffers that
    repair put ahead of them to their register, and takes over the nets that the old block's outputs
    drove. The old outputs are left open, and the old cells stay in place without loads. The patch
-   is then wired into the nearest free spares, full adders and multiplexers first, each cell
+   is then wired into the nearest free spares, the scarcest types first, each cell
    taking the free spare nearest the cells already taken, so that the patch grows as one cluster
    from the spare nearest the old block.
 #. The identity patch goes in front of the data input of ``ring_out_data[1]``'s register.
@@ -605,7 +653,8 @@ steps below are those of ``make revc``.
    antenna violations are cured by layer changes, which add no cell.
 #. Each rewired net that misses the slew limit gets the nearest free spare buffer within 80 um of
    its driver. Where a spare drives the net, the buffer takes the loads. Where another cell does,
-   the buffer takes only the patch's spares. The nets are routed again, three rounds at most. Each
+   the buffer takes only the patch's spares, and where no buffer is free near that cell, one within
+   80 um of the patch's spares on the net. The nets are routed again, five rounds at most. Each
    round reads the slews on a whole extraction and holds them to 0.46 ns, since sign-off read a
    patch output at 0.508 ns that a whole extraction here put at 0.48 ns, and the router's own
    timing of the edits under 0.47 ns (run 018).
@@ -690,6 +739,80 @@ net uses met4 in Rev C, and eight are rerouted nets. Keeping met4 and via3 as th
 two masks. It would need every net but the changed ones held as fixed wiring, for instance written
 as special nets in a scratch session from the DEF, the changed nets routed on met1 to met3 alone,
 and their wiring spliced back into the database. We have not tried it in this release.
+
+Change orders at 10 ns
+----------------------
+
+Release 2.0's change orders were tried at 10 ns on a Rev A layout of their own. It is the RTL of
+commit 2023c6c synthesized against 10.0 ns and laid out with release 2.0's spare mix, CO-1 on its
+routed database and CO-3 on CO-1's (``make gds``, the CO-1 stage of ``make revb`` and the CO-3 stage
+of ``make revc``, each in build folders of their own). CO-2 was left out, since release 1.2's CO-2
+script found the carries of only three of the four pixels in a netlist synthesized at 10 ns. Rev C's
+start is therefore CO-1's database where it would be Rev B's, and its masks are compared with that
+layout. The flow's timing below reads about 0.2 ns pessimistic.
+
+CO-3 took the spares below. Each lane's patch took its 79 gates from the three modules beside its
+stage, and 90 buffers took the slew misses, 35 of them on the nets from a patch to the registers.
+
+==================  ==============  ==============  ==============  ==============
+Cell                In the layout   Margin blocks   Identity bit    Buffers
+==================  ==============  ==============  ==============  ==============
+``o21ai_2``         173             130             1
+``nand2_2``         158             110             3
+``nor2_2``          82              55              3
+``inv_2``           97              55              1
+``a21oi_2``         38              25
+``xor2_2``          19              15
+``xnor2_2``         19              5
+``buf_4``           160                                             81
+``buf_2``           42                                              9
+other types         295
+total               1,083           395             8               90
+==================  ==============  ==============  ==============  ==============
+
+==========================================  =============================================
+Figure (10 ns trial)                        CO-3
+==========================================  =============================================
+spares used, of which buffers               493, 90
+nets rewired by the script                  589
+cells added, removed, moved, resized        0, 0, 0, 0 (sign-off's frozen check passed)
+margin stage slack at ss, flow's timing     +1.383 ns (CO-1 alone +2.429 ns)
+margin stage slack at ss, sign-off's        +1.462 to +1.856 ns in the five stages
+parasitics
+setup at ss, sign-off                       -0.958 ns at ``out_ready``, 128 endpoints
+hold at ff, sign-off                        +0.096 ns
+electrical, clocks, sdc (sign-off)          passed
+==========================================  =============================================
+
+The sign-off figures come from ``signoff run signoff/mitre_ffe_100_revc.toml --only
+frozen,timing`` on the trial's layouts. Its worst setup paths are the port paths of Rev A's RTL of
+that commit, which later RTL changes address, and no margin stage is among them. The stage slacks
+with sign-off's parasitics were read in an OpenROAD session from that run's database and SPEF with
+the project's constraints. The script left five pins at 0.46 ns on ``square_q[1][19]`` of lane 2,
+a net that the router rerouted but the change did not rewire, and sign-off read no slew over its
+limit.
+
+Nine masks change, li1 to met4, and every placement of a library cell stays (``flow/mask_diff.py``
+on the trial's GDS files):
+
+=======  ================
+Mask     XOR area (um2)
+=======  ================
+li1      44.302
+mcon     44.302
+met1     1,672.045
+via      62.847
+met2     3,034.776
+via2     55.120
+met3     3,640.592
+via3     2.800
+met4     111.771
+=======  ================
+
+CO-1 took 4.6 to 5.4 ns of the five stages' slack and CO-3 6.0 to 7.0 ns (section Spare cells).
+CO-3's worst path runs through 19 gates of the patch and 6 of the buffers that the slew rounds
+added. Beside each stage CO-3 leaves 8 of the 87 datapath gates of its modules and the unused
+buffers, so a further change of the margin would draw on the band modules as well.
 
 Hand-off views
 --------------

@@ -554,9 +554,21 @@ round down, so the margin is at most one eighth of the energy. The margin sits o
 stored codes in the empty second register stage of each lane's read-modify-write
 pipeline, a 10-bit add and a one-bit shift, so that the pipeline keeps five
 cycles.
-On Rev A's layout that stage has 11.3 to 11.7 ns of setup slack at ss, and the
-cells around the second registers take 43 to 55% of the area
-(``make co1_stage``, layout of run 007).
+
+The add is a prefix adder whose carries settle in four levels, and the raised
+exponent is formed beside it, so that the carry out of the mantissa only
+selects between the two results. The ripple adder of release 1.2 took about
+8.7 ns of the stage and would miss 10 ns by about 0.5 ns. The block is
+synthesized alone against 5 ns of the 10 ns stage
+(``constraints/eco_co1_margin.sdc``).
+
+Rev A keeps the stage free of logic, with the setup slack at ss that the
+slowest margin block takes in place and 0.5 ns more, and with under 60% of the
+area around the second registers under cells (``make co1_stage``). The slowest
+block is CO-3's, built from spare cells, which took 7.0 ns of L0 lane 3's
+slack at 10 ns, so the check asks 7.5 ns. CO-1's block took 4.6 to 5.4 ns. The
+figures are those of the 10 ns trial layouts in the physical notes (Mitre-FFE
+physical design, section Change orders at 10 ns).
 
 CO-2 adds a sticky clamp flag at ring address 5 (``CLAMP`` bit 0), read and
 cleared through the ring, set when a quad of ``G0'`` with a clamped pixel is
@@ -661,4 +673,6 @@ it relies on either margin.
 Rev C is built on Rev B's routed database as a metal-only change. Its placement,
 base layers, clock tree and pins are those of Rev B (``signoff/mitre_ffe_revc.toml``,
 table ``frozen``), so the new margin logic and the identity bit can only be built
-from spare cells already placed in that layout.
+from spare cells already placed in that layout. At 10 ns its margin is the
+same prefix adder as CO-1's, with the quarter, built from the spare gates of
+drive 2 that Rev A places beside each stage.
