@@ -17,8 +17,11 @@ in it and had only the statement of work, the specification and the interface
 document. Each hunted one kind of fault: ordinary operation, limits and errors
 and mode changes, and the budgets. Row 41 gathers the hazards of change order
 CO-3 (Rev C), which we worked through while writing its patches, bench and
-model. No independent review of CO-3 was made. A row stays open until its test
-or run has landed and passed.
+model. No independent review of CO-3 was made. Rows 42 to 45 come from an
+independent review of the 100 MHz speed grade's plan, row 46 gathers the
+hazards of the stages that we added for it, and row 47 is a fault of the locked
+testbench at 10.0 ns, found by its runs. A row stays open until its test or run
+has landed and passed.
 
 Findings
 --------
@@ -455,6 +458,93 @@ Findings
        ``make revc_bench_bad`` (an eighth in each lane in turn, ``IDENT`` with
        bit 1 wrong). Setup slack of the rebuilt stage: Rev C sign-off, open
        until its layout exists.
+
+   * - 42
+     - The change orders do not fit 10 ns (speed grade)
+     - high
+     - Every register-to-register slack falls by 3.333 ns at 100 MHz. CO-1's
+       ripple margin read +2.817 ns in Rev B's layout at 75 MHz, about -0.5 ns
+       at 10 ns, CO-3's margin from seven ``fa_1`` in ripple +1.414 ns, about
+       -1.9 ns, and ``make co1_stage`` asked 11 ns of slack, which no stage has
+       at 10 ns.
+     - CO-1's margin is a ten-bit prefix adder with the exponent formed beside
+       it, synthesized against 5 ns of its stage. The spare modules beside each
+       CO-1 stage hold the drive-2 AND-OR-invert, NAND, NOR and XOR gates and
+       buffers of the same adder for CO-3. ``make co1_stage`` asks the 7.0 ns
+       that CO-3's block took of a lane's empty stage in the trial layout and
+       0.5 ns more.
+     - Trial CO-1, CO-2 and ``make revc`` on the placed candidate before the
+       RTL freeze (physical notes, section Speed grade); sign-off of Rev B and
+       Rev C at 10 ns; ``make co1_stage`` and its bad case.
+   * - 43
+     - CO-2's tap is tied to the 75 MHz collapse
+     - high
+     - CO-2 tested the carry into bit 18 of each collapse sum, which arrived
+       about 11 ns into the cycle and which a faster adder need not have as a
+       net; its blocks were constrained at 13.333 ns. A skid register on
+       ``out_ready`` changes which quad is first presented.
+     - Each pixel's 21-bit sum is registered (``g_clamp[q].sum_q``) and the
+       clamp test reads its bits 20 to 18, a whole cycle of room, with its result
+       still a cycle after the quad is written. The clamp marks follow the five
+       queue places, the skid register and the port register, and read
+       ``out_ready`` nowhere. The rules are derived again in the specification,
+       section Change orders, and the blocks are constrained at 10.0 ns.
+     - The locked Rev B bench patches, unchanged, on the new base at 10.0 and
+       13.333 ns; trial CO-2 before the freeze; Rev B sign-off in both grades.
+   * - 44
+     - The release rule contradicts the fallback
+     - high
+     - A 100 MHz item left on the pending list makes that grade's run SIGNOFF
+       OPEN, so a release that must pass ``--release`` in both grades cannot be
+       cut.
+     - ``make release RELEASE_100=0`` signs the 75 MHz grade off under the
+       release bars and the 100 MHz grade without them, and the README then says
+       plainly that the 100 MHz grade is not signed off.
+     - The release run and the README.
+   * - 45
+     - The area goal is looser than the power goal
+     - medium
+     - The unchanged design scales to about 181.6 mW at 100 MHz, which leaves
+       about 5 mW under 186.7 mW, roughly 1,000 busy flops.
+     - The speed grade keeps the 75 MHz grade's 880,000 um2. The RTL work added
+       164 registers (collapse sums and output queue), budgeted from the failing
+       endpoints, and synthesis aims at 9.0 ns.
+     - Sign-off ``goals`` in both grades.
+   * - 46
+     - Hazards of the stages added for 10 ns
+     - high
+     - The collapse's L0 path gains a register (the sums) and the output a skid
+       register and a fifth queue place. Credits returned late overflow the
+       queue, and credits returned early stall select_l0 in every row. The port
+       register must hold its beat while ``out_ready`` is low. The ring
+       handshake and the reset lengths, counted in ``clk`` cycles, grow from
+       three to four cycles a ``ring_clk`` cycle.
+     - No stage is added in the pyramid, the select units or the
+       read-modify-write, so their line-buffer and G-level read-after-write
+       timing, the right-edge decision and the stall rule are unchanged. The
+       credits are returned as a quad leaves the queue, six quads at most
+       behind the port. The specification states the handshake and reset
+       lengths in cycles of both clocks at each grade.
+     - The queue assertion in every run (fires with one credit more in a scratch
+       copy); ``backpressure``, ``stalls``, ``workload`` runs (tile interval
+       384, stack overhead 455) and the RTL assertion of the 6-cycle bound at
+       10.0 and 13.333 ns; ``resets`` and ``ring`` runs at both periods.
+   * - 47
+     - The ``ring`` run's phase check cannot pass at exactly 10.0 ns
+     - medium
+     - The locked bench reads each cut stack's status at the first ``ring_clk``
+       edge past a bound dated from the rise of ``in_ready``, and asks that
+       these reads fall in each of three ``clk`` cycles. At 10.0 ns
+       ``ring_clk`` is four ``clk`` cycles with no drift. The runs start in two
+       ``clk`` phases (a shift of one cycle meets the source's own edge), and a
+       cut tile and its padding take 384 cycles at the input's rate wherever the
+       cut falls, so every read lands in one phase ("phases 100"). At 13.333 ns
+       the half period's rounding to 1 ps sweeps the phases.
+     - None in the design: a design that keeps the input's rate and the bench's
+       finishing rule gives the same phases. The item stands in ``tb/pending``
+       for the 100 MHz configurations, so that grade is not signed off.
+     - ``ring`` run at 10.0 ns under sign-off (fails as described, every other
+       check of the run passes); at 13.333 ns it passes.
 
 Status
 ------

@@ -63,7 +63,10 @@ foreach {tag launch capture} $lanes {
             && ![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[[[driver_of $code_net] getInst] getMaster] getName]]} {
             error "$capture\[$bit\] is not fed by $launch\[$bit\]"
         }
-        dict set ports "code\[$k\]" $code_net
+        # Rev A delays some of these bare register-to-register paths by hold buffers. The block's own
+        # delay takes their place, so it reads the stored code at the register itself: fed from such a
+        # buffer, its inputs broke the slew limit on their tens of um (40 repair buffers, 310 cells).
+        dict set ports "code\[$k\]" [[[dict get $register_of "$launch $bit"] findITerm Q] getNet]
         $d disconnect
         set margined [odb::dbNet_create $block "eco_co1_${tag}_margined_$k"]
         $d connect $margined

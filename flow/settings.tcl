@@ -52,15 +52,15 @@ set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__
 # a free site on both sides.
 set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
-# The capturing registers of the stage that change order CO-1 fills keep six free sites on each
+# The capturing registers of the stage that change order CO-1 fills keep eight free sites on each
 # side, so that the cells around them stay under 60% of the area and the change finds room there.
 # Without it, lane 0's registers were packed to 62.1% (run 016). Three sites left 57.7% in release
 # 1.1, and with the spare modules and the stronger launching registers of release 1.2 three and four
-# sites reached 60.7%.
+# sites reached 60.7%. With the larger 10 ns netlist six sites left lane 3 at 61.0% (run 021).
 set co1_stage_registers {u_select_l0/g_lane?*?.read_hold* u_select_l12/u_vote/stored_near_q*}
 proc set_padding {} {
     set_placement_padding -masters $::padded_masters -left 1 -right 1
-    set_placement_padding -instances [get_cells $::co1_stage_registers] -left 6 -right 6
+    set_placement_padding -instances [get_cells $::co1_stage_registers] -left 8 -right 8
 }
 
 # CLOCK TREE AND REPAIR
