@@ -524,6 +524,55 @@ are in the interface document, section Port timing.
 * The static drop is at most 3% per rail (54 mV at 1.8 V) with 4 mW for each
   SRAM, and the grid is fed only at the met5 strap ends on the outline.
 
+Speed grades
+------------
+
+Each revision has one layout, built for a core clock of 10.0 ns, and it is
+signed off in two speed grades: 75 MHz (13.333 ns) and 100 MHz (10.0 ns). The
+100 MHz grade keeps every other target of the 75 MHz one, the outline, pins,
+SRAM places and power grid, and the function of all three revisions. Its limits
+differ only in the period, 5.4 mW for each active SRAM (4 mW scaled with the
+clock), and its power goal of 186.7 mW (140 mW scaled, so a tile costs no more
+energy). The cell area goal stays at 880,000 um2.
+
+At 10.0 ns a register-to-register stage at ss keeps about 7.9 ns of logic, six
+full-adder levels, after the uncertainty, clock-to-output, a scan flop's setup
+and 5% of on-chip variation. An SRAM's read data arrive after the falling edge
+at 5.0 ns and leave the reader about 3.3 ns. Inside the block the ports keep
+about 3.6 ns for ``in_*``, 3.4 ns for ``in_ready``, 1.5 ns for ``out_*`` and
+2.2 ns for ``out_ready``, since the neighbours' delays are those of 75 MHz.
+
+Release 1.2's layouts, timed against 10.0 ns, failed at 3,671 endpoints in Rev
+A, 3,685 in Rev B and 3,734 in Rev C, by up to 3.06 ns. Every class of logic
+failed: the collapse (1,850 endpoints, mostly the G1' and G2' stores and the
+output queue), the Gaussian reduce (230), the squares and energies of the L0
+lanes (211), the residual (154), select_l12's expand (138) and the rest of the
+control. 95 came from the ports and none from SRAM read data. In Rev B CO-1's
+stage read -0.47 ns and CO-2's clamp test -2.73 ns, and in Rev C CO-3's margin
+-1.85 ns. The counts are those of ``make worst_paths`` (run 021).
+
+The power of the unchanged design scales to about 181.6 mW at 100 MHz, which
+leaves about 5 mW under the goal, or roughly 1,000 busy flops with their clock.
+We spent the budget as follows.
+
+* Synthesis aims at 9.0 ns, 1 ns under the layout's period, and chooses faster
+  adder forms where the reports place the long arithmetic. The clock tree's
+  skew and the routed wires took 0.3 to 0.45 ns from register paths that a
+  synthesis at 10.0 ns had met. This adds about 6,000 cells and no register.
+* The output port gets a skid register and the queue a fifth place, so that
+  ``out_ready`` reaches only the port register's load, and the collapse's sums
+  are registered before the clamp (101 and 62 registers).
+* The input unit forms its next state from registers for both outcomes of an
+  accepted beat, so that ``in_valid`` and ``in_tile_start`` reach a shallow cone
+  (one register).
+* No stage is added in the pyramid, the select units or their
+  read-modify-write, whose bound stays 6 cycles.
+
+The change orders were fitted to 10 ns before the RTL freeze of the speed grade,
+as the next section describes: CO-1's margin is a prefix adder, CO-2's clamp
+test reads the registered sums, and the spare modules beside each CO-1 stage
+hold the gates of a prefix adder for CO-3.
+
 Change orders
 -------------
 

@@ -30,12 +30,17 @@ set floorplan_report [open $build/floorplan/floorplan.rpt]
 set figures [dict create {*}[join [split [read $floorplan_report] \n]]]
 close $floorplan_report
 set planned [expr {100.0 * ([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2] + [dict get $figures tap_area_um2]) / $core_area}]
-# The outline was fixed at the RTL freeze at 45%. The 100 MHz netlist fills it to about 45.5%.
-lassign $core_size frozen_width frozen_height
-if {abs([um [$core dx]] - $frozen_width) > 0.005 || abs([um [$core dy]] - $frozen_height) > 0.005} {
-    fault "core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, not the frozen $frozen_width x $frozen_height um"
+# The outline was fixed at the RTL freeze at 45%, and the 100 MHz netlist fills it to about 45.5%. A
+# sizing trial with another LANES value gets a core of its own at 45%.
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    if {abs($planned - 45.0) > 0.5} { fault "floorplan utilization [format %.2f $planned]%, not 45%" }
+} else {
+    lassign $core_size frozen_width frozen_height
+    if {abs([um [$core dx]] - $frozen_width) > 0.005 || abs([um [$core dy]] - $frozen_height) > 0.005} {
+        fault "core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, not the frozen $frozen_width x $frozen_height um"
+    }
+    if {$planned < 44.5 || $planned > 46.0} { fault "floorplan utilization [format %.2f $planned]%, not 45% to 46%" }
 }
-if {$planned < 44.5 || $planned > 46.0} { fault "floorplan utilization [format %.2f $planned]%, not 45% to 46%" }
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

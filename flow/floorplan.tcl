@@ -63,8 +63,14 @@ set sized_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_wi
 set sized_height [expr {ceil($sized_width / $aspect / $row_height) * $row_height}]
 puts [format "FLOORPLAN at %.0f%% this netlist would take a core of %.2f x %.2f um" [expr {100 * $utilization}] $sized_width $sized_height]
 
-# The outline was fixed at the RTL freeze, so every netlist gets the same core.
-lassign $core_size core_width core_height
+# The outline was fixed at the RTL freeze, so every netlist of the design gets the same core. A
+# sizing trial with another LANES value is sized from its own netlist.
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    set core_width $sized_width
+    set core_height $sized_height
+} else {
+    lassign $core_size core_width core_height
+}
 set core_y_margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_y_margin}]
