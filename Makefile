@@ -274,9 +274,10 @@ build/grade100/design.json: design.json
 # grades (the same layouts at 13.333 and 10.0 ns) and the project's own checks, and writes the hand-off
 # views and the figures of the documents. It fails unless every sign-off run passes whole and every
 # check passes; the pending list only lets the command's verdict be OPEN, which still fails here.
-# SIGNOFF_JOBS runs of the command go side by side, each with SIGNOFF_THREADS threads.
-SIGNOFF_JOBS ?= 3
-SIGNOFF_THREADS ?= 5
+# SIGNOFF_JOBS runs of the command go side by side, each with SIGNOFF_THREADS threads. Three whole
+# runs and the own checks together took the machine's 47 GB, and one run was killed.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_THREADS ?= 7
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_100_OUT := build/signoff/full_100
 # RELEASE=1 holds every run to the command's release bars, under which nothing may be open. The
@@ -311,7 +312,7 @@ signoff:
 	exit $$status
 
 # The own checks take a slot of their own beside the sign-off runs.
-signoff_commands: signoff_a75 signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 own_checks
+signoff_commands: signoff_a75 own_checks signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100
 
 # The project's own checks of the three layouts, the hand-off views with their checks and the worst
 # paths. The integration figures follow the sign-off runs, since their rail currents come from the

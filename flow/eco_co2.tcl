@@ -250,12 +250,13 @@ foreach unit [concat [units_of $core_registers] [units_of $ring_registers]] {
 }
 
 # SCAN
-# The ring registers join the ring piece of the last chain. That chain gives three registers of clk
-# to the others, and the core's new registers spread over chains 0 to 6, each unit ahead of the
-# nearest member of a chain at most one longer than the shortest, so that the chains stay within two
-# of each other. Sent to the shortest chain alone, a unit could be wired to a member across the
-# core. A
-# synchronizer's first stage keeps its second right behind it, and no unit goes between them.
+# The ring registers join the ring piece of the last chain. That chain gives up to three registers of
+# clk to the others, as many as bring its flops, the lockup latch aside, nearest the mean length that
+# chains 0 to 6 will have: three always left it three short of the others on release 2.0's Rev A.
+# The core's new registers spread over chains 0 to 6, each unit ahead of the nearest member of a
+# chain at most one longer than the shortest, so that the chains stay within two of each other. Sent
+# to the shortest chain alone, a unit could be wired to a member across the core. A synchronizer's
+# first stage keeps its second right behind it, and no unit goes between them.
 proc second_stage {inst} {
     set source [driver_of [[$inst findITerm D] getNet]]
     expr {$source ne "" && [[$source getInst] findITerm CLK] ne "NULL" && [is_first_stage [$source getInst]]}
@@ -266,9 +267,17 @@ set chains [eco_chain_members $scan_chains]
 set last [lindex $chains end]
 set latch_index [lsearch -glob [lmap inst $last {[$inst getMaster] getName}] *dlxtn*]
 if {$latch_index < 4} { error "chain [expr {$scan_chains - 1}] has no lockup latch with registers of clk ahead of it" }
+set core_total [llength $core_registers]
+for {set k 0} {$k < $scan_chains - 1} {incr k} { incr core_total [llength [lindex $chains $k]] }
+set give 0
+set best_gap 1e18
+for {set count 0} {$count <= 3} {incr count} {
+    set gap [expr {abs([llength $last] - 1 - $count - ($core_total + $count) / double($scan_chains - 1))}]
+    if {$gap < $best_gap} { set give $count; set best_gap $gap }
+}
 set moved {}
 set index [expr {$latch_index - 1}]
-while {[llength $moved] < 3 && $index > 0} {
+while {[llength $moved] < $give && $index > 0} {
     set inst [lindex $last $index]
     set before [lindex $last [expr {$index - 1}]]
     if {![is_first_stage $inst] && ![is_first_stage $before] && ![second_stage $inst]} {
@@ -278,7 +287,8 @@ while {[llength $moved] < 3 && $index > 0} {
     }
     incr index -1
 }
-if {[llength $moved] != 3} { error "found [llength $moved] registers of clk to move out of the last chain" }
+if {[llength $moved] != $give} { error "found [llength $moved] registers of clk to move out of the last chain" }
+puts "ECO CO-2 moves $give registers of clk out of the last chain"
 
 set lengths {}
 for {set k 0} {$k < $scan_chains - 1} {incr k} { lappend lengths [llength [lindex $chains $k]] }
