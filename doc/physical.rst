@@ -345,9 +345,9 @@ changed nothing. ``make worst_paths`` now extracts with OpenROAD's extractor and
 parasitics as sign-off. On release 1.1's layouts (run 017) it reads +0.237 ns of setup at ss and
 +0.098 ns of hold at ff in both revisions, where sign-off read +0.239 and +0.099 ns in Rev A and
 +0.239 and +0.098 ns in Rev B. Port paths, none of them among the five, still read about 0.26 ns
-worse than in sign-off. The flow's other reports (the clock report, ``make co1_stage``, the change
-orders' summaries and the final summary) keep the tool's own extraction, so their setup figures
-read about 0.2 ns pessimistic.
+worse than in sign-off. In release 2.0 the repair after detailed routing, the final summary and
+the clock report read OpenROAD's extraction too (run 020). ``make co1_stage`` and the change
+orders' summaries keep the tool's own extraction and read about 0.2 ns pessimistic.
 
 The five worst hold paths at ff in func (sign-off, run 016) are back-to-back registers with no
 logic between them, where hold repair left about the 0.1 ns it keeps before routing:
@@ -365,6 +365,63 @@ Slack     Start and end
 In each pair the two registers hang on different copies of one clock gate, an enable gate in four
 of the pairs and an RTL gate in ``u_pyramid/u_g1``. In the reading of ``make worst_paths`` the
 capturing register's clock arrives 0.15 to 0.16 ns after the launching one's at ff.
+
+Speed grade
+-----------
+
+Release 2.0 builds each revision for a core clock of 10.0 ns and signs the same layouts off at
+13.333 and 10.0 ns. Release 1.2's layouts missed 10.0 ns by 3.06 ns at 3,671 endpoints, in every
+class of logic (specification, section Speed grades; run 021). The changes below closed the
+grade, each judged by ``make worst_paths``, whose extraction is sign-off's (run 020).
+
+=================================================  ============================================
+Change                                             Effect at ss, 10.0 ns
+=================================================  ============================================
+synthesis against 10.0 ns (was 13.333 ns)          routed WNS -3.06 to -0.77 ns, 3,671 to 113
+                                                   failing endpoints (trial t100); 46,478 cells
+                                                   at synthesis against 43,042
+synthesis aims at 9.0 ns                           -0.77 to -0.20 ns, only ``out_ready`` paths
+                                                   left (t90); 48,786 cells
+skid register and port register without reset,     port paths from -1.21 and -0.73 ns to +1.19
+input unit's next state from registers             and +0.84 ns at placement; routed WNS +0.476
+                                                   ns, no failing endpoint (a21)
+outline frozen at the RTL freeze                   core 2,996.90 x 1,874.08 um, where a core
+                                                   sized from the 10 ns netlist grew to
+                                                   3,014.38 x 1,884.96 um; utilization 45.5%
+routed timing on OpenROAD's extraction             the repair and the reports read sign-off's
+                                                   slacks within a few ps (run 020)
+=================================================  ============================================
+
+In t100 the register paths that still failed lost 0.29 to 0.37 ns to the clock: the launching
+register of the worst, an L0 lane's square, was clocked 0.37 ns after its capturing register, and
+three repair buffers on its start took 1.0 ns. A tighter aim for synthesis gave the logic that
+room, for 2,300 more cells and no register. The RTL changes added 164 registers and one cycle
+to the collapse's output path.
+
+The five worst setup paths of Rev A at ss, 10.0 ns (``make worst_paths`` on the release's layout):
+
+========  =========================================================  ===============================
+Slack     Start                                                      End
+========  =========================================================  ===============================
++0.475    ``u_select_l12/u_control`` ``set_q``                       ``u_select_l12/u_expand``
+                                                                     ``v_next_q[3][14]``
++0.513    ``in_tile_start``                                          ``u_input/u_packer_gate`` copy 2
++0.513    ``in_tile_start``                                          ``u_input/u_packer_gate`` copy 1
++0.527    ``in_tile_start``                                          ``u_input/u_packer_gate`` copy 7
++0.533    ``u_select_l12/u_control`` ``set_q``                       ``u_select_l12/u_expand``
+                                                                     ``v_next_q[1][14]``
+========  =========================================================  ===============================
+
+The L1 and L2 expand of select_l12 now limits the period: 21 to 27 levels and 8.4 to 8.5 ns of
+cell delay from the set select to the expanded row, which synthesis built from faster adders than
+at 13.333 ns. Next come the input's clock gate enables, which ``in_tile_start`` reaches within its
+5.3 ns budget through eight levels. A shorter period would need the expand split over two stages.
+The worst hold paths at ff are ``in_data`` into the input's held register, +0.097 ns, and back-to-
+back registers on copies of one clock gate, +0.102 ns.
+
+The clock tree is built as in release 1.2. At ss it reaches the registers and macro pins of Rev A
+with 2.885 ns of insertion and 0.636 ns of skew (``make clock_report``), against 2.879 and 0.597
+ns in release 1.2, and the clock pin slew at tt stays under its 150 ps.
 
 Spare cells
 -----------
@@ -548,18 +605,19 @@ on each side (``set_padding`` in ``flow/settings.tcl``), which keeps the cells a
 the 60% that the stage needs. Without the padding, lane 0's registers were packed to 62.1% in a
 first layout of run 016. With three sites on each side, ``make co1_stage`` read 43.8% to 57.7% in
 the five lanes and at least 11.48 ns of setup slack at ss in that stage (run 016). Release 1.2
-keeps six sites, for the spare cells beside the stage (section Spare cells).
+keeps six sites, for the spare cells beside the stage (section Spare cells), and release 2.0
+eight, since the 10 ns netlist took lane 3 to 61.0% with six. Release 2.0's Rev A reads 43.5% to
+59.7% and 8.039 to 8.253 ns at 10.0 ns against the 7.5 ns that the check asks (run 021).
 
 * CO-1 puts one copy of the margin block (54 cells from release 2.0, 35 before) between each
   stored-energy register and its second register, in the four L0 lanes and in select_l12.
 * CO-2 registers each pixel's clamp test beside the collapse's adders, and puts the clamp marks of
   the output queue in a second core block beside the queue's registers, about 600 um further
-  east, where it reads their outputs and the sink's ready (``eco/co2/eco_co2_output.sv``). The
-  test reads the carry into bit 18 of the pixel's sum, which Rev A's adder already forms;
-  ``flow/eco_co2_taps.py`` finds
-  those nets by simulating the start netlist with 512 random states and comparing every net with
-  the carries that the RTL's sums give. The carries settle near 11.8 ns at ss, so the core block
-  is synthesized against that arrival (``constraints/eco_co2_core.sdc``). The request and its
+  east, where it reads their outputs (``eco/co2/eco_co2_output.sv``). From release 2.0 the test
+  reads bits 20 to 18 of each pixel's registered sum (``g_clamp[q].sum_q``), which the script
+  finds by name, and the marks read no ``out_ready``. Release 1.2 read the carry into bit 18
+  inside the adder, which settled near 11.8 ns at ss and which a faster adder need not form as a
+  net. Both blocks are synthesized against 10.0 ns (``constraints/eco_co2_core.sdc``). The request and its
   synchronizers sit in the core and the flag with its synchronizer in the ring node. The flag's
   read goes into bit 0 of the forwarded data ahead of its register. The script finds the net of
   ``ring_in_data[0]`` behind its port buffer, and takes a ``clkdlybuf`` delay buffer there as

@@ -31,61 +31,61 @@ mitre_ffe_100,timed_endpoints,77884
 mitre_ffe_100,wire_length_um,2.90527e+06
 mitre_ffe_100_revb,bench_stack_overhead_cycles,455
 mitre_ffe_100_revb,bench_tile_interval_cycles,384
-mitre_ffe_100_revb,cell_area_um2,846421
+mitre_ffe_100_revb,cell_area_um2,844972
 mitre_ffe_100_revb,core_area_um2,5.61643e+06
 mitre_ffe_100_revb,die_area_um2,5.72001e+06
 mitre_ffe_100_revb,excepted_endpoints,1786
 mitre_ffe_100_revb,exceptions,11
-mitre_ffe_100_revb,hold_slack_ns,0.067829
+mitre_ffe_100_revb,hold_slack_ns,0.089248
 mitre_ffe_100_revb,max_delays_ns,50
 mitre_ffe_100_revb,period_ns,10
-mitre_ffe_100_revb,power_mw,175.248
-mitre_ffe_100_revb,setup_slack_ns,0.321566
+mitre_ffe_100_revb,power_mw,175.58
+mitre_ffe_100_revb,setup_slack_ns,0.461243
 mitre_ffe_100_revb,synth_cells,49894
-mitre_ffe_100_revb,timed_endpoints,78068
-mitre_ffe_100_revb,wire_length_um,3.01497e+06
+mitre_ffe_100_revb,timed_endpoints,78052
+mitre_ffe_100_revb,wire_length_um,2.99928e+06
 mitre_ffe_100_revc,bench_stack_overhead_cycles,455
 mitre_ffe_100_revc,bench_tile_interval_cycles,384
-mitre_ffe_100_revc,cell_area_um2,845003
+mitre_ffe_100_revc,cell_area_um2,844972
 mitre_ffe_100_revc,core_area_um2,5.61643e+06
 mitre_ffe_100_revc,die_area_um2,5.72001e+06
 mitre_ffe_100_revc,excepted_endpoints,1786
 mitre_ffe_100_revc,exceptions,11
-mitre_ffe_100_revc,hold_slack_ns,0.089938
+mitre_ffe_100_revc,hold_slack_ns,0.0897
 mitre_ffe_100_revc,max_delays_ns,50
 mitre_ffe_100_revc,period_ns,10
-mitre_ffe_100_revc,power_mw,175.965
-mitre_ffe_100_revc,setup_slack_ns,0.464067
+mitre_ffe_100_revc,power_mw,175.954
+mitre_ffe_100_revc,setup_slack_ns,0.461698
 mitre_ffe_100_revc,synth_cells,49662
 mitre_ffe_100_revc,timed_endpoints,78052
-mitre_ffe_100_revc,wire_length_um,3.03766e+06
+mitre_ffe_100_revc,wire_length_um,3.03698e+06
 mitre_ffe_revb,bench_stack_overhead_cycles,455
 mitre_ffe_revb,bench_tile_interval_cycles,384
-mitre_ffe_revb,cell_area_um2,846421
+mitre_ffe_revb,cell_area_um2,844972
 mitre_ffe_revb,core_area_um2,5.61643e+06
 mitre_ffe_revb,die_area_um2,5.72001e+06
 mitre_ffe_revb,excepted_endpoints,1786
 mitre_ffe_revb,exceptions,11
-mitre_ffe_revb,hold_slack_ns,0.067829
+mitre_ffe_revb,hold_slack_ns,0.089248
 mitre_ffe_revb,max_delays_ns,63.333
 mitre_ffe_revb,period_ns,13.333
-mitre_ffe_revb,power_mw,131.968
-mitre_ffe_revb,setup_slack_ns,2.99917
+mitre_ffe_revb,power_mw,132.216
+mitre_ffe_revb,setup_slack_ns,3.29189
 mitre_ffe_revb,synth_cells,49894
-mitre_ffe_revb,timed_endpoints,78068
-mitre_ffe_revb,wire_length_um,3.01497e+06
+mitre_ffe_revb,timed_endpoints,78052
+mitre_ffe_revb,wire_length_um,2.99928e+06
 mitre_ffe_revc,bench_stack_overhead_cycles,455
 mitre_ffe_revc,bench_tile_interval_cycles,384
-mitre_ffe_revc,cell_area_um2,845003
+mitre_ffe_revc,cell_area_um2,844972
 mitre_ffe_revc,core_area_um2,5.61643e+06
 mitre_ffe_revc,die_area_um2,5.72001e+06
 mitre_ffe_revc,excepted_endpoints,1786
 mitre_ffe_revc,exceptions,11
-mitre_ffe_revc,hold_slack_ns,0.089938
+mitre_ffe_revc,hold_slack_ns,0.0897
 mitre_ffe_revc,max_delays_ns,63.333
 mitre_ffe_revc,period_ns,13.333
-mitre_ffe_revc,power_mw,132.51
-mitre_ffe_revc,setup_slack_ns,3.29359
+mitre_ffe_revc,power_mw,132.502
+mitre_ffe_revc,setup_slack_ns,3.2934
 mitre_ffe_revc,synth_cells,49662
 mitre_ffe_revc,timed_endpoints,78052
-mitre_ffe_revc,wire_length_um,3.03766e+06
+mitre_ffe_revc,wire_length_um,3.03698e+06
