@@ -183,6 +183,24 @@ first L2 entry of a stack. The output ports leave registers, and ``out_ready``
 reaches only the load of the port register and the valid of the skid register
 ahead of it (``ffe_collapse_output``).
 
+Registers added for 10 ns
+-------------------------
+
+The 100 MHz grade's power goal leaves about 5 mW, roughly 1,000 busy flops, over the unchanged
+design at 100 MHz (specification, section Speed grades). The RTL spent 164 of them, all on the
+failing port paths and CO-2's tap, and none in the pyramid, the select units or the
+read-modify-write.
+
+=====================  =========  ============================================================
+unit                   registers  purpose
+=====================  =========  ============================================================
+collapse, L0 pipeline  62         each pixel's sum (``g_clamp[q].sum_q``, 15 bits used) and
+                                  the stage's valid and first flags, ahead of the clamp
+collapse, output       101        the fifth queue place, the skid register and the 3-bit
+                                  pointers, so that ``out_ready`` reaches only the port load
+input                  1          the count step, so that ``in_valid`` reaches no increment
+=====================  =========  ============================================================
+
 Ring bridge and ring node
 -------------------------
 

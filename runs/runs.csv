@@ -19,3 +19,6 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 017_release,301ecc4 (release 1.1),route,0.239,0.000,0.099,0 (9 edges over the adjusted capacity with free tracks),0,5616430,57352,make release in a fresh clone: SIGNOFF PASS under --release for Rev A (30 checks) and Rev B (31) with the goals of 140 mW and 880000 um2: 135.05 and 131.12 mW; 814359 and 818360 um2; layouts of run 016 byte for byte; own checks views and proofs pass
 018_spares_revc,85c4243 (Rev C of aa57f9b),route,0.274,0.000,0.101,,0,5616430,58297,1084 spare cells in 40 modules in Rev A's base layers; Rev A and Rev B SIGNOFF PASS with --record (29 and 30 checks): 135.78 and 131.84 mW; 823728 and 827826 um2; Rev C is CO-3 in metal alone from 261 spares (no cell changed; 404 nets rerouted; 9 masks li1 to met4) and gave SIGNOFF PASS with 30 checks on its third run after two runs that read 0.508 ns of slew on a patch output
 019_release,7f21064 (release 1.2),route,0.274,0.000,0.101,,0,5616430,58297,make release in a fresh clone: SIGNOFF PASS under --release for Rev A (30 checks) Rev B (31) and Rev C (31) with the goals of 140 mW and 880000 um2: 135.78 131.84 and 132.00 mW; 823728 827826 and 827826 um2; Rev C frozen 0 cells changed 404 nets rerouted; layouts of run 018 byte for byte; own checks views and proofs pass
+020_parasitics,c6bcc10 (release 1.2 Rev A layout),route,-3.060,-4809.5,0.101,,,5616430,58297,routed timing moved to OpenROAD's extraction: on release 1.2 Rev A at 10.0 ns the flow read 534.8 pF and -3.258 ns where sign-off read 484.4 pF and -3.059 ns; after the change 484.4 pF and -3.060 ns; the 20 worst setup endpoints within 3 ps of sign-off (were 0.186 ns pessimistic)
+021_speed_grade,7228916 (speed grade RTL freeze),route,0.476,0.000,0.103,,0,5616430,64296,release 1.2 at 10.0 ns failed 3671 endpoints by up to 3.06 ns; synthesis against 10.0 ns left 113 (-0.770 ns) and aiming at 9.0 ns 86 (-0.199 ns) all from out_ready; the skid register and input next state from registers left none (+0.476 ns); outline frozen; CO-1 310 cells mended to 273; CO-1 stage padding 8 sites (lane 3 59.7%); the locked bench's ring run fails its phase check at exactly 10.0 ns
+022_record,afe778e,route,0.475,0.000,0.097,,0,5616430,64296,six configurations recorded (--record on bench size placement routing power slack constrained exceptions): Rev A B C at 75 MHz 136.19 132.22 132.50 mW setup +3.274 +3.292 +3.293 ns; at 100 MHz 181.69 175.58 175.95 mW setup +0.475 +0.461 +0.462 ns; Rev B and Rev C renewed after CO-2 balanced the chains
