@@ -290,8 +290,10 @@ SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD
 SIGNOFF_100_FLAGS := $(if $(filter 1,$(RELEASE)),$(if $(filter 1,$(RELEASE_100)),--release)) $(if $(filter 1,$(RECORD)),--record)
 
 # One run of the command: configuration, its -D options, output folder, log and flags. The verdict is
-# read from the log afterwards, so that the other runs go on.
-SIGNOFF_RUN = mkdir -p $(dir $(4)); $(SIGNOFF) run $(1) $(2) $(5) -j $(SIGNOFF_THREADS) --out $(3) > $(4) 2>&1; \
+# read from the log afterwards, so that the other runs go on. The flow's CLK_PERIOD stays out of the
+# command's environment, where the constraints would read it for a configuration that sets none:
+# the 75 MHz runs were timed at 10.0 ns under make.
+SIGNOFF_RUN = mkdir -p $(dir $(4)); env -u CLK_PERIOD $(SIGNOFF) run $(1) $(2) $(5) -j $(SIGNOFF_THREADS) --out $(3) > $(4) 2>&1; \
 	echo "== $(1) $(5)"; grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(4); true
 SIGNOFF_LOGS = $(BUILD)/logs/signoff.log $(REVB)/logs/signoff.log $(REVC)/logs/signoff.log
 SIGNOFF_100_LOGS = $(BUILD)/logs/signoff_100.log $(REVB)/logs/signoff_100.log $(REVC)/logs/signoff_100.log
