@@ -18,13 +18,13 @@ other target, the port budgets included, stays that of the 75 MHz grade. The Mak
 ``CLK_PERIOD`` sets the functional period of the constraints, the views and the checks below. It
 is 10.0 ns by default, and ``CLK_PERIOD=13.333`` gives the 75 MHz grade.
 
-The layouts of release 2.0, built for 10 ns, do not exist yet. Every figure below was measured on
-release 1.2's layouts of the three revisions (run 018), which were built for 75 MHz, from copies
-of their routed databases. We ran ``make views_check``, ``views_check_revb`` and
-``views_check_revc`` with their bad cases, and ``make integration_report``,
-``integration_report_revb`` and ``integration_report_revc``, each with ``CLK_PERIOD=10.0``. The
-views checks and the integration reports were run once more with ``CLK_PERIOD=13.333``. Every
-figure must be measured again on release 2.0's layouts.
+Every figure below was measured on release 2.0's layouts of the three revisions, which are built
+for 10 ns and signed off at both speed grades. ``make release`` rebuilt them from a fresh clone in
+run 023, and the working checkout holds the same routed databases, byte for byte. There we ran
+``make views_check``, ``views_check_revb`` and ``views_check_revc``, and ``make
+integration_report``, ``integration_report_revb`` and ``integration_report_revc``, each with
+``CLK_PERIOD=10.0``, and the reports took their rail currents from run 023's 100 MHz sign-off
+runs. None of them was run with ``CLK_PERIOD=13.333`` on these layouts.
 
 Views
 -----
@@ -52,16 +52,16 @@ File                                Use
 Of these files only ``mitre_ffe_func.sdc`` depends on the speed grade. It holds the ``clk``
 period, and a bound of one ``clk`` period on the paths between ``clk`` and ``ring_clk`` in both
 directions. The models carry the block's port paths and no period, so a top at either grade reads
-the same models with its own clock. Rev C's views written with 10.0 and with 13.333 ns had the
-same SPEF, LEF, netlist, shift constraints and fast model, byte for byte, and slow and typical
-models that each differed in the last digit of one table entry.
+the same models with its own clock. On release 1.2's Rev C, views written with 10.0 and with
+13.333 ns had the same SPEF, LEF, netlist, shift constraints and fast model, byte for byte, and
+slow and typical models that each differed in the last digit of one table entry.
 
 Each corner is written in a session of its own, since with several corners loaded the fast model
 would take the slow clock-to-output delays and hide hold misses at the top. Each session's log
 names the libraries that it held. In all three revisions each corner's session held that corner's
 cell library and the two SRAM views alone. The fast models carry the fast corner's delays: from
 ``clk`` to ``out_valid``, at the smallest clock slew and load of the tables, Rev C's models give
-4.03 ns at ss, 2.17 ns at tt and 1.42 ns at ff.
+3.49 ns at ss, 1.89 ns at tt and 1.26 ns at ff (the later edge).
 
 The models are written from the constraints without their driving cells, so their clock insertion
 counts from an ideal edge at the ``clk`` pin (see What the views leave out). For the top's LVS the
@@ -83,49 +83,50 @@ block was timed at another ``clk`` period than the top. Each revision's bad case
 (``make views_check_bad``, ``views_check_bad_revb``, ``views_check_bad_revc``) reads the slow
 model as the fast one and must fail on the gap between model and block.
 
-With ``CLK_PERIOD=10.0`` the models agree with the block at every corner of every revision, and the
-three checks fail at ss only, because three input ports miss their budgets in the block itself.
+With ``CLK_PERIOD=10.0`` the models agree with the block at every corner of every revision, every
+port meets its budget, and the three checks pass.
 
-==========  ========  ===========  ===========  ==============================  =======
-Revision    Corner    Largest      Largest      Port checks that miss           Result
-                      optimism     pessimism    (worst model slack)
-==========  ========  ===========  ===========  ==============================  =======
-Rev A       ss        0.001 ns     0.004 ns     3 (``out_ready`` -2.751 ns)     FAIL
-Rev A       tt        0.001 ns     0.069 ns     none                            PASS
-Rev A       ff        0.000 ns     0.001 ns     none                            PASS
-Rev B       ss        0.001 ns     0.004 ns     3 (``out_ready`` -2.746 ns)     FAIL
-Rev B       tt        0.001 ns     0.070 ns     none                            PASS
-Rev B       ff        0.000 ns     0.048 ns     none                            PASS
-Rev C       ss        0.001 ns     0.004 ns     3 (``out_ready`` -2.744 ns)     FAIL
-Rev C       tt        0.001 ns     0.068 ns     none                            PASS
-Rev C       ff        0.000 ns     0.001 ns     none                            PASS
-==========  ========  ===========  ===========  ==============================  =======
+==========  ========  ===========  ===========  =================================  =======
+Revision    Corner    Largest      Largest      Check with the largest             Result
+                      optimism     pessimism    pessimism
+==========  ========  ===========  ===========  =================================  =======
+Rev A       ss        0.000 ns     0.060 ns     ``in_ready`` hold                  PASS
+Rev A       tt        0.000 ns     0.017 ns     ``in_ready`` hold                  PASS
+Rev A       ff        0.000 ns     0.009 ns     ``in_ready`` hold                  PASS
+Rev B       ss        0.001 ns     0.057 ns     ``in_ready`` hold                  PASS
+Rev B       tt        0.000 ns     0.048 ns     ``in_ready`` setup                 PASS
+Rev B       ff        0.001 ns     0.001 ns     ``ring_out_data[4]`` setup         PASS
+Rev C       ss        0.001 ns     0.105 ns     ``out_valid`` setup                PASS
+Rev C       tt        0.000 ns     0.001 ns     ``out_data[0]`` setup              PASS
+Rev C       ff        0.000 ns     0.041 ns     ``out_valid`` setup                PASS
+==========  ========  ===========  ===========  =================================  =======
 
-Each corner has 242 port checks. The three that miss are the setup checks of ``in_valid``,
-``in_tile_start`` and ``out_ready`` at ss, the paths from the ports that the 10 ns grade must
-close in its own layouts. With ``CLK_PERIOD=13.333`` the same layouts meet every budget, and the
-checks of all three revisions pass at every corner with the same optimism and pessimism. The bad
-cases failed in all three revisions with 313, 325 and 326 faults at 10.0 ns, and Rev C's bad case
-failed at 13.333 ns too.
+Each corner has 242 port checks. At 10.0 ns release 1.2's layouts missed the setup budgets of
+``in_valid``, ``in_tile_start`` and ``out_ready`` at ss by up to 2.75 ns (views checks on the
+layouts of run 018). Release 2.0's meet them with 0.53 ns or more. Run 023's own checks gave
+the same figures and verdicts, and there the bad cases failed in all three revisions with 324
+faults each.
 
 Rev C's port slacks at 10.0 ns, the worst of each port group, read from its models in the check's
-top (``make views_check_revc``). The routed block's own slack agrees with each figure within 2 ps,
-except ``in_ready`` setup at tt, where the block reads 2.527 ns and the model 68 ps less.
+top (``make views_check_revc``). The routed block's own slack agrees with each figure within 1 ps.
 
 ==================  ==========  =========  ==========  =========  ==========  =========
 Ports               ss setup    ss hold    tt setup    tt hold    ff setup    ff hold
 ==================  ==========  =========  ==========  =========  ==========  =========
-``in_*``            -1.240      0.463      1.621       0.182      2.647       0.088
-``in_ready``        0.801       1.331      2.459       0.675      3.120       0.421
-``out_*``           0.510       0.999      1.634       0.485      2.087       0.293
-``out_ready``       -2.744      0.857      0.110       0.373      1.193       0.207
-``ring_in_*``       15.518      0.669      18.625      0.333      19.719      0.180
-``ring_out_*``      19.710      1.406      20.601      0.711      20.948      0.451
+``in_*``            0.534       0.311      2.356       0.124      3.043       0.060
+``in_ready``        1.226       1.488      2.660       0.754      3.247       0.452
+``out_*``           1.016       0.994      1.917       0.491      2.269       0.297
+``out_ready``       1.042       0.779      1.969       0.365      2.315       0.200
+``ring_in_*``       16.161      0.726      18.819      0.364      19.862      0.194
+``ring_out_*``      19.768      1.388      20.638      0.696      20.975      0.440
 ==================  ==========  =========  ==========  =========  ==========  =========
 
-The worst ``in_*`` setup is ``in_valid``, with ``in_tile_start`` at -1.112 ns. At 13.333 ns every
-setup slack of ``clk``'s ports is 3.333 ns higher at every corner (``in_valid`` +2.093 and
-``out_ready`` +0.589 ns at ss), and the ring ports and every hold slack are unchanged.
+The worst ``in_*`` setup is ``in_tile_start``, with ``in_valid`` at 0.563 ns. On the pixel ports
+Rev A and Rev B read within 20 ps of these figures. The ring ports differ more, since CO-2 and
+CO-3 add logic behind them. The worst ``ring_in_*`` setup at ss is 16.922 ns in Rev A and
+16.226 ns in Rev B. At 13.333 ns every setup slack of ``clk``'s ports is 3.333 ns higher at every
+corner, and the ring ports and every hold slack are unchanged, as the checks showed on release
+1.2's layouts.
 
 Clocks
 ------
@@ -139,11 +140,13 @@ balancing.
 
 The tables give the rising arrival at the clock pins, measured with wires extracted at the
 corner's extreme of the kit's rules (maximum RC at ss, minimum at ff), propagated clocks and the
-constraints of the functional mode, by the integration report on release 1.2's layouts. The
+constraints of the functional mode, by the integration report on release 2.0's layouts. The
 arrivals do not depend on the period. The figures include the constraints' 5% late derate, as the
-clock report and sign-off read them, so the maximum at ss is the insertion that the README gives.
-The report files hold the figures without the derate too. The clock report reads the same
-arrivals in shift mode. Registers include the scan lockup latch.
+clock report and sign-off read them, and the report files hold them without the derate too.
+Registers include the scan lockup latch. The report extracts the wires in the router's own
+session, while the clock report, like sign-off, reads OpenROAD's extraction (Mitre-FFE physical
+design, section Worst paths). On Rev A's layout the clock report reads 2.885 ns of insertion at ss
+and up to 2.732 ns at the SRAM pins, 49 and 61 ps more than the table below.
 
 Rev A (``make integration_report``), in ns:
 
@@ -151,12 +154,12 @@ Rev A (``make integration_report``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,322 + 16   2.284 2.646 2.879  2.510 2.666 2.746
-tt_025C_1v80  clk         17,322 + 16   1.276 1.465 1.612  1.416 1.507 1.561
-ff_n40C_1v95  clk         17,322 + 16   0.863 0.988 1.092  0.963 1.026 1.063
-ss_100C_1v60  ring_clk    48            0.614 0.800 1.249  none
-tt_025C_1v80  ring_clk    48            0.344 0.441 0.673  none
-ff_n40C_1v95  ring_clk    48            0.235 0.298 0.449  none
+ss_100C_1v60  clk         17,486 + 16   2.237 2.595 2.836  2.416 2.549 2.671
+tt_025C_1v80  clk         17,486 + 16   1.254 1.440 1.594  1.365 1.442 1.521
+ff_n40C_1v95  clk         17,486 + 16   0.855 0.975 1.086  0.932 0.984 1.041
+ss_100C_1v60  ring_clk    48            0.606 0.797 1.253  none
+tt_025C_1v80  ring_clk    48            0.341 0.439 0.675  none
+ff_n40C_1v95  ring_clk    48            0.233 0.297 0.451  none
 ============  ==========  ============  =================  =================
 
 Rev B (``make integration_report_revb``), in ns:
@@ -165,12 +168,12 @@ Rev B (``make integration_report_revb``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,342 + 16   2.289 2.654 2.882  2.517 2.675 2.749
-tt_025C_1v80  clk         17,342 + 16   1.279 1.468 1.613  1.419 1.512 1.562
-ff_n40C_1v95  clk         17,342 + 16   0.865 0.990 1.093  0.965 1.028 1.063
-ss_100C_1v60  ring_clk    52            0.623 0.797 1.260  none
-tt_025C_1v80  ring_clk    52            0.349 0.440 0.678  none
-ff_n40C_1v95  ring_clk    52            0.239 0.298 0.453  none
+ss_100C_1v60  clk         17,510 + 16   2.239 2.602 2.851  2.433 2.558 2.686
+tt_025C_1v80  clk         17,510 + 16   1.255 1.444 1.601  1.375 1.447 1.529
+ff_n40C_1v95  clk         17,510 + 16   0.855 0.977 1.090  0.938 0.987 1.045
+ss_100C_1v60  ring_clk    52            0.613 0.792 1.266  none
+tt_025C_1v80  ring_clk    52            0.344 0.437 0.682  none
+ff_n40C_1v95  ring_clk    52            0.235 0.295 0.455  none
 ============  ==========  ============  =================  =================
 
 Rev C (``make integration_report_revc``), in ns:
@@ -179,22 +182,22 @@ Rev C (``make integration_report_revc``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,342 + 16   2.291 2.658 2.884  2.518 2.679 2.753
-tt_025C_1v80  clk         17,342 + 16   1.280 1.471 1.615  1.420 1.514 1.563
-ff_n40C_1v95  clk         17,342 + 16   0.866 0.991 1.094  0.966 1.030 1.064
-ss_100C_1v60  ring_clk    52            0.623 0.797 1.260  none
-tt_025C_1v80  ring_clk    52            0.350 0.440 0.679  none
-ff_n40C_1v95  ring_clk    52            0.239 0.298 0.453  none
+ss_100C_1v60  clk         17,510 + 16   2.239 2.605 2.858  2.434 2.561 2.693
+tt_025C_1v80  clk         17,510 + 16   1.255 1.446 1.605  1.376 1.449 1.532
+ff_n40C_1v95  clk         17,510 + 16   0.855 0.978 1.092  0.938 0.988 1.047
+ss_100C_1v60  ring_clk    52            0.614 0.793 1.268  none
+tt_025C_1v80  ring_clk    52            0.345 0.437 0.682  none
+ff_n40C_1v95  ring_clk    52            0.235 0.296 0.455  none
 ============  ==========  ============  =================  =================
 
 The SRAM clock pins sit inside the registers' spread at every corner, and their mean is within
-44 ps of the registers' mean (21 ps at ss). A neighbour balanced to the registers' mean is
-therefore balanced to the SRAMs too. ``clk`` arrives within 4 ps of Rev B's in Rev C, and within
-9 ps of Rev A's in Rev B.
+46 ps of the registers' mean at ss and within 10 ps at tt and ff. A neighbour balanced to the
+registers' mean is therefore balanced to the SRAMs too. ``clk`` arrives within 7 ps of Rev B's
+in Rev C, and within 17 ps of Rev A's in Rev B.
 
-The clock arrives earlier than in release 1.1, whose registers saw a mean of 2.701 ns at ss in
-Rev A (run 016). A top that was balanced to release 1.1 must therefore be balanced again, and
-once more to the layouts of release 2.0.
+The clock arrives earlier than in release 1.2, whose registers saw a mean of 2.646 ns at ss in
+Rev A on the layouts of run 018. A top that was balanced to release 1.2 must therefore be balanced
+again.
 
 Resets
 ------
@@ -255,59 +258,56 @@ only for it. The met4 stubs were not used as sources.
 The rail currents come from a whole sign-off run of the same layout, byte for byte, at the
 speed grade's clock, since sign-off's workload runs at its configuration's period. The integration
 report reads them from the folders that ``INTEGRATION_SIGNOFF``, ``INTEGRATION_SIGNOFF_REVB`` and
-``INTEGRATION_SIGNOFF_REVC`` name, by default the 75 MHz sign-off folders of the three revisions,
-and fails where that run's ``clk`` period is not ``CLK_PERIOD``. No whole sign-off of these
-layouts has been run at 10 ns, so with ``CLK_PERIOD=10.0`` every other figure of the three reports was measured and each
-report failed on that alone. With ``CLK_PERIOD=13.333`` the three reports passed and gave the 75 MHz
-figures below, from the sign-off runs of run 018.
+``INTEGRATION_SIGNOFF_REVC`` name, by default the 100 MHz sign-off folders of the three
+revisions, and fails where that run's ``clk`` period is not ``CLK_PERIOD``. We pointed them at
+the 100 MHz runs of run 023.
 
 ======================================  ============  ============  ============
-Figure at 75 MHz (run 018)              Rev A         Rev B         Rev C
+Figure at 100 MHz (run 023)             Rev A         Rev B         Rev C
 ======================================  ============  ============  ============
-power in the workload, tt               135.8 mW      131.8 mW      132.0 mW
-of which the SRAMs                      59.0 mW       59.0 mW       59.0 mW
-current per rail                        75.4 mA       73.2 mA       73.3 mA
-of which the SRAMs                      32.8 mA       32.8 mA       32.8 mA
-largest current at one strap end        3.03 mA       3.00 mA       3.00 mA
-static drop, VPWR                       0.85%         0.81%         0.81%
-                                        (15.3 mV)     (14.5 mV)     (14.5 mV)
-static drop, VGND                       0.81%         0.77%         0.78%
-                                        (14.7 mV)     (13.9 mV)     (14.0 mV)
-drop left for the SoC, worst rail       2.15%         2.19%         2.19%
-                                        (38.7 mV)     (39.5 mV)     (39.5 mV)
+power in the workload, tt               181.7 mW      175.6 mW      176.0 mW
+of which the SRAMs                      79.1 mW       79.1 mW       79.1 mW
+current per rail                        100.9 mA      97.5 mA       97.8 mA
+of which the SRAMs                      43.9 mA       43.9 mA       43.9 mA
+largest current at one strap end        4.14 mA       4.09 mA       4.09 mA
+static drop, VPWR                       1.08%         1.02%         1.03%
+                                        (19.4 mV)     (18.4 mV)     (18.5 mV)
+static drop, VGND                       1.05%         0.99%         1.00%
+                                        (18.8 mV)     (17.8 mV)     (17.9 mV)
+drop left for the SoC, worst rail       1.92%         1.98%         1.97%
+                                        (34.6 mV)     (35.6 mV)     (35.5 mV)
 ======================================  ============  ============  ============
 
 The current per rail is the sum over the 62 sources of sign-off's drop analysis, and equals the
-power over 1.8 V. The largest single source is a VGND strap end (2.49 mA on VPWR in Rev A). The
-workload is the testbench's sustained run of back-to-back stacks.
-
-The figures at 100 MHz need each revision's whole sign-off run under its 100 MHz configuration,
-on the layout that the report reads. Until then the speed grade's power goal of 186.7 mW bounds
-the current at 103.7 mA per rail. That run also counts 5.4 mW for each SRAM in place of 4 mW,
-the 75 MHz figure scaled with the clock.
+power over 1.8 V. The largest single source is a VGND strap end (3.29 mA on VPWR in Rev A). The
+workload is the testbench's sustained run of back-to-back stacks. The power is within the speed
+grade's goal of 186.7 mW, which bounds the current at 103.7 mA per rail. At 75 MHz the same
+layouts drew 136.2, 132.2 and 132.5 mW in run 023, with a static drop of at most 14.6 mV
+(0.81%). The integration report did not read those runs.
 
 The drop limit of 3% (54 mV) holds per rail from the SoC's supply to any cell, so the block's
 drop and the SoC's drop up to the strap ends add. The SoC's grid must keep its own drop at the
 block's strap ends within what is left.
 
 The SRAMs' share is an upper estimate. Sign-off counts each SRAM's power from its Liberty view on
-the workload and then adds the power per macro that the specification asks us to assume (32 mW
-for the eight at 75 MHz), so both are in the power, the current and the drop above. The SRAMs thus
-make up 43% of Rev A's power and current, and the added 32 mW alone 17.8 mA per rail.
+the workload and then adds the power per macro that the specification asks us to assume, 4 mW at
+75 MHz, which the 100 MHz configurations scale with the clock to 5.4 mW. Both are in the power,
+the current and the drop above. The SRAMs thus make up 44% of Rev A's power and current at
+100 MHz, and the added 43.2 mW for the eight alone 24.0 mA per rail.
 
 Layers and keep-out
 -------------------
 
 Signals and clocks use met1 to met4, and met5 carries only the supply straps. Measured by the
-integration report on release 1.2's layouts:
+integration report on release 2.0's layouts:
 
 =====  ==========  ===============================  ==========================  ================
 Layer  Direction   Signal wire (Rev A, B, C)        Supply shapes               Abstract
                                                                                 obstruction
 =====  ==========  ===============================  ==========================  ================
-met1   horizontal  0.89, 0.92 and 0.92 m            0.48 um rails in every row  whole outline
-met2   vertical    1.06, 1.07 and 1.08 m            via stack pads              whole outline
-met3   horizontal  0.55, 0.58 and 0.59 m            via stack pads              whole outline
+met1   horizontal  0.89, 0.92 and 0.93 m            0.48 um rails in every row  whole outline
+met2   vertical    1.07, 1.08 and 1.10 m            via stack pads              whole outline
+met3   horizontal  0.56, 0.60 and 0.61 m            via stack pads              whole outline
 met4   vertical    0.39, 0.40 and 0.40 m            22 VPWR and 23 VGND straps  whole outline
                                                     of 1.6 um, 150 um apart
                                                     per net, cut by the SRAMs
@@ -343,14 +343,14 @@ changes no scan connection, so its chains are Rev B's.
 =====  ==============  ===============  ===========  ===================  ==================  ==================
 Chain  Scan in         Scan out         Rev A flops  Rev B and C flops    Clock domains       Lockup latch
 =====  ==============  ===============  ===========  ===================  ==================  ==================
-0      ``scan_in[0]``  ``scan_out[0]``  2,171        2,175                ``clk``             none
-1      ``scan_in[1]``  ``scan_out[1]``  2,171        2,175                ``clk``             none
-2      ``scan_in[2]``  ``scan_out[2]``  2,171        2,174                ``clk``             none
-3      ``scan_in[3]``  ``scan_out[3]``  2,171        2,174                ``clk``             none
-4      ``scan_in[4]``  ``scan_out[4]``  2,171        2,174                ``clk``             none
-5      ``scan_in[5]``  ``scan_out[5]``  2,171        2,174                ``clk``             none
-6      ``scan_in[6]``  ``scan_out[6]``  2,171        2,174                ``clk``             none
-7      ``scan_in[7]``  ``scan_out[7]``  2,172        2,173                ``clk``, then       ``scan_lockup_7_0``
+0      ``scan_in[0]``  ``scan_out[0]``  2,192        2,194                ``clk``             none
+1      ``scan_in[1]``  ``scan_out[1]``  2,191        2,195                ``clk``             none
+2      ``scan_in[2]``  ``scan_out[2]``  2,192        2,196                ``clk``             none
+3      ``scan_in[3]``  ``scan_out[3]``  2,191        2,195                ``clk``             none
+4      ``scan_in[4]``  ``scan_out[4]``  2,192        2,195                ``clk``             none
+5      ``scan_in[5]``  ``scan_out[5]``  2,191        2,195                ``clk``             none
+6      ``scan_in[6]``  ``scan_out[6]``  2,192        2,196                ``clk``             none
+7      ``scan_in[7]``  ``scan_out[7]``  2,192        2,195                ``clk``, then       ``scan_lockup_7_0``
                                                                           ``ring_clk``
 =====  ==============  ===============  ===========  ===================  ==================  ==================
 
@@ -377,37 +377,42 @@ Rev C raises the replacement margin of CO-1 to a quarter and reads 0xF3 at ``IDE
 only register that tells it from Rev B (Mitre-FFE interface, section Revisions). It is built on
 Rev B's routed database without adding, removing, moving or resizing a cell. Sign-off's frozen
 check compared Rev C's layout with Rev B's and found the ports, placement, base layers, clock
-tree, pins, pin order and outline unchanged, and met5 and via4 as well (run 018). Rev C therefore
-has Rev B's outline, pins and pin order, supply grid and clock tree, and it is timed with the same
-constraints in both modes.
+tree, pins, pin order and outline unchanged, and met5 and via4 as well, with 670 nets rerouted
+(run 023). Rev C therefore has Rev B's outline, pins and pin order, supply grid and clock tree,
+and it is timed with the same constraints in both modes.
+
+Run 023 did not sign Rev C off. In both speed grades sign-off read 0.534 ns of slew at ss, over
+its 0.5 ns limit, on one net that CO-3 rewired, from ``_034863_`` to the spare buffer
+``spare_m16_buf_4_2``. Every other check of the 75 MHz run passed. The 100 MHz run left the
+bench, coverage, mutant and gate-level checks open on the ring run's phase check, as it does for
+Rev A and Rev B. The views and figures of this note are those of that layout.
 
 Rev C has views of its own (``make views_revc``), written from CO-3's database. Rev B's models do
-not stand in for them. The identity bit puts spare gates on the path from ``ring_in_valid`` to the
-register of ``ring_out_data[1]``, and the rewired nets change the parasitics inside the block. We
-read Rev B's models into Rev C's check at 10.0 ns, and they were optimistic at ``ring_in_valid``
-setup by 0.033 ns at ss and 0.014 ns at tt, beyond the check's 0.010 ns, and by 0.006 ns at ff.
+not stand in for them. The identity bit puts spare gates on the ring node's paths, and the
+rewired nets change the parasitics inside the block. At 10.0 ns Rev B's models give
+``ring_in_data[1]`` 1.716 ns more setup slack at ss than Rev C's routed block has (0.801 ns at tt,
+0.512 ns at ff), and ``ring_in_valid`` 0.065 ns more, far beyond the check's 0.010 ns. These
+figures compare the tables of ``make views_check_revb`` and ``views_check_revc``. Rev B's models
+were not read into Rev C's check itself.
 
 Every revision's last layout step writes a spare report, one line a spare cell:
 ``build/flow/final/spares.rpt`` (Rev A), ``build/revb/co2/spares.rpt`` (Rev B) and
 ``build/revc/final/spares.rpt`` (Rev C). Its columns are the instance, the cell without the
 library prefix, the lower left corner in um (x and y), the status (``fixed`` for every spare)
 and the use, ``used`` once an input leaves the module's tie net (a diode once its pin has a net)
-and ``free`` otherwise. Of the 1,084 spares, none is used in Rev A and Rev B and 261 in Rev C.
-The spares are ordinary cells in the netlist and the GDS, so the top's LVS and DRC see them as
-such.
+and ``free`` otherwise. Of the 1,083 spares, none is used in Rev A and Rev B and 516 in Rev C.
+``make spare_reports`` copies the three reports into ``doc/spares/``. The spares are ordinary
+cells in the netlist and the GDS, so the top's LVS and DRC see them as such.
 
 A Rev C stepping from Rev B's wafers takes nine new masks, li1, mcon, met1, via, met2, via2,
-met3, via3 and met4 (``make masks``, run 018). Every front-end mask, via4 and met5 stay those of
+met3, via3 and met4 (``make masks``, run 023). Every front-end mask, via4 and met5 stay those of
 Rev B. li1 and mcon change only where the router's vias onto cell pins changed, since each such
 via carries an li1 and an mcon square of the same size.
 
 What the views leave out
 ------------------------
 
-* The layouts of release 2.0 have not been built. The views of release 1.2's layouts miss the
-  setup budgets of ``in_valid``, ``in_tile_start`` and ``out_ready`` at 10 ns (see Views check),
-  and no figure here holds for the layouts that will close them.
-* The rail currents at 100 MHz have not been measured (see Power).
+* Rev C's layout misses the slew limit on one net at ss and is not signed off (see Rev C).
 * The SRAMs have typical Liberty views only, so every SRAM path in the models and in the block's
   own timing rests on that view with a 10% derate at every corner. SRAM timing is an estimate.
 * SRAM power is their Liberty power with the specification's power per macro added on top, so the
@@ -416,17 +421,17 @@ What the views leave out
 * The models' setup and hold arcs hold the block's own 5% derates, and their clock-to-output
   arcs are nominal, so the top must put its 5% early and late cell derate on the block's
   instance as on every cell. Read so, no port check of any revision's models was more than 1 ps
-  optimistic against the routed block at either grade (see Views check).
+  optimistic against the routed block at 10.0 ns (see Views check).
 * The models and the SPEF are written without a driving cell on the ports, so their clock
   insertion counts from an ideal edge at the ``clk`` pin. The tables under Clocks, like sign-off
   and the clock report, put a ``sky130_fd_sc_hd__buf_4`` at the pin. The views check reads a
-  mean arrival of 2.174 ns at ss in Rev A without the driver (2.183 ns in Rev C), against the
-  table's 2.646 ns (2.658 ns), 0.47 ns apart. In the top, the SoC's own clock net and driver take
+  mean arrival of 2.199 ns at ss in Rev A without the driver (2.210 ns in Rev C), against the
+  table's 2.595 ns (2.605 ns), 0.40 ns apart. In the top, the SoC's own clock net and driver take
   the place of that cell, so a top balanced with the models is balanced to the clock that its
   own tree delivers.
 * No metal density fill (see Layers and keep-out).
 * None of the models has been read into an SoC.
 * The open items of the Mitre-FFE README, section Closed and open, hold for these views too.
   Those that touch integration are given above. The others concern the testbench, the number of
-  level-0 lanes, the surviving mutants and the proof of the layout after the clock tree, and
-  change no view.
+  level-0 lanes, the surviving mutants, the project's own equivalence check and the margins of the
+  layout, and change no view.

@@ -876,12 +876,13 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of Rev A from its routed database, and ``make views_revb``
-those of Rev B from the last change's: the GDS, an abstract LEF, the netlist, the SDC of each mode,
-and for each corner a SPEF and a Liberty timing model. No target writes views of Rev C. Each corner is written in a session of its
-own, since with several corners loaded the fast model would take slow clock-to-output delays, and
-the models are written from the SDC without its driving cells, which the model would otherwise
-count into every arc. The figures of this section were measured on release 1.1's layouts in run
-017; the description of the arcs comes from release 1.0's (runs 011 and 012).
+and ``make views_revc`` those of Rev B and Rev C from the last change's: the GDS, an abstract LEF,
+the netlist, the SDC of each mode, and for each corner a SPEF and a Liberty timing model. Each
+corner is written in a session of its own, since with several corners loaded the fast model would
+take slow clock-to-output delays, and the models are written from the SDC without its driving
+cells, which the model would otherwise count into every arc. The figures of this section were
+measured at 10.0 ns on release 2.0's layouts, which run 023 rebuilt byte for byte, except those
+on the arcs and their derates, which come from release 1.0's layouts (runs 011 and 012).
 
 The writing session holds the block's 5% early and late derates, and the model writer folds them
 into some arcs only. We checked each arc type by writing the ss and ff models once more without
@@ -894,14 +895,14 @@ derate on the block's checks. A top that leaves the instance out of its derates 
 optimistic, by up to 0.272 ns at ss (``in_ready`` setup, seen with a copy of the check below
 whose top had no derates).
 
-``make views_check`` (``views_check_revb`` for Rev B) reads each corner's model into a one-instance
-top and compares the setup and hold slack of every port with the routed block's own, timed flat
-with its SPEF, its derates and propagated clocks. The top gives the ports their budgets from an
-ideal clock delayed by the block's mean arrival. The block's constraints take that arrival from a
-reference register, so it is derated like any clock path, late where the budget launches data
-(input setup, output hold) and early where it captures (input hold, output setup). The top uses
-both values, for Rev A 2.196 and 1.986 ns at ss, 1.214 and 1.098 ns at tt, and 0.824 and 0.745 ns
-at ff (release 1.0: 1.996 and 1.806 ns at ss).
+``make views_check`` (``views_check_revb``, ``views_check_revc``) reads each corner's model into a
+one-instance top and compares the setup and hold slack of every port with the routed block's own,
+timed flat with its SPEF, its derates and propagated clocks. The top gives the ports their budgets
+from an ideal clock delayed by the block's mean arrival. The block's constraints take that arrival
+from a reference register, so it is derated like any clock path, late where the budget launches
+data (input setup, output hold) and early where it captures (input hold, output setup). The top
+uses both values, for Rev A 2.199 and 1.989 ns at ss, 1.221 and 1.105 ns at tt, and 0.829 and
+0.750 ns at ff (release 1.1: 2.196 and 1.986 ns at ss).
 
 The optimism of a check is the model's slack less the block's, for setup and hold alike. The check
 fails where:
@@ -915,26 +916,31 @@ Each corner's log gives the largest optimism and pessimism and the check that ga
 views_check_bad`` reads the slow model as the fast one and fails, and a model written without the
 derates failed with 0.316 ns of optimism at ``in_valid`` setup at ss.
 
-=============  =================================  ================================
-Corner         Largest optimism                   Largest pessimism
-=============  =================================  ================================
-Rev A, ss      0.000 ns, none optimistic          0.103 ns, ``out_data[47]`` hold
-Rev A, tt      0.000 ns, none optimistic          0.058 ns, ``out_data[14]`` hold
-Rev A, ff      0.000 ns, none optimistic          0.002 ns, ``out_data[31]`` setup
-Rev B, ss      0.002 ns, ``out_data[13]`` setup   0.004 ns, ``out_data[19]`` hold
-Rev B, tt      0.000 ns, none optimistic          0.002 ns, ``out_data[32]`` hold
-Rev B, ff      0.001 ns, ``in_data[24]`` hold     0.040 ns, ``out_data[0]`` setup
-=============  =================================  ================================
+=============  =====================================  =====================================
+Corner         Largest optimism                       Largest pessimism
+=============  =====================================  =====================================
+Rev A, ss      0.000 ns, none optimistic              0.060 ns, ``in_ready`` hold
+Rev A, tt      0.000 ns, none optimistic              0.017 ns, ``in_ready`` hold
+Rev A, ff      0.000 ns, none optimistic              0.009 ns, ``in_ready`` hold
+Rev B, ss      0.001 ns, ``in_data[1]`` setup         0.057 ns, ``in_ready`` hold
+Rev B, tt      0.000 ns, none optimistic              0.048 ns, ``in_ready`` setup
+Rev B, ff      0.001 ns, ``in_data[18]`` setup        0.001 ns, ``ring_out_data[4]`` setup
+Rev C, ss      0.001 ns, ``ring_in_data[0]`` setup    0.105 ns, ``out_valid`` setup
+Rev C, tt      0.000 ns, none optimistic              0.001 ns, ``out_data[0]`` setup
+Rev C, ff      0.000 ns, none optimistic              0.041 ns, ``out_valid`` setup
+=============  =====================================  =====================================
 
-The figures come from ``make views_check`` and ``make views_check_revb`` in run 017, over 242 port
-checks at each corner; Rev B's ss model read three checks optimistic, by 2 ps at most. In release
-1.0 the largest pessimism, 0.140 ns at ss on ``in_ready`` hold, was clock reconvergence credit: the
-reference register of the budgets shares the first stages of the tree with the register that
-drives the port, and the flat hold check takes back the derate on the common stages. The neighbour
-of a top shares no stage inside the block, so the model's figure is the one a top sees. Which
-register is the reference depends on the layout, so the figure moves between corners and
-revisions. We did not trace the cause of release 1.1's larger pessimisms (0.103 ns at ss, 0.058 ns
-at tt).
+The figures come from ``make views_check``, ``views_check_revb`` and ``views_check_revc`` with
+``CLK_PERIOD=10.0``, over 242 port checks at each corner, and every port met its budget. Run
+023's own checks read the same, and there each revision's bad case failed with 324 faults. Rev B's
+ss and ff models read one and two checks optimistic and Rev C's ss model one, by 1 ps each. In
+release 1.0 the largest pessimism, 0.140 ns at ss on ``in_ready`` hold, was clock reconvergence
+credit: the reference register of the budgets shares the first stages of the tree with the
+register that drives the port, and the flat hold check takes back the derate on the common
+stages. The neighbour of a top shares no stage inside the block, so the model's figure is the one
+a top sees. Which register is the reference depends on the layout, so the figure moves between
+corners and revisions. We did not trace the cause of Rev C's 0.105 ns at ``out_valid`` setup,
+which ``out_tile_start`` and the hold checks of both ports share at ss.
 
 Before the check counted the budgets from both arrivals, it used the late one throughout. The
 models then read input hold and output setup optimistic by exactly the difference of the two
