@@ -577,8 +577,16 @@ At the commit that carries this text:
   that are order free or rules for the neighbours, with nothing more for the
   testbench to check.
 * Passed for Rev C, in its sources: 41 (model self-tests, the Rev C bench under
-  sign-off and ``make revc_bench_bad``). Its layout part stays open until Rev C
-  is signed off.
+  sign-off and ``make revc_bench_bad``), and in its layout with Rev C's
+  sign-off (release 1.2, run 019).
+* Speed grade (release 2.0): 42 (trial CO-1, CO-2 and Rev C on the placed
+  candidate before the freeze, run 021; ``make co1_stage`` and its bad case;
+  Rev B signed off at 75 MHz and every check but row 47's passing at 100 MHz,
+  run 023; Rev C's stage met 10 ns, but its sign-off failed on the slew of one
+  net of the identity patch, which stays open), 43 (the locked Rev B bench patches pass unchanged at
+  13.333 ns, and at 10.0 ns but for row 47's check), 44 (run 023 and the
+  README), 45 (``goals`` in both grades), 46 (every run at both periods, the
+  queue assertion seen to fail on a scratch copy). 47 stays open.
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0
