@@ -19,12 +19,14 @@ other target, the port budgets included, stays that of the 75 MHz grade. The Mak
 is 10.0 ns by default, and ``CLK_PERIOD=13.333`` gives the 75 MHz grade.
 
 Every figure below was measured on release 2.0's layouts of the three revisions, which are built
-for 10 ns and signed off at both speed grades. ``make release`` rebuilt them from a fresh clone in
+for 10 ns and go through sign-off at both speed grades. ``make release`` rebuilt them from a fresh clone in
 run 023, and the working checkout holds the same routed databases, byte for byte. There we ran
 ``make views_check``, ``views_check_revb`` and ``views_check_revc``, and ``make
 integration_report``, ``integration_report_revb`` and ``integration_report_revc``, each with
 ``CLK_PERIOD=10.0``, and the reports took their rail currents from run 023's 100 MHz sign-off
-runs. None of them was run with ``CLK_PERIOD=13.333`` on these layouts.
+runs. Run 023's own views checks and integration reports, on its own build, gave the same figures,
+and its integration report failed as it must when given another layout's sign-off run. None of
+them was run with ``CLK_PERIOD=13.333`` on these layouts.
 
 Views
 -----
@@ -103,9 +105,8 @@ Rev C       ff        0.000 ns     0.041 ns     ``out_valid`` setup             
 
 Each corner has 242 port checks. At 10.0 ns release 1.2's layouts missed the setup budgets of
 ``in_valid``, ``in_tile_start`` and ``out_ready`` at ss by up to 2.75 ns (views checks on the
-layouts of run 018). Release 2.0's meet them with 0.53 ns or more. Run 023's own checks gave
-the same figures and verdicts, and there the bad cases failed in all three revisions with 324
-faults each.
+layouts of run 018). Release 2.0's meet them with 0.53 ns or more. In run 023 the bad cases
+failed in all three revisions with 324 faults each.
 
 Rev C's port slacks at 10.0 ns, the worst of each port group, read from its models in the check's
 top (``make views_check_revc``). The routed block's own slack agrees with each figure within 1 ps.
