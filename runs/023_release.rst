@@ -121,6 +121,10 @@ the log:
     views_check_revc: fails with the slow model read as the fast one
     OWN CHECKS PASS
 
+The integration figures of the three revisions passed at every corner, and their bad case
+failed as it must. The four mutant proofs passed and their broken copies failed (``make proofs
+proofs_bad``, exit 0).
+
 The change orders in the release's layouts: CO-1 273 cells added, 0 moved, margin stage +3.136 ns
 at 10.0 ns in the flow's timing; CO-2 280 cells added, 0 moved; CO-3 no cell added, removed, moved
 or resized, 516 spares wired (113 of them buffers), 612 nets rerouted, margin stage +1.198 ns, and
