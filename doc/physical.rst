@@ -226,6 +226,30 @@ signals above met4                  none         none         none         none 
 DRC and LVS                         clean        clean        clean        clean        clean        clean
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 
+Release 2.0's layouts are built for 10.0 ns and signed off at 13.333 and 10.0 ns (run 023). At
+75 MHz Rev A and Rev B gave SIGNOFF PASS under the release bars, and Rev C failed ``electrical`` on
+one net (0.534 ns of slew at ss; section Speed grade and run 023). At 100 MHz every check of Rev A
+and Rev B passed but the testbench's ``ring`` run (design review, row 47).
+
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
+Target                              Limit or     2.0 Rev A    2.0 Rev A    2.0 Rev B    2.0 Rev B    2.0 Rev C
+                                    goal         75 MHz       100 MHz      75 MHz       100 MHz      100 MHz
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
+setup slack, func, ss               met          +3.274 ns    +0.475 ns    +3.292 ns    +0.461 ns    +0.462 ns
+hold slack, ff                      met          +0.097 ns    +0.097 ns    +0.089 ns    +0.089 ns    +0.090 ns
+clock insertion at ss               3.2 ns       2.885 ns     2.885 ns     2.897 ns     2.897 ns     2.905 ns
+clock skew (sign-off)               0.7 ns       0.613 ns     0.613 ns     0.618 ns     0.618 ns     0.623 ns
+clock pin slew at tt                150 ps       129.4 ps     129.4 ps     129.4 ps     129.4 ps     129.4 ps
+signal slew                         0.5 ns       met          met          met          met          0.534 ns
+static drop per rail                3%           0.81%        1.08%        0.78%        1.02%        1.03%
+power on the workload               140 / 186.7  136.2 mW     181.7 mW     132.2 mW     175.6 mW     176.0 mW
+                                    mW (goals)
+cell area (um2)                     880,000      839,947      839,947      844,972      844,972      844,972
+DRC and LVS                         clean        clean        clean        clean        clean        clean
+==================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Rev C at 75 MHz reads as at 100 MHz but for +3.293 ns of setup, 0.78% of drop and 132.5 mW.
+
 Insertion is the clock report's, and so is the skew of releases 1.0 and 1.1. Release 1.2's
 insertion comes from the clock report on the layouts of run 018 (``make clock_report``,
 ``revb_checks`` and ``revc_checks`` in the working checkout; run 019 read the same for Rev A and
