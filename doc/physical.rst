@@ -719,7 +719,7 @@ steps below are those of ``make revc``.
    the Makefile), so that each of its cells can be a spare. In release 2.0 the margin block, from
    Rev C's RTL and against the same 5 ns of the stage as CO-1's, takes 79 cells (26 ``o21ai_2``,
    22 ``nand2_2``, 11 ``nor2_2``, 11 ``inv_2``, 5 ``a21oi_2``, 3 ``xor2_2`` and 1 ``xnor2_2``),
-   and the identity bit 8 (3 ``nand2_2``, 3 ``nor2_2``, 1 ``o21ai_2`` and 1 ``inv_2``). In
+   and the identity bit 8 (3 ``nor2_2``, 2 ``nand2_2``, 2 ``inv_2`` and 1 ``o21ai_2``). In
    release 1.2 the margin block took 40 cells with 7 ``fa_1`` in ripple.
 #. ``flow/eco_co3.tcl`` makes the change on Rev B's database. It records the cell, place and
    orientation of every instance, and checks that the registers it will re-drive are exactly
@@ -730,7 +730,15 @@ steps below are those of ``make revc``.
    is then wired into the nearest free spares, the scarcest types first, each cell
    taking the free spare nearest the cells already taken, so that the patch grows as one cluster
    from the spare nearest the old block.
-#. The identity patch goes in front of the data input of ``ring_out_data[1]``'s register.
+#. The identity bit is set at the gate that forms ``ring_out_data[1]``'s next state, an
+   ``a32oi_1`` whose first term reads ``ring_in_valid`` and whose second reads its complement. An
+   ``IDENT`` read comes with valid high, which holds the second term low, so the patch forms
+   ``ring_in_valid`` held low on an ``IDENT`` read (``eco/co3/eco_co3_ident.sv``) and the gate
+   reads it in place of valid. The gate keeps its 5 um wire to the register, and the patch's
+   output, a spare ``inv_2``, drives the 80 um from the ring node's spare modules. The script stops
+   unless the gate has this form, and sign-off's equivalence checks prove the result. Release 2.0
+   put the patch between the gate and the register, so the ``a32oi_1`` drove 67 um of wire to the
+   spares and read 0.534 ns of slew at ss (run 023).
 #. Only the changed nets are routed. The router is asked to keep them on met1 to met3, and
    antenna violations are cured by layer changes, which add no cell.
 #. Each rewired net that misses the slew limit gets the nearest free spare buffer within 80 um of
@@ -739,7 +747,9 @@ steps below are those of ``make revc``.
    80 um of the patch's spares on the net. The nets are routed again, five rounds at most. Each
    round reads the slews on a whole extraction and holds them to 0.46 ns, since sign-off read a
    patch output at 0.508 ns that a whole extraction here put at 0.48 ns, and the router's own
-   timing of the edits under 0.47 ns (run 018).
+   timing of the edits under 0.47 ns (run 018). A net is buffered once, since a second buffer
+   would stand as far from its driver as the first, and the script stops if a pin is still over
+   the specification's 0.5 ns at the end.
 #. A net that still breaks an antenna ratio gets the nearest free spare diode.
 #. The script then proves that every cell stands as it stood, with the same master and
    orientation, and that there is no other, and writes the DEF, the netlist and the spare report.

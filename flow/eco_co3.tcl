@@ -1,7 +1,8 @@
 # Change order CO-3 on Rev B's routed database, in metal alone: the margin blocks of CO-1 are rebuilt
-# from spare cells with the quarter margin, and bit 1 of the identity read is set by spare gates in
-# front of the ring node's output register. No cell is added, removed, moved or resized; spares are
-# taken from their tie nets and wired, and the old margin logic stays in place without loads.
+# from spare cells with the quarter margin, and bit 1 of the identity read is set by spare gates on
+# the valid input of the gate in front of the ring node's output register. No cell is added, removed,
+# moved or resized; spares are taken from their tie nets and wired, and the old margin logic stays in
+# place without loads.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/eco.tcl
@@ -201,25 +202,57 @@ foreach {tag capture} $lanes {
 }
 
 # IDENTITY
-# The output register of bit 1 reads the patch, which reads what the register read before.
+# Bit 1 of the ring's output data is formed by an AND-OR-invert whose first term reads ring_in_valid
+# and whose second term reads its complement. An IDENT read comes with valid high, which holds the
+# second term low, so holding the first term's valid input low drives the bit high. The patch forms
+# that input beside the spares and the gate keeps its short wire to the register; a patch behind the
+# gate would hang a long wire on its weak output.
+proc unbuffered {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return $net }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "no logic behind [$net getName]"
+}
 set ident_cells [eco_read_block $::env(ECO_IDENT_NETLIST)]
 set output_register [eco_register u_ring_node/ring_out_data\[1\]]
-set data [$output_register findITerm D]
-set before [$data getNet]
-set after [odb::dbNet_create $block eco_co3_ident_data_after]
-set ports [dict create data_before $before data_after $after \
-    ring_in_valid [eco_register_net u_ring_node/ring_out_valid D] \
+set gate [[lindex [logic_net [$output_register findITerm D]] 1] getInst]
+set gate_master [[$gate getMaster] getName]
+if {![regexp {__a(\d)(\d)oi_\d+$} $gate_master -> first_count second_count]} {
+    error "ring_out_data\[1\] is formed by $gate_master, not by the AND-OR-invert that the patch is built for"
+}
+set valid_net [eco_register_net u_ring_node/ring_out_valid D]
+set valid [unbuffered $valid_net]
+set valid_pins {}
+for {set k 1} {$k <= $first_count} {incr k} {
+    if {[unbuffered [[$gate findITerm A$k] getNet]] eq $valid} { lappend valid_pins A$k }
+}
+set complement_pins {}
+for {set k 1} {$k <= $second_count} {incr k} {
+    set driver [driver_of [unbuffered [[$gate findITerm B$k] getNet]]]
+    if {$driver eq "" || ![string match *__inv_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[unbuffered [[[$driver getInst] findITerm A] getNet]] eq $valid} { lappend complement_pins B$k }
+}
+if {[llength $valid_pins] != 1 || [llength $complement_pins] != 1} {
+    error "[$gate getName] reads valid on [llength $valid_pins] pins of its first term and its complement on [llength $complement_pins] of its second"
+}
+set gated [odb::dbNet_create $block eco_co3_ident_valid_gated]
+set ports [dict create ring_in_valid $valid_net valid_gated $gated \
     data_beat [eco_register_net u_ring_node/data_beat Q] \
     execute_here [eco_register_net u_ring_node/execute_here Q] \
     execute_write [eco_register_net u_ring_node/execute_write Q]]
 for {set k 0} {$k < 4} {incr k} {
     dict set ports "execute_address\[$k\]" [eco_register_net "u_ring_node/execute_address\[$k\]" Q]
 }
-set held [$output_register isDoNotTouch]
-$output_register setDoNotTouch 0
-connect_held $data $after
-$output_register setDoNotTouch $held
-lassign [$output_register getLocation] x y
+set held [$gate isDoNotTouch]
+$gate setDoNotTouch 0
+connect_held [$gate findITerm [lindex $valid_pins 0]] $gated
+$gate setDoNotTouch $held
+puts "ECO CO-3 identity: [$gate getName] ($gate_master) reads the gated valid on [lindex $valid_pins 0], its complement on [lindex $complement_pins 0]"
+lassign [$gate getLocation] x y
 set ident_used [spare_splice $ident_cells eco_co3_ident_ $ports $x $y]
 lappend used {*}$ident_used
 puts "ECO CO-3 identity: [llength $ident_used] spares"
@@ -275,6 +308,7 @@ proc nearest_buffer {x y} {
 # 0.508 ns that a whole extraction here put at 0.48 ns and the selective one of the route under 0.47.
 set_max_transition 0.46 [current_design]
 set buffered 0
+set buffered_nets {}
 for {set round 0} {$round < 5} {incr round} {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     set nets [slew_violators $eco_build/slew_$round.rpt]
@@ -284,6 +318,12 @@ for {set round 0} {$round < 5} {incr round} {
             puts "ECO CO-3 note: [$net getName] misses the slew limit here but was not rewired"
             continue
         }
+        # A net that a round has buffered already would only get a second buffer at the same distance
+        if {[dict exists $buffered_nets [$net getName]]} {
+            puts "ECO CO-3 note: [$net getName] misses the slew limit behind its buffer"
+            continue
+        }
+        dict set buffered_nets [$net getName] 1
         set driver [driver_of $net]
         if {$driver eq ""} { error "[$net getName] has no driver" }
         set driver_inst [$driver getInst]
@@ -419,6 +459,11 @@ puts $summary "antenna_violations $antenna_left"
 puts $summary "wiring_faults $open_wires"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_build/electrical.rpt
 puts $summary "electrical_violations [llength [lsearch -all [split [read [open $eco_build/electrical.rpt]] \n] *VIOLATED*]]"
+# The rounds aim below the limit; a pin over the specification's 0.5 ns stops the change
+set_max_transition 0.5 [current_design]
+report_check_types -max_slew -violators > $eco_build/slew_limit.rpt
+set slew_over [llength [lsearch -all [split [read [open $eco_build/slew_limit.rpt]] \n] *VIOLATED*]]
+puts $summary "slew_over_limit $slew_over"
 close $summary
 puts [read [open $eco_build/summary.rpt]]
 write_db $eco_build/co3.odb
@@ -427,3 +472,4 @@ write_verilog $eco_build/mitre_ffe.v
 write_spare_report $eco_build/spares.rpt
 if {$open_wires > 0} { error "the edits left $open_wires wiring faults" }
 if {$antenna_left > 0} { error "$antenna_left antenna violations are left" }
+if {$slew_over > 0} { error "$slew_over pins are over the 0.5 ns slew limit (slew_limit.rpt)" }
