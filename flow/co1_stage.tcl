@@ -36,7 +36,8 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 set_thread_count $threads
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Wires as sign-off extracts them, at maximum RC
+read_extracted_parasitics $::env(CO1_DEF) $out/parasitics [list {} max]
 
 # CHECK
 set block [ord::get_db_block]

@@ -33,8 +33,9 @@ proc finish {name} {
 }
 
 # CLOCK INSERTION
-# One corner a session, on wires extracted at the corner's own extreme of the kit's rules, with the
-# constraints of the functional mode and their derates, as the clock report reads them.
+# One corner a session, on wires extracted as sign-off extracts them at the corner's own extreme of
+# the kit's rules, with the constraints of the functional mode and their derates, as the clock
+# report reads them.
 if {$corner ne "layout"} {
     read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
     foreach master $sram_masters { read_liberty $view_dir/$master.lib }
@@ -43,7 +44,7 @@ if {$corner ne "layout"} {
     read_constraints $sdc
     set_propagated_clock [all_clocks]
     set rc [dict get {ss max tt nom ff min} [string range $corner 0 1]]
-    extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    read_extracted_parasitics $::env(INTEGRATION_DEF) $out/parasitics_$corner [list {} $rc]
 
     # Arrivals with the constraints' derates, as the clock report and sign-off read them, then without.
     set arrivals {}

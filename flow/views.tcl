@@ -50,9 +50,13 @@ read_constraints $free_sdc
 set_propagated_clock [all_clocks]
 
 set rc [dict get {ss max tt nom ff min} [string range $corner 0 1]]
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-write_spef $out/mitre_ffe_$corner.spef
-read_spef $out/mitre_ffe_$corner.spef
+# Wires as sign-off extracts them, from a DEF of this database
+set scratch $out/extract_$corner
+file mkdir $scratch
+write_def $scratch/layout.def
+read_extracted_parasitics $scratch/layout.def $scratch [list {} $rc]
+file rename -force $scratch/$rc.spef $out/mitre_ffe_$corner.spef
+file delete -force $scratch
 write_timing_model -library_name mitre_ffe_$corner $out/mitre_ffe_$corner.lib
 
 # The log names every library that the session held, so that a view of two corners shows.
