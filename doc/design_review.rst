@@ -20,7 +20,8 @@ CO-3 (Rev C), which we worked through while writing its patches, bench and
 model. No independent review of CO-3 was made. Rows 42 to 45 come from an
 independent review of the 100 MHz speed grade's plan, row 46 gathers the
 hazards of the stages that we added for it, and row 47 is a fault of the locked
-testbench at 10.0 ns, found by its runs. A row stays open until its test or run
+testbench at 10.0 ns, found by its runs. Row 48 is a fault of CO-3's layout
+patch at 10 ns, found by release 2.0's sign-off. A row stays open until its test or run
 has landed and passed.
 
 Findings
@@ -545,6 +546,24 @@ Findings
        for the 100 MHz configurations, so that grade is not signed off.
      - ``ring`` run at 10.0 ns under sign-off (fails as described, every other
        check of the run passes); at 13.333 ns it passes.
+   * - 48
+     - CO-3's identity patch hangs a long wire on a weak gate
+     - medium
+     - Release 2.0 put the identity patch between ``ring_out_data[1]``'s
+       register and the ``a32oi_1`` that forms its next state. The gate then
+       drove 67 um of wire to the ring node's spare modules, and sign-off read
+       0.534 ns of slew at ss against 0.5 ns. The script's slew rounds
+       buffered the net four times, each buffer as far from the gate as the
+       last, and reported what they left without failing, and the record runs
+       of the layout had left out the electrical check.
+     - The patch holds the gate's valid input low on an ``IDENT`` read, which
+       drives the bit high since the gate's other term reads the complement of
+       valid, so the gate keeps its 5 um wire to the register. The script
+       stops unless the gate has that form, buffers a net once, and stops if
+       a pin is over 0.5 ns at the end.
+     - Rev C's sign-off in both grades (release 2.1, run 024), its ``equiv``
+       and ``rtl`` checks included; the script's final slew check, which
+       counts 2 pins over the limit on release 2.0's Rev C.
 
 Status
 ------
@@ -582,11 +601,13 @@ At the commit that carries this text:
 * Speed grade (release 2.0): 42 (trial CO-1, CO-2 and Rev C on the placed
   candidate before the freeze, run 021; ``make co1_stage`` and its bad case;
   Rev B signed off at 75 MHz and every check but row 47's passing at 100 MHz,
-  run 023; Rev C's stage met 10 ns, but its sign-off failed on the slew of one
-  net of the identity patch, which stays open), 43 (the locked Rev B bench patches pass unchanged at
-  13.333 ns, and at 10.0 ns but for row 47's check), 44 (run 023 and the
+  run 023; Rev C signed off at 75 MHz and every check but row 47's passing at
+  100 MHz in release 2.1, run 024, after row 48's fix), 43 (the locked Rev B
+  bench patches pass unchanged at 13.333 ns, and at 10.0 ns but for row 47's
+  check), 44 (run 023 and the
   README), 45 (``goals`` in both grades), 46 (every run at both periods, the
-  queue assertion seen to fail on a scratch copy). 47 stays open.
+  queue assertion seen to fail on a scratch copy), 48 (run 024). 47 stays
+  open.
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0

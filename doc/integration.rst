@@ -18,15 +18,18 @@ other target, the port budgets included, stays that of the 75 MHz grade. The Mak
 ``CLK_PERIOD`` sets the functional period of the constraints, the views and the checks below. It
 is 10.0 ns by default, and ``CLK_PERIOD=13.333`` gives the 75 MHz grade.
 
-Every figure below was measured on release 2.0's layouts of the three revisions, which are built
-for 10 ns and go through sign-off at both speed grades. ``make release`` rebuilt them from a fresh clone in
-run 023, and the working checkout holds the same routed databases, byte for byte. There we ran
-``make views_check``, ``views_check_revb`` and ``views_check_revc``, and ``make
-integration_report``, ``integration_report_revb`` and ``integration_report_revc``, each with
-``CLK_PERIOD=10.0``, and the reports took their rail currents from run 023's 100 MHz sign-off
-runs. Run 023's own views checks and integration reports, on its own build, gave the same figures,
-and its integration report failed as it must when given another layout's sign-off run. None of
-them was run with ``CLK_PERIOD=13.333`` on these layouts.
+Every figure below was measured on release 2.1's layouts of the three revisions, which are built
+for 10 ns and signed off at 75 MHz. Rev A's and Rev B's are release 2.0's, byte for byte. ``make
+release`` rebuilt them from a fresh clone in run 024, and the working checkout holds the same
+routed databases, byte for byte. There we ran ``make views_check``, ``views_check_revb`` and
+``views_check_revc``, and ``make integration_report``, ``integration_report_revb`` and
+``integration_report_revc``, each with ``CLK_PERIOD=10.0``, and the reports took their rail
+currents from 100 MHz sign-off runs of the same layouts (run 023's for Rev A and Rev B, and the
+working checkout's for Rev C). Run 024's own views checks and integration reports, on its own
+build and with its own sign-off runs, gave the same figures, and its integration report failed as
+it must when given another layout's sign-off run. None of them was run with
+``CLK_PERIOD=13.333`` on these layouts. Since release 2.1 the views' SPEF and the integration
+report read OpenROAD's extraction, as sign-off does.
 
 Views
 -----
@@ -63,7 +66,7 @@ would take the slow clock-to-output delays and hide hold misses at the top. Each
 names the libraries that it held. In all three revisions each corner's session held that corner's
 cell library and the two SRAM views alone. The fast models carry the fast corner's delays: from
 ``clk`` to ``out_valid``, at the smallest clock slew and load of the tables, Rev C's models give
-3.49 ns at ss, 1.89 ns at tt and 1.26 ns at ff (the later edge).
+3.48 ns at ss, 1.91 ns at tt and 1.275 ns at ff (the later edge).
 
 The models are written from the constraints without their driving cells, so their clock insertion
 counts from an ideal edge at the ``clk`` pin (see What the views leave out). For the top's LVS the
@@ -92,40 +95,43 @@ port meets its budget, and the three checks pass.
 Revision    Corner    Largest      Largest      Check with the largest             Result
                       optimism     pessimism    pessimism
 ==========  ========  ===========  ===========  =================================  =======
-Rev A       ss        0.000 ns     0.060 ns     ``in_ready`` hold                  PASS
-Rev A       tt        0.000 ns     0.017 ns     ``in_ready`` hold                  PASS
-Rev A       ff        0.000 ns     0.009 ns     ``in_ready`` hold                  PASS
-Rev B       ss        0.001 ns     0.057 ns     ``in_ready`` hold                  PASS
-Rev B       tt        0.000 ns     0.048 ns     ``in_ready`` setup                 PASS
-Rev B       ff        0.001 ns     0.001 ns     ``ring_out_data[4]`` setup         PASS
-Rev C       ss        0.001 ns     0.105 ns     ``out_valid`` setup                PASS
-Rev C       tt        0.000 ns     0.001 ns     ``out_data[0]`` setup              PASS
-Rev C       ff        0.000 ns     0.041 ns     ``out_valid`` setup                PASS
+Rev A       ss        0.000 ns     0.003 ns     ``out_data[12]`` hold              PASS
+Rev A       tt        0.000 ns     0.002 ns     ``out_valid`` hold                 PASS
+Rev A       ff        0.000 ns     0.001 ns     ``out_data[14]`` setup             PASS
+Rev B       ss        0.000 ns     0.108 ns     ``out_valid`` setup                PASS
+Rev B       tt        0.000 ns     0.062 ns     ``out_valid`` hold                 PASS
+Rev B       ff        0.000 ns     0.003 ns     ``in_ready`` hold                  PASS
+Rev C       ss        0.000 ns     0.004 ns     ``out_valid`` setup                PASS
+Rev C       tt        0.000 ns     0.050 ns     ``in_ready`` setup                 PASS
+Rev C       ff        0.000 ns     0.035 ns     ``in_ready`` setup                 PASS
 ==========  ========  ===========  ===========  =================================  =======
 
 Each corner has 242 port checks. At 10.0 ns release 1.2's layouts missed the setup budgets of
 ``in_valid``, ``in_tile_start`` and ``out_ready`` at ss by up to 2.75 ns (views checks on the
-layouts of run 018). Release 2.0's meet them with 0.53 ns or more. In run 023 the bad cases
-failed in all three revisions with 324 faults each.
+layouts of run 018). Release 2.1's meet them with 0.59 ns or more. In run 024 the bad cases
+failed in all three revisions, with 323 faults in Rev A and Rev B and 324 in Rev C. With the
+router's extraction in the views (release 2.0) the largest pessimism was 0.105 ns and three checks
+read 1 ps optimistic.
 
 Rev C's port slacks at 10.0 ns, the worst of each port group, read from its models in the check's
-top (``make views_check_revc``). The routed block's own slack agrees with each figure within 1 ps.
+top (``make views_check_revc``). The routed block's own slack agrees with each figure within 1 ps,
+but for ``in_ready`` setup, which the block reads 0.050 ns better at tt and 0.035 ns at ff.
 
 ==================  ==========  =========  ==========  =========  ==========  =========
 Ports               ss setup    ss hold    tt setup    tt hold    ff setup    ff hold
 ==================  ==========  =========  ==========  =========  ==========  =========
-``in_*``            0.534       0.311      2.356       0.124      3.043       0.060
-``in_ready``        1.226       1.488      2.660       0.754      3.247       0.452
-``out_*``           1.016       0.994      1.917       0.491      2.269       0.297
-``out_ready``       1.042       0.779      1.969       0.365      2.315       0.200
-``ring_in_*``       16.161      0.726      18.819      0.364      19.862      0.194
-``ring_out_*``      19.768      1.388      20.638      0.696      20.975      0.440
+``in_*``            0.606       0.293      2.385       0.112      3.055       0.053
+``in_ready``        1.252       1.482      2.662       0.754      3.247       0.452
+``out_*``           1.016       0.985      1.906       0.491      2.260       0.298
+``out_ready``       1.068       0.754      1.981       0.353      2.320       0.197
+``ring_in_*``       16.248      0.697      18.841      0.359      19.871      0.183
+``ring_out_*``      19.809      1.357      20.654      0.684      20.983      0.434
 ==================  ==========  =========  ==========  =========  ==========  =========
 
-The worst ``in_*`` setup is ``in_tile_start``, with ``in_valid`` at 0.563 ns. On the pixel ports
+The worst ``in_*`` setup is ``in_tile_start``, with ``in_valid`` at 0.638 ns. On the pixel ports
 Rev A and Rev B read within 20 ps of these figures. The ring ports differ more, since CO-2 and
-CO-3 add logic behind them. The worst ``ring_in_*`` setup at ss is 16.922 ns in Rev A and
-16.226 ns in Rev B. At 13.333 ns every setup slack of ``clk``'s ports is 3.333 ns higher at every
+CO-3 add logic behind them. The worst ``ring_in_*`` setup at ss is 17.044 ns in Rev A and
+16.275 ns in Rev B. At 13.333 ns every setup slack of ``clk``'s ports is 3.333 ns higher at every
 corner, and the ring ports and every hold slack are unchanged, as the checks showed on release
 1.2's layouts.
 
@@ -141,13 +147,13 @@ balancing.
 
 The tables give the rising arrival at the clock pins, measured with wires extracted at the
 corner's extreme of the kit's rules (maximum RC at ss, minimum at ff), propagated clocks and the
-constraints of the functional mode, by the integration report on release 2.0's layouts. The
+constraints of the functional mode, by the integration report on release 2.1's layouts. The
 arrivals do not depend on the period. The figures include the constraints' 5% late derate, as the
 clock report and sign-off read them, and the report files hold them without the derate too.
-Registers include the scan lockup latch. The report extracts the wires in the router's own
-session, while the clock report, like sign-off, reads OpenROAD's extraction (Mitre-FFE physical
-design, section Worst paths). On Rev A's layout the clock report reads 2.885 ns of insertion at ss
-and up to 2.732 ns at the SRAM pins, 49 and 61 ps more than the table below.
+Registers include the scan lockup latch. The report reads OpenROAD's extraction, as sign-off and
+the clock report do (Mitre-FFE physical design, section Worst paths), and the latest arrival at ss
+equals the clock report's insertion in each revision (2.885, 2.897 and 2.903 ns). Release 2.0's
+figures, on the router's own extraction, read up to 61 ps less.
 
 Rev A (``make integration_report``), in ns:
 
@@ -155,12 +161,12 @@ Rev A (``make integration_report``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,486 + 16   2.237 2.595 2.836  2.416 2.549 2.671
-tt_025C_1v80  clk         17,486 + 16   1.254 1.440 1.594  1.365 1.442 1.521
-ff_n40C_1v95  clk         17,486 + 16   0.855 0.975 1.086  0.932 0.984 1.041
-ss_100C_1v60  ring_clk    48            0.606 0.797 1.253  none
-tt_025C_1v80  ring_clk    48            0.341 0.439 0.675  none
-ff_n40C_1v95  ring_clk    48            0.233 0.297 0.451  none
+ss_100C_1v60  clk         17,486 + 16   2.249 2.606 2.885  2.444 2.590 2.732
+tt_025C_1v80  clk         17,486 + 16   1.277 1.465 1.644  1.395 1.486 1.578
+ff_n40C_1v95  clk         17,486 + 16   0.873 0.995 1.124  0.954 1.018 1.083
+ss_100C_1v60  ring_clk    48            0.598 0.787 1.242  none
+tt_025C_1v80  ring_clk    48            0.337 0.436 0.671  none
+ff_n40C_1v95  ring_clk    48            0.231 0.295 0.449  none
 ============  ==========  ============  =================  =================
 
 Rev B (``make integration_report_revb``), in ns:
@@ -169,12 +175,12 @@ Rev B (``make integration_report_revb``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,510 + 16   2.239 2.602 2.851  2.433 2.558 2.686
-tt_025C_1v80  clk         17,510 + 16   1.255 1.444 1.601  1.375 1.447 1.529
-ff_n40C_1v95  clk         17,510 + 16   0.855 0.977 1.090  0.938 0.987 1.045
-ss_100C_1v60  ring_clk    52            0.613 0.792 1.266  none
-tt_025C_1v80  ring_clk    52            0.344 0.437 0.682  none
-ff_n40C_1v95  ring_clk    52            0.235 0.295 0.455  none
+ss_100C_1v60  clk         17,510 + 16   2.250 2.616 2.897  2.467 2.605 2.744
+tt_025C_1v80  clk         17,510 + 16   1.277 1.470 1.649  1.408 1.494 1.583
+ff_n40C_1v95  clk         17,510 + 16   0.873 0.999 1.127  0.962 1.023 1.086
+ss_100C_1v60  ring_clk    52            0.604 0.781 1.253  none
+tt_025C_1v80  ring_clk    52            0.341 0.432 0.676  none
+ff_n40C_1v95  ring_clk    52            0.233 0.293 0.452  none
 ============  ==========  ============  =================  =================
 
 Rev C (``make integration_report_revc``), in ns:
@@ -183,22 +189,22 @@ Rev C (``make integration_report_revc``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,510 + 16   2.239 2.605 2.858  2.434 2.561 2.693
-tt_025C_1v80  clk         17,510 + 16   1.255 1.446 1.605  1.376 1.449 1.532
-ff_n40C_1v95  clk         17,510 + 16   0.855 0.978 1.092  0.938 0.988 1.047
-ss_100C_1v60  ring_clk    52            0.614 0.793 1.268  none
-tt_025C_1v80  ring_clk    52            0.345 0.437 0.682  none
-ff_n40C_1v95  ring_clk    52            0.235 0.296 0.455  none
+ss_100C_1v60  clk         17,510 + 16   2.251 2.621 2.903  2.469 2.608 2.750
+tt_025C_1v80  clk         17,510 + 16   1.278 1.473 1.652  1.409 1.496 1.586
+ff_n40C_1v95  clk         17,510 + 16   0.873 1.000 1.128  0.963 1.024 1.088
+ss_100C_1v60  ring_clk    52            0.605 0.782 1.255  none
+tt_025C_1v80  ring_clk    52            0.341 0.433 0.677  none
+ff_n40C_1v95  ring_clk    52            0.233 0.294 0.453  none
 ============  ==========  ============  =================  =================
 
 The SRAM clock pins sit inside the registers' spread at every corner, and their mean is within
-46 ps of the registers' mean at ss and within 10 ps at tt and ff. A neighbour balanced to the
-registers' mean is therefore balanced to the SRAMs too. ``clk`` arrives within 7 ps of Rev B's
-in Rev C, and within 17 ps of Rev A's in Rev B.
+16 ps of the registers' mean at ss and within 24 ps at tt and ff. A neighbour balanced to the
+registers' mean is therefore balanced to the SRAMs too. ``clk`` arrives within 6 ps of Rev B's
+in Rev C, and within 23 ps of Rev A's in Rev B.
 
 The clock arrives earlier than in release 1.2, whose registers saw a mean of 2.646 ns at ss in
-Rev A on the layouts of run 018. A top that was balanced to release 1.2 must therefore be balanced
-again.
+Rev A on the layouts of run 018 (on the router's extraction; 2.595 ns in release 2.0 on the same).
+A top that was balanced to release 1.2 must therefore be balanced again.
 
 Resets
 ------
@@ -261,10 +267,11 @@ speed grade's clock, since sign-off's workload runs at its configuration's perio
 report reads them from the folders that ``INTEGRATION_SIGNOFF``, ``INTEGRATION_SIGNOFF_REVB`` and
 ``INTEGRATION_SIGNOFF_REVC`` name, by default the 100 MHz sign-off folders of the three
 revisions, and fails where that run's ``clk`` period is not ``CLK_PERIOD``. We pointed them at
-the 100 MHz runs of run 023.
+the 100 MHz runs of run 023 for Rev A and Rev B and of the working checkout for Rev C, and run
+024's reports, on the release's own runs, read the same.
 
 ======================================  ============  ============  ============
-Figure at 100 MHz (run 023)             Rev A         Rev B         Rev C
+Figure at 100 MHz (run 024)             Rev A         Rev B         Rev C
 ======================================  ============  ============  ============
 power in the workload, tt               181.7 mW      175.6 mW      176.0 mW
 of which the SRAMs                      79.1 mW       79.1 mW       79.1 mW
@@ -283,7 +290,7 @@ The current per rail is the sum over the 62 sources of sign-off's drop analysis,
 power over 1.8 V. The largest single source is a VGND strap end (3.29 mA on VPWR in Rev A). The
 workload is the testbench's sustained run of back-to-back stacks. The power is within the speed
 grade's goal of 186.7 mW, which bounds the current at 103.7 mA per rail. At 75 MHz the same
-layouts drew 136.2, 132.2 and 132.5 mW in run 023, with a static drop of at most 14.6 mV
+layouts drew 136.2, 132.2 and 132.5 mW in run 024, with a static drop of at most 14.6 mV
 (0.81%). The integration report did not read those runs.
 
 The drop limit of 3% (54 mV) holds per rail from the SoC's supply to any cell, so the block's
@@ -300,7 +307,7 @@ Layers and keep-out
 -------------------
 
 Signals and clocks use met1 to met4, and met5 carries only the supply straps. Measured by the
-integration report on release 2.0's layouts:
+integration report on release 2.1's layouts:
 
 =====  ==========  ===============================  ==========================  ================
 Layer  Direction   Signal wire (Rev A, B, C)        Supply shapes               Abstract
@@ -378,21 +385,22 @@ Rev C raises the replacement margin of CO-1 to a quarter and reads 0xF3 at ``IDE
 only register that tells it from Rev B (Mitre-FFE interface, section Revisions). It is built on
 Rev B's routed database without adding, removing, moving or resizing a cell. Sign-off's frozen
 check compared Rev C's layout with Rev B's and found the ports, placement, base layers, clock
-tree, pins, pin order and outline unchanged, and met5 and via4 as well, with 670 nets rerouted
-(run 023). Rev C therefore has Rev B's outline, pins and pin order, supply grid and clock tree,
+tree, pins, pin order and outline unchanged, and met5 and via4 as well, with 663 nets rerouted
+(run 024). Rev C therefore has Rev B's outline, pins and pin order, supply grid and clock tree,
 and it is timed with the same constraints in both modes.
 
-Run 023 did not sign Rev C off. In both speed grades sign-off read 0.534 ns of slew at ss, over
-its 0.5 ns limit, on one net that CO-3 rewired, from ``_034863_`` to the spare buffer
-``spare_m16_buf_4_2``. Every other check of the 75 MHz run passed. The 100 MHz run left the
-bench, coverage, mutant and gate-level checks open on the ring run's phase check, as it does for
-Rev A and Rev B. The views and figures of this note are those of that layout.
+Release 2.0's Rev C (run 023) was not signed off: sign-off read 0.534 ns of slew at ss, over its
+0.5 ns limit, on the net from the gate in front of ``ring_out_data[1]``'s register to CO-3's
+identity patch. Release 2.1 sets the identity bit on that gate's valid input instead, and Rev C
+gives SIGNOFF PASS at 75 MHz. The 100 MHz run leaves the bench, coverage, mutant and gate-level
+checks open on the ring run's phase check, as it does for Rev A and Rev B.
 
 Rev C has views of its own (``make views_revc``), written from CO-3's database. Rev B's models do
 not stand in for them. The identity bit puts spare gates on the ring node's paths, and the
 rewired nets change the parasitics inside the block. At 10.0 ns Rev B's models give
-``ring_in_data[1]`` 1.716 ns more setup slack at ss than Rev C's routed block has (0.801 ns at tt,
-0.512 ns at ff), and ``ring_in_valid`` 0.065 ns more, far beyond the check's 0.010 ns. These
+``ring_in_valid`` 0.027 ns more setup slack at ss than Rev C's routed block has (0.013 ns at tt,
+0.007 ns at ff), beyond the check's 0.010 ns. In release 2.0, whose patch sat on the data path of
+``ring_in_data[1]``, that port read 1.716 ns more. These
 figures compare the tables of ``make views_check_revb`` and ``views_check_revc``. Rev B's models
 were not read into Rev C's check itself.
 
@@ -401,19 +409,18 @@ Every revision's last layout step writes a spare report, one line a spare cell:
 ``build/revc/final/spares.rpt`` (Rev C). Its columns are the instance, the cell without the
 library prefix, the lower left corner in um (x and y), the status (``fixed`` for every spare)
 and the use, ``used`` once an input leaves the module's tie net (a diode once its pin has a net)
-and ``free`` otherwise. Of the 1,083 spares, none is used in Rev A and Rev B and 516 in Rev C.
+and ``free`` otherwise. Of the 1,083 spares, none is used in Rev A and Rev B and 512 in Rev C.
 ``make spare_reports`` copies the three reports into ``doc/spares/``. The spares are ordinary
 cells in the netlist and the GDS, so the top's LVS and DRC see them as such.
 
 A Rev C stepping from Rev B's wafers takes nine new masks, li1, mcon, met1, via, met2, via2,
-met3, via3 and met4 (``make masks``, run 023). Every front-end mask, via4 and met5 stay those of
+met3, via3 and met4 (``make masks``, run 024). Every front-end mask, via4 and met5 stay those of
 Rev B. li1 and mcon change only where the router's vias onto cell pins changed, since each such
 via carries an li1 and an mcon square of the same size.
 
 What the views leave out
 ------------------------
 
-* Rev C's layout misses the slew limit on one net at ss and is not signed off (see Rev C).
 * The SRAMs have typical Liberty views only, so every SRAM path in the models and in the block's
   own timing rests on that view with a 10% derate at every corner. SRAM timing is an estimate.
 * SRAM power is their Liberty power with the specification's power per macro added on top, so the
@@ -421,13 +428,13 @@ What the views leave out
 * The models carry no arc from ``rst_n`` or ``ring_rst_n`` (see Resets).
 * The models' setup and hold arcs hold the block's own 5% derates, and their clock-to-output
   arcs are nominal, so the top must put its 5% early and late cell derate on the block's
-  instance as on every cell. Read so, no port check of any revision's models was more than 1 ps
-  optimistic against the routed block at 10.0 ns (see Views check).
+  instance as on every cell. Read so, no port check of any revision's models was optimistic
+  against the routed block at 10.0 ns (see Views check).
 * The models and the SPEF are written without a driving cell on the ports, so their clock
   insertion counts from an ideal edge at the ``clk`` pin. The tables under Clocks, like sign-off
   and the clock report, put a ``sky130_fd_sc_hd__buf_4`` at the pin. The views check reads a
-  mean arrival of 2.199 ns at ss in Rev A without the driver (2.210 ns in Rev C), against the
-  table's 2.595 ns (2.605 ns), 0.40 ns apart. In the top, the SoC's own clock net and driver take
+  mean arrival of 2.216 ns at ss in Rev A without the driver (2.230 ns in Rev C), against the
+  table's 2.606 ns (2.621 ns), 0.39 ns apart. In the top, the SoC's own clock net and driver take
   the place of that cell, so a top balanced with the models is balanced to the clock that its
   own tree delivers.
 * No metal density fill (see Layers and keep-out).

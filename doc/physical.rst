@@ -228,19 +228,21 @@ DRC and LVS                         clean        clean        clean        clean
 
 Release 2.0's layouts are built for 10.0 ns and signed off at 13.333 and 10.0 ns (run 023). At
 75 MHz Rev A and Rev B gave SIGNOFF PASS under the release bars, and Rev C failed ``electrical`` on
-one net (0.534 ns of slew at ss; section Speed grade and run 023). At 100 MHz every check of Rev A
-and Rev B passed but the testbench's ``ring`` run (design review, row 47).
+one net of CO-3's identity patch (0.534 ns of slew at ss; section Rev C and run 023). Release 2.1
+keeps Rev A's and Rev B's layouts byte for byte and rebuilds Rev C with the patch moved (run 024):
+all three give SIGNOFF PASS at 75 MHz, and at 100 MHz every check of each passes but the
+testbench's ``ring`` run (design review, row 47).
 
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
-Target                              Limit or     2.0 Rev A    2.0 Rev A    2.0 Rev B    2.0 Rev B    2.0 Rev C
+Target                              Limit or     2.0 Rev A    2.0 Rev A    2.0 Rev B    2.0 Rev B    2.1 Rev C
                                     goal         75 MHz       100 MHz      75 MHz       100 MHz      100 MHz
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
-setup slack, func, ss               met          +3.274 ns    +0.475 ns    +3.292 ns    +0.461 ns    +0.462 ns
+setup slack, func, ss               met          +3.274 ns    +0.475 ns    +3.292 ns    +0.461 ns    +0.463 ns
 hold slack, ff                      met          +0.097 ns    +0.097 ns    +0.089 ns    +0.089 ns    +0.090 ns
-clock insertion at ss               3.2 ns       2.885 ns     2.885 ns     2.897 ns     2.897 ns     2.905 ns
-clock skew (sign-off)               0.7 ns       0.613 ns     0.613 ns     0.618 ns     0.618 ns     0.623 ns
+clock insertion at ss               3.2 ns       2.885 ns     2.885 ns     2.897 ns     2.897 ns     2.903 ns
+clock skew (sign-off)               0.7 ns       0.613 ns     0.613 ns     0.618 ns     0.618 ns     0.622 ns
 clock pin slew at tt                150 ps       129.4 ps     129.4 ps     129.4 ps     129.4 ps     129.4 ps
-signal slew                         0.5 ns       met          met          met          met          0.534 ns
+signal slew                         0.5 ns       met          met          met          met          met
 static drop per rail                3%           0.81%        1.08%        0.78%        1.02%        1.03%
 power on the workload               140 / 186.7  136.2 mW     181.7 mW     132.2 mW     175.6 mW     176.0 mW
                                     mW (goals)
@@ -249,6 +251,7 @@ DRC and LVS                         clean        clean        clean        clean
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 
 Rev C at 75 MHz reads as at 100 MHz but for +3.293 ns of setup, 0.78% of drop and 132.5 mW.
+Release 2.0's Rev C read the same within 2 ps and 0.1 mW, but for its slew.
 
 Insertion is the clock report's, and so is the skew of releases 1.0 and 1.1. Release 1.2's
 insertion comes from the clock report on the layouts of run 018 (``make clock_report``,
@@ -370,8 +373,9 @@ parasitics as sign-off. On release 1.1's layouts (run 017) it reads +0.237 ns of
 +0.098 ns of hold at ff in both revisions, where sign-off read +0.239 and +0.099 ns in Rev A and
 +0.239 and +0.098 ns in Rev B. Port paths, none of them among the five, still read about 0.26 ns
 worse than in sign-off. In release 2.0 the repair after detailed routing, the final summary and
-the clock report read OpenROAD's extraction too (run 020). ``make co1_stage`` and the change
-orders' summaries keep the tool's own extraction and read about 0.2 ns pessimistic.
+the clock report read OpenROAD's extraction too (run 020), and in release 2.1 ``make co1_stage``,
+the integration report and the hand-off SPEF. The change-order scripts keep the tool's own
+extraction for their repairs and summaries, which read about 0.2 ns pessimistic.
 
 The five worst hold paths at ff in func (sign-off, run 016) are back-to-back registers with no
 logic between them, where hold repair left about the 0.1 ns it keeps before routing:
@@ -631,7 +635,9 @@ first layout of run 016. With three sites on each side, ``make co1_stage`` read 
 the five lanes and at least 11.48 ns of setup slack at ss in that stage (run 016). Release 1.2
 keeps six sites, for the spare cells beside the stage (section Spare cells), and release 2.0
 eight, since the 10 ns netlist took lane 3 to 61.0% with six. Release 2.0's Rev A reads 43.5% to
-59.7% and 8.039 to 8.253 ns at 10.0 ns against the 7.5 ns that the check asks (run 021).
+59.7% and 8.039 to 8.253 ns at 10.0 ns against the 7.5 ns that the check asks (run 021). Since
+release 2.1 the check reads OpenROAD's extraction, as sign-off does, and reads 8.014 to 8.262 ns
+on the same layout (run 024).
 
 * CO-1 puts one copy of the margin block (54 cells from release 2.0, 35 before) between each
   stored-energy register and its second register, in the four L0 lanes and in select_l12.
@@ -914,9 +920,11 @@ and ``make views_revc`` those of Rev B and Rev C from the last change's: the GDS
 the netlist, the SDC of each mode, and for each corner a SPEF and a Liberty timing model. Each
 corner is written in a session of its own, since with several corners loaded the fast model would
 take slow clock-to-output delays, and the models are written from the SDC without its driving
-cells, which the model would otherwise count into every arc. The figures of this section were
-measured at 10.0 ns on release 2.0's layouts, which run 023 rebuilt byte for byte, except those
-on the arcs and their derates, which come from release 1.0's layouts (runs 011 and 012).
+cells, which the model would otherwise count into every arc. From release 2.1 the SPEF, and the
+models written from it, carry OpenROAD's extraction, as sign-off does, where they carried the
+router's own. The figures of this section were measured at 10.0 ns on release 2.1's layouts, which
+run 024 rebuilt byte for byte, except those on the arcs and their derates, which come from release
+1.0's layouts (runs 011 and 012).
 
 The writing session holds the block's 5% early and late derates, and the model writer folds them
 into some arcs only. We checked each arc type by writing the ss and ff models once more without
@@ -935,8 +943,8 @@ timed flat with its SPEF, its derates and propagated clocks. The top gives the p
 from an ideal clock delayed by the block's mean arrival. The block's constraints take that arrival
 from a reference register, so it is derated like any clock path, late where the budget launches
 data (input setup, output hold) and early where it captures (input hold, output setup). The top
-uses both values, for Rev A 2.199 and 1.989 ns at ss, 1.221 and 1.105 ns at tt, and 0.829 and
-0.750 ns at ff (release 1.1: 2.196 and 1.986 ns at ss).
+uses both values, for Rev A 2.216 and 2.005 ns at ss, 1.247 and 1.128 ns at tt, and 0.849 and
+0.768 ns at ff (release 1.1: 2.196 and 1.986 ns at ss, on the router's extraction).
 
 The optimism of a check is the model's slack less the block's, for setup and hold alike. The check
 fails where:
@@ -953,28 +961,29 @@ derates failed with 0.316 ns of optimism at ``in_valid`` setup at ss.
 =============  =====================================  =====================================
 Corner         Largest optimism                       Largest pessimism
 =============  =====================================  =====================================
-Rev A, ss      0.000 ns, none optimistic              0.060 ns, ``in_ready`` hold
-Rev A, tt      0.000 ns, none optimistic              0.017 ns, ``in_ready`` hold
-Rev A, ff      0.000 ns, none optimistic              0.009 ns, ``in_ready`` hold
-Rev B, ss      0.001 ns, ``in_data[1]`` setup         0.057 ns, ``in_ready`` hold
-Rev B, tt      0.000 ns, none optimistic              0.048 ns, ``in_ready`` setup
-Rev B, ff      0.001 ns, ``in_data[18]`` setup        0.001 ns, ``ring_out_data[4]`` setup
-Rev C, ss      0.001 ns, ``ring_in_data[0]`` setup    0.105 ns, ``out_valid`` setup
-Rev C, tt      0.000 ns, none optimistic              0.001 ns, ``out_data[0]`` setup
-Rev C, ff      0.000 ns, none optimistic              0.041 ns, ``out_valid`` setup
+Rev A, ss      0.000 ns, none optimistic              0.003 ns, ``out_data[12]`` hold
+Rev A, tt      0.000 ns, none optimistic              0.002 ns, ``out_valid`` hold
+Rev A, ff      0.000 ns, none optimistic              0.001 ns, ``out_data[14]`` setup
+Rev B, ss      0.000 ns, none optimistic              0.108 ns, ``out_valid`` setup
+Rev B, tt      0.000 ns, none optimistic              0.062 ns, ``out_valid`` hold
+Rev B, ff      0.000 ns, none optimistic              0.003 ns, ``in_ready`` hold
+Rev C, ss      0.000 ns, none optimistic              0.004 ns, ``out_valid`` setup
+Rev C, tt      0.000 ns, none optimistic              0.050 ns, ``in_ready`` setup
+Rev C, ff      0.000 ns, none optimistic              0.035 ns, ``in_ready`` setup
 =============  =====================================  =====================================
 
 The figures come from ``make views_check``, ``views_check_revb`` and ``views_check_revc`` with
 ``CLK_PERIOD=10.0``, over 242 port checks at each corner, and every port met its budget. Run
-023's own checks read the same, and there each revision's bad case failed with 324 faults. Rev B's
-ss and ff models read one and two checks optimistic and Rev C's ss model one, by 1 ps each. In
+024's own checks read the same, and there the bad cases failed with 323, 323 and 324 faults. No
+check read optimistic. With the router's extraction in the views (release 2.0) the largest
+pessimism was 0.105 ns and three checks read 1 ps optimistic. In
 release 1.0 the largest pessimism, 0.140 ns at ss on ``in_ready`` hold, was clock reconvergence
 credit: the reference register of the budgets shares the first stages of the tree with the
 register that drives the port, and the flat hold check takes back the derate on the common
 stages. The neighbour of a top shares no stage inside the block, so the model's figure is the one
 a top sees. Which register is the reference depends on the layout, so the figure moves between
-corners and revisions. We did not trace the cause of Rev C's 0.105 ns at ``out_valid`` setup,
-which ``out_tile_start`` and the hold checks of both ports share at ss.
+corners and revisions. We did not trace the cause of Rev B's 0.108 ns at ``out_valid`` setup at
+ss.
 
 Before the check counted the budgets from both arrivals, it used the late one throughout. The
 models then read input hold and output setup optimistic by exactly the difference of the two

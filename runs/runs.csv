@@ -23,3 +23,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 021_speed_grade,7228916 (speed grade RTL freeze),route,0.476,0.000,0.103,,0,5616430,64296,release 1.2 at 10.0 ns failed 3671 endpoints by up to 3.06 ns; synthesis against 10.0 ns left 113 (-0.770 ns) and aiming at 9.0 ns 86 (-0.199 ns) all from out_ready; the skid register and input next state from registers left none (+0.476 ns); outline frozen; CO-1 310 cells mended to 273; CO-1 stage padding 8 sites (lane 3 59.7%); the locked bench's ring run fails its phase check at exactly 10.0 ns
 022_record,afe778e,route,0.475,0.000,0.097,,0,5616430,64296,six configurations recorded (--record on bench size placement routing power slack constrained exceptions): Rev A B C at 75 MHz 136.19 132.22 132.50 mW setup +3.274 +3.292 +3.293 ns; at 100 MHz 181.69 175.58 175.95 mW setup +0.475 +0.461 +0.462 ns; Rev B and Rev C renewed after CO-2 balanced the chains
 023_release,5832af0 (release 2.0),route,0.475,0.000,0.097,,0,5616430,63973,make release in a fresh clone (Rev C's runs own checks integration and proofs run again in the same clone after the disk filled): 75 MHz under --release Rev A SIGNOFF PASS (30) Rev B PASS (31) Rev C FAIL on electrical (one net 0.534 ns slew); 100 MHz Rev A and B SIGNOFF OPEN on the ring run's phase check; 136.19 132.22 132.50 mW at 75 and 181.69 175.58 175.95 mW at 100; setup at 10 ns +0.475 +0.461 +0.462 ns; DEFs byte for byte run 022's
+024_release,3712aaa (release 2.1),route,0.475,0.000,0.097,,0,5616430,63973,make release in a fresh clone in 120 min: 75 MHz under --release Rev A SIGNOFF PASS (30) Rev B PASS (31) Rev C PASS (31); 100 MHz all three SIGNOFF OPEN on the ring run's phase check only; Rev C's identity bit moved to the valid input of the gate in front of ring_out_data[1] (worst slew 0.339 ns at ss where release 2.0 read 0.534); Rev A and B DEFs byte for byte run 023's; 512 spares 608 nets; CO-1 stage check integration report and hand-off SPEF on OpenROAD's extraction
