@@ -280,14 +280,10 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_THREADS ?= 7
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_100_OUT := build/signoff/full_100
-# RELEASE=1 holds every run to the command's release bars, under which nothing may be open. The
-# 100 MHz runs are made without them while RELEASE_100 is 0, and may then end OPEN on the rows of
-# tb/pending: the locked bench's ring run can't meet its phase check at exactly 10.0 ns (design
-# review, row 47), so that grade is not signed off.
-# RECORD=1 writes each run's main figures to runs/signoff.csv.
-RELEASE_100 ?= 0
+# RELEASE=1 holds every run of both grades to the command's release bars, under which nothing may
+# be open. RECORD=1 writes each run's main figures to runs/signoff.csv.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
-SIGNOFF_100_FLAGS := $(if $(filter 1,$(RELEASE)),$(if $(filter 1,$(RELEASE_100)),--release)) $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_100_FLAGS := $(SIGNOFF_FLAGS)
 
 # One run of the command: configuration, its -D options, output folder, log and flags. The verdict is
 # read from the log afterwards, so that the other runs go on. The flow's CLK_PERIOD stays out of the
@@ -297,17 +293,12 @@ SIGNOFF_RUN = mkdir -p $(dir $(4)); env -u CLK_PERIOD $(SIGNOFF) run $(1) $(2) $
 	echo "== $(1) $(5)"; grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(4); true
 SIGNOFF_LOGS = $(BUILD)/logs/signoff.log $(REVB)/logs/signoff.log $(REVC)/logs/signoff.log
 SIGNOFF_100_LOGS = $(BUILD)/logs/signoff_100.log $(REVB)/logs/signoff_100.log $(REVC)/logs/signoff_100.log
-SIGNOFF_100_VERDICTS := $(if $(filter 1,$(RELEASE_100)),PASS,(PASS|OPEN))
 .PHONY: signoff signoff_commands signoff_a75 signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 own_checks
 signoff:
 	@rm -f $(SIGNOFF_LOGS) $(SIGNOFF_100_LOGS) build/own_checks.log
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_commands
-	@status=0; for log in $(SIGNOFF_LOGS); do \
+	@status=0; for log in $(SIGNOFF_LOGS) $(SIGNOFF_100_LOGS); do \
 		tail -1 $$log 2>/dev/null | grep -q '^SIGNOFF PASS' || { echo "not signed off: $$log"; status=1; }; \
-	done; \
-	for log in $(SIGNOFF_100_LOGS); do \
-		tail -1 $$log 2>/dev/null | grep -Eq '^SIGNOFF $(SIGNOFF_100_VERDICTS)' || { echo "not signed off: $$log"; status=1; }; \
-		grep -A1 '^PENDING' $$log 2>/dev/null; \
 	done; \
 	tail -1 build/own_checks.log | grep -q '^OWN CHECKS PASS' || { echo "own checks failed: build/own_checks.log"; status=1; }; \
 	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_revc integration_report_bad || status=1; \

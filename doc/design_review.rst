@@ -498,10 +498,12 @@ Findings
      - A 100 MHz item left on the pending list makes that grade's run SIGNOFF
        OPEN, so a release that must pass ``--release`` in both grades cannot be
        cut.
-     - ``make release RELEASE_100=0`` signs the 75 MHz grade off under the
-       release bars and the 100 MHz grade without them, and the README then says
-       plainly that the 100 MHz grade is not signed off.
-     - The release run and the README.
+     - ``make release RELEASE_100=0`` signed the 75 MHz grade off under the
+       release bars and the 100 MHz grade without them, and the README then said
+       plainly that the 100 MHz grade was not signed off (releases 2.0 and 2.1).
+       With row 47 fixed, release 2.2 drops the switch: ``make release`` holds
+       both grades to the release bars.
+     - The release runs and the README.
    * - 45
      - The area goal is looser than the power goal
      - medium
@@ -542,10 +544,17 @@ Findings
        cut falls, so every read lands in one phase ("phases 100"). At 13.333 ns
        the half period's rounding to 1 ps sweeps the phases.
      - None in the design: a design that keeps the input's rate and the bench's
-       finishing rule gives the same phases. The item stands in ``tb/pending``
-       for the 100 MHz configurations, so that grade is not signed off.
-     - ``ring`` run at 10.0 ns under sign-off (fails as described, every other
-       check of the run passes); at 13.333 ns it passes.
+       finishing rule gives the same phases. Release 2.2 changes the bench's
+       stimulus alone: each push is dated from a ``ring_clk`` edge and starts a
+       chosen number of ``clk`` cycles past the first ``clk`` edge after it, and
+       a cut stack takes the shift that puts its read in the lowest phase not
+       yet met, from the lead measured on the last cut stack of its depth. The
+       check, its bound and the compares are unchanged, and the rows of
+       ``tb/pending`` are removed.
+     - ``ring`` run on the RTL at 10.0, 10.001, 11.0, 12.0 and 13.333 ns (phases
+       111 at each); a scratch copy with every status 26 ``clk`` cycles late
+       fails at 10.0 ns and one 23 cycles late at 13.333 ns; the release run of
+       release 2.2, both grades under the release bars.
    * - 48
      - CO-3's identity patch hangs a long wire on a weak gate
      - medium

@@ -533,7 +533,11 @@ signed off in two speed grades: 75 MHz (13.333 ns) and 100 MHz (10.0 ns). The
 SRAM places and power grid, and the function of all three revisions. Its limits
 differ only in the period, 5.4 mW for each active SRAM (4 mW scaled with the
 clock), and its power goal of 186.7 mW (140 mW scaled, so a tile costs no more
-energy). The cell area goal stays at 880,000 um2.
+energy). The cell area goal stays at 880,000 um2. The testbench runs, their
+coverage and the mutants are judged at both periods. Releases 2.0 and 2.1 signed
+off the 75 MHz grade alone, since the testbench's ``ring`` run could not meet its
+phase check at exactly 10.0 ns; release 2.2 changed that run's stimulus, and both
+grades are held to the release bars (design review, row 47).
 
 At 10.0 ns a register-to-register stage at ss keeps about 7.9 ns of logic, six
 full-adder levels, after the uncertainty, clock-to-output, a scan flop's setup
