@@ -553,8 +553,8 @@ Findings
        ``tb/pending`` are removed.
      - ``ring`` run on the RTL at 10.0, 10.001, 11.0, 12.0 and 13.333 ns (phases
        111 at each); a scratch copy with every status 26 ``clk`` cycles late
-       fails at 10.0 ns and one 23 cycles late at 13.333 ns; the release run of
-       release 2.2, both grades under the release bars.
+       fails at 10.0 ns and one 23 cycles late at 13.333 ns; release 2.2's
+       release run, both grades under the release bars (run 025).
    * - 48
      - CO-3's identity patch hangs a long wire on a weak gate
      - medium
@@ -611,12 +611,13 @@ At the commit that carries this text:
   candidate before the freeze, run 021; ``make co1_stage`` and its bad case;
   Rev B signed off at 75 MHz and every check but row 47's passing at 100 MHz,
   run 023; Rev C signed off at 75 MHz and every check but row 47's passing at
-  100 MHz in release 2.1, run 024, after row 48's fix), 43 (the locked Rev B
-  bench patches pass unchanged at 13.333 ns, and at 10.0 ns but for row 47's
-  check), 44 (run 023 and the
+  100 MHz in release 2.1, run 024, after row 48's fix; all three signed off in
+  both grades in run 025), 43 (the locked Rev B bench patches pass unchanged at
+  13.333 and 10.0 ns, run 025), 44 (runs 023 and 025 and the
   README), 45 (``goals`` in both grades), 46 (every run at both periods, the
-  queue assertion seen to fail on a scratch copy), 48 (run 024). 47 stays
-  open.
+  queue assertion seen to fail on a scratch copy), 48 (run 024), 47 (the
+  ``ring`` run at five periods and release 2.2's release run, run 025, in which
+  the three revisions give SIGNOFF PASS in both grades under the release bars).
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0

@@ -19,7 +19,9 @@ other target, the port budgets included, stays that of the 75 MHz grade. The Mak
 is 10.0 ns by default, and ``CLK_PERIOD=13.333`` gives the 75 MHz grade.
 
 Every figure below was measured on release 2.1's layouts of the three revisions, which are built
-for 10 ns and signed off at 75 MHz. Rev A's and Rev B's are release 2.0's, byte for byte. ``make
+for 10 ns. Release 2.2 keeps them byte for byte and signs them off at 75 and at 100 MHz under the
+release bars (run 025); its own views checks and integration reports gave the same figures.
+Rev A's and Rev B's layouts are release 2.0's, byte for byte. ``make
 release`` rebuilt them from a fresh clone in run 024, and the working checkout holds the same
 routed databases, byte for byte. There we ran ``make views_check``, ``views_check_revb`` and
 ``views_check_revc``, and ``make integration_report``, ``integration_report_revb`` and
@@ -392,8 +394,9 @@ and it is timed with the same constraints in both modes.
 Release 2.0's Rev C (run 023) was not signed off: sign-off read 0.534 ns of slew at ss, over its
 0.5 ns limit, on the net from the gate in front of ``ring_out_data[1]``'s register to CO-3's
 identity patch. Release 2.1 sets the identity bit on that gate's valid input instead, and Rev C
-gives SIGNOFF PASS at 75 MHz. The 100 MHz run leaves the bench, coverage, mutant and gate-level
-checks open on the ring run's phase check, as it does for Rev A and Rev B.
+gives SIGNOFF PASS at 75 MHz. In release 2.1 the 100 MHz run left the bench, coverage, mutant and
+gate-level checks open on the ring run's phase check, as it did for Rev A and Rev B. Release 2.2
+changes that run's stimulus alone, and Rev C gives SIGNOFF PASS in both grades (run 025).
 
 Rev C has views of its own (``make views_revc``), written from CO-3's database. Rev B's models do
 not stand in for them. The identity bit puts spare gates on the ring node's paths, and the

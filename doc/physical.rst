@@ -231,7 +231,9 @@ Release 2.0's layouts are built for 10.0 ns and signed off at 13.333 and 10.0 ns
 one net of CO-3's identity patch (0.534 ns of slew at ss; section Rev C and run 023). Release 2.1
 keeps Rev A's and Rev B's layouts byte for byte and rebuilds Rev C with the patch moved (run 024):
 all three give SIGNOFF PASS at 75 MHz, and at 100 MHz every check of each passes but the
-testbench's ``ring`` run (design review, row 47).
+testbench's ``ring`` run (design review, row 47). Release 2.2 keeps the three layouts byte for
+byte and changes only that run's stimulus, and all three give SIGNOFF PASS in both grades under
+the release bars (run 025). The figures below are the same in run 025.
 
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 Target                              Limit or     2.0 Rev A    2.0 Rev A    2.0 Rev B    2.0 Rev B    2.1 Rev C

@@ -9,7 +9,7 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 007_clock_slew,2fc725e,route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,gate copies of 8 within 60 um; ring gate in the ring tree; tie cells per load; clock insertion 2.627 ns skew 0.603 ns at ss; SIGNOFF PASS; own checks pass
 008_two_lanes,e4c1859 LANES=2,detail_place,0.666,0.000,0.483,not routed,not routed,5583795,58851,two-lane trial: 41677 cells synthesized (43042 at four lanes); tile interval 580 and stack overhead 1215 in the bench; LANES stays 4
 009_resignoff,e4c1859,route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,layout of run 007 unchanged (same netlist and databases); SIGNOFF PASS with 30 checks on the new RTL; own checks pass
-010_revb,e4c1859 with eco/co1 and eco/co2,route,0.473,0.000,0.127,0 (incremental routes of the changes),0,5616430,66454,CO-1 203 cells and CO-2 120 cells added on Rev A's routed database, none moved; SIGNOFF PASS with 30 checks; Rev B own checks pass
+010_revb,e4c1859 with eco/co1 and eco/co2,route,0.473,0.000,0.127,0 (incremental routes of the changes),0,5616430,66454,"CO-1 203 cells and CO-2 120 cells added on Rev A's routed database, none moved; SIGNOFF PASS with 30 checks; Rev B own checks pass"
 011_clean_rebuild,e4c1859 (bench of 7de8a08),route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,make signoff in a fresh clone: layouts of runs 007 and 010 byte for byte; SIGNOFF PASS for Rev A (29 checks) and Rev B (30); lock passed apart; Rev B setup +0.473 hold +0.127
 012_views_optimism,e4c1859 (check of 76a13cf),route,,,,,,,,views check tightened to 10 ps of optimism: failed on the old check's budgets (0.191 ns at ss); with the budgets counted early and late as the constraints count them the models of both revisions read at most 0.001 ns optimistic
 013_release,ee330ab (release 1.0),route,0.475,0.000,0.139,0 (15 edges over the adjusted capacity with free tracks),0,5616430,66128,make release in a fresh clone: SIGNOFF PASS under --release for Rev A (30 checks) and Rev B (31); Rev A layout of runs 007 and 011; Rev B with the clamp marks setup +0.474 hold +0.138; models at most 0.000 ns optimistic; own checks and proofs pass
@@ -24,3 +24,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 022_record,afe778e,route,0.475,0.000,0.097,,0,5616430,64296,six configurations recorded (--record on bench size placement routing power slack constrained exceptions): Rev A B C at 75 MHz 136.19 132.22 132.50 mW setup +3.274 +3.292 +3.293 ns; at 100 MHz 181.69 175.58 175.95 mW setup +0.475 +0.461 +0.462 ns; Rev B and Rev C renewed after CO-2 balanced the chains
 023_release,5832af0 (release 2.0),route,0.475,0.000,0.097,,0,5616430,63973,make release in a fresh clone (Rev C's runs own checks integration and proofs run again in the same clone after the disk filled): 75 MHz under --release Rev A SIGNOFF PASS (30) Rev B PASS (31) Rev C FAIL on electrical (one net 0.534 ns slew); 100 MHz Rev A and B SIGNOFF OPEN on the ring run's phase check; 136.19 132.22 132.50 mW at 75 and 181.69 175.58 175.95 mW at 100; setup at 10 ns +0.475 +0.461 +0.462 ns; DEFs byte for byte run 022's
 024_release,3712aaa (release 2.1),route,0.475,0.000,0.097,,0,5616430,63973,make release in a fresh clone in 120 min: 75 MHz under --release Rev A SIGNOFF PASS (30) Rev B PASS (31) Rev C PASS (31); 100 MHz all three SIGNOFF OPEN on the ring run's phase check only; Rev C's identity bit moved to the valid input of the gate in front of ring_out_data[1] (worst slew 0.339 ns at ss where release 2.0 read 0.534); Rev A and B DEFs byte for byte run 023's; 512 spares 608 nets; CO-1 stage check integration report and hand-off SPEF on OpenROAD's extraction
+025_release,aebf1b6 (release 2.2),route,0.475,0.000,0.097,,0,5616430,63973,make release in a fresh clone in 105 min: both grades under --release; Rev A SIGNOFF PASS (30) Rev B PASS (31) Rev C PASS (31) at 75 and at 100 MHz; the ring run's new phase stimulus meets phases 111 at 10.0 and 13.333 ns; tb/pending empty; mutants 86.7/85 (A) 90/85 (B C) and coverage 99.9/99.6 at both periods; DEFs byte for byte run 024's; every other sign-off figure equal to run 024's
