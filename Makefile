@@ -9,7 +9,10 @@ CLK_PERIOD ?= 10.0
 # Synthesis aims 1 ns under it: the clock tree's skew and the routed wires took 0.3 to 0.45 ns from
 # register paths that synthesis at 10.0 ns had met.
 SYNTH_PERIOD ?= 9.0
-export THREADS LANES CLK_PERIOD
+# VARIANT names a layout variant of flow/ (s: the compact derivative Mitre-FFE-S); empty builds the
+# released layouts. A variant's settings file and stage scripts stand in where it has them.
+VARIANT ?=
+export THREADS LANES CLK_PERIOD VARIANT
 
 # The flow synthesizes the committed RTL. HEAD's rtl/ is exported into the build folder, so that edits
 # in progress in the working tree stay out of the layout. RTL_FILES given on the command line wins.
@@ -17,7 +20,8 @@ HEAD_RTL := $(BUILD)/rtl_head
 RTL_LIST := $(shell git show HEAD:design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 RTL_FILES ?= $(addprefix $(HEAD_RTL)/,$(RTL_LIST))
 SDC := constraints/mitre_ffe.sdc
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC)
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC) $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
+stage_script = $(firstword $(wildcard $(if $(VARIANT),flow/$(1)_$(VARIANT).tcl)) flow/$(1).tcl)
 
 PLACE_STAGES := floorplan macros pins scan_swap pdn global_place detail_place
 ROUTE_STAGES := cts global_route route final
@@ -29,7 +33,7 @@ all: place
 # is rewritten only when the hash differs, so make sees a new date only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(LANES) $(CLK_PERIOD) $(SYNTH_PERIOD) $(RTL_FILES)"; cat $(1); } | sha256sum > $@.new
+	@{ echo "$(LANES) $(CLK_PERIOD) $(SYNTH_PERIOD) $(RTL_FILES)$(if $(VARIANT), variant $(VARIANT))"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -51,11 +55,11 @@ synth: $(BUILD)/synth/mitre_ffe.v
 # Each stage reads the database of the one before and writes its own.
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(2)
-	$$(call stamp,$(FLOW_COMMON) flow/$(1).tcl $(3) $(2))
+	$$(call stamp,$(FLOW_COMMON) $(call stage_script,$(1)) $(3) $(2))
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	@mkdir -p $(BUILD)/logs
-	$(PNR_RUN) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+	$(PNR_RUN) $(call stage_script,$(1)) > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
 $(eval $(call layout_stage,floorplan,$(BUILD)/synth/mitre_ffe.v,))
@@ -84,6 +88,18 @@ $(BUILD)/report/placed.png: $(BUILD)/report/placed.def flow/picture.tcl
 
 report: $(BUILD)/report/placed.def
 picture: $(BUILD)/report/placed.png
+
+# TRIAL REPORT
+# An arrangement's figures at global route, and its congestion map drawn from the route's guides.
+.PHONY: trial_report
+trial_report: $(BUILD)/global_route/global_route.odb $(BUILD)/report/placed.def
+	@mkdir -p $(BUILD)/trial
+	TRIAL_OUT=$(CURDIR)/$(BUILD)/trial $(PNR_RUN) flow/trial_report.tcl > $(BUILD)/trial/trial.log 2>&1 \
+		|| { tail -20 $(BUILD)/trial/trial.log; exit 1; }
+	python3 flow/trial_map.py $(BUILD)/trial/route.guide $(BUILD)/report/placed.def $(BUILD)/trial/congestion.rpt $(BUILD)/trial/congestion.png \
+		| tee $(BUILD)/trial/map.txt
+	python3 flow/trial_paths.py $(BUILD)/trial/near_paths.tsv > $(BUILD)/trial/paths.txt
+	@cat $(BUILD)/trial/summary.rpt $(BUILD)/trial/paths.txt
 
 # CHECKS
 check: $(BUILD)/report/placed.def
@@ -271,8 +287,8 @@ build/grade100/design.json: design.json
 
 # SIGN-OFF
 # Rebuilds every result to GDS, then runs the sign-off command on the three revisions in both speed
-# grades (the same layouts at 13.333 and 10.0 ns) and the project's own checks, and writes the hand-off
-# views and the figures of the documents. It fails unless every sign-off run passes whole and every
+# grades (the same layouts at 13.333 and 10.0 ns) and on the derivative Mitre-FFE-S at 10.0 ns, and the
+# project's own checks, and writes the hand-off views and the figures of the documents. It fails unless every sign-off run passes whole and every
 # check passes; the pending list only lets the command's verdict be OPEN, which still fails here.
 # SIGNOFF_JOBS runs of the command go side by side, each with SIGNOFF_THREADS threads. Three whole
 # runs and the own checks together took the machine's 47 GB, and one run was killed.
@@ -292,20 +308,22 @@ SIGNOFF_100_FLAGS := $(SIGNOFF_FLAGS)
 SIGNOFF_RUN = mkdir -p $(dir $(4)); env -u CLK_PERIOD $(SIGNOFF) run $(1) $(2) $(5) -j $(SIGNOFF_THREADS) --out $(3) > $(4) 2>&1; \
 	echo "== $(1) $(5)"; grep -E '^(PASS|FAIL|ERROR|OPEN|PENDING|N/A|SIGNOFF)' $(4); true
 SIGNOFF_LOGS = $(BUILD)/logs/signoff.log $(REVB)/logs/signoff.log $(REVC)/logs/signoff.log
-SIGNOFF_100_LOGS = $(BUILD)/logs/signoff_100.log $(REVB)/logs/signoff_100.log $(REVC)/logs/signoff_100.log
+SIGNOFF_100_LOGS = $(BUILD)/logs/signoff_100.log $(REVB)/logs/signoff_100.log $(REVC)/logs/signoff_100.log $(S)/logs/signoff.log
 .PHONY: signoff signoff_commands signoff_a75 signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 own_checks
 signoff:
 	@rm -f $(SIGNOFF_LOGS) $(SIGNOFF_100_LOGS) build/own_checks.log
+	@$(MAKE) --no-print-directory s
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_commands
 	@status=0; for log in $(SIGNOFF_LOGS) $(SIGNOFF_100_LOGS); do \
 		tail -1 $$log 2>/dev/null | grep -q '^SIGNOFF PASS' || { echo "not signed off: $$log"; status=1; }; \
 	done; \
 	tail -1 build/own_checks.log | grep -q '^OWN CHECKS PASS' || { echo "own checks failed: build/own_checks.log"; status=1; }; \
-	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_revc integration_report_bad || status=1; \
+	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_revc integration_report_bad s_integration_report || status=1; \
 	exit $$status
 
-# The own checks take a slot of their own beside the sign-off runs.
-signoff_commands: signoff_a75 own_checks signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100
+# The own checks take a slot of their own beside the sign-off runs. The derivative's layout is built
+# before them, so that its runs take it as built.
+signoff_commands: signoff_a75 own_checks signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 signoff_s_run
 
 # The project's own checks of the three layouts, the hand-off views with their checks and the worst
 # paths. The integration figures follow the sign-off runs, since their rail currents come from the
@@ -320,8 +338,9 @@ own_checks: $(BUILD)/final/mitre_ffe.gds revc
 	$(MAKE) --no-print-directory revc_checks || status=1; \
 	$(MAKE) --no-print-directory views_check views_check_bad views_check_revb views_check_bad_revb views_check_revc views_check_bad_revc || status=1; \
 	$(MAKE) --no-print-directory worst_paths || status=1; \
+	$(MAKE) --no-print-directory s_checks_run || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
-	} > build/own_checks.log 2>&1; grep -E '^(CLOCK|CHECK|CO1|VIEWS|DFT|OWN)' build/own_checks.log | grep -v FAULT; true
+	} > build/own_checks.log 2>&1; grep -E '^(CLOCK|CHECK|CO1|VIEWS|DFT|OWN|s_)' build/own_checks.log | grep -v FAULT; true
 
 signoff_a75: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	@$(call SIGNOFF_RUN,signoff/mitre_ffe.toml,,$(SIGNOFF_OUT),$(BUILD)/logs/signoff.log,$(SIGNOFF_FLAGS))
@@ -633,6 +652,84 @@ signoff_c75: revc
 
 signoff_c100: revc $(REVC)/src/design_100.json
 	@$(call SIGNOFF_RUN,signoff/mitre_ffe_100_revc.toml,-D revc=$(REVC) -D revb=$(REVB),$(REVC_SIGNOFF_100_OUT),$(REVC)/logs/signoff_100.log,$(SIGNOFF_100_FLAGS))
+
+# MITRE-FFE-S
+# The compact derivative: Rev C's RTL (the released rtl/ with the patches of eco/co1, eco/co2 and
+# eco/co3) synthesized as the released 10 ns layouts are and laid out anew on the slot's outline, by
+# the flow's stages under VARIANT=s in a build folder of its own. Its bench is Rev C's.
+S ?= build/s
+S_RTL_FILES = $(addprefix $(REVC)/src/,$(REVC_RTL_LIST))
+S_MAKE = $(MAKE) --no-print-directory BUILD=$(S) BUILD_DIR=$(CURDIR)/$(S) VARIANT=s RTL_FILES="$(S_RTL_FILES)" \
+	DFT_WORK=$(S)/dft
+.PHONY: s s_place s_global_route s_trial
+# Through placement with the floorplan check, and through global routing: the points at which an
+# arrangement is judged.
+s_place: $(REVC)/src/rtl.sha
+	@$(S_MAKE) place picture
+
+s_global_route: s_place
+	@$(S_MAKE) $(S)/global_route/global_route.odb
+
+# A trial's figures at global route (flow/trial_report.tcl) and its congestion map.
+s_trial: s_global_route
+	@$(S_MAKE) trial_report
+
+# The whole layout: routing, GDS, the final report and picture.
+s: $(REVC)/src/rtl.sha
+	@$(S_MAKE) gds final_report $(S)/final/layout.png
+
+# The derivative's own checks: the clock report at every corner and mode, the placement check with the
+# die's sides, core aspect, pin edges and band density, the check's bad case, equivalence of the placed
+# netlist, scan shift through every chain, the four-state reset check, the worst paths, the supply feed
+# points against the committed sources file, and the hand-off views with their checks and bad case.
+.PHONY: s_checks s_checks_run s_check_bad s_sources s_sources_check s_integration_report signoff_s signoff_s_run
+# The _run targets take the layout as built, so that the release can run them side by side.
+s_checks: s
+	@$(MAKE) --no-print-directory s_checks_run
+
+s_checks_run:
+	@status=0; \
+	$(S_MAKE) clock_report || status=1; \
+	$(S_MAKE) check_final || status=1; \
+	$(MAKE) --no-print-directory s_check_bad || status=1; \
+	$(S_MAKE) dft || status=1; \
+	$(S_MAKE) worst_paths || status=1; \
+	$(MAKE) --no-print-directory s_sources_check || status=1; \
+	$(S_MAKE) views_check views_check_bad || status=1; \
+	exit $$status
+
+# The derivative's floorplan check on Rev C's final layout, whose die and core are the released ones:
+# it must fail on the die's width and area.
+s_check_bad: $(REVC)/final/mitre_ffe.def
+	@mkdir -p $(S)/logs; CHECK_DEF=$(REVC)/final/mitre_ffe.def BUILD_DIR=$(CURDIR)/$(S) VARIANT=s \
+		$(PNR_RUN) flow/check_floorplan.tcl > $(S)/logs/check_bad.log 2>&1; \
+		[ $$? -eq 1 ] && grep -q 'die width 3017.14 um over 2620.0 um' $(S)/logs/check_bad.log \
+		&& grep -q 'die area [0-9]* um2 over 4290000.0 um2' $(S)/logs/check_bad.log \
+		&& echo "s_check_bad: the derivative's check fails on Rev C's outline" \
+		|| { tail -12 $(S)/logs/check_bad.log; echo "s_check_bad: the derivative's check did not fail on Rev C's outline"; exit 1; }
+
+# The supply feed points of sign-off, written from the derivative's routed DEF. s_sources writes the
+# committed file; s_sources_check fails where the committed file differs from the layout's.
+s_sources: s
+	python3 scripts/power_sources.py $(S)/final/mitre_ffe.def signoff/mitre_ffe_s.sources.toml
+
+s_sources_check:
+	@python3 scripts/power_sources.py $(S)/final/mitre_ffe.def $(S)/final/sources.toml > /dev/null && \
+		cmp -s $(S)/final/sources.toml signoff/mitre_ffe_s.sources.toml \
+		&& echo "s_sources_check: signoff/mitre_ffe_s.sources.toml is the layout's" \
+		|| { echo "s_sources_check: signoff/mitre_ffe_s.sources.toml differs from the layout's; run make s_sources"; exit 1; }
+
+S_SIGNOFF_OUT := build/signoff/s
+S_SIGNOFF_FLAGS := $(SIGNOFF_FLAGS)
+signoff_s: s
+	@$(MAKE) --no-print-directory signoff_s_run
+
+signoff_s_run: $(REVC)/src/design_100.json
+	@$(call SIGNOFF_RUN,signoff/mitre_ffe_s.toml,-D s=$(S) -D revc=$(REVC),$(S_SIGNOFF_OUT),$(S)/logs/signoff.log,$(S_SIGNOFF_FLAGS))
+
+# The integration figures of the derivative, with the rail currents of its own sign-off run.
+s_integration_report: s
+	@$(S_MAKE) integration_report INTEGRATION_SIGNOFF=$(S_SIGNOFF_OUT)
 
 # MUTANT PROOFS
 # The proofs that four surviving mutants of the sign-off draw change no behaviour, and the broken

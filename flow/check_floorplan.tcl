@@ -1,5 +1,6 @@
 # Holds a placed layout (CHECK_DEF) and the flow settings to the floorplan and scan targets; it was
-# seen to fail on a layout with a turned macro, a moved pin and a broken chain.
+# seen to fail on a layout with a turned macro, a moved pin and a broken chain. Its bars are those of
+# the flow's settings, the derivative's own under VARIANT=s.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/checks.tcl
 read_lef $tech_lef
@@ -39,7 +40,8 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
     if {abs([um [$core dx]] - $frozen_width) > 0.005 || abs([um [$core dy]] - $frozen_height) > 0.005} {
         fault "core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, not the frozen $frozen_width x $frozen_height um"
     }
-    if {$planned < 44.5 || $planned > 46.0} { fault "floorplan utilization [format %.2f $planned]%, not 45% to 46%" }
+    lassign $check_planned low high
+    if {$planned < $low || $planned > $high} { fault "floorplan utilization [format %.2f $planned]%, not $low% to $high%" }
 }
 set used 0.0
 foreach inst [$block getInsts] {
@@ -48,12 +50,40 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed [expr {100.0 * $used / $core_area}]
-if {$placed > 60.0} { fault "placed utilization [format %.1f $placed]% leaves too little room" }
+if {$placed > $check_placed_max} { fault "placed utilization [format %.1f $placed]% leaves too little room" }
+
+# DIE
+# The die's sides and area against the slot, where the settings give one.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {[llength $check_die_max]} {
+    lassign $check_die_max max_width max_height max_area
+    if {$die_width > $max_width + 1e-6} { fault "die width [format %.2f $die_width] um over $max_width um" }
+    if {$die_height > $max_height + 1e-6} { fault "die height [format %.2f $die_height] um over $max_height um" }
+    if {$die_width * $die_height > $max_area + 1e-3} { fault "die area [format %.0f [expr {$die_width * $die_height}]] um2 over $max_area um2" }
+}
 
 # PINS
-set die [$block getDieArea]
 set top_level [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
 set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set clock_place "the middle of the south edge"
+if {$clock_at_gap} {
+    # The middle of the widest space between south-row macros.
+    set clock_place "the middle of the south pin gap"
+    set south {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_masters} continue
+        set box [$inst getBBox]
+        if {([$box yMin] + [$box yMax]) / 2.0 < ([$core yMin] + [$core yMax]) / 2.0} { lappend south [list [$box xMin] [$box xMax]] }
+    }
+    set south [lsort -integer -index 0 $south]
+    set widest 0
+    for {set i 1} {$i < [llength $south]} {incr i} {
+        set space [expr {[lindex $south $i 0] - [lindex $south [expr {$i - 1}] 1]}]
+        if {$space > $widest} { set widest $space; set centre [expr {([lindex $south $i 0] + [lindex $south [expr {$i - 1}] 1]) / 2.0}] }
+    }
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -63,12 +93,13 @@ foreach bterm [$block getBTerms] {
     if {$side ne $wanted} { fault "pin $name is on the $side edge, not the $wanted" }
     set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
     if {[$layer getRoutingLevel] > $top_level} { fault "pin $name is on [$layer getName]" }
-    if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2.0 - $centre) > 5 * $dbu} { fault "clk is not at the middle of the south edge" }
+    if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2.0 - $centre) > 5 * $dbu} { fault "clk is not at $clock_place" }
 }
 
 # MACROS
 # Orientation: the port-1 read data faces the band. Spacing: the channel minimum between macros and to
-# any core edge that a macro edge with pins faces. No cell stands inside a macro's halo.
+# the south and north core edges, and the edge minimum to the west and east ones, where a macro edge
+# with pins faces them. No cell stands inside a macro's halo.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $sram_masters} { lappend macros $inst }
@@ -93,7 +124,8 @@ foreach inst $macros {
         if {[um $gap] < $channel_min - 0.01} { fault "$name and [$other getName] are [format %.2f [um $gap]] um apart" }
     }
     foreach {edge gap} [list S [expr {[$box yMin] - [$core yMin]}] N [expr {[$core yMax] - [$box yMax]}] W [expr {[$box xMin] - [$core xMin]}] E [expr {[$core xMax] - [$box xMax]}]] {
-        if {[um $gap] < $channel_min - 0.01 && [um $gap] > 0.01} { fault "$name is [format %.2f [um $gap]] um from the core's $edge edge" }
+        set least [expr {$edge in {W E} ? $edge_channel_min : $channel_min}]
+        if {[um $gap] < $least - 0.01 && [um $gap] > 0.01} { fault "$name is [format %.2f [um $gap]] um from the core's $edge edge" }
     }
     if {[um [expr {min([$box yMin] - [$core yMin], [$core yMax] - [$box yMax], [$box xMin] - [$core xMin], [$core xMax] - [$box xMax])}]] < 0.01} {
         fault "$name sits on the core edge, where its pins would have no channel"
@@ -225,7 +257,27 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
     fault "chain lengths $lengths are not balanced"
 }
 
-puts "CHECK core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, floorplan utilization [format %.1f $planned]%, placed [format %.1f $placed]%, chains $lengths"
+# BAND
+# Standard cells (taps included, fill not) whose middle lies between the macro rows, over the band's
+# area between the rows' facing edges.
+set band_text ""
+if {[llength $check_band_max] && [llength $macros]} {
+    set band_low [tcl::mathfunc::max {*}[lmap m $macros {expr {([[$m getBBox] yMin] + [[$m getBBox] yMax]) / 2.0 < $middle ? [[$m getBBox] yMax] : [$core yMin]}}]]
+    set band_high [tcl::mathfunc::min {*}[lmap m $macros {expr {([[$m getBBox] yMin] + [[$m getBBox] yMax]) / 2.0 >= $middle ? [[$m getBBox] yMin] : [$core yMax]}}]]
+    set band_cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        set b [$inst getBBox]
+        set y [expr {([$b yMin] + [$b yMax]) / 2.0}]
+        if {$y > $band_low && $y < $band_high} { set band_cells [expr {$band_cells + [um [$master getWidth]] * [um [$master getHeight]]}] }
+    }
+    set band [expr {100.0 * $band_cells / ([um [$core dx]] * [um [expr {$band_high - $band_low}]])}]
+    if {$band > $check_band_max} { fault "band density [format %.1f $band]% over $check_band_max%" }
+    set band_text [format ", band %.2f x %.2f um at %.1f%%" [um [$core dx]] [um [expr {$band_high - $band_low}]] $band]
+}
+
+puts "CHECK die [format %.2f $die_width] x [format %.2f $die_height] um ([format %.0f [expr {$die_width * $die_height}]] um2), core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um ([format %.4f $ratio]:1), floorplan utilization [format %.1f $planned]%, placed [format %.1f $placed]%$band_text, chains $lengths"
 if {[llength $faults]} {
     puts "CHECK FAIL [llength $faults] faults"
     foreach text [lrange $faults 0 40] { puts "  $text" }

@@ -78,8 +78,9 @@ proc tracks_per_um {direction} {
 set vertical_capacity [expr {0.5 * [tracks_per_um VERTICAL]}]
 set horizontal_capacity [expr {0.5 * [tracks_per_um HORIZONTAL]}]
 
-proc channel_width {nets capacity} {
-    set width [expr {max($::channel_min, $nets / $capacity)}]
+proc channel_width {nets capacity {minimum ""}} {
+    if {$minimum eq ""} { set minimum $::channel_min }
+    set width [expr {max($minimum, $nets / $capacity)}]
     return [expr {ceil($width / $::site_width) * $::site_width}]
 }
 
@@ -150,11 +151,18 @@ proc gap_between {west east outer_side} {
     }
     return [channel_width $nets $::vertical_capacity]
 }
+# The keep-out between a macro and the west or east core edge, which carries only its own side's pins
+# and half of its outer edge's.
+proc edge_gap {wrapper side outer_side} {
+    set nets [expr {[side_pins [find_macro $wrapper] [dict get $::orient_of $wrapper] $side] + [outer_pins $wrapper $outer_side] / 2.0}]
+    return [channel_width $nets $::vertical_capacity $::edge_channel_min]
+}
 
 # The south pin gap is centred on the clock pin and wide enough for the south pins at four vertical
 # tracks each, with half as much again for the clock's clearance and for halves of unequal size.
 set pin_pitch [expr {4 * [[[ord::get_db_tech] findLayer $pin_layer_vertical] getPitch] / double($dbu)}]
 set pin_span [expr {1.5 * $south_pin_count * $pin_pitch}]
+set clock_x $centre
 
 foreach pass {1 2} {
     choose_orientations
@@ -165,7 +173,7 @@ foreach pass {1 2} {
     set split [lsearch $south_row pins]
     set west_group [lrange $south_row 0 [expr {$split - 1}]]
     set east_group [lrange $south_row [expr {$split + 1}] end]
-    set x [expr {$core_x0 + [gap_between "" [lindex $west_group 0] S]}]
+    set x [expr {$core_x0 + [edge_gap [lindex $west_group 0] W S]}]
     set previous ""
     foreach wrapper $west_group {
         if {$previous ne ""} { set x [expr {$x + [gap_between $previous $wrapper S]}] }
@@ -174,8 +182,12 @@ foreach pass {1 2} {
         set previous $wrapper
     }
     set gap_west [expr {$x + [gap_between [lindex $west_group end] "" S]}]
-    if {$gap_west > $centre - $pin_span / 2.0} { error "south row: west macros reach past the pin gap" }
-    set x [expr {$centre + $pin_span / 2.0 + [gap_between "" [lindex $east_group 0] S]}]
+    if {$clock_at_gap} {
+        set clock_x [expr {max($centre, $gap_west + $pin_span / 2.0)}]
+        set root [list $clock_x [lindex $root 1]]
+    }
+    if {$gap_west > $clock_x - $pin_span / 2.0 + 0.01} { error "south row: west macros reach past the pin gap" }
+    set x [expr {$clock_x + $pin_span / 2.0 + [gap_between "" [lindex $east_group 0] S]}]
     set previous ""
     foreach wrapper $east_group {
         if {$previous ne ""} { set x [expr {$x + [gap_between $previous $wrapper S]}] }
@@ -184,12 +196,12 @@ foreach pass {1 2} {
         set previous $wrapper
     }
     set east_room [expr {$core_x1 - $x}]
-    if {$east_room < [gap_between [lindex $east_group end] "" S]} { error "south row: no room east of [lindex $east_group end]" }
+    if {$east_room < [edge_gap [lindex $east_group end] E S]} { error "south row: no room east of [lindex $east_group end]" }
 
     # NORTH ROW
     # The north row packs from the west edge, but a macro named with a partner moves east to stand above
     # it where there is room. The others are then centred between their neighbours.
-    set x [expr {$core_x0 + [gap_between "" [lindex $north_row 0] N]}]
+    set x [expr {$core_x0 + [edge_gap [lindex $north_row 0] W N]}]
     set previous ""
     foreach wrapper $north_row {
         if {$previous ne ""} { set x [expr {$x + [gap_between $previous $wrapper N]}] }
@@ -209,7 +221,7 @@ foreach pass {1 2} {
         dict set x_of $wrapper [expr {($left + $right - [macro_width $wrapper]) / 2.0}]
     }
     set last [lindex $north_row end]
-    if {$core_x1 - [dict get $x_of $last] - [macro_width $last] < [gap_between $last "" N] - 0.01} { error "north row: no room east of $last" }
+    if {$core_x1 - [dict get $x_of $last] - [macro_width $last] < [edge_gap $last E N] - 0.01} { error "north row: no room east of $last" }
     for {set i 1} {$i < [llength $north_row]} {incr i} {
         set west [lindex $north_row [expr {$i - 1}]]
         set east [lindex $north_row $i]

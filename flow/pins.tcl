@@ -24,15 +24,24 @@ foreach inst [sram_instances] {
 }
 set band_low [expr {$south_top + $channel_min}]
 set band_high [expr {$north_bottom - $channel_min}]
-set east_high [expr {min($band_high, $die_y0 + $clock_reach - ([$die xMax] / double($dbu) - $centre) - $channel_min)}]
 
 # SOUTH GAP
-# The widest space between south-row macros that holds the core's middle.
+# The widest space between south-row macros that holds the core's middle. Where the clock stands at
+# the pin gap, the widest space of all is the gap, and the clock moves to its middle.
 set south [lsort -real -index 0 [lmap inst [sram_instances] {
     set box [$inst getBBox]
     if {[$box yMax] / double($dbu) > $south_top + 1} continue
     list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
 }]]
+if {$clock_at_gap} {
+    set widest 0.0
+    for {set i 1} {$i < [llength $south]} {incr i} {
+        set low [lindex $south [expr {$i - 1}] 1]
+        set high [lindex $south $i 0]
+        if {$high - $low > $widest} { set widest [expr {$high - $low}]; set centre [expr {($low + $high) / 2.0}] }
+    }
+}
+set east_high [expr {min($band_high, $die_y0 + $clock_reach - ([$die xMax] / double($dbu) - $centre) - $channel_min)}]
 set gap_low ""
 for {set i 1} {$i < [llength $south]} {incr i} {
     set low [lindex $south [expr {$i - 1}] 1]

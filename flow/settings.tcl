@@ -38,10 +38,23 @@ set core_margin 10.12
 
 # MACROS
 set channel_min 60.0
+# A macro's side toward the west or east core edge keeps at least this much, and the clock pin stands
+# at the middle of the core's south edge (0) or of the south row's pin gap (1).
+set edge_channel_min 60.0
+set clock_at_gap 0
 set halo 5.0
 set macro_grid 6.9
 set macro_grid_offset 0.8
 set clock_reach 2600.0
+
+# FLOORPLAN CHECK
+# Planned utilization (synthesized cells, taps and macros over the core) and placed utilization (all
+# cells but fill) in percent; an empty band bar leaves the band's standard-cell density unchecked.
+set check_planned {44.5 46.0}
+set check_placed_max 60.0
+set check_band_max {}
+# The die's largest width and height and its largest area, or empty for the frozen core alone.
+set check_die_max {}
 
 # PLACEMENT
 set place_density 0.60
@@ -164,3 +177,8 @@ proc sram_instances {} {
     }
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+
+# VARIANT
+# A layout variant, named by the make variable VARIANT, sets its own values after these.
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
+if {$variant ne ""} { source $flow_dir/settings_$variant.tcl }

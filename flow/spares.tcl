@@ -26,8 +26,9 @@ set spare_stage_modules 3
 set spare_stage_clearance 70.0
 set spare_stage_step 15.0
 
-# Regular grid over the standard-cell area, away from the SRAMs, inside the clock reach.
-set spare_grid_pitch {360.0 300.0}
+# Regular grid over the standard-cell area, away from the SRAMs, inside the clock reach. A layout
+# variant may set its own pitch (spare_grid_pitch_variant).
+set spare_grid_pitch [expr {[info exists ::spare_grid_pitch_variant] ? $::spare_grid_pitch_variant : {360.0 300.0}}]
 set spare_grid_clearance 80.0
 set spare_sram_clearance 30.0
 

@@ -1,0 +1,47 @@
+# MITRE-FFE-S
+# The compact derivative: Rev C's function laid out anew at 10.0 ns on the SoC's slot, a die within
+# 2,620 x 1,640 um and of at most 4,290,000 um2 with a 1.6:1 core. Read by settings.tcl after the
+# released values when the make variable VARIANT is s.
+
+# OUTLINE
+# The released margins (22 sites west and east, four rows south and north) leave at most 1,618.24 um
+# of core height inside 1,640 um, which is 594 rows (1,615.68 um). 1.6 times that is 2,585.09 um,
+# and the nearest site count, 5,620, gives 2,585.20 um (1.60007:1). The die is then 2,605.44 x
+# 1,637.44 um, 4,266,262 um2.
+set core_size {2585.20 1615.68}
+
+# MACROS
+# Two rows as released, in the order of the data flow, with no turned macro. The released keep-out
+# of 60 um at the west and east core edges does not fit the north row (2,326 um of macro and three
+# 60 um channels in 2,585 um), so a macro's side toward those edges takes the width that its nets
+# need at half the track capacity, as every channel is sized, with 20 um at least so that the rows
+# beside it keep their taps. The channels between macros keep the 60 um minimum.
+set edge_channel_min 20.0
+# The south row's west group (input buffer and Gaussian buffer) ends east of the core's middle, so
+# the pin gap follows it and the clock pin stands at the gap's middle.
+set clock_at_gap 1
+
+# FLOORPLAN CHECK
+# The slot fixes the core, so the planned utilization is what Rev C's netlist, its taps and the eight
+# SRAMs take of it: about 60.6%. It is held between 58% and 64%, the share that the slot's statement
+# gives for the released layouts' cells, taps and SRAMs. All cells but fill may take 68% of the core,
+# and the standard cells may fill the band between the macro rows to the placer's target density of
+# 60%, at which the released layouts were placed.
+set check_planned {58.0 64.0}
+set check_placed_max 68.0
+set check_band_max 60.0
+set check_die_max {2620.0 1640.0 4290000.0}
+
+# SPARES
+# Release 2.0's mix and placement rules. On the released outline its grid of control modules (360 x
+# 300 um) gave 19 modules in a band of 2.74 mm2, and all spares came to 1.69% of the cells. The band
+# here is 1.69 mm2, so the grid's pitch shrinks by the square root of the ratio, 0.785, to keep about
+# as many modules and the same share.
+set spare_grid_pitch_variant {283.0 236.0}
+
+# LEGALIZATION
+# No stage is kept free for a change order, so only the npc.2 padding stays.
+set co1_stage_registers {}
+proc set_padding {} {
+    set_placement_padding -masters $::padded_masters -left 1 -right 1
+}
