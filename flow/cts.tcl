@@ -161,7 +161,29 @@ puts "CLOCK GATES $copies copies"
 # The free registers get a clkbuf_8 for each group of at most leaf_size within leaf_span um. Each
 # macro clock pin gets a clkbuf_4 of its own beside it, which is slower and keeps the macros, the
 # earliest sinks otherwise, nearer the registers.
-set level [concat $level [drive_groups [bisect $free $leaf_size $leaf_span] $leaf_cell leaf]]
+# Where the settings ask it, spare flops stay out of the grouping and then join the nearest leaf, so
+# that none stands alone on a fast leaf of its own.
+set spare_items {}
+if {$spare_flops_on_leaves} {
+    set kept {}
+    foreach i $free {
+        if {[string match spare_* [[[lindex $i 0] getInst] getName]]} { lappend spare_items $i } else { lappend kept $i }
+    }
+    set free $kept
+}
+set leaves [drive_groups [bisect $free $leaf_size $leaf_span] $leaf_cell leaf]
+foreach i $spare_items {
+    lassign $i iterm x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf input lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $input $distance] }
+    }
+    move_pin $iterm [[out_pin [[lindex $best 0] getInst]] getNet]
+}
+if {[llength $spare_items]} { puts "CLOCK [llength $spare_items] spare flops joined the nearest leaves" }
+set level [concat $level $leaves]
 set level [concat $level [drive_groups [lmap p $macro_pins {list $p}] $macro_leaf_cell macro_leaf]]
 
 # INVERTER LEVELS

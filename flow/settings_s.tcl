@@ -39,6 +39,14 @@ set check_die_max {2620.0 1640.0 4290000.0}
 # as many modules and the same share.
 set spare_grid_pitch_variant {283.0 236.0}
 
+# CLOCK TREE
+# In the first routed layout the earliest clk sinks at ss were two spare flops, each alone on a
+# clkbuf_8 leaf of its own, since no other free register stood within the leaves' 120 um (2.242 and
+# 2.347 ns), against 2.365 ns for the earliest register of the design and 2.927 ns for the latest:
+# 0.686 ns of skew against the 0.7 ns limit. Spare flops therefore join the nearest leaf of the
+# design's registers.
+set spare_flops_on_leaves 1
+
 # LEGALIZATION
 # No stage is kept free for a change order, so only the npc.2 padding stays.
 set co1_stage_registers {}
