@@ -601,15 +601,17 @@ $(REVC)/final/spares.png: $(REVC)/final/mitre_ffe.gds flow/spare_picture.py
 		|| { tail -5 $(REVC)/logs/spare_picture.log; exit 1; }
 	@tail -1 $(REVC)/logs/spare_picture.log
 
-# The spare reports of the three revisions, as the documents hold them.
+# The spare reports of the three revisions and of the derivative, as the documents hold them.
 .PHONY: spare_reports
-spare_reports: revc
+spare_reports: revc s
 	@mkdir -p doc/spares
 	@for rev in a b c; do \
 		case $$rev in a) src=$(BUILD)/final/spares.rpt;; b) src=$(REVB)/co2/spares.rpt;; c) src=$(REVC)/final/spares.rpt;; esac; \
 		{ echo "# Spare cells of Rev $$(echo $$rev | tr a-c A-C), written by write_spare_report (flow/spares.tcl) at the end of the revision's last layout"; \
 		  echo "# stage and copied here by make spare_reports."; cat $$src; } > doc/spares/rev_$$rev.rpt || exit 1; \
 	done
+	@{ echo "# Spare cells of Mitre-FFE-S, written by write_spare_report (flow/spares.tcl) at the end of its route stage and"; \
+	  echo "# copied here by make spare_reports."; cat $(S)/final/spares.rpt; } > doc/spares/s.rpt
 	@wc -l doc/spares/*.rpt
 
 .PHONY: revc revc_checks masks spare_picture

@@ -161,29 +161,21 @@ puts "CLOCK GATES $copies copies"
 # The free registers get a clkbuf_8 for each group of at most leaf_size within leaf_span um. Each
 # macro clock pin gets a clkbuf_4 of its own beside it, which is slower and keeps the macros, the
 # earliest sinks otherwise, nearer the registers.
-# Where the settings ask it, spare flops stay out of the grouping and then join the nearest leaf, so
-# that none stands alone on a fast leaf of its own.
+# Where the settings give sizes for spare leaves, spare flops stay out of the grouping and each gets
+# a leaf of its own, which the balance step below may slow down.
 set spare_items {}
-if {$spare_flops_on_leaves} {
+if {[llength $spare_leaf_sizes]} {
     set kept {}
     foreach i $free {
         if {[string match spare_* [[[lindex $i 0] getInst] getName]]} { lappend spare_items $i } else { lappend kept $i }
     }
     set free $kept
 }
-set leaves [drive_groups [bisect $free $leaf_size $leaf_span] $leaf_cell leaf]
-foreach i $spare_items {
-    lassign $i iterm x y
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf input lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $input $distance] }
-    }
-    move_pin $iterm [[out_pin [[lindex $best 0] getInst]] getNet]
+set level [concat $level [drive_groups [bisect $free $leaf_size $leaf_span] $leaf_cell leaf]]
+if {[llength $spare_items]} {
+    set level [concat $level [drive_groups [lmap i $spare_items {list $i}] $leaf_cell spare_leaf]]
+    puts "CLOCK [llength $spare_items] spare flops on leaves of their own"
 }
-if {[llength $spare_items]} { puts "CLOCK [llength $spare_items] spare flops joined the nearest leaves" }
-set level [concat $level $leaves]
 set level [concat $level [drive_groups [lmap p $macro_pins {list $p}] $macro_leaf_cell macro_leaf]]
 
 # INVERTER LEVELS
@@ -279,7 +271,10 @@ proc latest {pins} {
 }
 
 set limit [expr {[latest [tree_sinks $clock_net]] - 0.05}]
-foreach {pattern sizes} {cts_l4_* {clkinv_8} cts_l3_* {clkinv_8 clkinv_4} cts_l2_* {clkinv_8}} {
+# Spare leaves come last, with the sizes of the settings in order of their delay.
+set balanced {cts_l4_* {clkinv_8} cts_l3_* {clkinv_8 clkinv_4} cts_l2_* {clkinv_8}}
+if {[llength $spare_leaf_sizes]} { lappend balanced cts_spare_leaf_* $spare_leaf_sizes }
+foreach {pattern sizes} $balanced {
     foreach inst [$block getInsts] {
         if {![string match $pattern [$inst getName]]} continue
         set pins [tree_sinks [[out_pin $inst] getNet]]

@@ -77,9 +77,9 @@ proc set_padding {} {
 }
 
 # CLOCK TREE AND REPAIR
-# Spare flops get leaves of their own like other free registers (0), or join the nearest leaf of the
-# design's registers (1).
-set spare_flops_on_leaves 0
+# Spare flops are grouped into leaves with the other free registers (empty), or each gets a leaf of
+# its own, which the balance step may swap to these cells, given in order of their delay.
+set spare_leaf_sizes {}
 
 # Hold repair may use the delay cells, which placement keeps out of the logic with the latches.
 set repair_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp*}

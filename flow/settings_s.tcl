@@ -40,12 +40,15 @@ set check_die_max {2620.0 1640.0 4290000.0}
 set spare_grid_pitch_variant {283.0 236.0}
 
 # CLOCK TREE
-# In the first routed layout the earliest clk sinks at ss were two spare flops, each alone on a
-# clkbuf_8 leaf of its own, since no other free register stood within the leaves' 120 um (2.242 and
+# In the first routed layouts the earliest clk sinks at ss were two spare flops, each alone on a
+# clkbuf_8 leaf of its own, since no other free register stood within a leaf's 120 um (2.242 and
 # 2.347 ns), against 2.365 ns for the earliest register of the design and 2.927 ns for the latest:
-# 0.686 ns of skew against the 0.7 ns limit. Spare flops therefore join the nearest leaf of the
-# design's registers.
-set spare_flops_on_leaves 1
+# 0.686 ns of skew against the 0.7 ns limit. Hung on the nearest leaf of the design's registers
+# instead, they gave 0.591 ns of skew, but their long wires broke sign-off's 150 ps clock pin slew
+# at tt on 46 pins; on a fixed clock delay buffer each, the farthest became the latest sink (0.732
+# ns). So each spare flop keeps a leaf of its own, and the balance step slows it like the early
+# inverters, with clock delay buffers, as far as the tree's latest register less 50 ps allows.
+set spare_leaf_sizes {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1}
 
 # LEGALIZATION
 # No stage is kept free for a change order, so only the npc.2 padding stays.
