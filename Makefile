@@ -774,7 +774,8 @@ include tools/dft.mk
 # LANDING CHECKS
 # What every landing runs: the models, the bench and mutants under sign-off, the flow through
 # placement with its checks, equivalence, scan shift, the four-state reset check, early sign-off, the
-# two-lane trial and the testbenches of Rev B and Rev C on their patched copies.
+# two-lane trial, the testbenches of Rev B and Rev C on their patched copies, and the derivative
+# Mitre-FFE-S through placement with its own floorplan check.
 .PHONY: ci
 ci:
 	python3 model/test_model.py
@@ -793,3 +794,4 @@ ci:
 	$(SIGNOFF) run signoff/mitre_ffe_100.toml --only design,bench --out build/signoff/ci_100 -j 8
 	$(SIGNOFF) run signoff/mitre_ffe_100_revb.toml -D revb=$(REVB) --only design,bench --out build/signoff/ci_100_revb -j 8
 	$(SIGNOFF) run signoff/mitre_ffe_100_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench --out build/signoff/ci_100_revc -j 8
+	$(MAKE) THREADS=8 s_place

@@ -21,8 +21,9 @@ model. No independent review of CO-3 was made. Rows 42 to 45 come from an
 independent review of the 100 MHz speed grade's plan, row 46 gathers the
 hazards of the stages that we added for it, and row 47 is a fault of the locked
 testbench at 10.0 ns, found by its runs. Row 48 is a fault of CO-3's layout
-patch at 10 ns, found by release 2.0's sign-off. A row stays open until its test or run
-has landed and passed.
+patch at 10 ns, found by release 2.0's sign-off. Rows 49 to 53 come from an
+independent review of the plan of the compact derivative Mitre-FFE-S. A row stays open until
+its test or run has landed and passed.
 
 Findings
 --------
@@ -574,6 +575,76 @@ Findings
        and ``rtl`` checks included; the script's final slew check, which
        counts 2 pins over the limit on release 2.0's Rev C.
 
+   * - 49
+     - A turned 32x512 cannot join the grid (Mitre-FFE-S)
+     - high
+     - The 32x512's met4 supply stripes lie along its short edges, 672 um
+       (vccd1) and 679 um (vssd1) apart. Turned by 90 degrees they run
+       parallel to the 60 um pitch met5 straps, which the SRAM grid joins only
+       where met5 crosses met4, and no placement puts a stripe of each net under
+       a strap. The plan's first candidate turns the two input buffers, which
+       would keep a supply open; the macro placer tries only R0, MX, MY and
+       R180.
+     - The derivative turns no macro. It keeps the released two rows in the
+       order of the data flow and gives each macro's side toward the west or
+       east core edge the width that its nets need at half the track capacity
+       (28.52 um) instead of the released 60 um, so that the north row's
+       2,326 um of macro fits the 2,585.20 um core with its three 60.26 um
+       channels. The released grid and macro placer serve unchanged.
+     - The flow's supply check in the grid stage and the floorplan check on the
+       derivative; sign-off's ``macros`` and ``ir`` checks on the derivative
+       (run 026).
+   * - 50
+     - The band is about 60% full, and the released floorplan check cannot pass
+       (Mitre-FFE-S)
+     - high
+     - With the plan's buffer column the band is about 680 x 2,063 um, and the
+       released cells fill 60% of it. The released check faults on a planned
+       utilization other than 45% and a placed one over 60%, and the plan gave
+       the derivative no bars of its own.
+     - Without the column the band is 2,585.20 x 652.96 um (1.69 mm2). The
+       derivative's check takes its bars from ``flow/settings_s.tcl``, each
+       with its reason: the slot's core, planned utilization 58 to 64%, placed
+       utilization at most 68%, band density at most the placer's 60%, and the
+       die within 2,620 x 1,640 um and 4,290,000 um2. The physical notes give
+       the trial's band and channel densities at placement and global route.
+     - ``make s_checks``: the derivative's placement check (band 50.7% on the
+       routed layout) and its bad case, which fails on Rev C's outline; the
+       trial table in the physical notes, section Mitre-FFE-S.
+   * - 51
+     - Synthesis at 10.0 ns loses the margin that the 10 ns layouts rely on
+       (Mitre-FFE-S)
+     - medium
+     - The released flow synthesizes at 9.0 ns because the tree and the routed
+       wires took 0.3 to 0.45 ns from paths that a 10.0 ns synthesis had met,
+       and a denser band only adds wire.
+     - The derivative synthesizes Rev C's RTL as the released 10 ns layouts
+       are, with the 9.0 ns aim (49,670 cells, as Rev C's released netlist).
+     - The derivative's worst paths at global route (physical notes, section
+       Mitre-FFE-S) and at sign-off (``slack``, run 026).
+   * - 52
+     - Release 1.2's spare mix is the 75 MHz mix (Mitre-FFE-S)
+     - medium
+     - Release 1.2's modules hold three ``fa_1`` each for a ripple margin, which
+       misses a 10 ns stage by about 1.9 ns.
+     - The derivative keeps release 2.0's mix and placement rules. Its grid
+       pitch shrinks with the band (283 x 236 um for 360 x 300 um), so that the
+       43 modules hold 1,119 spare cells, 1.70% of the cells, as release 2.0's
+       1,083 were 1.69%.
+     - The derivative's spare report, ``doc/spares/s.rpt``.
+   * - 53
+     - The fallback cannot be released by ``make release`` (Mitre-FFE-S)
+     - medium
+     - With the die-area goal pending, the derivative's run could not give
+       SIGNOFF PASS under ``--release``, and ``make release`` exits 1 unless
+       every run does.
+     - Not needed: the derivative meets every goal, the die area included, and
+       its run is held to the release bars like the six released runs. Had a
+       target stayed open after three arrangements, its run would have gone
+       without ``--release``, and the release would have gated on the six
+       released runs and the derivative's own checks.
+     - The release run (run 027) and the README.
+
 Status
 ------
 
@@ -618,6 +689,13 @@ At the commit that carries this text:
   queue assertion seen to fail on a scratch copy), 48 (run 024), 47 (the
   ``ring`` run at five periods and release 2.2's release run, run 025, in which
   the three revisions give SIGNOFF PASS in both grades under the release bars).
+* Mitre-FFE-S (release 3.0), in the working checkout: 49 (the flow's supply
+  check in the grid stage, the floorplan check, sign-off's ``macros`` and ``ir``
+  on the derivative, run 026), 50 (the derivative's floorplan check, band 50.7%,
+  and its bad case; the trial table), 51 (worst paths at global route and
+  sign-off's ``slack``, +0.316 ns, run 026), 52 (spare report: 1,119 cells,
+  1.70%), 53 (not needed, since no target stayed open). Each stays open for
+  release 3.0 until its release run has passed.
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0

@@ -11,7 +11,9 @@ their budgets are in the Mitre-FFE interface, section Ports.
 Three revisions are delivered. Rev B is Rev A with the change orders CO-1 and CO-2 applied on
 the routed database, with the same outline, pins, supply grid and clock tree. Rev C is Rev B with
 change order CO-3, made in metal alone from the spare cells in Rev A's base layers (section
-Rev C).
+Rev C). Release 3.0 adds the compact derivative Mitre-FFE-S, Rev C's function laid out anew on a
+smaller outline for the 100 MHz grade, with the same pins, ports, clocks and supply nets (section
+Mitre-FFE-S); the sections before it give the three revisions.
 
 Release 2.0 adds a speed grade. At 100 MHz ``clk`` runs at 10.0 ns in functional mode, and every
 other target, the port budgets included, stays that of the 75 MHz grade. The Makefile's
@@ -420,6 +422,67 @@ A Rev C stepping from Rev B's wafers takes nine new masks, li1, mcon, met1, via,
 met3, via3 and met4 (``make masks``, run 024). Every front-end mask, via4 and met5 stay those of
 Rev B. li1 and mcon change only where the router's vias onto cell pins changed, since each such
 via carries an li1 and an mcon square of the same size.
+
+Mitre-FFE-S
+-----------
+
+Mitre-FFE-S is one flat sky130hd hard block of 2,605.44 by 1,637.44 um (4,266,252 um2), with the
+same eight SRAMs, pins, port names, clocks, modes, resets and supply nets as Rev C, and Rev C's
+function and ``IDENT`` (0xF3). It is built for and signed off at 100 MHz alone. Its views come
+from ``make s_checks`` (``views``, ``views_check`` and the bad case, under ``VARIANT=s`` in
+``build/s/handoff``) and its figures from ``make s_integration_report``, which read the rail
+currents from the derivative's own sign-off run at 10.0 ns. All figures below are those of run
+026's layout (physical notes, section Mitre-FFE-S), which run 027 rebuilt byte for byte.
+
+What differs from Rev C for the SoC:
+
+* **Outline and pins.** The core starts 10.12 um inside the west and east edges and 10.88 um
+  inside the south and north edges, as in the revisions, and no cell lies outside it. ``in_*`` lie
+  on the west edge and ``out_*`` on the east edge within y = 550.70 to 1,083.66 um. ``clk`` stands
+  on the south edge at x = 1,377.47 um, 74.8 um east of the core's middle, at the middle of the
+  south row's pin gap, with ``rst_n``, ``ring_*``, ``scan_*`` and ``test_mode`` in a 110.4 um
+  window centred on it.
+* **Views check.** With ``CLK_PERIOD=10.0`` the models agree with the block at every corner, over
+  242 port checks at each: largest optimism 0.000 ns at ss and 0.001 ns at tt and ff (each a single
+  check, within the 0.010 ns limit), largest pessimism 0.003 ns (``in_ready`` hold) at ss, 0.002 ns
+  at tt and 0.054 ns (``out_valid`` hold) at ff. The bad case, the slow model read as the fast one,
+  failed as it must.
+* **Clocks**, in ns, with the constraints' 5% late derate (the report files hold them without it
+  too):
+
+  ============  ==========  ============  =================  =================
+  Corner        Clock       Sinks         Registers          SRAM clock pins
+                                          min / mean / max   min / mean / max
+  ============  ==========  ============  =================  =================
+  ss_100C_1v60  clk         17,513 + 16   2.240 2.593 2.922  2.397 2.569 2.756
+  tt_025C_1v80  clk         17,513 + 16   1.254 1.458 1.646  1.362 1.469 1.575
+  ff_n40C_1v95  clk         17,513 + 16   0.854 0.991 1.122  0.934 1.005 1.079
+  ss_100C_1v60  ring_clk    52            0.654 0.828 1.294  none
+  tt_025C_1v80  ring_clk    52            0.369 0.459 0.701  none
+  ff_n40C_1v95  ring_clk    52            0.253 0.312 0.470  none
+  ============  ==========  ============  =================  =================
+
+  The registers' mean arrival of ``clk`` at ss is 28 ps earlier than in Rev C (2.621 ns), so a top
+  balanced to Rev C must be balanced again. The SRAM clock pins sit inside the registers' spread,
+  their mean within 24 ps of the registers' at every corner. The 17,513 registers include 43
+  spare flops, each on a clock delay buffer of its own.
+* **Supply.** The met5 straps reach the west and east edges, 26 for VPWR and 27 for VGND, each
+  2,605.44 um long, with one more VPWR strap near the south edge touching no edge (2,400.8 um); the
+  met4 stubs are 17 a net on the north and south edges. The SoC feeds the block at the 52 VPWR
+  and 54 VGND strap ends, as ``signoff/mitre_ffe_s.sources.toml`` assumes. At 100 MHz on the
+  workload the block draws 177.1 mW, 98.4 mA a rail, with at most 3.72 mA (VPWR) and 4.73 mA
+  (VGND) at one strap end. The static drop is 1.05% (18.9 mV) on VPWR and 1.09% (19.7 mV) on
+  VGND, which leaves the SoC 1.91% (34.3 mV) on the worse rail.
+* **Layers.** Signal wire: 0.93 m on met1, 1.06 m on met2, 0.60 m on met3 and 0.39 m on met4;
+  none on met5. met4 holds 20 VPWR and 23 VGND straps, met5 27 of each net. The SRAMs' own
+  obstructions cover 40.9 to 42.1% of the outline on met1 to met4. The abstract LEF closes every
+  occupied layer over the whole outline, as for the revisions.
+* **Scan.** Eight chains of 2,195 or 2,196 flops from ``scan_in[k]`` to ``scan_out[k]``; chain 7
+  passes from ``clk`` to ``ring_clk`` through the lockup latch ``scan_lockup_7_0``, as in the
+  revisions.
+
+Everything else in this note, the resets, the SRAMs' power estimate, the keep-out rules, fill and
+what the views leave out, holds for the derivative as for the revisions.
 
 What the views leave out
 ------------------------

@@ -10,7 +10,8 @@ cells) and a third revision, Rev C, built in metal alone (section Rev C). Each f
 run in ``runs/`` that made it. Run 016 is the sign-off of release 1.1's layouts in the working
 checkout, and run 018 that of release 1.2's. Release 2.0 changes the spare mix and the margin
 blocks of the change orders for 10 ns. Their figures come from the trial layouts of section Change
-orders at 10 ns, which have no record in ``runs/``. The flow's stages are ``flow/*.tcl``, run in
+orders at 10 ns, which have no record in ``runs/``. Release 3.0 adds the compact derivative
+Mitre-FFE-S, laid out anew on a smaller outline (section Mitre-FFE-S). The flow's stages are ``flow/*.tcl``, run in
 order by the Makefile (``make place``, ``make route``, ``make gds``).
 
 .. image:: layout.png
@@ -1002,3 +1003,306 @@ The models still leave out:
 * SRAM timing beyond the typical view with its 10% derate.
 
 They have been read into the one-instance top of the check, not into an SoC.
+
+Mitre-FFE-S
+-----------
+
+Mitre-FFE-S is a compact derivative for the SoC's next product: Rev C's function (the released
+RTL with the patches of ``eco/co1``, ``eco/co2`` and ``eco/co3``) laid out anew at 10.0 ns on a
+slot of three quarters of the released die. It is synthesized and laid out from the start, by the
+flow's stages under the make variable ``VARIANT=s``, which reads ``flow/settings_s.tcl`` after the
+released settings (``make s``, in ``build/s``). Synthesis aims at 9.0 ns, as for the released
+10 ns layouts (design review, row 51), and gives the same netlist as Rev C's, byte for byte
+(49,670 cells). The bench is Rev C's, unchanged. The released layouts are not touched: with the
+variant unset, Rev A, Rev B and Rev C rebuild with final DEFs byte-identical to release 2.2's.
+
+.. image:: s/layout.png
+   :alt: Routed layout of Mitre-FFE-S
+
+The picture is the routed layout of run 027 without its supply wiring, drawn by
+``flow/picture.tcl`` from the final DEF at 4 um a pixel.
+
+Outline
+~~~~~~~
+
+The slot is a die within 2,620 x 1,640 um and of at most 4,290,000 um2, with a 1.6:1 core on the
+site and row grid. With the released margins (22 sites west and east, four rows south and north)
+the height binds first:
+
+* core height at most 1,640 - 2 x 10.88 = 1,618.24 um, or 594 rows of 2.72 um, 1,615.68 um;
+* core width 1.6 x 1,615.68 = 2,585.09 um, rounded to the nearest site count, 5,620 sites or
+  2,585.20 um (1.60007:1);
+* die 2,605.44 x 1,637.44 um, 4,266,252 um2, 75% of the released 5,720,100 um2.
+
+Synthesis gives 686,247 um2 of cells, the SRAMs take 1,807,178 um2 and the floorplan reckons
+63,665 um2 of taps, so the planned utilization is 61.2% (45.5% on the released outline). The
+placed layout reaches 62.2%, and the routed one 64.5%.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The released rows do not fit as they stand. The north row holds 2 x 683.1 + 2 x 479.78 =
+2,325.76 um of macro; with three 60.26 um channels and the released 60 um keep-out at each end it
+needs 2,626 um, against a core of 2,585.20 um. The plan's first candidate turns the two input
+buffers into a column at the west edge, but a turned 32x512 cannot join the grid (design review,
+row 49). No macro is turned here. The released rows stay, in the order of the data flow, and only
+the keep-outs at the west and east core edges change: they are sized like every channel, from the
+nets they carry at half the track capacity of the layers along them, instead of the 60 um minimum
+that holds between two macros.
+
+* Vertical channels have met2 and met4, 3.26 tracks/um, so 1.63 nets/um at half capacity.
+* A keep-out at a west or east edge carries the pins of the macro's side edge and half the pins of
+  its outer edge, which go round that side: for ``u_in_buf1`` 10 + 72 / 2 = 46 nets, 28.2 um,
+  28.52 um on the site grid. Every end macro gets 28.52 um or more, and none less than the 20 um
+  at which the rows beside it keep their taps.
+* Between two macros the count is that of the released rows (up to 88 nets, 54 um), so every
+  channel keeps the 60 um minimum, 60.26 um on the site grid.
+
+The north row then needs 2,325.76 + 3 x 60.26 + 2 x 28.52 = 2,563.6 um and has 21.6 um to spare.
+The south row holds the pin gap: 40 south pins at four met2 tracks each and half as much again,
+110.4 um, with a 60.26 um channel on each side, 230.92 um between ``u_gauss_buf`` and
+``u_fused_l0_2``. Packed from the west, the gap's middle falls at x = 1,377.24 um, 74.5 um east of
+the core's middle, and the clock pin stands there, at x = 1,377.47 um on its track (at the core's
+middle in the released layouts).
+The outer channels to the south and north edges keep the released 60 um and the 6.9 um grid of the
+top edges, 61.6 to 66.4 um.
+
+=============  ======  ==========  ==========  =====================================
+Macro          Orient  x, um       y, um       Neighbour to the east
+=============  ======  ==========  ==========  =====================================
+u_in_buf1      R0      38.64       74.16       60.26 um channel
+u_gauss_buf    R0      782.00      72.50       230.92 um pin gap
+u_fused_l0_2   MY      1,492.70    72.50       60.26 um channel
+u_fused_l0_3   MY      2,032.74    72.50       82.80 um to the core edge
+u_in_buf0      R180    38.64       1,143.66    60.26 um channel
+u_fused_l12    R180    782.00      1,143.66    60.26 um channel
+u_fused_l0_0   MX      1,525.36    1,162.70    60.26 um channel
+u_fused_l0_1   MX      2,065.40    1,162.70    50.14 um to the core edge
+=============  ======  ==========  ==========  =====================================
+
+The band between the rows runs from y = 490.70 to 1,143.66 um, 652.96 um high and 2,585.20 um
+wide, 1.69 mm2, against 915 x 2,997 um in the released layouts. Rev C's cells with their taps,
+clock tree and repair, about 850,000 um2, fill about half of it. The plan's column candidate would
+have left a band of about 680 x 2,063 um, filled to about 60%.
+
+Pins, clock reach and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin rules are the released ones: ``in_*`` on the west edge and ``out_*`` on the east edge
+within the band's height less a channel (y = 550.70 to 1,083.66 um), and ``rst_n``, ``ring_*``,
+``scan_*`` and ``test_mode`` in the 110.4 um window centred on ``clk``. Every site of the band lies
+within 2,511 um (Manhattan) of the clock pin, the farthest being the band's north-west corner, and
+every macro clock pin within 2,454 um (``u_in_buf0``'s second port). The released outline needed
+soft blockages to keep registers within the tree's reach of 2,600 um; here the same rule cuts only
+into the macro rows, and no band site is lost to it.
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its pitches: met1 rails, met4 straps every 150 um, met5 straps every 60 um whose ends
+on the west and east edges are the supply pins, 26 for VPWR and 27 for VGND, against 31 each on the
+released die. ``signoff/mitre_ffe_s.sources.toml`` feeds sign-off's drop analysis at those ends,
+written by ``scripts/power_sources.py`` from the derivative's routed DEF (``make s_sources``;
+``make s_sources_check`` fails if the committed file differs from the layout's). Rev C drops
+1.03% on VPWR at 176 mW over 31 straps of 3,017 um. With 26 straps of 2,605 um the current per strap
+rises by 19% and the strap shortens by 14%, so about 1.0 to 1.1% was expected.
+
+The base layers hold release 2.0's spare mix and placement rules: three datapath modules beside each
+stage that CO-1 filled, two beside the ring node, four in the datapath band and control modules on
+a grid. The grid's pitch shrinks with the band, from 360 x 300 um to 283 x 236 um (the square root
+of 1.69 / 2.74 mm2), so that the grid keeps about its 19 modules: 43 modules and 1,119 spare cells
+in all, 1.70% of the cells, against 1,083 and 1.69% in release 2.0 (design review, row 52). With the
+released pitch the first trial had 31 modules and 975 cells, 1.48%. The spare report is
+``doc/spares/s.rpt``.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make s_checks`` runs the placement check with the derivative's bars, each set in
+``flow/settings_s.tcl`` with its reason (design review, row 50):
+
+* the core is the slot's 2,585.20 x 1,615.68 um, 1.6:1 within 0.01;
+* the die is within 2,620 x 1,640 um and 4,290,000 um2;
+* the planned utilization lies between 58% and 64%, the share that the slot's statement gives for
+  the released layouts' cells, taps and SRAMs; the released 45% belongs to the released outline;
+* all cells but fill take at most 68% of the core;
+* the standard cells fill the band to at most the placer's target density of 60%;
+* the west and east keep-outs are at least 20 um, the channels and the south and north keep-outs
+  60 um, and the clock pin stands at the middle of the south pin gap;
+* pins, macro orientations, halos, the clock reach, routing layers and the scan chains as in the
+  released check.
+
+``make s_check_bad`` runs the same check on Rev C's routed layout, whose die is the released one,
+and it fails on the die's width (3,017.14 um) and area.
+
+Trials
+~~~~~~
+
+The runs below (run 026) were made in the working checkout: 1b and 1c are the flow of commits
+f182fa9 and 074f2ca, 1a is f182fa9 with the released spare grid, 1b' and 1d were scratch changes
+that were not committed, and 1e is the flow of the release. Each was judged at global route against 10.0 ns at ss, with scan flops,
+clock gates, OCV and uncertainty in (``make s_trial``: ``flow/trial_report.tcl``,
+``flow/trial_map.py`` and ``flow/trial_paths.py``). The congestion map colours each gcell by the
+use of its busier edge, from the route's guides against the tracks that the global route's
+capacity cuts leave; the router's own count of edges over that adjusted capacity is marked in
+magenta. Overflow is the router's count of edges over their real capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from the run before
+     - overflow; edges over the adjusted capacity
+     - setup / hold at global route (ss / ff)
+     - band density at placement / global route
+     - channels
+     - latest clock arrival at global route (ss)
+     - routed
+   * - 1a
+     - two rows, no turned macro; spare grid 360 x 300 um (975 spares)
+     - 0; 47 edges by 49 tracks, all with free tracks
+     - +0.192 / +0.099 ns
+     - 45.1 / 50.4%
+     - 1.9 to 6.0%
+     - 2.94 ns
+     - 0 markers; skew 0.686 ns at 2.927 ns insertion; sign-off: every check but ``record``
+       passed, setup +0.289 ns
+   * - 1b
+     - spare grid 283 x 236 um (1,119 spares)
+     - 0; not kept
+     - +0.232 / +0.101 ns
+     - 45.2 / 50.6%
+     - not kept
+     - not kept
+     - 0 markers; skew 0.686 ns; setup +0.323 ns
+   * - 1b'
+     - the balance step also shrinks leaves of up to four sinks, to ``clkbuf_2``
+     - 0
+     - +0.027 / +0.095 ns
+     - 45.2 / 50.6%
+     - not kept
+     - not kept
+     - skew 0.745 ns, over the limit: dropped
+   * - 1c
+     - from 1b, spare flops join the nearest leaf of the design's registers
+     - 0; 76 edges by 82 tracks
+     - +0.151 / +0.094 ns
+     - 45.2 / 50.6%
+     - 2.0 to 5.9%
+     - 2.93 ns
+     - skew 0.591 ns at 2.863 ns; setup +0.115 ns; sign-off failed ``clocks``: 46 clock pins
+       over 150 ps of slew at tt, up to 169.93 ps: dropped
+   * - 1d
+     - from 1b, each spare flop on a ``clkdlybuf4s25_1`` leaf of its own
+     - 0; 75 edges by 81 tracks
+     - +0.193 / +0.099 ns
+     - 45.2 / 50.6%
+     - 2.0 to 5.9%
+     - 3.08 ns
+     - skew 0.732 ns, the farthest spare flop now the latest sink: dropped
+   * - 1e
+     - each spare flop on a leaf of its own, slowed by the balance step with clock delay buffers
+     - 0; 68 edges by 71 tracks
+     - +0.208 / +0.095 ns
+     - 45.2 / 50.6%
+     - 2.0 to 5.9%
+     - 3.00 ns
+     - 0 markers; skew 0.682 ns at 2.922 ns; setup +0.314 ns; sign-off ``clocks`` passed: the
+       released layout (run 027)
+
+.. image:: s/trial1_placed.png
+   :alt: Run 1a at placement
+
+.. image:: s/trial1_congestion.png
+   :alt: Congestion map of run 1a at global route
+
+Run 1a at placement and its congestion map at global route. The map of run 1e
+(``doc/s/congestion.png``) differs only in detail.
+
+What the trials showed:
+
+* **No overflow.** The router left no gcell edge over its real capacity in any run. The hot spots
+  of the map lie inside the band, over the pyramid's G3 bank and the L0 lanes' register files,
+  where the logic itself is dense; the channels hold 2 to 6% of cells and their mouths stay under
+  the adjusted capacity. The released layout had 13 edges over the adjusted capacity at the same
+  stage.
+* **Timing at global route was met in every run**, by +0.15 to +0.23 ns at ss (1b' aside),
+  against +0.32 ns for Rev A on the released outline. No second arrangement was needed, and the
+  plan's turned column was not tried.
+* **The spare grid** needed the smaller pitch to keep release 2.0's share of spares (1b).
+* **Skew** was the thinnest margin. In 1a and 1b the earliest ``clk`` sinks at ss were two spare
+  flops, each alone on a ``clkbuf_8`` leaf, since no other free register stood within a leaf's
+  120 um (2.242 and 2.347 ns, against 2.365 ns for the earliest register of the design and 2.927
+  ns for the latest): 0.686 ns against 0.7 ns. Shrinking every small leaf (1b') made the lone
+  leaves no slower, since a leaf with one load is fast at any size, and sped their neighbours by
+  their smaller input load. Hanging the spare flops on the nearest leaf (1c) gave 0.591 ns, but
+  their long wires broke sign-off's clock pin slew at tt. A fixed delay buffer on each (1d) made
+  the farthest spare flop the latest sink. In 1e each spare flop keeps a leaf of its own, and the
+  tree's balance step, which already slows the inverters of early branches as long as their
+  latest register stays 50 ps ahead of the tree's latest, takes these leaves too, through
+  ``clkdlybuf4s15_1``, ``clkdlybuf4s18_1`` and ``clkdlybuf4s25_1``. The spare flops then sit
+  inside the registers' spread, and the skew is the design's own, 0.682 ns, between an L0 bank's
+  read address register (2.240 ns) and the prefetch queue behind a clock gate copy (2.922 ns).
+  Runs 1b to 1e show that this spread moves by up to 0.1 ns with any change of the netlist or
+  placement; we have not found a rule that narrows it in every run.
+
+What limited the outline: the slot's height binds the core (594 rows), and with it the band; the
+row widths left 21.6 um in the north row once the edge keep-outs were sized from their nets.
+What limits timing is in section Mitre-FFE-S results below.
+
+Results
+~~~~~~~
+
+The derivative's sign-off run on the layout of run 1e gave SIGNOFF PASS (``--record``, run 026),
+and the release run gave SIGNOFF PASS under ``--release`` on the same layout, rebuilt byte for byte
+(run 027). Beside Rev C at 100 MHz (run 025):
+
+=================================  ========================  ========================
+figure                             Mitre-FFE-S               Rev C, 100 MHz
+=================================  ========================  ========================
+die, um2                           4,266,252                 5,720,015
+core utilization, placed           64.5%                     48.3%
+band density (routed)              50.7%                     31.7%
+wire length, um                    2,968,011                 3,036,695
+wire capacitance at ss, pF         518.1                     511.4
+cells placed / at synthesis        66,107 / 49,662           64,528 / 49,662
+cell area, um2                     850,573                   844,972
+power on the workload, mW          177.14                    175.96
+setup at ss, func / shift, ns      +0.316 / +3.211           +0.463 / +4.117
+hold at ff, both modes, ns         +0.106                    +0.090
+clock insertion at ss, ns          2.922                     2.903
+clock skew at ss, ns               0.682 (0.650 sign-off)    0.652 (0.622 sign-off)
+clock pin slew at tt, ps           136.2                     129.4
+static drop VPWR / VGND            1.05 / 1.09%              1.03 / 1.00%
+=================================  ========================  ========================
+
+The wires are only 2% shorter than on the released die, though the outline is a quarter smaller:
+the band's logic is the same and packs closer, and the longer detours around its dense spots
+(the map's hot spots) take back most of what the shorter outline gives. Their capacitance is 1%
+higher. Power rises by 1.2 mW, of which the clock's share rises by 1.5 mW (41.86 against 40.37
+mW): the tree has 1,695 buffers, and the spare flops' delay buffers switch in every cycle. Cell
+area rises by 5,600 um2, with 1,579 more placed cells, 36 of them spares. The band density
+figures are those of the derivative's floorplan check, which reads Rev C's band in its bad case
+(``make s_check_bad``).
+
+The five worst setup paths at ss, 10.0 ns (``make worst_paths`` on run 1e's layout, OpenROAD's
+extraction):
+
+========  ==========================================  =====================================
+Slack     Start                                       End
+========  ==========================================  =====================================
++0.314    ``in_tile_start``                           ``u_input/held_last``
++0.336    ``u_residual/state[2]``                     ``u_residual/sum[13][9]``
++0.367    ``u_residual/state[2]``                     ``u_residual/sum[0][15]``
++0.397    ``u_select_l0`` lane 1 ``coef[6]``          lane 1 ``part_high[0][16]``
++0.414    ``u_select_l0`` lane 3 ``coef[2]``          lane 3 ``part_low[0][17]``
+========  ==========================================  =====================================
+
+What limits timing now is the same kind of logic as in the released layouts, nearly all of it
+cell delay: 8.4 to 8.8 ns of 17 to 29 levels on the residual's sums and the L0 lanes' partial
+products, less 0.1 to 0.3 ns that the tree gives the launching register over the capturing one,
+and the input port's six levels within its 5.3 ns budget. select_l12's expand, the released
+layouts' worst (+0.463 ns in Rev C), has +0.245 ns at global route and is not among the five
+worst once routed. The worst hold paths at ff are back-to-back registers of the L0 lanes,
++0.106 ns. A shorter period would need the residual's sums and the lanes' products split over two
+stages, which is an RTL change.

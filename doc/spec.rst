@@ -520,7 +520,8 @@ are in the interface document, section Port timing.
   with at most one mux ahead.
 * The clock reaches every register and the 16 macro clock pins with at most
   3.2 ns of insertion and 0.7 ns of skew at ss. Every clock sink stays within
-  2,600 um (Manhattan) of the ``clk`` pin at the middle of the south edge.
+  2,600 um (Manhattan) of the ``clk`` pin at the middle of the south edge (in
+  Mitre-FFE-S, at the middle of the south row's pin gap).
 * The static drop is at most 3% per rail (54 mV at 1.8 V) with 4 mW for each
   SRAM, and the grid is fed only at the met5 strap ends on the outline.
 
@@ -576,6 +577,24 @@ The change orders were fitted to 10 ns before the RTL freeze of the speed grade,
 as the next section describes: CO-1's margin is a prefix adder, CO-2's clamp
 test reads the registered sums, and the spare modules beside each CO-1 stage
 hold the gates of a prefix adder for CO-3.
+
+Compact derivative
+------------------
+
+Mitre-FFE-S is the function of the newest stepping, Rev C, laid out anew for the
+SoC's next product on a slot of three quarters of the released die: a die
+within 2,620 x 1,640 um and of at most 4,290,000 um2, with a 1.6:1 core on the
+site and row grid. Its core is 2,585.20 x 1,615.68 um and its die 2,605.44 x
+1,637.44 um (4,266,252 um2). It has Rev C's RTL, registers and ``IDENT`` (0xF3),
+since firmware sees the same block, and Rev C's testbench. It is signed off in
+the 100 MHz grade alone (``signoff/mitre_ffe_s.toml``): every target but the
+outline is that grade's, the pins keep their edges and names, and the clocks,
+modes, resets and memories are unchanged. Its netlist is synthesized as the
+released 10 ns layouts are, and CO-1's quarter margin stands in it from
+synthesis. It keeps base-layer spares for later metal-only changes, with
+release 2.0's mix, but no free sites for change orders. The floorplan, with the
+SRAMs in the released two rows and no turned macro, is derived in the note
+Mitre-FFE physical design, section Mitre-FFE-S.
 
 Change orders
 -------------
