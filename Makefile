@@ -680,6 +680,16 @@ s_trial: s_global_route
 s: $(REVC)/src/rtl.sha
 	@$(S_MAKE) gds final_report $(S)/final/layout.png
 
+# The pictures of the physical notes: the routed layout at 4 um a pixel and the congestion map at
+# global route. Run 1a's pictures (doc/s/trial1_*.png) came from a trial build that this commit does
+# not make.
+.PHONY: s_pictures
+s_pictures: s_trial s
+	@mkdir -p doc/s
+	BUILD_DIR=$(CURDIR)/$(S) PICTURE_DEF=$(S)/final/mitre_ffe.def PICTURE_PNG=$(CURDIR)/doc/s/layout.png PICTURE_RESOLUTION=4.0 \
+		$(PICTURE_RUN) flow/picture.tcl > $(S)/logs/doc_picture.log 2>&1 || { tail -20 $(S)/logs/doc_picture.log; exit 1; }
+	cp $(S)/trial/congestion.png doc/s/congestion.png
+
 # The derivative's own checks: the clock report at every corner and mode, the placement check with the
 # die's sides, core aspect, pin edges and band density, the check's bad case, equivalence of the placed
 # netlist, scan shift through every chain, the four-state reset check, the worst paths, the supply feed

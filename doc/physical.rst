@@ -1019,8 +1019,8 @@ variant unset, Rev A, Rev B and Rev C rebuild with final DEFs byte-identical to 
 .. image:: s/layout.png
    :alt: Routed layout of Mitre-FFE-S
 
-The picture is the routed layout of run 027 without its supply wiring, drawn by
-``flow/picture.tcl`` from the final DEF at 4 um a pixel.
+The picture is the routed layout of run 026 without its supply wiring, drawn by
+``flow/picture.tcl`` from the final DEF at 4 um a pixel (``make s_pictures``).
 
 Outline
 ~~~~~~~
@@ -1216,8 +1216,10 @@ magenta. Overflow is the router's count of edges over their real capacity.
 .. image:: s/trial1_congestion.png
    :alt: Congestion map of run 1a at global route
 
-Run 1a at placement and its congestion map at global route. The map of run 1e
-(``doc/s/congestion.png``) differs only in detail.
+Run 1a at placement (``flow/picture.tcl`` on its placed DEF at 4 um a pixel) and its congestion
+map at global route (``flow/trial_map.py``). The map of run 1e, ``doc/s/congestion.png``, which
+``make s_pictures`` writes with the layout picture, differs only in detail: no gcell edge over 100%
+of the adjusted tracks, 574 gcells over 80%, against 527 in run 1a.
 
 What the trials showed:
 
