@@ -593,7 +593,7 @@ Findings
        channels. The released grid and macro placer serve unchanged.
      - The flow's supply check in the grid stage and the floorplan check on the
        derivative; sign-off's ``macros`` and ``ir`` checks on the derivative
-       (run 026).
+       (runs 026 and 027).
    * - 50
      - The band is about 60% full, and the released floorplan check cannot pass
        (Mitre-FFE-S)
@@ -621,7 +621,7 @@ Findings
      - The derivative synthesizes Rev C's RTL as the released 10 ns layouts
        are, with the 9.0 ns aim (49,670 cells, as Rev C's released netlist).
      - The derivative's worst paths at global route (physical notes, section
-       Mitre-FFE-S) and at sign-off (``slack``, run 026).
+       Mitre-FFE-S) and at sign-off (``slack``, runs 026 and 027).
    * - 52
      - Release 1.2's spare mix is the 75 MHz mix (Mitre-FFE-S)
      - medium
@@ -689,13 +689,14 @@ At the commit that carries this text:
   queue assertion seen to fail on a scratch copy), 48 (run 024), 47 (the
   ``ring`` run at five periods and release 2.2's release run, run 025, in which
   the three revisions give SIGNOFF PASS in both grades under the release bars).
-* Mitre-FFE-S (release 3.0), in the working checkout: 49 (the flow's supply
-  check in the grid stage, the floorplan check, sign-off's ``macros`` and ``ir``
-  on the derivative, run 026), 50 (the derivative's floorplan check, band 50.7%,
-  and its bad case; the trial table), 51 (worst paths at global route and
-  sign-off's ``slack``, +0.316 ns, run 026), 52 (spare report: 1,119 cells,
-  1.70%), 53 (not needed, since no target stayed open). Each stays open for
-  release 3.0 until its release run has passed.
+* Mitre-FFE-S (release 3.0): 49 (the flow's supply check in the grid stage,
+  the floorplan check, sign-off's ``macros`` and ``ir`` on the derivative), 50
+  (the derivative's floorplan check, band 50.7%, and its bad case; the trial
+  table of run 026), 51 (worst paths at global route and sign-off's ``slack``,
+  +0.316 ns), 52 (spare report: 1,119 cells, 1.70%), 53 (not needed, since no
+  target stayed open), each first in the working checkout (run 026) and then
+  in release 3.0's release run, where the derivative gave SIGNOFF PASS under
+  the release bars (run 027).
 
 Checked and found sound by the first review: the input packing (three words a
 quad pair, 384 cycles a tile), the L0 window and trigger, port use of the L0
