@@ -1105,7 +1105,8 @@ released die. ``signoff/mitre_ffe_s.sources.toml`` feeds sign-off's drop analysi
 written by ``scripts/power_sources.py`` from the derivative's routed DEF (``make s_sources``;
 ``make s_sources_check`` fails if the committed file differs from the layout's). Rev C drops
 1.03% on VPWR at 176 mW over 31 straps of 3,017 um. With 26 straps of 2,605 um the current per strap
-rises by 19% and the strap shortens by 14%, so about 1.0 to 1.1% was expected.
+rises by 19% and the strap shortens by 14%, so about 1.0 to 1.1% was expected. Sign-off measured
+1.05% (18.9 mV) on VPWR and 1.09% (19.7 mV) on VGND at 177.1 mW (runs 026 and 027).
 
 The base layers hold release 2.0's spare mix and placement rules: three datapath modules beside each
 stage that CO-1 filled, two beside the ring node, four in the datapath band and control modules on
