@@ -1,8 +1,8 @@
 Release 2.0
 ===========
 
-``make release THREADS=8`` ran in a fresh clone of commit 5832af0 with an empty build folder
-(``/work/rel20``, its build folder a link to a folder of its own). It rebuilt the three revisions and
+``make release THREADS=8`` ran in a fresh clone of commit 5832af0 in a folder of its own, with an empty
+build folder (a link to a folder of its own). It rebuilt the three revisions and
 ran the sign-off command on each in both grades, two runs side by side. After the four runs of Rev
 A and Rev B had ended, the machine's disk filled with other runs' files while Rev C's two runs and
 the own checks were under way: Rev C's 100 MHz run stopped with ``OSError: [Errno 28] No space left

@@ -1,8 +1,8 @@
 Release 2.1
 ===========
 
-``make release THREADS=8`` ran in a fresh clone of commit 3712aaa with an empty build folder
-(``/work/rel21``, its build folder a link to a folder of its own), without interruption. It rebuilt
+``make release THREADS=8`` ran in a fresh clone of commit 3712aaa in a folder of its own, with an empty
+build folder (a link to a folder of its own), without interruption. It rebuilt
 the three revisions, ran the sign-off command on each in both grades, two runs side by side, the
 project's own checks, the integration figures and the mutant proofs. Rev A's and Rev B's DEFs are
 byte for byte those of release 2.0 (run 023), and Rev C's those of the working checkout, on which

@@ -1,8 +1,8 @@
 Release 2.2
 ===========
 
-``make release THREADS=8`` ran in a fresh clone of commit aebf1b6 with an empty build folder
-(``/work/rel22``, its build folder a link to a folder of its own), without interruption. It rebuilt
+``make release THREADS=8`` ran in a fresh clone of commit aebf1b6 in a folder of its own, with an empty
+build folder (a link to a folder of its own), without interruption. It rebuilt
 the three revisions, ran the sign-off command on each in both grades under the release bars, two
 runs side by side, the project's own checks, the integration figures and the mutant proofs. The
 final DEFs of Rev A, Rev B and Rev C are byte for byte those of release 2.1 (run 024).
