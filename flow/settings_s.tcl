@@ -1,13 +1,8 @@
-# MITRE-FFE-S
-# The compact derivative: Rev C's function laid out anew at 10.0 ns on the SoC's slot, a die within
-# 2,620 x 1,640 um and of at most 4,290,000 um2 with a 1.6:1 core. Read by settings.tcl after the
-# released values when the make variable VARIANT is s.
-
 # OUTLINE
 # The released margins (22 sites west and east, four rows south and north) leave at most 1,618.24 um
 # of core height inside 1,640 um, which is 594 rows (1,615.68 um). 1.6 times that is 2,585.09 um,
 # and the nearest site count, 5,620, gives 2,585.20 um (1.60007:1). The die is then 2,605.44 x
-# 1,637.44 um, 4,266,262 um2.
+# 1,637.44 um, 4,266,252 um2.
 set core_size {2585.20 1615.68}
 
 # MACROS
@@ -23,7 +18,7 @@ set clock_at_gap 1
 
 # FLOORPLAN CHECK
 # The slot fixes the core, so the planned utilization is what Rev C's netlist, its taps and the eight
-# SRAMs take of it: about 60.6%. It is held between 58% and 64%, the share that the slot's statement
+# SRAMs take of it: 61.2% in run 026. It is held between 58% and 64%, the share that the slot's statement
 # gives for the released layouts' cells, taps and SRAMs. All cells but fill may take 68% of the core,
 # and the standard cells may fill the band between the macro rows to the placer's target density of
 # 60%, at which the released layouts were placed.
