@@ -20,7 +20,8 @@ HEAD_RTL := $(BUILD)/rtl_head
 RTL_LIST := $(shell git show HEAD:design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 RTL_FILES ?= $(addprefix $(HEAD_RTL)/,$(RTL_LIST))
 SDC := constraints/mitre_ffe.sdc
-FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC) $(if $(VARIANT),flow/settings_$(VARIANT).tcl)
+# A trial variant s_NAME reads the settings of s first.
+FLOW_COMMON := flow/settings.tcl flow/checks.tcl $(SDC) $(if $(VARIANT),$(sort flow/settings_$(VARIANT).tcl $(wildcard flow/settings_$(firstword $(subst _, ,$(VARIANT))).tcl)))
 stage_script = $(firstword $(wildcard $(if $(VARIANT),flow/$(1)_$(VARIANT).tcl)) flow/$(1).tcl)
 
 PLACE_STAGES := floorplan macros pins scan_swap pdn global_place detail_place
@@ -145,12 +146,22 @@ final_report: $(BUILD)/final/summary.rpt
 # above the limits; every corner and mode runs before the result is judged.
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODES := func shift
+# CLOCK_LIMITS may set tighter limits (CLOCK_SKEW_LIMIT, CLOCK_INSERTION_LIMIT) than the specification's.
+CLOCK_LIMITS ?=
 clock_report: $(BUILD)/route/route.odb
 	@status=0; for corner in $(CORNERS); do for mode in $(MODES); do \
-		CLOCK_DEF=$(BUILD)/final/mitre_ffe.def CLOCK_CORNER=$$corner CLOCK_MODE=$$mode \
+		CLOCK_DEF=$(BUILD)/final/mitre_ffe.def CLOCK_CORNER=$$corner CLOCK_MODE=$$mode $(CLOCK_LIMITS) \
 			$(PNR_RUN) flow/clock_report.tcl > $(BUILD)/logs/clock_$${corner}_$$mode.log 2>&1 || status=1; \
 		grep '^CLOCK' $(BUILD)/logs/clock_$${corner}_$$mode.log; \
 	done; done; exit $$status
+
+# The clock tree's branches at ss on the routed layout (flow/clock_branches.tcl): each leaf's input
+# arrival, delay and sinks, each node's spread, and the chains of the earliest and latest sinks.
+.PHONY: clock_branches
+clock_branches: $(BUILD)/route/route.odb
+	@CLOCK_DEF=$(BUILD)/final/mitre_ffe.def BRANCH_OUT=$(CURDIR)/$(BUILD)/clock_branches $(PNR_RUN) flow/clock_branches.tcl \
+		> $(BUILD)/logs/clock_branches.log 2>&1 || { tail -20 $(BUILD)/logs/clock_branches.log; exit 1; }
+	@grep '^BRANCH' $(BUILD)/clock_branches/summary_ss_100C_1v60.rpt
 
 # The stored energies' second register, which Rev A keeps free for change order CO-1: setup slack at
 # ss and cell density around it. The bad run points the same check at lane 0's comparison stage.
@@ -311,19 +322,21 @@ SIGNOFF_LOGS = $(BUILD)/logs/signoff.log $(REVB)/logs/signoff.log $(REVC)/logs/s
 SIGNOFF_100_LOGS = $(BUILD)/logs/signoff_100.log $(REVB)/logs/signoff_100.log $(REVC)/logs/signoff_100.log $(S)/logs/signoff.log
 .PHONY: signoff signoff_commands signoff_a75 signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 own_checks
 signoff:
-	@rm -f $(SIGNOFF_LOGS) $(SIGNOFF_100_LOGS) build/own_checks.log
-	@$(MAKE) --no-print-directory s
+	@rm -f $(SIGNOFF_LOGS) $(SIGNOFF_100_LOGS) build/own_checks.log build/s_trials.log
+	@$(MAKE) --no-print-directory s $(REVB)/src/rtl.sha
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff_commands
 	@status=0; for log in $(SIGNOFF_LOGS) $(SIGNOFF_100_LOGS); do \
 		tail -1 $$log 2>/dev/null | grep -q '^SIGNOFF PASS' || { echo "not signed off: $$log"; status=1; }; \
 	done; \
 	tail -1 build/own_checks.log | grep -q '^OWN CHECKS PASS' || { echo "own checks failed: build/own_checks.log"; status=1; }; \
+	tail -1 build/s_trials.log | grep -q '^S TRIALS PASS' || { echo "clock tree trials failed: build/s_trials.log"; status=1; }; \
 	$(MAKE) --no-print-directory integration_report integration_report_revb integration_report_revc integration_report_bad s_integration_report || status=1; \
 	exit $$status
 
-# The own checks take a slot of their own beside the sign-off runs. The derivative's layout is built
-# before them, so that its runs take it as built.
-signoff_commands: signoff_a75 own_checks signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 signoff_s_run
+# The own checks take a slot of their own beside the sign-off runs, and so do the derivative's clock
+# tree trials. The derivative's layout and Rev B's sources are made before them, so that the runs
+# take the layout as built and no two jobs write the sources at once.
+signoff_commands: signoff_a75 own_checks signoff_a100 signoff_b75 signoff_b100 signoff_c75 signoff_c100 signoff_s_run s_trials_run
 
 # The project's own checks of the three layouts, the hand-off views with their checks and the worst
 # paths. The integration figures follow the sign-off runs, since their rail currents come from the
@@ -661,7 +674,9 @@ signoff_c100: revc $(REVC)/src/design_100.json
 # the flow's stages under VARIANT=s in a build folder of its own. Its bench is Rev C's.
 S ?= build/s
 S_RTL_FILES = $(addprefix $(REVC)/src/,$(REVC_RTL_LIST))
-S_MAKE = $(MAKE) --no-print-directory BUILD=$(S) BUILD_DIR=$(CURDIR)/$(S) VARIANT=s RTL_FILES="$(S_RTL_FILES)" \
+# S_VARIANT may name a trial variant of s (flow/settings_s_NAME.tcl), built in a folder S of its own.
+S_VARIANT ?= s
+S_MAKE = $(MAKE) --no-print-directory BUILD=$(S) BUILD_DIR=$(CURDIR)/$(S) VARIANT=$(S_VARIANT) RTL_FILES="$(S_RTL_FILES)" \
 	DFT_WORK=$(S)/dft
 .PHONY: s s_place s_global_route s_trial
 # Through placement with the floorplan check, and through global routing: the points at which an
@@ -680,6 +695,46 @@ s_trial: s_global_route
 s: $(REVC)/src/rtl.sha
 	@$(S_MAKE) gds final_report $(S)/final/layout.png
 
+# The clock report of the derivative, with the bars of its clock tree: skew at most 0.60 ns and
+# insertion at most 3.0 ns.
+S_CLOCK_LIMITS := CLOCK_LIMITS="CLOCK_SKEW_LIMIT=0.60 CLOCK_INSERTION_LIMIT=3.0"
+.PHONY: s_clock_report s_clock_branches
+s_clock_report:
+	@$(S_MAKE) clock_report $(S_CLOCK_LIMITS)
+
+s_clock_branches:
+	@$(S_MAKE) clock_branches
+
+# CLOCK TREE TRIALS
+# Two layouts that are not released, each the derivative with one deliberate change, on which the
+# clock report is read at every corner and mode against a skew bar of 0.63 ns: Rev B's function
+# (another netlist) and the spare grid moved by half a pitch (another placement).
+S_REVB ?= build/s_revb
+S_SHIFT ?= build/s_shift
+S_TRIAL_LIMITS := CLOCK_LIMITS="CLOCK_SKEW_LIMIT=0.63"
+.PHONY: s_trials s_trials_run s_trial_revb s_trial_shift
+s_trials:
+	@status=0; \
+	$(MAKE) --no-print-directory s_trial_revb || status=1; \
+	$(MAKE) --no-print-directory s_trial_shift || status=1; \
+	exit $$status
+
+# The trials as a job of the release, with their verdict in build/s_trials.log.
+s_trials_run:
+	@{ $(MAKE) --no-print-directory s_trials && echo "S TRIALS PASS" || echo "S TRIALS FAIL"; } > build/s_trials.log 2>&1; \
+		grep -E '^(s_trial|CLOCK ss_100C_1v60 func clk|S TRIALS)' build/s_trials.log; true
+
+s_trial_revb: $(REVB)/src/rtl.sha
+	@echo "s_trial_revb: Rev B's function on the derivative's outline"
+	@$(MAKE) --no-print-directory S=$(S_REVB) S_RTL_FILES="$(addprefix $(REVB)/src/,$(REVB_RTL_LIST))" s
+	@$(MAKE) --no-print-directory S=$(S_REVB) S_RTL_FILES="$(addprefix $(REVB)/src/,$(REVB_RTL_LIST))" s_clock_report \
+		S_CLOCK_LIMITS='$(S_TRIAL_LIMITS)'
+
+s_trial_shift: $(REVC)/src/rtl.sha
+	@echo "s_trial_shift: the derivative with its spare grid moved by half a pitch"
+	@$(MAKE) --no-print-directory S=$(S_SHIFT) S_VARIANT=s_shift s
+	@$(MAKE) --no-print-directory S=$(S_SHIFT) S_VARIANT=s_shift s_clock_report S_CLOCK_LIMITS='$(S_TRIAL_LIMITS)'
+
 # The pictures of the physical notes: the routed layout at 4 um a pixel and the congestion map at
 # global route. Run 1a's pictures (doc/s/trial1_*.png) came from a trial build that this commit does
 # not make.
@@ -690,7 +745,8 @@ s_pictures: s_trial s
 		$(PICTURE_RUN) flow/picture.tcl > $(S)/logs/doc_picture.log 2>&1 || { tail -20 $(S)/logs/doc_picture.log; exit 1; }
 	cp $(S)/trial/congestion.png doc/s/congestion.png
 
-# The derivative's own checks: the clock report at every corner and mode, the placement check with the
+# The derivative's own checks: the clock report at every corner and mode with the clock tree's bars,
+# the branch report of the tree at ss, the placement check with the
 # die's sides, core aspect, pin edges and band density, the check's bad case, equivalence of the placed
 # netlist, scan shift through every chain, the four-state reset check, the worst paths, the supply feed
 # points against the committed sources file, and the hand-off views with their checks and bad case.
@@ -701,7 +757,8 @@ s_checks: s
 
 s_checks_run:
 	@status=0; \
-	$(S_MAKE) clock_report || status=1; \
+	$(MAKE) --no-print-directory s_clock_report || status=1; \
+	$(MAKE) --no-print-directory s_clock_branches || status=1; \
 	$(S_MAKE) check_final || status=1; \
 	$(MAKE) --no-print-directory s_check_bad || status=1; \
 	$(S_MAKE) dft || status=1; \

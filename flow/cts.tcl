@@ -287,6 +287,12 @@ foreach {pattern sizes} $balanced {
         $inst swapMaster $kept
     }
 }
+# LEAF DELAYS
+# Where the settings give a window, the early leaves take clock delay cells (flow/leaf_delays.tcl).
+if {$balance_leaf_window ne ""} {
+    source $flow_dir/leaf_delays.tcl
+    leaf_delays $clock_net $balance_leaf_window $balance_leaf_margin $balance_leaf_delays cts_delay
+}
 save_stage cts_tree
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival once the tree stands, so the constraints are read

@@ -25,10 +25,18 @@ set_padding
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 
+# LEAF DELAYS
+# Where the settings give a window, the tree stage's leaf delays are placed again on the routes'
+# estimate (flow/leaf_delays.tcl).
+if {$balance_leaf_window ne ""} {
+    source $flow_dir/leaf_delays.tcl
+    leaf_delays [[[ord::get_db_block] findBTerm clk] getNet] $balance_leaf_window $balance_leaf_margin $balance_leaf_delays cts_delay_gr
+}
+
 # TIMING REPAIR ON ROUTES
 # Routes add wire after the last extraction, so slews keep a fifth of the limit in hand.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0.05 -few_cells
+repair_timing -setup -setup_margin $repair_setup_margin_global_route -few_cells
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_connect

@@ -80,6 +80,16 @@ proc set_padding {} {
 # Spare flops are grouped into leaves with the other free registers (empty), or each gets a leaf of
 # its own, which the balance step may swap to these cells, given in order of their delay.
 set spare_leaf_sizes {}
+# LEAF DELAYS
+# Where a window (ns) is given, each leaf of the clock tree whose earliest sink arrives more than the
+# window before the tree's latest gets a clock delay cell ahead of it, the slowest of
+# balance_leaf_delays that keeps its latest sink balance_leaf_margin ahead of the tree's latest
+# (flow/leaf_delays.tcl). Empty: no leaf delays.
+set balance_leaf_window {}
+set balance_leaf_delays {}
+set balance_leaf_margin 0.05
+# Setup repair on the global routes works on paths with less slack than this (ns).
+set repair_setup_margin_global_route 0.05
 
 # Hold repair may use the delay cells, which placement keeps out of the logic with the latches.
 set repair_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*clkp_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp*}

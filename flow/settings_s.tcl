@@ -44,6 +44,25 @@ set spare_grid_pitch_variant {283.0 236.0}
 # ns). So each spare flop keeps a leaf of its own, and the balance step slows it like the early
 # inverters, with clock delay buffers, as far as the tree's latest register less 50 ps allows.
 set spare_leaf_sizes {clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1}
+# In release 3.0 the skew at ss was 0.682 ns, between a register alone on a leaf near the clk pin
+# (2.240 ns) and the prefetch queue behind a clock gate copy in the far west (2.922 ns). The balance
+# step could not narrow it: it slows only inverters, each of which carries early and late leaves
+# (a leaf of one register is 0.2 ns faster than one of ten), and the routed arrivals differed from
+# its placement estimate by -0.14 to +0.14 ns. So each leaf whose earliest register is more than
+# 0.40 ns before the tree's latest gets a clock delay cell, the slowest that keeps it 0.12 ns ahead
+# of the latest, first on the placement estimate and again on the global routes' estimate, which
+# was within -0.16 to +0.01 ns of the routed arrivals (run 028). Skew is then the window plus that
+# error, about 0.56 ns at most against the bar of 0.60 ns, whatever the branches above the leaves
+# hold; the margin keeps a delayed leaf from becoming the latest once routed.
+set balance_leaf_window 0.40
+set balance_leaf_margin 0.12
+set balance_leaf_delays {clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1}
+
+# REPAIR
+# The delays move the launching registers of some of the worst paths later: without more repair,
+# setup at ss came out at +0.21 to +0.28 ns against +0.32 ns in release 3.0. Setup repair on the
+# global routes therefore works on every path under 0.35 ns, which gave +0.50 ns and more (run 028).
+set repair_setup_margin_global_route 0.35
 
 # LEGALIZATION
 # No stage is kept free for a change order, so only the npc.2 padding stays.

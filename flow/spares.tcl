@@ -29,6 +29,8 @@ set spare_stage_step 15.0
 # Regular grid over the standard-cell area, away from the SRAMs, inside the clock reach. A layout
 # variant may set its own pitch (spare_grid_pitch_variant).
 set spare_grid_pitch [expr {[info exists ::spare_grid_pitch_variant] ? $::spare_grid_pitch_variant : {360.0 300.0}}]
+# The grid's first point, in pitches from the core's lower left corner; a variant may move it.
+set spare_grid_start [expr {[info exists ::spare_grid_start_variant] ? $::spare_grid_start_variant : {0.5 0.5}}]
 set spare_grid_clearance 80.0
 set spare_sram_clearance 30.0
 
@@ -218,8 +220,9 @@ proc place_spares {} {
     # Grid
     set core [$block getCoreArea]
     lassign $::spare_grid_pitch pitch_x pitch_y
-    for {set y [expr {[$core yMin] + $pitch_y * $dbu / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch_y * $dbu}]} {
-        for {set x [expr {[$core xMin] + $pitch_x * $dbu / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch_x * $dbu}]} {
+    lassign $::spare_grid_start start_x start_y
+    for {set y [expr {[$core yMin] + $pitch_y * $dbu * $start_y}]} {$y < [$core yMax]} {set y [expr {$y + $pitch_y * $dbu}]} {
+        for {set x [expr {[$core xMin] + $pitch_x * $dbu * $start_x}]} {$x < [$core xMax]} {set x [expr {$x + $pitch_x * $dbu}]} {
             set ix [expr {round($x)}]
             set iy [expr {round($y)}]
             if {[spare_target_ok $ix $iy $targets $::spare_grid_clearance]} {
