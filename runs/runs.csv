@@ -27,3 +27,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 025_release,aebf1b6 (release 2.2),route,0.475,0.000,0.097,,0,5616430,63973,make release in a fresh clone in 105 min: both grades under --release; Rev A SIGNOFF PASS (30) Rev B PASS (31) Rev C PASS (31) at 75 and at 100 MHz; the ring run's new phase stimulus meets phases 111 at 10.0 and 13.333 ns; tb/pending empty; mutants 86.7/85 (A) 90/85 (B C) and coverage 99.9/99.6 at both periods; DEFs byte for byte run 024's; every other sign-off figure equal to run 024's
 026_derivative,63937e4 (Mitre-FFE-S),route,0.316,0.000,0.106,0,0,4176856,66107,Mitre-FFE-S trials 1a to 1e on one arrangement (two rows no turned macro; edge keep-outs 28.52 um from their nets): no overflow in any; setup at ss at global route +0.15 to +0.23 ns; 1e signed off with --record: SIGNOFF PASS 29 checks 177.14 mW 850573 um2 setup +0.316 hold +0.106 skew 0.682 (clock report) 0.650 (sign-off); 1c failed clocks on tt clock pin slew and 1b' and 1d on skew
 027_release,71693b5 (release 3.0),route,0.316,0.000,0.106,0,0,4176856,66107,make release in a fresh clone in 129 min: Rev A B C SIGNOFF PASS under --release at 75 and 100 MHz (30 31 31) and Mitre-FFE-S PASS (30) at 100 MHz; released final DEFs byte-identical to release 2.2 and the derivative's to run 026; derivative 177.14 mW 850573 um2 setup +0.316 hold +0.106 skew 0.682 (clock report) die 4266252 um2; own checks integration and proofs passed; figures in the row are the derivative's
+028_clock_tree,d5d668b (Mitre-FFE-S),route,0.527,0.000,0.097,0,0,4176856,68076,Mitre-FFE-S clock tree trials A b t1 to t13 on Rev C's function: leaf delays (window 0.40 ns margin 0.12 ns placed at the tree stage and again at global route) and setup repair on the global routes under 0.35 ns; skew at ss 0.682 -> 0.417 ns (clock report) at 2.919 ns insertion; setup +0.527 hold +0.097 (final report); trial layouts Rev B's function 0.392 ns and spare grid moved by half a pitch 0.440 ns

@@ -91,16 +91,16 @@ mitre_ffe_revc,timed_endpoints,78052
 mitre_ffe_revc,wire_length_um,3.03698e+06
 mitre_ffe_s,bench_stack_overhead_cycles,455
 mitre_ffe_s,bench_tile_interval_cycles,384
-mitre_ffe_s,cell_area_um2,850573
+mitre_ffe_s,cell_area_um2,862380
 mitre_ffe_s,core_area_um2,4.17686e+06
 mitre_ffe_s,die_area_um2,4.26625e+06
 mitre_ffe_s,excepted_endpoints,1786
 mitre_ffe_s,exceptions,11
-mitre_ffe_s,hold_slack_ns,0.106463
+mitre_ffe_s,hold_slack_ns,0.097209
 mitre_ffe_s,max_delays_ns,50
 mitre_ffe_s,period_ns,10
-mitre_ffe_s,power_mw,177.135
-mitre_ffe_s,setup_slack_ns,0.315627
+mitre_ffe_s,power_mw,183.73
+mitre_ffe_s,setup_slack_ns,0.527304
 mitre_ffe_s,synth_cells,49662
 mitre_ffe_s,timed_endpoints,78562
-mitre_ffe_s,wire_length_um,2.96801e+06
+mitre_ffe_s,wire_length_um,2.97094e+06
