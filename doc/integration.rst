@@ -13,7 +13,8 @@ the routed database, with the same outline, pins, supply grid and clock tree. Re
 change order CO-3, made in metal alone from the spare cells in Rev A's base layers (section
 Rev C). Release 3.0 adds the compact derivative Mitre-FFE-S, Rev C's function laid out anew on a
 smaller outline for the 100 MHz grade, with the same pins, ports, clocks and supply nets (section
-Mitre-FFE-S); the sections before it give the three revisions.
+Mitre-FFE-S); the sections before it give the three revisions. Release 3.1 gives the derivative
+a new clock tree and changes nothing else of its interface.
 
 Release 2.0 adds a speed grade. At 100 MHz ``clk`` runs at 10.0 ns in functional mode, and every
 other target, the port budgets included, stays that of the 75 MHz grade. The Makefile's
@@ -431,8 +432,9 @@ same eight SRAMs, pins, port names, clocks, modes, resets and supply nets as Rev
 function and ``IDENT`` (0xF3). It is built for and signed off at 100 MHz alone. Its views come
 from ``make s_checks`` (``views``, ``views_check`` and the bad case, under ``VARIANT=s`` in
 ``build/s/handoff``) and its figures from ``make s_integration_report``, which read the rail
-currents from the derivative's own sign-off run at 10.0 ns. All figures below are those of run
-026's layout (physical notes, section Mitre-FFE-S), which run 027 rebuilt byte for byte.
+currents from the derivative's own sign-off run at 10.0 ns. All figures below are those of release
+3.1's layout, with its new clock tree (physical notes, section Mitre-FFE-S, Clock tree of release
+3.1), built in the working checkout and rebuilt byte for byte by release 3.1's run (run 029).
 
 What differs from Rev C for the SoC:
 
@@ -443,10 +445,9 @@ What differs from Rev C for the SoC:
   south row's pin gap, with ``rst_n``, ``ring_*``, ``scan_*`` and ``test_mode`` in a 110.4 um
   window centred on it.
 * **Views check.** With ``CLK_PERIOD=10.0`` the models agree with the block at every corner, over
-  242 port checks at each: largest optimism 0.000 ns at ss and 0.001 ns at tt and ff (each a single
-  check, within the 0.010 ns limit), largest pessimism 0.003 ns (``in_ready`` hold) at ss, 0.002 ns
-  at tt and 0.054 ns (``out_valid`` hold) at ff. The bad case, the slow model read as the fast one,
-  failed as it must.
+  242 port checks at each, none of them optimistic: largest pessimism 0.003 ns (``out_data[12]``
+  hold) at ss, 0.075 ns (``in_ready`` setup) at tt and 0.001 ns (``ring_out_data[0]`` setup) at
+  ff. The bad case, the slow model read as the fast one, failed as it must.
 * **Clocks**, in ns, with the constraints' 5% late derate (the report files hold them without it
   too):
 
@@ -454,26 +455,27 @@ What differs from Rev C for the SoC:
   Corner        Clock       Sinks         Registers          SRAM clock pins
                                           min / mean / max   min / mean / max
   ============  ==========  ============  =================  =================
-  ss_100C_1v60  clk         17,513 + 16   2.240 2.593 2.922  2.397 2.569 2.756
-  tt_025C_1v80  clk         17,513 + 16   1.254 1.458 1.646  1.362 1.469 1.575
-  ff_n40C_1v95  clk         17,513 + 16   0.854 0.991 1.122  0.934 1.005 1.079
-  ss_100C_1v60  ring_clk    52            0.654 0.828 1.294  none
-  tt_025C_1v80  ring_clk    52            0.369 0.459 0.701  none
-  ff_n40C_1v95  ring_clk    52            0.253 0.312 0.470  none
+  ss_100C_1v60  clk         17,513 + 16   2.501 2.710 2.919  2.538 2.680 2.850
+  tt_025C_1v80  clk         17,513 + 16   1.405 1.522 1.643  1.450 1.527 1.608
+  ff_n40C_1v95  clk         17,513 + 16   0.953 1.032 1.119  0.994 1.041 1.090
+  ss_100C_1v60  ring_clk    52            0.651 0.824 1.290  none
+  tt_025C_1v80  ring_clk    52            0.365 0.455 0.697  none
+  ff_n40C_1v95  ring_clk    52            0.250 0.309 0.467  none
   ============  ==========  ============  =================  =================
 
-  The registers' mean arrival of ``clk`` at ss is 28 ps earlier than in Rev C (2.621 ns), so a top
-  balanced to Rev C must be balanced again. The SRAM clock pins sit inside the registers' spread,
-  their mean within 24 ps of the registers' at every corner. The 17,513 registers include 43
-  spare flops, each on a clock delay buffer of its own.
+  The registers' mean arrival of ``clk`` at ss is 2.710 ns, 117 ps later than in release 3.0's
+  derivative (2.593 ns) and 89 ps later than in Rev C (2.621 ns), since the early leaves now wait
+  on clock delay cells; a top balanced to either must be balanced again. The SRAM clock pins sit
+  inside the registers' spread, their mean within 30 ps of the registers' at every corner. The
+  17,513 registers include 43 spare flops, each on a clock delay buffer of its own.
 * **Supply.** The met5 straps reach the west and east edges, 26 for VPWR and 27 for VGND, each
   2,605.44 um long, with one more VPWR strap near the south edge touching no edge (2,400.8 um); the
   met4 stubs are 17 a net on the north and south edges. The SoC feeds the block at the 52 VPWR
   and 54 VGND strap ends, as ``signoff/mitre_ffe_s.sources.toml`` assumes. At 100 MHz on the
-  workload the block draws 177.1 mW, 98.4 mA a rail, with at most 3.72 mA (VPWR) and 4.73 mA
-  (VGND) at one strap end. The static drop is 1.05% (18.9 mV) on VPWR and 1.09% (19.7 mV) on
-  VGND, which leaves the SoC 1.91% (34.3 mV) on the worse rail.
-* **Layers.** Signal wire: 0.93 m on met1, 1.06 m on met2, 0.60 m on met3 and 0.39 m on met4;
+  workload the block draws 183.7 mW, 102.1 mA a rail, with at most 3.79 mA (VPWR) and 4.80 mA
+  (VGND) at one strap end. The static drop is 1.14% (20.4 mV) on VPWR and 1.19% (21.3 mV) on
+  VGND, which leaves the SoC 1.81% (32.7 mV) on the worse rail.
+* **Layers.** Signal wire: 0.93 m on met1, 1.07 m on met2, 0.59 m on met3 and 0.38 m on met4;
   none on met5. met4 holds 20 VPWR and 23 VGND straps, met5 27 of each net. The SRAMs' own
   obstructions cover 40.9 to 42.1% of the outline on met1 to met4. The abstract LEF closes every
   occupied layer over the whole outline, as for the revisions.

@@ -11,7 +11,8 @@ run in ``runs/`` that made it. Run 016 is the sign-off of release 1.1's layouts 
 checkout, and run 018 that of release 1.2's. Release 2.0 changes the spare mix and the margin
 blocks of the change orders for 10 ns. Their figures come from the trial layouts of section Change
 orders at 10 ns, which have no record in ``runs/``. Release 3.0 adds the compact derivative
-Mitre-FFE-S, laid out anew on a smaller outline (section Mitre-FFE-S). The flow's stages are ``flow/*.tcl``, run in
+Mitre-FFE-S, laid out anew on a smaller outline (section Mitre-FFE-S), and release 3.1 gives it a
+clock tree with a bounded skew (section Mitre-FFE-S, Clock tree of release 3.1). The flow's stages are ``flow/*.tcl``, run in
 order by the Makefile (``make place``, ``make route``, ``make gds``).
 
 .. image:: layout.png
@@ -1014,7 +1015,8 @@ flow's stages under the make variable ``VARIANT=s``, which reads ``flow/settings
 released settings (``make s``, in ``build/s``). Synthesis aims at 9.0 ns, as for the released
 10 ns layouts (design review, row 51), and gives the same netlist as Rev C's, byte for byte
 (49,670 cells). The bench is Rev C's, unchanged. The released layouts are not touched: with the
-variant unset, Rev A, Rev B and Rev C rebuild with final DEFs byte-identical to release 2.2's.
+variant unset, Rev A, Rev B and Rev C rebuild with final DEFs byte-identical to release 2.2's, and
+with release 3.1's flow to release 3.0's.
 
 .. image:: s/layout.png
    :alt: Routed layout of Mitre-FFE-S
@@ -1247,7 +1249,8 @@ What the trials showed:
   inside the registers' spread, and the skew is the design's own, 0.682 ns, between an L0 bank's
   read address register (2.240 ns) and the prefetch queue behind a clock gate copy (2.922 ns).
   Runs 1b to 1e show that this spread moves by up to 0.1 ns with any change of the netlist or
-  placement; we have not found a rule that narrows it in every run.
+  placement; none of these runs found a rule that narrows it in every run. Release 3.1's leaf delays
+  do (section Clock tree of release 3.1).
 
 What limited the outline: the slot's height binds the core (594 rows), and with it the band; the
 row widths left 21.6 um in the north row once the edge keep-outs were sized from their nets.
@@ -1256,56 +1259,199 @@ What limits timing is in section Mitre-FFE-S results below.
 Results
 ~~~~~~~
 
-The derivative's sign-off run on the layout of run 1e gave SIGNOFF PASS (``--record``, run 026),
-and the release run gave SIGNOFF PASS under ``--release`` on the same layout, rebuilt byte for byte
-(run 027). Beside Rev C at 100 MHz (run 025):
+Release 3.0's layout is that of run 1e, signed off with ``--record`` (SIGNOFF PASS, run 026) and
+under ``--release`` on the same layout, rebuilt byte for byte (run 027). Release 3.1 changes its
+clock tree and the repair on the global routes (section Clock tree of release 3.1); its layout
+was signed off with ``--record`` in the working checkout (SIGNOFF PASS, run 028) and under
+``--release`` on the same layout rebuilt in a fresh clone (run 029). Beside Rev C at 100 MHz (run
+025):
 
-=================================  ========================  ========================
-figure                             Mitre-FFE-S               Rev C, 100 MHz
-=================================  ========================  ========================
-die, um2                           4,266,252                 5,720,015
-core utilization, placed           64.5%                     48.3%
-band density (routed)              50.7%                     31.7%
-wire length, um                    2,968,011                 3,036,695
-wire capacitance at ss, pF         518.1                     511.4
-cells placed / at synthesis        66,107 / 49,662           64,528 / 49,662
-cell area, um2                     850,573                   844,972
-power on the workload, mW          177.14                    175.96
-setup at ss, func / shift, ns      +0.316 / +3.211           +0.463 / +4.117
-hold at ff, both modes, ns         +0.106                    +0.090
-clock insertion at ss, ns          2.922                     2.903
-clock skew at ss, ns               0.682 (0.650 sign-off)    0.652 (0.622 sign-off)
-clock pin slew at tt, ps           136.2                     129.4
-static drop VPWR / VGND            1.05 / 1.09%              1.03 / 1.00%
-=================================  ========================  ========================
+=================================  ====================  ====================  ====================
+figure                             Mitre-FFE-S, 3.1      Mitre-FFE-S, 3.0      Rev C, 100 MHz
+=================================  ====================  ====================  ====================
+die, um2                           4,266,252             4,266,252             5,720,015
+core utilization, routed           64.8%                 64.5%                 48.3%
+band density (routed)              51.4%                 50.7%                 31.7%
+wire length, um                    2,970,935             2,968,011             3,036,695
+wire capacitance at ss, pF         518.8                 518.1                 511.4
+cells placed / at synthesis        68,076 / 49,662       66,107 / 49,662       64,528 / 49,662
+cell area, um2                     862,380               850,573               844,972
+power on the workload, mW          183.73                177.14                175.96
+clock power, mW                    48.46                 41.86                 40.37
+setup at ss, func / shift, ns      +0.527 / +2.999       +0.316 / +3.211       +0.463 / +4.117
+hold at ff, both modes, ns         +0.097                +0.106                +0.090
+clock insertion at ss, ns          2.919                 2.922                 2.903
+clock skew at ss, ns (sign-off)    0.417 (0.608)         0.682 (0.650)         0.652 (0.622)
+clock pin slew at tt, ps           135.6                 136.2                 129.4
+static drop VPWR / VGND            1.14 / 1.19%          1.05 / 1.09%          1.03 / 1.00%
+=================================  ====================  ====================  ====================
 
-The wires are only 2% shorter than on the released die, though the outline is a quarter smaller:
-the band's logic is the same and packs closer, and the longer detours around its dense spots
-(the map's hot spots) take back most of what the shorter outline gives. Their capacitance is 1%
-higher. Power rises by 1.2 mW, of which the clock's share rises by 1.5 mW (41.86 against 40.37
-mW): the tree has 1,695 buffers, and the spare flops' delay buffers switch in every cycle. Cell
-area rises by 5,600 um2, with 1,579 more placed cells, 36 of them spares. The band density
+Skew is the clock report's, with sign-off's own figure in brackets; the two are measured
+differently, and sign-off's fell less (0.650 to 0.608 ns). The wires are only 2% shorter than on
+the released die, though the outline is a quarter smaller: the band's logic is the same and packs
+closer, and the longer detours around its dense spots (the map's hot spots) take back most of what
+the shorter outline gives. In release 3.1 the tree holds 1,584 clock delay cells more than in
+release 3.0, 854 ``clkbuf_1``, 471 ``clkdlybuf4s18_1``, 235 ``clkdlybuf4s15_1`` and 24
+``clkdlybuf4s25_1``, on 10,392 um more clock wire (291,709 against 281,317 um, traced from the
+final DEFs); they switch in every cycle, and the clock's power rises by 6.6 mW, which is all of the
+rise. They and the setup repair on the global routes add 11,807 um2 of cells. The band density
 figures are those of the derivative's floorplan check, which reads Rev C's band in its bad case
 (``make s_check_bad``).
 
-The five worst setup paths at ss, 10.0 ns (``make worst_paths`` on run 1e's layout, OpenROAD's
-extraction):
+The five worst setup paths at ss, 10.0 ns, in release 3.1 (``make worst_paths`` in ``make
+s_checks``, OpenROAD's extraction):
 
 ========  ==========================================  =====================================
 Slack     Start                                       End
 ========  ==========================================  =====================================
-+0.314    ``in_tile_start``                           ``u_input/held_last``
-+0.336    ``u_residual/state[2]``                     ``u_residual/sum[13][9]``
-+0.367    ``u_residual/state[2]``                     ``u_residual/sum[0][15]``
-+0.397    ``u_select_l0`` lane 1 ``coef[6]``          lane 1 ``part_high[0][16]``
-+0.414    ``u_select_l0`` lane 3 ``coef[2]``          lane 3 ``part_low[0][17]``
++0.527    ``u_select_l12/u_control/set_q``            ``u_select_l12/u_expand``
+                                                      ``g2_line_q[91]``
++0.529    ``u_pyramid/u_g2/main_value[3]``            ``u_pyramid/u_g3/row_odd[15]``
++0.533    ``u_select_l0`` lane 3 ``pixel[2][0]``      lane 3 ``coef[13]``
++0.536    ``u_select_l0`` lane 3 ``pixel[2][0]``      lane 3 ``coef[12]``
++0.541    ``u_collapse/l12_s0_column[0]``             ``u_collapse/l12_window[2][2][0]``
 ========  ==========================================  =====================================
 
-What limits timing now is the same kind of logic as in the released layouts, nearly all of it
-cell delay: 8.4 to 8.8 ns of 17 to 29 levels on the residual's sums and the L0 lanes' partial
-products, less 0.1 to 0.3 ns that the tree gives the launching register over the capturing one,
-and the input port's six levels within its 5.3 ns budget. select_l12's expand, the released
-layouts' worst (+0.463 ns in Rev C), has +0.245 ns at global route and is not among the five
-worst once routed. The worst hold paths at ff are back-to-back registers of the L0 lanes,
-+0.106 ns. A shorter period would need the residual's sums and the lanes' products split over two
-stages, which is an RTL change.
+These are 8.1 to 8.3 ns of cell delay in 17 to 24 levels, less 0.2 to 0.5 ns that the tree gives
+the launching register over the capturing one. In release 3.0 the worst were the input port
+(+0.314 ns), the residual's sums and the L0 lanes' partial products, 8.4 to 8.8 ns of cell delay;
+the repair on the global routes took those above +0.5 ns. The worst hold paths at ff are
+back-to-back registers of select_l12's vote and the L0 lanes, +0.097 ns. A shorter period would
+need these paths split over two stages, which is an RTL change.
+
+Clock tree of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's derivative had 0.682 ns of ``clk`` skew at ss by the clock report, against the
+specification's 0.7 ns, and runs 1b to 1e had shown that this spread moved by up to 0.1 ns with
+small changes of the netlist or placement. A metal-only change that hangs new loads on the leaves
+could then take it over. Release 3.1 changes the derivative's tree alone, by a rule that bounds
+the spread whatever the branches above the leaves hold (run 028).
+
+**Cause.** The clock report of release 3.0's routed layout at ss, the same in both modes (run 027):
+
+.. code-block:: text
+
+   clk sinks 17529 macro_pins_ns 2.397 2.756
+   clk insertion_ns 2.922 at u_select_l0/u_prefetch/queue[14][27]$_DFFE_PP_/CLK
+   clk earliest_ns 2.240 at u_select_l0/bank_rd_addr[16]$_DFF_PP0_/CLK
+   clk skew_ns 0.682
+
+``flow/clock_branches.tcl`` (``make s_clock_branches``) breaks each sink's arrival into its branch
+on the same layout, at ss with sign-off's extraction. The earliest register, an L0 bank's read
+address, is alone on the leaf buffer ``cts_leaf_104``, 3.3 um away, in the branch of root 4 east of
+the ``clk`` pin; the next two are alone on ``cts_leaf_103`` and on a copy of an L0 lane's clock
+gate (2.241 and 2.245 ns). The latest are the prefetch queue's registers, eight behind the gate
+copy ``enable_gate_218_copy3`` at the west end of the band, within 42.4 um of it, in the branch of
+root 0. Arrival at each stage's output, in ns:
+
+========================================  ======================  ===========================
+Stage                                     earliest register       latest register
+========================================  ======================  ===========================
+root ``clkbuf_16`` at the ``clk`` pin     0.641                   0.716
+repeater ``clkbuf_16``                    0.993                   1.208
+top inverter (level 5)                    1.297 (x 1,674 um)      1.612 (x 419 um)
+level 4                                   1.541                   1.979
+level 3                                   1.802                   2.290
+level 2                                   2.014 (``clkinv_8``)    2.483 (``clkinv_16``)
+leaf and its wire                         2.240 (``clkbuf_8``,    2.922 (``sdlclkp_4``,
+                                          1 register, 0.226)      8 registers, 0.439)
+========================================  ======================  ===========================
+
+Of the 0.682 ns, 0.315 ns lies between the two top inverters, 0.154 ns in levels 4 to 2 and 0.213
+ns in the leaves. The balance step could not take it back, for four reasons:
+
+* It slows inverters of levels 4 to 2 only. The roots, their repeaters and the eight top
+  inverters are never slowed, so root 4's branch, nearer the pin, keeps its 0.315 ns lead.
+* Every inverter carries early and late leaves, and slows them alike until its latest leaf meets
+  the limit. A leaf's own delay follows its load: a ``clkbuf_8`` with one register takes
+  0.23 ns on average (0.21 to 0.29 ns) and with 14 registers 0.34 ns (0.32 to 0.39 ns), a gate
+  copy with one register 0.30 ns (0.29 to 0.36 ns) and with ten 0.41 ns (0.40 to 0.49 ns). Level 3's
+  ``cts_l3_68`` holds the two earliest registers' leaves beside gate copies and a macro leaf, 24
+  leaves from 2.240 to 2.655 ns.
+* It decides each level once, from the top. On the tree stage's database, with the placement
+  estimate that it reads, ``cts_l4_18`` as ``clkinv_8`` would have left its latest sink at
+  2.749 ns and ``cts_l5_4`` at 2.843 ns, both under its limit of 2.880 ns. ``cts_l4_18`` had been
+  kept at ``clkinv_16`` when its level was decided, before the smaller inverters below it lightened
+  its load.
+* The routed arrivals of the leaves differ from that estimate by -0.143 to +0.138 ns, and by
+  -0.073 (root 5) to +0.089 ns (root 2) on average over a root's branch.
+
+Not the cause: the macro clock pins (2.397 to 2.756 ns) and the spare leaves (2.498 to 2.876 ns)
+lie inside the registers' spread, and the gate copies stand at their registers' centroid.
+
+**Rule: leaf delays.** ``flow/leaf_delays.tcl``, with the window and margin of
+``flow/settings_s.tcl``. A leaf is a cell of ``clk``'s tree that drives registers or macro clock
+pins itself: a leaf buffer, a clock gate or its copy, a spare leaf or a macro leaf. Each leaf whose
+earliest sink arrives more than the window, 0.40 ns, before the tree's latest sink gets a clock
+delay cell ahead of its input, the slowest of ``clkbuf_1``, ``clkdlybuf4s15_1``,
+``clkdlybuf4s18_1``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1`` that keeps the leaf's latest sink
+the margin, 0.12 ns, ahead of the tree's latest. A leaf's sinks lie within its span (at most 10
+registers within 60 um behind a gate copy, 24 within 120 um on a leaf buffer), so what the rule
+leaves of the spread is the window and the steps between the delay cells, whatever the branches
+above hold. The tree stage places the delays on the placement estimate, so that its repair sees
+them; the global-route stage takes them out and places them again on the routes' estimate, whose
+error against the routed arrivals was -0.161 to +0.006 ns in run 028 (standard deviation 0.024 ns),
+against -0.140 to +0.149 ns (0.052 ns) for the placement estimate. The bound is then the window and
+that error, 0.56 ns at most, under the goal of 0.60 ns. The margin keeps a delayed leaf from
+becoming the latest sink once routed: with 0.05 ns one did (3.004 ns, run 028, run b). One
+approximation stands in the second placement: the nets that it changes keep the routes of the
+first global route until the stage routes again, and the router warns so (in release 3.1's build,
+250 nets whose pins left their routes and 894 new nets without a route, which the timer gives no
+wire). Each delay cell stands at its leaf, so these wires are a few um long; the routed result
+above is the measure.
+
+The delays move the launching registers of some of the worst paths later. With the released
+repair, setup at ss came out at +0.21 to +0.28 ns (run 028, runs t1 to t4), against +0.316 ns in
+release 3.0 and the goal of +0.25 ns. Setup repair on the global routes therefore works on every
+path under 0.35 ns in the derivative (0.05 ns in the released layouts), which gave +0.50 ns and
+more. Bounding each delay by the setup slack of the paths that its registers start did not bring
+setup back, and was dropped.
+
+What was tried and dropped (run 028): making the inverters of every level, the leaf buffers and the
+gate copies smaller (run A) made the earliest sink earlier, since a leaf with one load is as fast
+on a small cell, and the smaller inputs sped the inverters above; keeping the clock nets on met3 and
+met4 changed nothing, since the long root nets already ran there; a window of 0.35 ns gave more
+delayed leaves late once routed and 0.600 ns of skew.
+
+**Trial layouts.** Two layouts that are not released, each the derivative with one deliberate
+change, built and measured by ``make s_trials`` (also part of ``make release``), whose clock
+report fails above 0.63 ns of skew:
+
+* ``make s_trial_revb``: Rev B's function on the derivative's outline, another netlist (in
+  ``build/s_revb``);
+* ``make s_trial_shift``: the derivative with its spare grid moved by half a pitch in both
+  directions (``flow/settings_s_shift.tcl``), another placement of the spares and of the cells
+  around them (in ``build/s_shift``).
+
+**Results.** The clock report on the routed layouts of release 3.0 (run 027) and release 3.1 (run
+029), ``clk`` with its 16 macro clock pins; both modes read the same at every corner:
+
+==============  ====================  ====================  ====================  ====================
+Corner          insertion, 3.0        skew, 3.0             insertion, 3.1        skew, 3.1
+==============  ====================  ====================  ====================  ====================
+ss_100C_1v60    2.922 ns              0.682 ns              2.919 ns              0.417 ns
+tt_025C_1v80    1.646 ns              0.392 ns              1.643 ns              0.237 ns
+ff_n40C_1v95    1.122 ns              0.268 ns              1.119 ns              0.165 ns
+==============  ====================  ====================  ====================  ====================
+
+At ss the earliest sink is now an L0 lane's write data register behind a gate copy of eight in
+root 6's branch (2.501 ns; 2.240 ns before), and the latest is still the prefetch queue (2.919 ns).
+The macro clock pins lie at 2.538 to 2.850 ns. The clock report holds the derivative to 0.60 ns of
+skew and 3.0 ns of insertion (``make s_clock_report``). Sign-off's ``clocks`` passed at every
+corner in both modes, with 135.6 ps of clock pin slew at tt. Global routing left no overflow, and
+74 gcell edges over the adjusted capacity, all with free tracks (68 in release 3.0).
+
+The two trial layouts, at ss, with the same rule:
+
+======================================  ===========  ===========  ==============================
+Trial                                   skew         insertion    delayed leaves (tree / route)
+======================================  ===========  ===========  ==============================
+Rev B's function (``s_trial_revb``)     0.392 ns     2.998 ns     1,162 / 1,757
+spare grid moved (``s_trial_shift``)    0.440 ns     2.858 ns     212 / 437
+======================================  ===========  ===========  ==============================
+
+Both lie under the trial bar of 0.63 ns and the goal of 0.60 ns. The Rev B trial's insertion,
+2.998 ns, lies 2 ps under the derivative's bar of 3.0 ns: its latest sinks, the prefetch queue,
+arrive 0.08 ns later than in the derivative on the same rule, and the leaf delays do not speed
+the latest branch. The trial's own bar is the skew alone.

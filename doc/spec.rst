@@ -594,7 +594,10 @@ released 10 ns layouts are, and CO-1's quarter margin stands in it from
 synthesis. It keeps base-layer spares for later metal-only changes, with
 release 2.0's mix, but no free sites for change orders. The floorplan, with the
 SRAMs in the released two rows and no turned macro, is derived in the note
-Mitre-FFE physical design, section Mitre-FFE-S.
+Mitre-FFE physical design, section Mitre-FFE-S. From release 3.1 its clock tree
+is held to 0.60 ns of skew and 3.0 ns of insertion at ss in both modes, macro
+clock pins included, so that a metal-only change that hangs new loads on its
+leaves keeps room under the grade's 0.7 ns.
 
 Change orders
 -------------

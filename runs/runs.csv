@@ -28,3 +28,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 026_derivative,63937e4 (Mitre-FFE-S),route,0.316,0.000,0.106,0,0,4176856,66107,Mitre-FFE-S trials 1a to 1e on one arrangement (two rows no turned macro; edge keep-outs 28.52 um from their nets): no overflow in any; setup at ss at global route +0.15 to +0.23 ns; 1e signed off with --record: SIGNOFF PASS 29 checks 177.14 mW 850573 um2 setup +0.316 hold +0.106 skew 0.682 (clock report) 0.650 (sign-off); 1c failed clocks on tt clock pin slew and 1b' and 1d on skew
 027_release,71693b5 (release 3.0),route,0.316,0.000,0.106,0,0,4176856,66107,make release in a fresh clone in 129 min: Rev A B C SIGNOFF PASS under --release at 75 and 100 MHz (30 31 31) and Mitre-FFE-S PASS (30) at 100 MHz; released final DEFs byte-identical to release 2.2 and the derivative's to run 026; derivative 177.14 mW 850573 um2 setup +0.316 hold +0.106 skew 0.682 (clock report) die 4266252 um2; own checks integration and proofs passed; figures in the row are the derivative's
 028_clock_tree,d5d668b (Mitre-FFE-S),route,0.527,0.000,0.097,0,0,4176856,68076,Mitre-FFE-S clock tree trials A b t1 to t13 on Rev C's function: leaf delays (window 0.40 ns margin 0.12 ns placed at the tree stage and again at global route) and setup repair on the global routes under 0.35 ns; skew at ss 0.682 -> 0.417 ns (clock report) at 2.919 ns insertion; setup +0.527 hold +0.097 (final report); trial layouts Rev B's function 0.392 ns and spare grid moved by half a pitch 0.440 ns
+029_release,b5f8999 (release 3.1),route,0.527,0.000,0.097,0,0,4176856,68076,make release in a fresh clone in 137 min: Rev A B C SIGNOFF PASS under --release at 75 and 100 MHz (29 30 30) and Mitre-FFE-S PASS (29) at 100 MHz; lock not applicable in the clone and passed with --only lock beside the lock folder; released final DEFs byte-identical to release 3.0; derivative with leaf delays: skew at ss 0.417 ns (clock report) at 2.919 ns insertion; 183.73 mW 862380 um2 setup +0.527 hold +0.097; trials 0.392 and 0.440 ns; own checks integration and proofs passed; figures in the row are the derivative's
