@@ -132,4 +132,10 @@ module ffe_ring_bridge (
     end
   end
 
+  // CHECKS
+  // cfg_word must hold from the rise of cfg_req until cfg_ack has fallen, resets of either side
+  // included. It changes at most once between two clk edges, while the request as the first
+  // synchronizer stage took it, the synchronized request and the acknowledge stay as sampled.
+  cfg_word_held: assert property (@(posedge clk) $changed(cfg_word) |-> !$past(cfg_req) && !cfg_req_synced && !cfg_ack);
+
 endmodule

@@ -249,4 +249,9 @@ module ffe_ring_node (
     end
   end
 
+  // CHECKS
+  // status_word must hold from the rise of status_req until status_ack has fallen, as cfg_word
+  // must in the bridge.
+  status_word_held: assert property (@(posedge ring_clk) $changed(status_word) |-> !$past(status_req) && !status_req_synced && !status_ack);
+
 endmodule
