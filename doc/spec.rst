@@ -472,8 +472,9 @@ through a request/acknowledge handshake with two-flop synchronizers after its
 own reset, after each write, and on each rise of the synchronized core-ready
 level. The core holds ``in_ready`` low after its reset until the first
 configuration has arrived. Status flags and the depth of each finished stack
-cross back the same way. The data register of each handshake has no reset and
-changes only while its request and acknowledge are both low, so a reset of
+cross back the same way. The data register of each handshake has no reset. It
+is loaded only while its request and acknowledge are both low and its own side
+is out of reset, and it holds through a reset of either side, so a reset of
 either side during a transfer loses or repeats nothing that the other side
 accepted.
 

@@ -178,8 +178,9 @@ module ffe_ring_node (
 
   // CONFIGURATION SOURCE
   // The set is sent after this reset (cfg_pending resets to 1), after each write of CTRL or DEPTH
-  // and on each rise of the core-ready level. A new transfer starts only with cfg_req and the
-  // synchronized acknowledge both low, and cfg_word is loaded only then.
+  // and on each rise of the core-ready level. A new transfer starts only out of reset, with cfg_req
+  // and the synchronized acknowledge both low, and cfg_word is loaded only then. It holds through a
+  // ring reset, since the bridge may still be taking it.
   //
   // Ring reset in any phase: cfg_req falls. The bridge finishes or never starts its capture of
   // cfg_word, which is still unchanged, and lowers its acknowledge within three clk edges. The
@@ -198,7 +199,7 @@ module ffe_ring_node (
   );
 
   assign config_write = register_write && (execute_address == ADDR_CTRL || execute_address == ADDR_DEPTH);
-  assign cfg_send = cfg_pending && !cfg_req && !cfg_ack_synced;
+  assign cfg_send = cfg_pending && !cfg_req && !cfg_ack_synced && registers_live;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
