@@ -371,8 +371,9 @@ The lockup latch is a ``sky130_fd_sc_hd__dlxtn_1``, open while ``clk`` is low, b
 ``clk`` flop and the first ``ring_clk`` flop of chain 7. ``scan_in`` and ``scan_out[6:0]`` belong
 to ``clk`` and ``scan_out[7]`` to ``ring_clk``.
 
-Shift runs both clocks at 25 MHz in both speed grades, with ``scan_en`` and ``test_mode`` high and
-both resets high. Each scan port, and each pixel and ring port, has 40% of the period (16 ns)
+In shift ``ring_clk`` must be the same 25 MHz clock as ``clk``, in phase, in both speed grades,
+since chain 7 crosses from ``clk`` to ``ring_clk`` through the lockup latch. ``scan_en`` and
+``test_mode`` are high and both resets high. Each scan port, and each pixel and ring port, has 40% of the period (16 ns)
 outside the block in shift (Mitre-FFE interface, section Port timing).
 
 * ``scan_en`` high selects the scan data of every flop, opens every clock gate through its test

@@ -61,9 +61,10 @@ ports                                                            dir  functional
 ``ring_out_valid``, ``ring_out_data``                            out  18 ns       ``ring_clk`` pin
 ===============================================================  ===  ==========  ====================
 
-In scan shift both clocks run at 25 MHz, and each of these ports and each scan
-port has 40% of the period (16 ns) outside the block, counted from the mean
-arrival of its own clock. ``scan_in`` and ``scan_out[6:0]`` belong to ``clk``
+In scan shift ``ring_clk`` must be the same 25 MHz clock as ``clk``, in phase,
+since chain 7 crosses from ``clk`` to ``ring_clk`` through a lockup latch. Each
+of these ports and each scan port then has 40% of the period (16 ns) outside
+the block, counted from the mean arrival of its own clock. ``scan_in`` and ``scan_out[6:0]`` belong to ``clk``
 and ``scan_out[7]`` to ``ring_clk``. ``scan_en`` and ``test_mode`` are static in
 each mode. The reset pins are asynchronous and take no time outside the block,
 and their assertion reaches every register within 10 ns.
@@ -87,7 +88,9 @@ The block accepts at most two beats in three cycles, so a tile takes at least 38
 cycles. With ``LANES`` = 4, as the block is delivered, and with the source
 always valid and the sink always ready, a tile is accepted every 384 cycles,
 across stack boundaries too, and the last beat of a stack's fused tile leaves at
-most 512 cycles after the stack's last input beat.
+most 512 cycles after the stack finishes, that is after its last input beat or,
+for a cut tile, after the padding ends. The same holds once the backlog of a
+stall at the output has drained.
 The two-lane build (``LANES`` = 2) is a sizing trial with lower rates, which the
 Mitre-FFE specification gives in section Level-0 lanes and size.
 
@@ -116,12 +119,14 @@ beats after a core reset, before the first ``in_tile_start``  accepted and dropp
 ``in_tile_start`` inside a tile                               the beat is accepted and held inside, and
                                                               ``in_ready`` stays low while the missing
                                                               quads of the current tile are filled with
-                                                              pixels of value 0. That frame ends its stack
-                                                              with the ``TRUNCATED`` flag. The held beat
-                                                              then starts the next stack as frame 0 once
-                                                              ``ENABLE`` is 1, and ``in_ready`` stays low
-                                                              until then. That stack takes ``DEPTH`` when
-                                                              it starts.
+                                                              pixels of value 0, at the input's rate (two
+                                                              quads in three cycles) and waiting for the
+                                                              input buffers as beats do. That frame ends
+                                                              its stack with the ``TRUNCATED`` flag. The
+                                                              held beat then starts the next stack as
+                                                              frame 0 once ``ENABLE`` is 1, and
+                                                              ``in_ready`` stays low until then. That
+                                                              stack takes ``DEPTH`` when it starts.
 tile with ``in_last_frame``                                   ends its stack
 sixteenth frame without ``in_last_frame``                     ends its stack, ``LONG_STACK`` flag. The
                                                               next tile starts a new stack.
@@ -255,19 +260,33 @@ write of ``CTRL`` or ``DEPTH`` near a stack start          a stack whose first b
                                                            value. An earlier one may use either value
                                                            (order free).
 core reset alone                                           the ring keeps its registers and sends them
-                                                           again, and ``in_ready`` stays low until they
-                                                           arrive. A stack that finished less than 16
-                                                           ``clk`` cycles plus 6 ``ring_clk`` cycles
-                                                           before ``rst_n`` falls may or may not be
-                                                           reported (order free).
+                                                           again, and ``in_ready`` stays low until
+                                                           they arrive. Where ``ENABLE`` is 1 and
+                                                           nothing else holds it low, ``in_ready``
+                                                           rises at most 8 ``clk`` cycles plus 5
+                                                           ``ring_clk`` cycles after ``rst_n`` rises.
+                                                           A stack that finished less than 16 ``clk``
+                                                           cycles plus 6 ``ring_clk`` cycles before
+                                                           ``rst_n`` falls may or may not be reported
+                                                           (order free).
 ring reset alone                                           registers return to their reset values and
-                                                           are sent to the core. The current stack
+                                                           are sent to the core. A stack whose first
+                                                           beat is accepted more than 16 ``clk``
+                                                           cycles plus 6 ``ring_clk`` cycles after the
+                                                           third ``ring_clk`` edge after
+                                                           ``ring_rst_n`` rises uses the defaults, and
+                                                           an earlier one the old values or the
+                                                           defaults (order free). The current stack
                                                            finishes with the values it took at its
                                                            start. A stack that finishes during the
-                                                           reset is reported after it. One that
-                                                           finished less than 16 ``clk`` cycles plus 6
-                                                           ``ring_clk`` cycles before ``ring_rst_n``
-                                                           fell is reported after the reset or lost,
+                                                           reset is reported within 16 ``clk`` cycles
+                                                           plus 6 ``ring_clk`` cycles after the third
+                                                           ``ring_clk`` edge after ``ring_rst_n``
+                                                           rises, and a later ring reset treats that
+                                                           edge as its finish. One that finished less
+                                                           than 16 ``clk`` cycles plus 6 ``ring_clk``
+                                                           cycles before ``ring_rst_n`` fell is
+                                                           reported after the reset or lost,
                                                            ``STATUS`` and ``LAST_DEPTH`` alike (order
                                                            free).
 ring reset in Rev B                                        the clamp flag is cleared. Clamps of quads
