@@ -839,26 +839,27 @@ FORCE:
 include tools/dft.mk
 
 # LANDING CHECKS
-# What every landing runs: the models, the bench and mutants under sign-off, the flow through
-# placement with its checks, equivalence, scan shift, the four-state reset check, early sign-off, the
-# two-lane trial, the testbenches of Rev B and Rev C on their patched copies, and the derivative
-# Mitre-FFE-S through placement with its own floorplan check.
+# What every landing runs: the models, the bench, coverage and mutants under sign-off, the flow
+# through placement with its checks, equivalence, scan shift, the four-state reset check, early
+# sign-off, the two-lane trial, the testbenches and coverage of Rev B and Rev C on their patched
+# copies and of the 100 MHz grade, and the derivative Mitre-FFE-S through placement with its own
+# floorplan check.
 .PHONY: ci
 ci:
 	python3 model/test_model.py
 	python3 model/ffe_schedule.py
-	$(SIGNOFF) run signoff/mitre_ffe.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	$(SIGNOFF) run signoff/mitre_ffe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	$(MAKE) THREADS=8 place
 	$(MAKE) THREADS=4 equiv scan_shift reset_x
 	$(MAKE) early
 	$(MAKE) THREADS=8 two_lanes
 	$(MAKE) two_lanes_bad
 	$(MAKE) $(REVB)/src/design.json
-	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) --only design,bench --out build/signoff/ci_revb -j 8
+	$(SIGNOFF) run signoff/mitre_ffe_revb.toml -D revb=$(REVB) --only design,bench,coverage --out build/signoff/ci_revb -j 8
 	$(MAKE) $(REVC)/src/design.json
-	$(SIGNOFF) run signoff/mitre_ffe_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench --out build/signoff/ci_revc -j 8
+	$(SIGNOFF) run signoff/mitre_ffe_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench,coverage --out build/signoff/ci_revc -j 8
 	$(MAKE) grade100 $(REVB)/src/design_100.json $(REVC)/src/design_100.json
-	$(SIGNOFF) run signoff/mitre_ffe_100.toml --only design,bench --out build/signoff/ci_100 -j 8
-	$(SIGNOFF) run signoff/mitre_ffe_100_revb.toml -D revb=$(REVB) --only design,bench --out build/signoff/ci_100_revb -j 8
-	$(SIGNOFF) run signoff/mitre_ffe_100_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench --out build/signoff/ci_100_revc -j 8
+	$(SIGNOFF) run signoff/mitre_ffe_100.toml --only design,bench,coverage --out build/signoff/ci_100 -j 8
+	$(SIGNOFF) run signoff/mitre_ffe_100_revb.toml -D revb=$(REVB) --only design,bench,coverage --out build/signoff/ci_100_revb -j 8
+	$(SIGNOFF) run signoff/mitre_ffe_100_revc.toml -D revc=$(REVC) -D revb=$(REVB) --only design,bench,coverage --out build/signoff/ci_100_revc -j 8
 	$(MAKE) THREADS=8 s_place
