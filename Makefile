@@ -179,6 +179,25 @@ check_final: $(BUILD)/route/route.odb
 	CHECK_DEF=$(BUILD)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/logs/check_final.log 2>&1; \
 		status=$$?; grep -A40 '^CHECK' $(BUILD)/logs/check_final.log; exit $$status
 
+# SHIFT CROSSINGS
+# The proof behind shift's one clock exception: every path from ring_clk to clk ends on the D input of
+# a scan flop whose scan enable is scan_en. From clk to ring_clk the same check must fail, on chain 7's
+# lockup crossing, which ends on a scan input. SHIFT_DB names another layout's database, SHIFT_LOGS
+# its log folder.
+SHIFT_DB ?= $(BUILD)/route/route.odb
+SHIFT_LOGS ?= $(BUILD)/logs
+.PHONY: shift_crossings shift_crossings_bad
+shift_crossings:
+	@mkdir -p $(SHIFT_LOGS); SHIFT_DB=$(SHIFT_DB) $(PNR_RUN) flow/shift_crossings.tcl > $(SHIFT_LOGS)/shift_crossings.log 2>&1; \
+		status=$$?; grep '^SHIFT CROSSINGS' $(SHIFT_LOGS)/shift_crossings.log | tail -1; exit $$status
+
+shift_crossings_bad:
+	@mkdir -p $(SHIFT_LOGS); SHIFT_DB=$(SHIFT_DB) SHIFT_FROM=clk SHIFT_TO=ring_clk $(PNR_RUN) flow/shift_crossings.tcl \
+		> $(SHIFT_LOGS)/shift_crossings_bad.log 2>&1; \
+		[ $$? -eq 1 ] && grep -q '^SHIFT CROSSINGS FAULT .*/SCD .*the path ends on SCD' $(SHIFT_LOGS)/shift_crossings_bad.log \
+		&& echo "shift_crossings: fails from clk to ring_clk on chain 7's lockup crossing" \
+		|| { echo "shift_crossings: did not fail from clk to ring_clk"; exit 1; }
+
 # WORST PATHS
 # The five worst paths of clk, setup at ss and hold at ff, with their logic levels, cell and wire
 # delay, clock skew and place in the floorplan.
@@ -346,6 +365,7 @@ own_checks: $(BUILD)/final/mitre_ffe.gds revc
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory co1_stage || status=1; \
+	$(MAKE) --no-print-directory shift_crossings shift_crossings_bad || status=1; \
 	$(MAKE) --no-print-directory dft || status=1; \
 	$(MAKE) --no-print-directory revb_checks || status=1; \
 	$(MAKE) --no-print-directory revc_checks || status=1; \
@@ -353,7 +373,7 @@ own_checks: $(BUILD)/final/mitre_ffe.gds revc
 	$(MAKE) --no-print-directory worst_paths || status=1; \
 	$(MAKE) --no-print-directory s_checks_run || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS FAIL"; fi; \
-	} > build/own_checks.log 2>&1; grep -E '^(CLOCK|CHECK|CO1|VIEWS|DFT|OWN|s_)' build/own_checks.log | grep -v FAULT; true
+	} > build/own_checks.log 2>&1; grep -E '^(CLOCK|CHECK|CO1|SHIFT|VIEWS|DFT|OWN|s_|shift_)' build/own_checks.log | grep -v FAULT; true
 
 signoff_a75: $(BUILD)/final/mitre_ffe.gds $(BUILD)/final/summary.rpt
 	@$(call SIGNOFF_RUN,signoff/mitre_ffe.toml,,$(SIGNOFF_OUT),$(BUILD)/logs/signoff.log,$(SIGNOFF_FLAGS))
@@ -484,6 +504,7 @@ revb_checks: revb
 	done; done; \
 	CHECK_DEF=$(REVB)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(REVB)/logs/check_final.log 2>&1 || status=1; \
 	grep -A40 '^CHECK' $(REVB)/logs/check_final.log; \
+	$(MAKE) --no-print-directory shift_crossings SHIFT_DB=$(REVB)/co2/co2.odb SHIFT_LOGS=$(REVB)/logs || status=1; \
 	DFT_WORK=$(REVB)/dft tools/scan_shift.sh $(REVB)/co2/co2.odb $(REVB)/co2/scan_chains.rpt || status=1; \
 	DFT_WORK=$(REVB)/dft tools/reset_x.sh $(REVB)/synth/files.f $(REVB)/synth/mitre_ffe.v || status=1; \
 	exit $$status
@@ -655,6 +676,7 @@ revc_checks: revc
 	done; done; \
 	CHECK_DEF=$(REVC)/final/mitre_ffe.def $(PNR_RUN) flow/check_floorplan.tcl > $(REVC)/logs/check_final.log 2>&1 || status=1; \
 	grep -A40 '^CHECK' $(REVC)/logs/check_final.log; \
+	$(MAKE) --no-print-directory shift_crossings SHIFT_DB=$(REVC)/co3/co3.odb SHIFT_LOGS=$(REVC)/logs || status=1; \
 	DFT_WORK=$(REVC)/dft tools/scan_shift.sh $(REVC)/co3/co3.odb $(REVB)/co2/scan_chains.rpt || status=1; \
 	DFT_WORK=$(REVC)/dft tools/reset_x.sh $(REVC)/synth/files.f $(REVC)/synth/mitre_ffe.v || status=1; \
 	$(MAKE) --no-print-directory masks spare_picture || status=1; \
@@ -760,6 +782,7 @@ s_checks_run:
 	$(MAKE) --no-print-directory s_clock_report || status=1; \
 	$(MAKE) --no-print-directory s_clock_branches || status=1; \
 	$(S_MAKE) check_final || status=1; \
+	$(S_MAKE) shift_crossings || status=1; \
 	$(MAKE) --no-print-directory s_check_bad || status=1; \
 	$(S_MAKE) dft || status=1; \
 	$(S_MAKE) worst_paths || status=1; \

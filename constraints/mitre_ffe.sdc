@@ -137,9 +137,20 @@ set_max_delay -ignore_clock_latency 10.0 -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
-# clk and ring_clk are asynchronous. Every crossing ends on a two-flop synchronizer or on data held
-# stable by a synchronized handshake, so the path needs only a bound, one core period, and no hold check.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# In function clk and ring_clk are asynchronous. Every crossing ends on a two-flop synchronizer or on
+# data held stable by a synchronized handshake, so the path needs only a bound, one core period, and
+# no hold check.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
+
+# In shift both ports carry the same 40 ns clock in phase, and paths from clk to ring_clk are timed
+# whole, chain 7's lockup crossing among them. No chain crosses from ring_clk to clk. Every path that
+# way ends on the D input of a scan flop, which scan_en deselects, so it takes no hold check
+# (flow/shift_crossings.tcl proves it on the routed layout).
+if {$mode eq "shift"} {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}

@@ -369,7 +369,10 @@ Chain  Scan in         Scan out         Rev A flops  Rev B and C flops    Clock 
 
 The lockup latch is a ``sky130_fd_sc_hd__dlxtn_1``, open while ``clk`` is low, between the last
 ``clk`` flop and the first ``ring_clk`` flop of chain 7. ``scan_in`` and ``scan_out[6:0]`` belong
-to ``clk`` and ``scan_out[7]`` to ``ring_clk``.
+to ``clk`` and ``scan_out[7]`` to ``ring_clk``. ``mitre_ffe_shift.sdc`` times the paths from
+``clk`` to ``ring_clk`` whole between the two in-phase clocks, the lockup crossing among them. Every
+path from ``ring_clk`` to ``clk`` ends on the D input of a scan flop, which ``scan_en`` deselects,
+and carries no hold check in shift (``make shift_crossings`` lists them on each layout).
 
 In shift ``ring_clk`` must be the same 25 MHz clock as ``clk``, in phase, in both speed grades,
 since chain 7 crosses from ``clk`` to ``ring_clk`` through the lockup latch. ``scan_en`` and
