@@ -1,5 +1,7 @@
 // Frame and stack sequencer: framing flags, set ownership, pass-2 starts and status.
-module ffe_sequencer (
+module ffe_sequencer #(
+  parameter int LANES = 4               // level 0 lanes, 2 or 4
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -57,6 +59,12 @@ module ffe_sequencer (
   localparam logic [1:0] SET_FREE = 2'd0;
   localparam logic [1:0] SET_WAITING = 2'd1;
   localparam logic [1:0] SET_READING = 2'd2;
+
+  // The input starts on a set that select_l0 still reads only once select_l0 has fetched this many
+  // of its quad rows. The input then takes port 0 of that buffer in every cycle, and with four lanes
+  // port 1 alone cannot feed select_l0 at the tile rate, so a longer overlap would carry its lag into
+  // every later frame. Two lanes need less than a word a cycle and keep the row-by-row limit.
+  localparam logic [4:0] OVERLAP_FETCHED_ROWS = (LANES == 4) ? 5'd13 : 5'd0;
 
   // Input side
   logic       stack_active;
@@ -338,7 +346,7 @@ module ffe_sequencer (
   always_comb begin
     if (l0_finished) begin
       reading_limit = 5'd16;
-    end else if (l0_busy) begin
+    end else if (l0_busy && l0_fed_rows >= OVERLAP_FETCHED_ROWS) begin
       reading_limit = l0_fed_rows;
     end else begin
       reading_limit = 5'd0;

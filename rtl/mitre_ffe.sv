@@ -224,7 +224,9 @@ module mitre_ffe #(
   );
 
   // SEQUENCER
-  ffe_sequencer u_sequencer (
+  ffe_sequencer #(
+    .LANES (LANES)
+  ) u_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .quad_set       (quad_set),
