@@ -52,8 +52,8 @@ fi
 } > "$work/files.f"
 
 # RUNS
-# The bench checks the four-lane rate in the workload run, so that run fails on those two limits
-# alone and its figures are reported. Every other run must pass.
+# The bench checks the four-lane rate in the workload run and at the end of the stalls run, so those
+# runs fail on those two limits alone and their figures are reported. Every other run must pass.
 cd "$root"
 failed=0
 figures=""
@@ -74,6 +74,17 @@ for index in "${!runs[@]}"; do
             figures="tile_interval_cycles $interval stack_overhead_cycles $overhead"
             echo "TWO LANES ${runs[$index]}: FIGURE $figures"
         fi
+    elif [[ "${runs[$index]}" == "+test=stalls "* ]]; then
+        stalls=$(sed -n 's/^BENCH stalls: tile interval \([0-9]*\), stack overhead \([0-9]*\) cycles .*/\1 \2/p' "$log")
+        other=$(grep 'BENCH FAIL at' "$log" | grep -v -E 'tile interval [0-9]+ cycles after a sink stall, limit 384$|stack overhead [0-9]+ cycles after a sink stall, limit 512$' || true)
+        if [[ -z "$stalls" || -n "$other" ]] || grep -q -i 'assert' "$log" \
+            || ! tail -n 1 "$log" | grep -q -E '^BENCH (PASS|FAIL: [0-9]+ errors)$'; then
+            echo "TWO LANES FAIL: ${runs[$index]} ($log)"
+            failed=1
+        else
+            read -r stall_interval stall_overhead <<< "$stalls"
+            echo "TWO LANES ${runs[$index]}: after the sink stall FIGURE tile_interval_cycles $stall_interval stack_overhead_cycles $stall_overhead"
+        fi
     elif [[ $status -eq 0 && "$(tail -n 1 "$log")" == "BENCH PASS" ]]; then
         echo "TWO LANES ${runs[$index]}: BENCH PASS"
     else
@@ -86,4 +97,4 @@ done
 if [[ $failed -ne 0 ]]; then
     exit 1
 fi
-echo "TWO LANES PASS: $(( ${#runs[@]} - 1 )) runs pass, workload $figures"
+echo "TWO LANES PASS: $(( ${#runs[@]} - 2 )) runs pass, workload $figures, after the sink stall tile_interval_cycles $stall_interval stack_overhead_cycles $stall_overhead"
