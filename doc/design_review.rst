@@ -51,16 +51,27 @@ Findings
      - Workload run, ``FIGURE stack_overhead_cycles`` at most 512; schedule
        model.
    * - 2
-     - A stall at a stack boundary is carried forward
+     - A stall is carried forward to later stacks
      - high
      - Frame 0 of the next stack waited for the collapse's reads of the L0 banks,
        and the lag settled near twice that stall, about 930 cycles a stack for
-       one-frame stacks against 896.
+       one-frame stacks against 896. A sink stall, of 97 cycles in the shortest
+       case found, could let the next-but-one tile start on a set that
+       select_l0 had only begun to read. The input then held port 0, select_l0
+       read on port 1 alone and took about 438 cycles a frame, and the tiles
+       settled at 439 cycles with each one-frame stack leaving 888 cycles after
+       its last beat.
      - The collapse takes final L0 quads from select_l0 as they are decided, so
-       frame 0 of the next stack never waits for it. Each select unit occupies
-       less than 384 cycles a frame.
+       frame 0 of the next stack never waits for it. select_l12 occupies at most
+       377 cycles a frame and select_l0 takes 273 slots. With four lanes the
+       input starts on a set that select_l0 still reads only once select_l0 has
+       fed 13 of its 16 quad rows, so select_l0 has both ports for all but the
+       last three rows and a lag shrinks in every frame.
      - Workload run with one-frame stacks back to back,
-       ``FIGURE tile_interval_cycles`` at most 384.
+       ``FIGURE tile_interval_cycles`` at most 384. ``stalls`` run, which ends
+       with one sink stall of 1,000 cycles in 60 one-frame stacks and holds the
+       tile interval to 384 and the stack overhead to 512 cycles from 10,000
+       cycles after it (384 and 455 at 13.333 and 10.0 ns).
    * - 3
      - select_l12 triggered one row early
      - medium

@@ -291,8 +291,9 @@ collapse needs in a last frame and which lets the next pass 1 reuse a set
 safely:
 
 * The input unit may write quad row ``r`` of a set only after select_l0 has fed
-  quad row ``r`` of the frame that last used that set (the sequencer gives a row
-  limit for each set).
+  quad row ``r`` of the frame that last used that set, and with four lanes only
+  once select_l0 has fed 13 of its 16 quad rows (the sequencer gives a row limit
+  for each set).
 * Once the input unit has written quad row ``min(r + 1, 15)``, the pyramid
   writes G1 row ``r`` of the same set. select_l0 has then fed quad row ``r + 1`` and needs no
   G1 row below ``r + 1``, and select_l12 has decided L1 row ``r + 1``, so it has
@@ -307,10 +308,14 @@ buffer. The input unit has priority. Near the end of a frame the next-but-one
 tile may already be writing the same buffer, so select_l0 keeps a prefetch FIFO
 of 24 words, filled while port 0 is free. With the source valid and the sink
 ready the overlap is at most the last 33 feed slots of select_l0, and the
-schedule model needs at least 20 words. After a stall at the output the overlap
-can cover most of a frame, which only slows select_l0. A slot issues only with
-its G0 words at hand, and the first slot of a right-edge pair only with the
-words of both slots (four), so that the second slot follows it without a stall.
+schedule model needs at least 20 words. With four lanes the row limit leaves
+select_l0 at most the last three quad rows to read during the overlap, whatever
+the sink does, and after a stall at the output the input waits at the tile start
+instead. A longer overlap would leave select_l0 on port 1 alone at one word a
+cycle, so that a frame took it longer than a tile and each frame's lag passed to
+the next. A slot issues only with its G0 words at hand, and the first slot of a
+right-edge pair only with the words of both slots (four), so that the second
+slot follows it without a stall.
 
 Last frame and collapse
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -399,11 +404,15 @@ select_l12 occupies at most 377 cycles a frame from its start to its last
 write-back (372 slots and the five-cycle pipeline), so it never falls behind the
 input's 384. select_l0 needs 273 slots but follows select_l12
 and is busy for most of a frame, overlapping the next frame's start, which its
-own start rule allows. The next-but-one tile writes a set that select_l0 is
-still reading only in the last quad rows, behind the row limit, so the input
-never waits in steady state. The model's largest read-modify-write count is 6,
-at right-edge decisions, and its smallest sufficient prefetch depth is 20 words
-against the 24 built.
+own start rule allows. The next-but-one tile starts on a set that select_l0
+still reads only once select_l0 has fed 13 of its quad rows. In steady state it
+has fed at least 14 by then (a probe in a scratch copy of the workload run, at
+13.333 and 10.0 ns), so the input never waits, and after a stall at the output
+the same schedule returns once the backlog has left (``stalls`` run). The
+schedule model keeps the row-by-row limit alone. A scratch copy of it with the
+13-row rule printed the same four-lane figures. The model's largest
+read-modify-write count is 6, at right-edge decisions, and its smallest
+sufficient prefetch depth is 20 words against the 24 built.
 
 Level-0 lanes and size
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -101,6 +101,8 @@ select_l0's frame, and 16 otherwise. For the tile that the input unit writes
 next on set ``s``, frame ``g`` counted over all tiles, ``row_limit[s]`` refers to
 frame ``g - 2``: 16 when select_l0 has finished it (or there is none),
 ``l0_fed_rows`` while select_l0 reads it, and 0 while it waits for select_l0.
+With four lanes (the sequencer's ``LANES``) the limit also stays 0 while
+select_l0 reads that frame and ``l0_fed_rows`` is below 13.
 
 select_l12
 ----------
