@@ -272,7 +272,7 @@ Findings
        column by column, L1 position (r, x) waiting until the L0 stream has taken
        quad (r - 3, x).
      - ``workload``, ``vectors`` and ``backpressure`` runs (every output quad
-       against the model; stack overhead 454).
+       against the model; stack overhead 455).
    * - 23
      - Pass 2 of a last frame can start before the residual mean exists
      - medium
@@ -662,7 +662,7 @@ Status
 At the commit that carries this text:
 
 * Passed: 1, 2 and 15 to 18 (``workload``, ``stalls`` and ``backpressure`` runs:
-  tile interval 384, stack overhead 454; schedule model), 3 and 12 (``edges``
+  tile interval 384, stack overhead 455; schedule model), 3 and 12 (``edges``
   and ``vectors`` runs, model self-tests), 4 (RTL assertion in every run, worst
   count 6 at right-edge decisions), 7 and 8 (``resets`` and ``framing`` runs),
   9 (clock report at every corner and mode: 2.627 ns of insertion and 0.603 ns

@@ -406,11 +406,11 @@ input's 384. select_l0 needs 273 slots but follows select_l12
 and is busy for most of a frame, overlapping the next frame's start, which its
 own start rule allows. The next-but-one tile starts on a set that select_l0
 still reads only once select_l0 has fed 13 of its quad rows. In steady state it
-has fed at least 14 by then (a probe in a scratch copy of the workload run, at
-13.333 and 10.0 ns), so the input never waits, and after a stall at the output
-the same schedule returns once the backlog has left (``stalls`` run). The
-schedule model keeps the row-by-row limit alone. A scratch copy of it with the
-13-row rule printed the same four-lane figures. The model's largest
+has fed at least 14 by then (run 030, a probe on the workload run at 13.333 and
+10.0 ns), so the input never waits, and after a stall at the output the same
+schedule returns once the backlog has left (``stalls`` run). The schedule model
+keeps the row-by-row limit alone, and with the 13-row rule added it printed the
+same four-lane figures (run 030). The model's largest
 read-modify-write count is 6, at right-edge decisions, and its smallest
 sufficient prefetch depth is 20 words against the 24 built.
 
