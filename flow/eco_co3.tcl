@@ -203,8 +203,9 @@ foreach {tag capture} $lanes {
 
 # IDENTITY
 # Bit 1 of the ring's output data is formed by an AND-OR-invert whose first term reads ring_in_valid
-# and whose second term reads its complement. An IDENT read comes with valid high, which holds the
-# second term low, so holding the first term's valid input low drives the bit high. The patch forms
+# and whose second term is low while valid is high: it reads valid's complement, or a NOR of valid.
+# An IDENT read comes with valid high, which holds the second term low, so holding the first term's
+# valid input low drives the bit high. The patch forms
 # that input beside the spares and the gate keeps its short wire to the register; a patch behind the
 # gate would hang a long wire on its weak output.
 proc unbuffered {net} {
@@ -233,11 +234,26 @@ for {set k 1} {$k <= $first_count} {incr k} {
 set complement_pins {}
 for {set k 1} {$k <= $second_count} {incr k} {
     set driver [driver_of [unbuffered [[$gate findITerm B$k] getNet]]]
-    if {$driver eq "" || ![string match *__inv_* [[[$driver getInst] getMaster] getName]]} continue
-    if {[unbuffered [[[$driver getInst] findITerm A] getNet]] eq $valid} { lappend complement_pins B$k }
+    if {$driver eq ""} continue
+    set source [$driver getInst]
+    set source_master [[$source getMaster] getName]
+    if {[string match *__inv_* $source_master]} {
+        set inputs {A}
+    } elseif {[regexp {__nor\d_\d+$} $source_master]} {
+        set inputs {A B C D}
+    } else {
+        continue
+    }
+    foreach input $inputs {
+        set iterm [$source findITerm $input]
+        if {$iterm ne "NULL" && [unbuffered [$iterm getNet]] eq $valid} {
+            lappend complement_pins "B$k ($source_master)"
+            break
+        }
+    }
 }
 if {[llength $valid_pins] != 1 || [llength $complement_pins] != 1} {
-    error "[$gate getName] reads valid on [llength $valid_pins] pins of its first term and its complement on [llength $complement_pins] of its second"
+    error "[$gate getName] reads valid on [llength $valid_pins] pins of its first term, and its complement or a NOR of it on [llength $complement_pins] of its second"
 }
 set gated [odb::dbNet_create $block eco_co3_ident_valid_gated]
 set ports [dict create ring_in_valid $valid_net valid_gated $gated \
@@ -251,7 +267,7 @@ set held [$gate isDoNotTouch]
 $gate setDoNotTouch 0
 connect_held [$gate findITerm [lindex $valid_pins 0]] $gated
 $gate setDoNotTouch $held
-puts "ECO CO-3 identity: [$gate getName] ($gate_master) reads the gated valid on [lindex $valid_pins 0], its complement on [lindex $complement_pins 0]"
+puts "ECO CO-3 identity: [$gate getName] ($gate_master) reads the gated valid on [lindex $valid_pins 0], its complement or a NOR of it on [lindex $complement_pins 0]"
 lassign [$gate getLocation] x y
 set ident_used [spare_splice $ident_cells eco_co3_ident_ $ports $x $y]
 lappend used {*}$ident_used
@@ -272,7 +288,8 @@ puts "ECO CO-3 routed [llength $changed] nets: $result"
 # A spare gate that drives a long wire to the registers, or a register whose net now reaches spares,
 # can miss the slew limit. The nearest free spare buffer to the driver takes the net's loads (of a
 # spare's net) or only the spares that the patch added (of another net), and the nets are routed
-# again.
+# again. Where a weak register still misses the limit on its own loads and the wire to the buffer,
+# the buffer takes every load in a later round, so that the register drives the buffer alone.
 proc slew_violators {file} {
     set nets {}
     report_check_types -max_slew -violators > $file
@@ -318,12 +335,30 @@ for {set round 0} {$round < 5} {incr round} {
             puts "ECO CO-3 note: [$net getName] misses the slew limit here but was not rewired"
             continue
         }
-        # A net that a round has buffered already would only get a second buffer at the same distance
+        # A net that a round has buffered already would only get a second buffer at the same distance.
+        # Its buffer takes the other loads too, once.
         if {[dict exists $buffered_nets [$net getName]]} {
-            puts "ECO CO-3 note: [$net getName] misses the slew limit behind its buffer"
+            set buffer [dict get $buffered_nets [$net getName]]
+            if {$buffer eq "" || [string match spare_* [[[driver_of $net] getInst] getName]]} {
+                puts "ECO CO-3 note: [$net getName] misses the slew limit behind its buffer"
+                continue
+            }
+            set inner [[$buffer findITerm X] getNet]
+            set moved 0
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isOutputSignal] || $load eq $buffer} continue
+                set held [$load isDoNotTouch]
+                $load setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $inner
+                $load setDoNotTouch $held
+                incr moved
+            }
+            dict set buffered_nets [$net getName] ""
+            puts "ECO CO-3 buffer [$buffer getName] on [$net getName] takes its $moved other loads"
             continue
         }
-        dict set buffered_nets [$net getName] 1
         set driver [driver_of $net]
         if {$driver eq ""} { error "[$net getName] has no driver" }
         set driver_inst [$driver getInst]
@@ -372,6 +407,7 @@ for {set round 0} {$round < 5} {incr round} {
             }
         }
         $buffer setDoNotTouch 1
+        dict set buffered_nets [$net getName] $buffer
         lappend used $buffer
         incr buffered
         puts "ECO CO-3 buffer [$buffer getName] on [$net getName]"
