@@ -741,14 +741,16 @@ steps below are those of ``make revc``.
    taking the free spare nearest the cells already taken, so that the patch grows as one cluster
    from the spare nearest the old block.
 #. The identity bit is set at the gate that forms ``ring_out_data[1]``'s next state, an
-   ``a32oi_1`` whose first term reads ``ring_in_valid`` and whose second reads its complement. An
-   ``IDENT`` read comes with valid high, which holds the second term low, so the patch forms
-   ``ring_in_valid`` held low on an ``IDENT`` read (``eco/co3/eco_co3_ident.sv``) and the gate
-   reads it in place of valid. The gate keeps its 5 um wire to the register, and the patch's
-   output, a spare ``inv_2``, drives the 80 um from the ring node's spare modules. The script stops
-   unless the gate has this form, and sign-off's equivalence checks prove the result. Release 2.0
-   put the patch between the gate and the register, so the ``a32oi_1`` drove 67 um of wire to the
-   spares and read 0.534 ns of slew at ss (run 023).
+   AND-OR-invert whose first term reads ``ring_in_valid`` and whose second term is low while valid
+   is high: an ``a31oi_1`` whose second term is a ``nor2_1`` of valid in release 3.2, an
+   ``a32oi_1`` with an inverter of valid before. An ``IDENT`` read comes with valid high, which
+   holds the second term low, so the patch forms ``ring_in_valid`` held low on an ``IDENT`` read
+   (``eco/co3/eco_co3_ident.sv``) and the gate reads it in place of valid. The gate keeps its short
+   wire to the register, and the patch's output, a spare ``inv_2``, drives the wire from the ring
+   node's spare modules. The script stops unless the gate has one of these forms, and sign-off's
+   equivalence checks prove the result. Release 2.0 put the patch between the gate and the
+   register, so the ``a32oi_1`` drove 67 um of wire to the spares and read 0.534 ns of slew at ss
+   (run 023).
 #. Only the changed nets are routed. The router is asked to keep them on met1 to met3, and
    antenna violations are cured by layer changes, which add no cell.
 #. Each rewired net that misses the slew limit gets the nearest free spare buffer within 80 um of
@@ -758,8 +760,11 @@ steps below are those of ``make revc``.
    round reads the slews on a whole extraction and holds them to 0.46 ns, since sign-off read a
    patch output at 0.508 ns that a whole extraction here put at 0.48 ns, and the router's own
    timing of the edits under 0.47 ns (run 018). A net is buffered once, since a second buffer
-   would stand as far from its driver as the first, and the script stops if a pin is still over
-   the specification's 0.5 ns at the end.
+   would stand as far from its driver as the first. Where a register's net still misses the limit
+   on its own loads and the wire to the buffer, the buffer takes every load of the net in the next
+   round, so that the register drives the buffer alone (four ring node registers read by the
+   identity patch in release 3.2, run 030). The script stops if a pin is still over the
+   specification's 0.5 ns at the end.
 #. A net that still breaks an antenna ratio gets the nearest free spare diode.
 #. The script then proves that every cell stands as it stood, with the same master and
    orientation, and that there is no other, and writes the DEF, the netlist and the spare report.

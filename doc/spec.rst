@@ -485,7 +485,11 @@ cross back the same way. The data register of each handshake has no reset. It
 is loaded only while its request and acknowledge are both low and its own side
 is out of reset, and it holds through a reset of either side, so a reset of
 either side during a transfer loses or repeats nothing that the other side
-accepted.
+accepted. Two assertions check this in every testbench run: ``cfg_word_held``
+in the bridge and ``status_word_held`` in the node hold each word from the rise
+of its request until its acknowledge has fallen. The ``resets`` run drops
+``ring_rst_n`` inside configuration transfers, after the bridge has seen the
+request in both seeds.
 
 Minimum reset length: ``rst_n`` and ``ring_rst_n`` must each stay low for at
 least 4 cycles of ``clk`` and 4 cycles of ``ring_clk`` (160 ns at the 40 ns
