@@ -21,8 +21,13 @@ other target, the port budgets included, stays that of the 75 MHz grade. The Mak
 ``CLK_PERIOD`` sets the functional period of the constraints, the views and the checks below. It
 is 10.0 ns by default, and ``CLK_PERIOD=13.333`` gives the 75 MHz grade.
 
-Every figure below was measured on release 2.1's layouts of the three revisions, which are built
-for 10 ns. Release 2.2 keeps them byte for byte and signs them off at 75 and at 100 MHz under the
+The clock tables below were measured on the layouts of the mended RTL (the Mitre-FFE README,
+section Status), in the working checkout with ``make integration_report``,
+``integration_report_revb`` and ``integration_report_revc`` (run 030). Every other figure of the
+three revisions below, the views checks, supply currents and layers, was measured on release
+2.1's layouts, which are built for 10 ns. On the new layouts the views checks passed with their
+bad cases (largest pessimism 0.138 ns, none optimistic), but their tables, the currents and the
+layers have not been copied here. Release 2.2 keeps them byte for byte and signs them off at 75 and at 100 MHz under the
 release bars (run 025); its own views checks and integration reports gave the same figures.
 Rev A's and Rev B's layouts are release 2.0's, byte for byte. ``make
 release`` rebuilt them from a fresh clone in run 024, and the working checkout holds the same
@@ -152,13 +157,12 @@ balancing.
 
 The tables give the rising arrival at the clock pins, measured with wires extracted at the
 corner's extreme of the kit's rules (maximum RC at ss, minimum at ff), propagated clocks and the
-constraints of the functional mode, by the integration report on release 2.1's layouts. The
+constraints of the functional mode, by the integration report on release 3.2's layouts. The
 arrivals do not depend on the period. The figures include the constraints' 5% late derate, as the
 clock report and sign-off read them, and the report files hold them without the derate too.
 Registers include the scan lockup latch. The report reads OpenROAD's extraction, as sign-off and
 the clock report do (Mitre-FFE physical design, section Worst paths), and the latest arrival at ss
-equals the clock report's insertion in each revision (2.885, 2.897 and 2.903 ns). Release 2.0's
-figures, on the router's own extraction, read up to 61 ps less.
+equals the clock report's insertion in each revision (3.034, 3.061 and 3.066 ns).
 
 Rev A (``make integration_report``), in ns:
 
@@ -166,12 +170,12 @@ Rev A (``make integration_report``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,486 + 16   2.249 2.606 2.885  2.444 2.590 2.732
-tt_025C_1v80  clk         17,486 + 16   1.277 1.465 1.644  1.395 1.486 1.578
-ff_n40C_1v95  clk         17,486 + 16   0.873 0.995 1.124  0.954 1.018 1.083
-ss_100C_1v60  ring_clk    48            0.598 0.787 1.242  none
-tt_025C_1v80  ring_clk    48            0.337 0.436 0.671  none
-ff_n40C_1v95  ring_clk    48            0.231 0.295 0.449  none
+ss_100C_1v60  clk         17,486 + 16   2.353 2.662 3.034  2.514 2.721 2.912
+tt_025C_1v80  clk         17,486 + 16   1.333 1.485 1.757  1.425 1.556 1.710
+ff_n40C_1v95  clk         17,486 + 16   0.905 1.007 1.193  0.971 1.061 1.167
+ss_100C_1v60  ring_clk    48            0.607 0.791 1.223  none
+tt_025C_1v80  ring_clk    48            0.342 0.437 0.660  none
+ff_n40C_1v95  ring_clk    48            0.234 0.296 0.442  none
 ============  ==========  ============  =================  =================
 
 Rev B (``make integration_report_revb``), in ns:
@@ -180,12 +184,12 @@ Rev B (``make integration_report_revb``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,510 + 16   2.250 2.616 2.897  2.467 2.605 2.744
-tt_025C_1v80  clk         17,510 + 16   1.277 1.470 1.649  1.408 1.494 1.583
-ff_n40C_1v95  clk         17,510 + 16   0.873 0.999 1.127  0.962 1.023 1.086
-ss_100C_1v60  ring_clk    52            0.604 0.781 1.253  none
-tt_025C_1v80  ring_clk    52            0.341 0.432 0.676  none
-ff_n40C_1v95  ring_clk    52            0.233 0.293 0.452  none
+ss_100C_1v60  clk         17,510 + 16   2.384 2.673 3.061  2.521 2.735 2.937
+tt_025C_1v80  clk         17,510 + 16   1.349 1.492 1.772  1.426 1.564 1.724
+ff_n40C_1v95  clk         17,510 + 16   0.917 1.011 1.203  0.972 1.066 1.176
+ss_100C_1v60  ring_clk    52            0.614 0.784 1.232  none
+tt_025C_1v80  ring_clk    52            0.346 0.434 0.665  none
+ff_n40C_1v95  ring_clk    52            0.237 0.295 0.445  none
 ============  ==========  ============  =================  =================
 
 Rev C (``make integration_report_revc``), in ns:
@@ -194,22 +198,21 @@ Rev C (``make integration_report_revc``), in ns:
 Corner        Clock       Sinks         Registers          SRAM clock pins
                                         min / mean / max   min / mean / max
 ============  ==========  ============  =================  =================
-ss_100C_1v60  clk         17,510 + 16   2.251 2.621 2.903  2.469 2.608 2.750
-tt_025C_1v80  clk         17,510 + 16   1.278 1.473 1.652  1.409 1.496 1.586
-ff_n40C_1v95  clk         17,510 + 16   0.873 1.000 1.128  0.963 1.024 1.088
-ss_100C_1v60  ring_clk    52            0.605 0.782 1.255  none
-tt_025C_1v80  ring_clk    52            0.341 0.433 0.677  none
-ff_n40C_1v95  ring_clk    52            0.233 0.294 0.453  none
+ss_100C_1v60  clk         17,510 + 16   2.384 2.676 3.066  2.521 2.737 2.942
+tt_025C_1v80  clk         17,510 + 16   1.349 1.493 1.775  1.426 1.565 1.727
+ff_n40C_1v95  clk         17,510 + 16   0.921 1.012 1.204  0.972 1.066 1.178
+ss_100C_1v60  ring_clk    52            0.616 0.786 1.234  none
+tt_025C_1v80  ring_clk    52            0.347 0.435 0.666  none
+ff_n40C_1v95  ring_clk    52            0.237 0.295 0.446  none
 ============  ==========  ============  =================  =================
 
-The SRAM clock pins sit inside the registers' spread at every corner, and their mean is within
-16 ps of the registers' mean at ss and within 24 ps at tt and ff. A neighbour balanced to the
-registers' mean is therefore balanced to the SRAMs too. ``clk`` arrives within 6 ps of Rev B's
-in Rev C, and within 23 ps of Rev A's in Rev B.
+The SRAM clock pins sit inside the registers' spread at every corner, and their mean is 54 to 72
+ps later than the registers' mean. A neighbour balanced to the registers' mean is therefore
+balanced to the SRAMs within that. ``clk``'s mean arrival in Rev C is within 3 ps of Rev B's, and
+in Rev B within 11 ps of Rev A's.
 
-The clock arrives earlier than in release 1.2, whose registers saw a mean of 2.646 ns at ss in
-Rev A on the layouts of run 018 (on the router's extraction; 2.595 ns in release 2.0 on the same).
-A top that was balanced to release 1.2 must therefore be balanced again.
+The clock arrives later than in the layouts of releases 2.1 to 3.1, whose registers saw a mean of
+2.606 ns at ss in Rev A. A top that was balanced to those must therefore be balanced again.
 
 Resets
 ------
@@ -437,8 +440,8 @@ function and ``IDENT`` (0xF3). It is built for and signed off at 100 MHz alone. 
 from ``make s_checks`` (``views``, ``views_check`` and the bad case, under ``VARIANT=s`` in
 ``build/s/handoff``) and its figures from ``make s_integration_report``, which read the rail
 currents from the derivative's own sign-off run at 10.0 ns. All figures below are those of release
-3.1's layout, with its new clock tree (physical notes, section Mitre-FFE-S, Clock tree of release
-3.1), built in the working checkout and rebuilt byte for byte by release 3.1's run (run 029).
+3.2's layout, built in the working checkout (run 030) and rebuilt byte for byte by release 3.2's
+run (run 031).
 
 What differs from Rev C for the SoC:
 
@@ -459,27 +462,27 @@ What differs from Rev C for the SoC:
   Corner        Clock       Sinks         Registers          SRAM clock pins
                                           min / mean / max   min / mean / max
   ============  ==========  ============  =================  =================
-  ss_100C_1v60  clk         17,513 + 16   2.501 2.710 2.919  2.538 2.680 2.850
-  tt_025C_1v80  clk         17,513 + 16   1.405 1.522 1.643  1.450 1.527 1.608
-  ff_n40C_1v95  clk         17,513 + 16   0.953 1.032 1.119  0.994 1.041 1.090
-  ss_100C_1v60  ring_clk    52            0.651 0.824 1.290  none
-  tt_025C_1v80  ring_clk    52            0.365 0.455 0.697  none
-  ff_n40C_1v95  ring_clk    52            0.250 0.309 0.467  none
+  ss_100C_1v60  clk         17,513 + 16   2.463 2.651 2.899  2.534 2.664 2.836
+  tt_025C_1v80  clk         17,513 + 16   1.386 1.487 1.636  1.439 1.521 1.597
+  ff_n40C_1v95  clk         17,513 + 16   0.939 1.009 1.110  0.982 1.038 1.083
+  ss_100C_1v60  ring_clk    52            0.622 0.794 1.250  none
+  tt_025C_1v80  ring_clk    52            0.349 0.438 0.673  none
+  ff_n40C_1v95  ring_clk    52            0.239 0.297 0.451  none
   ============  ==========  ============  =================  =================
 
-  The registers' mean arrival of ``clk`` at ss is 2.710 ns, 117 ps later than in release 3.0's
-  derivative (2.593 ns) and 89 ps later than in Rev C (2.621 ns), since the early leaves now wait
-  on clock delay cells; a top balanced to either must be balanced again. The SRAM clock pins sit
-  inside the registers' spread, their mean within 30 ps of the registers' at every corner. The
-  17,513 registers include 43 spare flops, each on a clock delay buffer of its own.
+  The registers' mean arrival of ``clk`` at ss is 2.651 ns, 59 ps earlier than in release 3.1's
+  layout (2.710 ns), so a top balanced to release 3.1 must be balanced again. The early leaves
+  wait on clock delay cells, as in release 3.1. The SRAM clock pins sit inside the registers'
+  spread, their mean within 34 ps of the registers' at every corner. The 17,513 registers include
+  43 spare flops, each on a clock delay buffer of its own.
 * **Supply.** The met5 straps reach the west and east edges, 26 for VPWR and 27 for VGND, each
   2,605.44 um long, with one more VPWR strap near the south edge touching no edge (2,400.8 um); the
   met4 stubs are 17 a net on the north and south edges. The SoC feeds the block at the 52 VPWR
   and 54 VGND strap ends, as ``signoff/mitre_ffe_s.sources.toml`` assumes. At 100 MHz on the
-  workload the block draws 183.7 mW, 102.1 mA a rail, with at most 3.79 mA (VPWR) and 4.80 mA
-  (VGND) at one strap end. The static drop is 1.14% (20.4 mV) on VPWR and 1.19% (21.3 mV) on
-  VGND, which leaves the SoC 1.81% (32.7 mV) on the worse rail.
-* **Layers.** Signal wire: 0.93 m on met1, 1.07 m on met2, 0.59 m on met3 and 0.38 m on met4;
+  workload the block draws 179.5 mW, 99.7 mA a rail, with at most 3.78 mA (VPWR) and 4.75 mA
+  (VGND) at one strap end. The static drop is 1.12% (20.1 mV) on VPWR and 1.18% (21.3 mV) on
+  VGND, which leaves the SoC 1.82% (32.7 mV) on the worse rail.
+* **Layers.** Signal wire: 0.93 m on met1, 1.06 m on met2, 0.61 m on met3 and 0.36 m on met4;
   none on met5. met4 holds 20 VPWR and 23 VGND straps, met5 27 of each net. The SRAMs' own
   obstructions cover 40.9 to 42.1% of the outline on met1 to met4. The abstract LEF closes every
   occupied layer over the whole outline, as for the revisions.

@@ -99,7 +99,7 @@ checks a scan flop's D input whatever ``scan_en`` selects, and in shift these pa
 so shift keeps a hold exception from ``ring_clk`` to ``clk`` alone. ``make shift_crossings``
 proves its reason on each layout: every endpoint from ``ring_clk`` to ``clk`` is the D input of a
 scan flop whose scan enable traces back through buffers to ``scan_en``. It finds 7 such endpoints
-in Rev A and the derivative and 9 in Rev B and Rev C (CO-2's clamp synchronizer), and from ``clk``
+in Rev A and 9 in Rev B, Rev C and the derivative (CO-2's clamp synchronizer), and from ``clk``
 to ``ring_clk`` it fails as it must, on chain 7's first ring flop, whose scan input the lockup
 latch drives. On that layout sign-off's ``slack``, ``exceptions``, ``constrained`` and ``sdc``
 passed in both modes.
@@ -139,9 +139,9 @@ figure                                   Rev A           Rev B           Rev C  
 =======================================  ==============  ==============  ==============  ==============
 cells at synthesis                       48,939          49,090          49,273          49,273
 cells placed                             64,328          64,872          64,872          66,255
-clock insertion at ss, ns (clock         3.034           3.061           3.066           see run 031
+clock insertion at ss, ns (clock         3.034           3.061           3.066           2.899
 report)
-clock skew at ss, ns (clock report)      0.682           0.676           0.682           see run 031
+clock skew at ss, ns (clock report)      0.682           0.676           0.682           0.435
 =======================================  ==============  ==============  ==============  ==============
 
 CO-1 added 272 cells and CO-2 266, and neither moved one. CO-3 wired 496 spares (93 of them
