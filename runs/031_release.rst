@@ -5,15 +5,15 @@ Release 3.2 run, unfinished
 beside the lock folder, with an empty build folder (a link to a folder of its own). It built the
 derivative Mitre-FFE-S, its two clock tree trial layouts and Rev A, and ran the sign-off command
 under the release bars, two runs side by side. The runs took far longer here than on the machine of
-release 3.1: the derivative's 41 minutes, and Rev A's ``drc`` alone over 90 minutes in each grade,
+release 3.1: the derivative's 41 minutes, and Rev A's ``drc`` alone over 80 minutes in each grade,
 against about 22 minutes for a whole run there. At 10:04, with the derivative signed off and both
 of Rev A's runs under way, the release's make was stopped so that the remaining runs could be put
 in the order that mattered most; the two running sign-off runs were left to finish. In the same
 clone, ``make revb revc`` then built Rev B and Rev C, and the sign-off command was started by hand
 with the commands of the Makefile's ``SIGNOFF_RUN`` (``--release``) on Rev B and Rev C at 100 MHz.
 Memory ran short with four runs side by side (47 of 47 GB), so Rev C's run was stopped, and the
-first start of Rev B's too. The session ended with Rev A's two runs in ``drc`` and Rev B's run in
-its timing checks. ``make proofs proofs_bad`` ran in the same clone.
+first start of Rev B's too. When this record was written, Rev A's two runs were in ``drc`` and
+Rev B's run in its timing checks. ``make proofs proofs_bad`` ran in the same clone.
 
 Verdicts
 --------
