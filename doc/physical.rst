@@ -258,8 +258,9 @@ Rev C at 75 MHz reads as at 100 MHz but for +3.293 ns of setup, 0.78% of drop an
 Release 2.0's Rev C read the same within 2 ps and 0.1 mW, but for its slew.
 
 The mended RTL lays the three revisions out anew (run 030), on the same outline, floorplan, flow
-and settings. The figures are sign-off's from the recorded runs of run 030, and the insertion the
-clock report's. n/m marks a figure that needs a whole run, which had not finished (run 031).
+and settings. The figures are sign-off's, from Rev A's release runs (SIGNOFF PASS, run 031) and
+the recorded runs of run 030, and the insertion the clock report's. n/m marks a figure that needs a
+whole run of Rev B or Rev C, which had not finished (run 031).
 
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 Target                              Limit or     3.2 Rev A    3.2 Rev A    3.2 Rev B    3.2 Rev B    3.2 Rev C
@@ -268,14 +269,14 @@ Target                              Limit or     3.2 Rev A    3.2 Rev A    3.2 R
 setup slack, func, ss               met          +3.129 ns    +0.271 ns    +3.124 ns    +0.279 ns    +0.274 ns
 hold slack, ff                      met          +0.101 ns    +0.101 ns    +0.092 ns    +0.092 ns    +0.091 ns
 clock insertion at ss               3.2 ns       3.034 ns     3.034 ns     3.061 ns     3.061 ns     3.066 ns
-clock skew (sign-off)                 0.7 ns       n/m          n/m          n/m          n/m          n/m
-clock pin slew at tt                  150 ps       n/m          n/m          n/m          n/m          n/m
+clock skew (sign-off)                 0.7 ns       0.649 ns     0.649 ns     n/m          n/m          n/m
+clock pin slew at tt                  150 ps       139.5 ps     139.5 ps     n/m          n/m          n/m
 signal slew                         0.5 ns       met          met          met          met          met
-static drop per rail                  3%           n/m          n/m          n/m          n/m          n/m
+static drop per rail                  3%           0.80%        1.06%        n/m          n/m          n/m
 power on the workload               140 / 186.7  136.6 mW     182.2 mW     132.6 mW     176.1 mW     176.4 mW
                                     mW (goals)
 cell area (um2)                     880,000      844,108      844,108      848,975      848,975      848,975
-DRC and LVS                           clean        n/m          n/m          n/m          n/m          n/m
+DRC and LVS                           clean        clean        clean        n/m          n/m          n/m
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 
 Rev C at 75 MHz reads as at 100 MHz but for +3.125 ns of setup and 132.9 mW.
