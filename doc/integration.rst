@@ -14,32 +14,26 @@ change order CO-3, made in metal alone from the spare cells in Rev A's base laye
 Rev C). Release 3.0 adds the compact derivative Mitre-FFE-S, Rev C's function laid out anew on a
 smaller outline for the 100 MHz grade, with the same pins, ports, clocks and supply nets (section
 Mitre-FFE-S); the sections before it give the three revisions. Release 3.1 gives the derivative
-a new clock tree and changes nothing else of its interface.
+a new clock tree and changes nothing else of its interface. Release 3.2 lays all four out anew
+from the mended RTL, with the same outlines, ports, clocks and supply nets; the clock
+arrivals, the port slacks and the currents change (sections Clocks, Views check and Power), and
+in scan shift ``ring_clk`` must be the same clock as ``clk``, in phase, since shift now times
+chain 7's lockup crossing between them (section Scan).
 
 Release 2.0 adds a speed grade. At 100 MHz ``clk`` runs at 10.0 ns in functional mode, and every
 other target, the port budgets included, stays that of the 75 MHz grade. The Makefile's
 ``CLK_PERIOD`` sets the functional period of the constraints, the views and the checks below. It
 is 10.0 ns by default, and ``CLK_PERIOD=13.333`` gives the 75 MHz grade.
 
-The clock tables below were measured on the layouts of the mended RTL (the Mitre-FFE README,
-section Status), in the working checkout with ``make integration_report``,
-``integration_report_revb`` and ``integration_report_revc`` (run 030). Every other figure of the
-three revisions below, the views checks, supply currents and layers, was measured on release
-2.1's layouts, which are built for 10 ns. On the new layouts the views checks passed with their
-bad cases (largest pessimism 0.138 ns, none optimistic), but their tables, the currents and the
-layers have not been copied here. Release 2.2 keeps them byte for byte and signs them off at 75 and at 100 MHz under the
-release bars (run 025); its own views checks and integration reports gave the same figures.
-Rev A's and Rev B's layouts are release 2.0's, byte for byte. ``make
-release`` rebuilt them from a fresh clone in run 024, and the working checkout holds the same
-routed databases, byte for byte. There we ran ``make views_check``, ``views_check_revb`` and
-``views_check_revc``, and ``make integration_report``, ``integration_report_revb`` and
-``integration_report_revc``, each with ``CLK_PERIOD=10.0``, and the reports took their rail
-currents from 100 MHz sign-off runs of the same layouts (run 023's for Rev A and Rev B, and the
-working checkout's for Rev C). Run 024's own views checks and integration reports, on its own
-build and with its own sign-off runs, gave the same figures, and its integration report failed as
-it must when given another layout's sign-off run. None of them was run with
-``CLK_PERIOD=13.333`` on these layouts. Since release 2.1 the views' SPEF and the integration
-report read OpenROAD's extraction, as sign-off does.
+The figures of the three revisions below were measured at ``CLK_PERIOD=10.0`` on the layouts of
+the mended RTL, release 3.2 (the Mitre-FFE README, section Status). The views checks, the clock
+tables, the supply pins, the layers and the scan chains come from the working checkout, with ``make
+views_check``, ``views_check_revb`` and ``views_check_revc`` and ``make integration_report``,
+``integration_report_revb`` and ``integration_report_revc`` (run 030). The supply currents come
+from the same integration reports in run 032's release clone, which read them from that clone's
+whole 100 MHz sign-off runs of the same layouts, byte for byte. None of them was run with
+``CLK_PERIOD=13.333`` on these layouts. The views' SPEF and the integration report read
+OpenROAD's extraction, as sign-off does.
 
 Views
 -----
@@ -76,7 +70,7 @@ would take the slow clock-to-output delays and hide hold misses at the top. Each
 names the libraries that it held. In all three revisions each corner's session held that corner's
 cell library and the two SRAM views alone. The fast models carry the fast corner's delays: from
 ``clk`` to ``out_valid``, at the smallest clock slew and load of the tables, Rev C's models give
-3.48 ns at ss, 1.91 ns at tt and 1.275 ns at ff (the later edge).
+3.587 ns at ss, 1.962 ns at tt and 1.307 ns at ff (the later edge).
 
 The models are written from the constraints without their driving cells, so their clock insertion
 counts from an ideal edge at the ``clk`` pin (see What the views leave out). For the top's LVS the
@@ -105,43 +99,44 @@ port meets its budget, and the three checks pass.
 Revision    Corner    Largest      Largest      Check with the largest             Result
                       optimism     pessimism    pessimism
 ==========  ========  ===========  ===========  =================================  =======
-Rev A       ss        0.000 ns     0.003 ns     ``out_data[12]`` hold              PASS
-Rev A       tt        0.000 ns     0.002 ns     ``out_valid`` hold                 PASS
-Rev A       ff        0.000 ns     0.001 ns     ``out_data[14]`` setup             PASS
-Rev B       ss        0.000 ns     0.108 ns     ``out_valid`` setup                PASS
-Rev B       tt        0.000 ns     0.062 ns     ``out_valid`` hold                 PASS
-Rev B       ff        0.000 ns     0.003 ns     ``in_ready`` hold                  PASS
-Rev C       ss        0.000 ns     0.004 ns     ``out_valid`` setup                PASS
-Rev C       tt        0.000 ns     0.050 ns     ``in_ready`` setup                 PASS
-Rev C       ff        0.000 ns     0.035 ns     ``in_ready`` setup                 PASS
+Rev A       ss        0.000 ns     0.138 ns     ``out_data[9]`` hold               PASS
+Rev A       tt        0.000 ns     0.002 ns     ``in_ready`` setup                 PASS
+Rev A       ff        0.000 ns     0.002 ns     ``in_ready`` setup                 PASS
+Rev B       ss        0.000 ns     0.011 ns     ``in_ready`` hold                  PASS
+Rev B       tt        0.000 ns     0.001 ns     ``in_ready`` setup                 PASS
+Rev B       ff        0.000 ns     0.043 ns     ``out_data[40]`` setup             PASS
+Rev C       ss        0.000 ns     0.109 ns     ``out_data[9]`` hold               PASS
+Rev C       tt        0.000 ns     0.002 ns     ``in_ready`` setup                 PASS
+Rev C       ff        0.000 ns     0.002 ns     ``in_ready`` setup                 PASS
 ==========  ========  ===========  ===========  =================================  =======
 
-Each corner has 242 port checks. At 10.0 ns release 1.2's layouts missed the setup budgets of
-``in_valid``, ``in_tile_start`` and ``out_ready`` at ss by up to 2.75 ns (views checks on the
-layouts of run 018). Release 2.1's meet them with 0.59 ns or more. In run 024 the bad cases
-failed in all three revisions, with 323 faults in Rev A and Rev B and 324 in Rev C. With the
-router's extraction in the views (release 2.0) the largest pessimism was 0.105 ns and three checks
-read 1 ps optimistic.
+Each corner has 242 port checks. The bad cases failed in all three revisions, with 326 faults
+each. At 10.0 ns release 1.2's layouts missed the setup budgets of ``in_valid``,
+``in_tile_start`` and ``out_ready`` at ss by up to 2.75 ns (views checks on the layouts of run
+018); the layouts of the mended RTL meet them with 0.67 ns or more. With the router's extraction
+in the views (release 2.0) the largest pessimism was 0.105 ns and three checks read 1 ps
+optimistic.
 
 Rev C's port slacks at 10.0 ns, the worst of each port group, read from its models in the check's
-top (``make views_check_revc``). The routed block's own slack agrees with each figure within 1 ps,
-but for ``in_ready`` setup, which the block reads 0.050 ns better at tt and 0.035 ns at ff.
+top (``make views_check_revc``). The routed block's own slack agrees with each figure within 4 ps,
+but for 13 of the output ports at ss (``out_tile_start`` and ``out_data`` bits 6 to 9 and 40 to
+47), which the block reads 0.106 to 0.109 ns better in setup and hold.
 
 ==================  ==========  =========  ==========  =========  ==========  =========
 Ports               ss setup    ss hold    tt setup    tt hold    ff setup    ff hold
 ==================  ==========  =========  ==========  =========  ==========  =========
-``in_*``            0.606       0.293      2.385       0.112      3.055       0.053
-``in_ready``        1.252       1.482      2.662       0.754      3.247       0.452
-``out_*``           1.016       0.985      1.906       0.491      2.260       0.298
-``out_ready``       1.068       0.754      1.981       0.353      2.320       0.197
-``ring_in_*``       16.248      0.697      18.841      0.359      19.871      0.183
-``ring_out_*``      19.809      1.357      20.654      0.684      20.983      0.434
+``in_*``            0.673       0.428      2.452       0.165      3.145       0.082
+``in_ready``        1.008       2.000      2.563       1.031      3.174       0.648
+``out_*``           1.078       0.898      1.932       0.450      2.273       0.271
+``out_ready``       1.168       0.697      2.068       0.287      2.375       0.158
+``ring_in_*``       15.540      0.667      18.490      0.332      19.654      0.181
+``ring_out_*``      19.885      1.368      20.692      0.696      21.004      0.440
 ==================  ==========  =========  ==========  =========  ==========  =========
 
-The worst ``in_*`` setup is ``in_tile_start``, with ``in_valid`` at 0.638 ns. On the pixel ports
-Rev A and Rev B read within 20 ps of these figures. The ring ports differ more, since CO-2 and
-CO-3 add logic behind them. The worst ``ring_in_*`` setup at ss is 17.044 ns in Rev A and
-16.275 ns in Rev B. At 13.333 ns every setup slack of ``clk``'s ports is 3.333 ns higher at every
+The worst ``in_*`` setup at ss is ``in_valid``, with ``in_tile_start`` at 0.682 ns. On the pixel
+ports Rev A and Rev B read within 20 ps of these figures. The ring ports differ more, since CO-2
+and CO-3 add logic behind them. The worst ``ring_in_*`` setup at ss is 17.231 ns in Rev A and
+15.852 ns in Rev B. At 13.333 ns every setup slack of ``clk``'s ports is 3.333 ns higher at every
 corner, and the ring ports and every hold slack are unchanged, as the checks showed on release
 1.2's layouts.
 
@@ -274,32 +269,32 @@ The rail currents come from a whole sign-off run of the same layout, byte for by
 speed grade's clock, since sign-off's workload runs at its configuration's period. The integration
 report reads them from the folders that ``INTEGRATION_SIGNOFF``, ``INTEGRATION_SIGNOFF_REVB`` and
 ``INTEGRATION_SIGNOFF_REVC`` name, by default the 100 MHz sign-off folders of the three
-revisions, and fails where that run's ``clk`` period is not ``CLK_PERIOD``. We pointed them at
-the 100 MHz runs of run 023 for Rev A and Rev B and of the working checkout for Rev C, and run
-024's reports, on the release's own runs, read the same.
+revisions, and fails where that run's ``clk`` period is not ``CLK_PERIOD``. In run 032 they read
+the release clone's own 100 MHz runs, each SIGNOFF PASS under the release bars, and given Rev B's
+run for Rev A's layout the report failed, as it must.
 
 ======================================  ============  ============  ============
-Figure at 100 MHz (run 024)             Rev A         Rev B         Rev C
+Figure at 100 MHz (run 032)             Rev A         Rev B         Rev C
 ======================================  ============  ============  ============
-power in the workload, tt               181.7 mW      175.6 mW      176.0 mW
+power in the workload, tt               182.2 mW      176.1 mW      176.4 mW
 of which the SRAMs                      79.1 mW       79.1 mW       79.1 mW
-current per rail                        100.9 mA      97.5 mA       97.8 mA
+current per rail                        101.2 mA      97.8 mA       98.0 mA
 of which the SRAMs                      43.9 mA       43.9 mA       43.9 mA
 largest current at one strap end        4.14 mA       4.09 mA       4.09 mA
-static drop, VPWR                       1.08%         1.02%         1.03%
-                                        (19.4 mV)     (18.4 mV)     (18.5 mV)
-static drop, VGND                       1.05%         0.99%         1.00%
-                                        (18.8 mV)     (17.8 mV)     (17.9 mV)
-drop left for the SoC, worst rail       1.92%         1.98%         1.97%
-                                        (34.6 mV)     (35.6 mV)     (35.5 mV)
+static drop, VPWR                       1.06%         1.01%         1.01%
+                                        (19.1 mV)     (18.1 mV)     (18.2 mV)
+static drop, VGND                       1.04%         0.99%         0.99%
+                                        (18.7 mV)     (17.7 mV)     (17.8 mV)
+drop left for the SoC, worst rail       1.94%         1.99%         1.99%
+                                        (34.9 mV)     (35.9 mV)     (35.8 mV)
 ======================================  ============  ============  ============
 
 The current per rail is the sum over the 62 sources of sign-off's drop analysis, and equals the
 power over 1.8 V. The largest single source is a VGND strap end (3.29 mA on VPWR in Rev A). The
 workload is the testbench's sustained run of back-to-back stacks. The power is within the speed
 grade's goal of 186.7 mW, which bounds the current at 103.7 mA per rail. At 75 MHz the same
-layouts drew 136.2, 132.2 and 132.5 mW in run 024, with a static drop of at most 14.6 mV
-(0.81%). The integration report did not read those runs.
+layouts drew 136.6, 132.6 and 132.9 mW in run 032, with a static drop of at most 14.4 mV
+(0.80%). The integration report did not read those runs.
 
 The drop limit of 3% (54 mV) holds per rail from the SoC's supply to any cell, so the block's
 drop and the SoC's drop up to the strap ends add. The SoC's grid must keep its own drop at the
@@ -308,23 +303,23 @@ block's strap ends within what is left.
 The SRAMs' share is an upper estimate. Sign-off counts each SRAM's power from its Liberty view on
 the workload and then adds the power per macro that the specification asks us to assume, 4 mW at
 75 MHz, which the 100 MHz configurations scale with the clock to 5.4 mW. Both are in the power,
-the current and the drop above. The SRAMs thus make up 44% of Rev A's power and current at
+the current and the drop above. The SRAMs thus make up 43% of Rev A's power and current at
 100 MHz, and the added 43.2 mW for the eight alone 24.0 mA per rail.
 
 Layers and keep-out
 -------------------
 
 Signals and clocks use met1 to met4, and met5 carries only the supply straps. Measured by the
-integration report on release 2.1's layouts:
+integration report on the layouts of release 3.2 (run 030):
 
 =====  ==========  ===============================  ==========================  ================
 Layer  Direction   Signal wire (Rev A, B, C)        Supply shapes               Abstract
                                                                                 obstruction
 =====  ==========  ===============================  ==========================  ================
-met1   horizontal  0.89, 0.92 and 0.93 m            0.48 um rails in every row  whole outline
-met2   vertical    1.07, 1.08 and 1.10 m            via stack pads              whole outline
-met3   horizontal  0.56, 0.60 and 0.61 m            via stack pads              whole outline
-met4   vertical    0.39, 0.40 and 0.40 m            22 VPWR and 23 VGND straps  whole outline
+met1   horizontal  0.90, 0.93 and 0.94 m            0.48 um rails in every row  whole outline
+met2   vertical    1.08, 1.09 and 1.11 m            via stack pads              whole outline
+met3   horizontal  0.55, 0.58 and 0.59 m            via stack pads              whole outline
+met4   vertical    0.40, 0.42 and 0.42 m            22 VPWR and 23 VGND straps  whole outline
                                                     of 1.6 um, 150 um apart
                                                     per net, cut by the SRAMs
 met5   horizontal  none                             32 VPWR and 31 VGND straps  whole outline
@@ -364,8 +359,8 @@ Chain  Scan in         Scan out         Rev A flops  Rev B and C flops    Clock 
 2      ``scan_in[2]``  ``scan_out[2]``  2,192        2,196                ``clk``             none
 3      ``scan_in[3]``  ``scan_out[3]``  2,191        2,195                ``clk``             none
 4      ``scan_in[4]``  ``scan_out[4]``  2,192        2,195                ``clk``             none
-5      ``scan_in[5]``  ``scan_out[5]``  2,191        2,195                ``clk``             none
-6      ``scan_in[6]``  ``scan_out[6]``  2,192        2,196                ``clk``             none
+5      ``scan_in[5]``  ``scan_out[5]``  2,191        2,196                ``clk``             none
+6      ``scan_in[6]``  ``scan_out[6]``  2,192        2,195                ``clk``             none
 7      ``scan_in[7]``  ``scan_out[7]``  2,192        2,195                ``clk``, then       ``scan_lockup_7_0``
                                                                           ``ring_clk``
 =====  ==============  ===============  ===========  ===================  ==================  ==================
@@ -407,14 +402,16 @@ identity patch. Release 2.1 sets the identity bit on that gate's valid input ins
 gives SIGNOFF PASS at 75 MHz. In release 2.1 the 100 MHz run left the bench, coverage, mutant and
 gate-level checks open on the ring run's phase check, as it did for Rev A and Rev B. Release 2.2
 changes that run's stimulus alone, and Rev C gives SIGNOFF PASS in both grades (run 025).
+Release 3.2's Rev C, built by the same CO-3 script on the new Rev B, gives SIGNOFF PASS in both
+grades under the release bars (run 032).
 
 Rev C has views of its own (``make views_revc``), written from CO-3's database. Rev B's models do
 not stand in for them. The identity bit puts spare gates on the ring node's paths, and the
 rewired nets change the parasitics inside the block. At 10.0 ns Rev B's models give
-``ring_in_valid`` 0.027 ns more setup slack at ss than Rev C's routed block has (0.013 ns at tt,
-0.007 ns at ff), beyond the check's 0.010 ns. In release 2.0, whose patch sat on the data path of
-``ring_in_data[1]``, that port read 1.716 ns more. These
-figures compare the tables of ``make views_check_revb`` and ``views_check_revc``. Rev B's models
+``ring_in_valid`` 0.312 ns more setup slack at ss than Rev C's routed block has (0.162 ns at tt,
+0.101 ns at ff), far beyond the check's 0.010 ns. In release 2.0, whose patch sat on the data path
+of ``ring_in_data[1]``, that port read 1.716 ns more. These figures compare the tables of ``make
+views_check_revb`` and ``views_check_revc`` of run 030. Rev B's models
 were not read into Rev C's check itself.
 
 Every revision's last layout step writes a spare report, one line a spare cell:
@@ -452,9 +449,9 @@ What differs from Rev C for the SoC:
   south row's pin gap, with ``rst_n``, ``ring_*``, ``scan_*`` and ``test_mode`` in a 110.4 um
   window centred on it.
 * **Views check.** With ``CLK_PERIOD=10.0`` the models agree with the block at every corner, over
-  242 port checks at each, none of them optimistic: largest pessimism 0.003 ns (``out_data[12]``
-  hold) at ss, 0.075 ns (``in_ready`` setup) at tt and 0.001 ns (``ring_out_data[0]`` setup) at
-  ff. The bad case, the slow model read as the fast one, failed as it must.
+  242 port checks at each, none of them optimistic: largest pessimism 0.003 ns (``out_data[0]``
+  hold) at ss, 0.002 ns (``in_ready`` setup) at tt and 0.046 ns (``out_data[15]`` setup) at ff
+  (run 032). The bad case, the slow model read as the fast one, failed as it must.
 * **Clocks**, in ns, with the constraints' 5% late derate (the report files hold them without it
   too):
 
@@ -508,8 +505,8 @@ What the views leave out
 * The models and the SPEF are written without a driving cell on the ports, so their clock
   insertion counts from an ideal edge at the ``clk`` pin. The tables under Clocks, like sign-off
   and the clock report, put a ``sky130_fd_sc_hd__buf_4`` at the pin. The views check reads a
-  mean arrival of 2.216 ns at ss in Rev A without the driver (2.230 ns in Rev C), against the
-  table's 2.606 ns (2.621 ns), 0.39 ns apart. In the top, the SoC's own clock net and driver take
+  mean arrival of 2.279 ns at ss in Rev A without the driver (2.293 ns in Rev C), against the
+  table's 2.662 ns (2.676 ns), 0.38 ns apart. In the top, the SoC's own clock net and driver take
   the place of that cell, so a top balanced with the models is balanced to the clock that its
   own tree delivers.
 * No metal density fill (see Layers and keep-out).

@@ -258,9 +258,9 @@ Rev C at 75 MHz reads as at 100 MHz but for +3.293 ns of setup, 0.78% of drop an
 Release 2.0's Rev C read the same within 2 ps and 0.1 mW, but for its slew.
 
 The mended RTL lays the three revisions out anew (run 030), on the same outline, floorplan, flow
-and settings. The figures are sign-off's, from Rev A's release runs (SIGNOFF PASS, run 031) and
-the recorded runs of run 030, and the insertion the clock report's. n/m marks a figure that needs a
-whole run of Rev B or Rev C, which had not finished (run 031).
+and settings. The figures are sign-off's, from the release runs of the three revisions in both
+grades, each SIGNOFF PASS under the release bars (Rev A in run 031 and again in run 032, Rev B
+and Rev C in run 032), and the insertion the clock report's.
 
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 Target                              Limit or     3.2 Rev A    3.2 Rev A    3.2 Rev B    3.2 Rev B    3.2 Rev C
@@ -269,17 +269,17 @@ Target                              Limit or     3.2 Rev A    3.2 Rev A    3.2 R
 setup slack, func, ss               met          +3.129 ns    +0.271 ns    +3.124 ns    +0.279 ns    +0.274 ns
 hold slack, ff                      met          +0.101 ns    +0.101 ns    +0.092 ns    +0.092 ns    +0.091 ns
 clock insertion at ss               3.2 ns       3.034 ns     3.034 ns     3.061 ns     3.061 ns     3.066 ns
-clock skew (sign-off)                 0.7 ns       0.649 ns     0.649 ns     n/m          n/m          n/m
-clock pin slew at tt                  150 ps       139.5 ps     139.5 ps     n/m          n/m          n/m
+clock skew (sign-off)               0.7 ns       0.649 ns     0.649 ns     0.646 ns     0.646 ns     0.652 ns
+clock pin slew at tt                150 ps       139.5 ps     139.5 ps     139.5 ps     139.5 ps     139.5 ps
 signal slew                         0.5 ns       met          met          met          met          met
-static drop per rail                  3%           0.80%        1.06%        n/m          n/m          n/m
+static drop per rail                3%           0.80%        1.06%        0.76%        1.01%        1.01%
 power on the workload               140 / 186.7  136.6 mW     182.2 mW     132.6 mW     176.1 mW     176.4 mW
                                     mW (goals)
 cell area (um2)                     880,000      844,108      844,108      848,975      848,975      848,975
-DRC and LVS                           clean        clean        clean        n/m          n/m          n/m
+DRC and LVS                         clean        clean        clean        clean        clean        clean
 ==================================  ===========  ===========  ===========  ===========  ===========  ===========
 
-Rev C at 75 MHz reads as at 100 MHz but for +3.125 ns of setup and 132.9 mW.
+Rev C at 75 MHz reads as at 100 MHz but for +3.125 ns of setup, 0.77% of drop and 132.9 mW.
 Against release 2.2's layouts, setup at 10.0 ns is about 0.2 ns lower in each revision and the
 clock reaches its latest register 0.15 ns later. The flow and its settings are unchanged and the
 RTL changes are small, so both are the spread of a new placement.
@@ -1320,14 +1320,14 @@ static drop VPWR / VGND            1.14 / 1.19%          1.05 / 1.09%          1
 
 Release 3.2 lays the derivative out anew from the mended RTL, with release 3.1's flow, settings
 and clock tree rules (run 030), and release 3.2's run rebuilt it byte for byte and signed it off (run 031). Beside Rev C at
-100 MHz on the mended RTL (recorded runs of run 030):
+100 MHz on the mended RTL (its release run, run 032):
 
 =================================  ====================  ====================
 figure                             Mitre-FFE-S, 3.2      Rev C, 100 MHz, 3.2
 =================================  ====================  ====================
 die, um2                           4,266,252             5,720,015
 wire length, um                    2,950,289             3,057,480
-wire capacitance at ss, pF         513.2                 not measured
+wire capacitance at ss, pF         513.2                 515.4
 cells placed / at synthesis        66,255 / 49,273       64,872 / 49,273
 cell area, um2                     869,817               848,975
 power on the workload, mW          179.52                176.43
@@ -1335,9 +1335,9 @@ clock power, mW                    43.33                 40.61
 setup at ss, func / shift, ns      +0.464 / +3.384       +0.274 / +6.330
 hold at ff, both modes, ns         +0.099                +0.091
 clock insertion at ss, ns          2.899                 3.066
-clock skew at ss, ns (sign-off)    0.435 (0.597)         0.682 (not measured)
-clock pin slew at tt, ps           142.6                 not measured
-static drop VPWR / VGND            1.12 / 1.18%          not measured
+clock skew at ss, ns (sign-off)    0.435 (0.597)         0.682 (0.652)
+clock pin slew at tt, ps           142.6                 139.5
+static drop VPWR / VGND            1.12 / 1.18%          1.01 / 0.99%
 =================================  ====================  ====================
 
 Against release 3.1 the derivative lost 0.063 ns of setup and gained 0.002 ns of hold, draws 4.2 mW

@@ -31,3 +31,4 @@ run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,note
 029_release,b5f8999 (release 3.1),route,0.527,0.000,0.097,0,0,4176856,68076,make release in a fresh clone in 137 min: Rev A B C SIGNOFF PASS under --release at 75 and 100 MHz (29 30 30) and Mitre-FFE-S PASS (29) at 100 MHz; lock not applicable in the clone and passed with --only lock beside the lock folder; released final DEFs byte-identical to release 3.0; derivative with leaf delays: skew at ss 0.417 ns (clock report) at 2.919 ns insertion; 183.73 mW 862380 um2 setup +0.527 hold +0.097; trials 0.392 and 0.440 ns; own checks integration and proofs passed; figures in the row are the derivative's
 030_stall_ring_shift,2c2c741,route,0.271,0.000,0.091,0,0,5616430,64328,RTL mends: row limit held until select_l0 has fetched 13 of 16 quad rows (stalls run 439/888 -> 384/455 cycles); no configuration transfer in a ring reset (cfg_word_held failed in both resets runs before); clock-crossing bounds in func only with a ring_clk-to-clk hold exception in shift proved by make shift_crossings; coverage in make ci; CO-3 script adapted; four layouts rebuilt; recorded: Rev A 75/100 136.58/182.19 mW setup +3.129/+0.271 hold +0.101; Rev C hold +0.091; derivative SIGNOFF PASS 179.52 mW setup +0.464 hold +0.099; figures in the row are Rev A at 100 MHz and Rev C hold
 031_release,5228cf2 (release 3.2 unfinished),route,0.464,0.000,0.099,0,0,4176856,66255,make release in a fresh clone beside the lock folder stopped after 80 min and continued by hand; SIGNOFF PASS under --release: Mitre-FFE-S (30 checks) 179.52 mW setup +0.464 hold +0.099 and Rev A at 75 and 100 MHz (30 each) 136.58 and 182.19 mW setup +3.129 and +0.271 hold +0.101; Rev B 100 MHz unfinished; Rev B 75 and Rev C not run whole; DEFs equal run 030; proofs passed; figures in the row are the derivative's
+032_release,f80e9ec (release 3.2),route,0.271,0.000,0.091,0,0,5616430,64328,release 3.2 completed in run 031's clone at f80e9ec: SIGNOFF PASS under --release for Rev B and Rev C at 75 and 100 MHz (31 checks each) and again for Rev A (30 each) and Mitre-FFE-S; figures equal run 030's record; integration reports of all four with rail currents from the clone's 100 MHz runs (Rev A 101.2 mA a rail); own checks of the three revisions in the clone and of the derivative in the working checkout passed; figures in the row are Rev A at 100 MHz and Rev C hold
